@@ -1,0 +1,999 @@
+Solvang-RSE specification
+=========================
+
+Solvang-RSE computes the real-space part of the Ewald sum for one subdomain
+of up to 2,048 atoms. Twelve identical pair tiles do the arithmetic. The top
+holds eight atom banks and eight force banks, the cell-list sequencer, the
+networks between banks and tiles, and the AXI4-Lite register block. The block
+is an ASAP7 hard macro closed at 709 ps at SS, 0.63 V, 100 C, with hold also
+closed at FF. What is seen at the ports and in the registers is given in the
+Solvang-RSE interface description, which this document does not repeat.
+
+Overview
+--------
+
+You load atom records into the atom banks, sorted by cell. At start the
+sequencer forms each cell's first slot from the cell counts and gives each
+tile home batches of up to 16 atoms. For each batch it streams every atom
+that the batch must meet: the batch's own atoms, later atoms of the same cell
+and the atoms of the 13 forward neighbor cells of the half shell. A tile
+takes one candidate pair every other cycle and applies the pair force to both
+atoms. Home forces collect in the tile's register file, and each neighbor
+atom's share collects in a small accumulator. Both return to the force banks,
+which add them into 40-bit sums. When every force has been added, the unload
+stream sends one force record per atom.
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Hardened as
+   * - Tile
+     - ``rse_tile``
+     - ``TILES`` = 12
+     - partition, with its own LEF and a Liberty model per corner
+   * - Top
+     - ``rse_top``
+     - 1
+     - the delivered macro, with the tiles as macros
+
+``TILES`` is set in ``rse_pkg`` and the RTL accepts 6 to 16. Throughput is
+half a candidate pair per tile and cycle, so 12 tiles give the peak of 6
+pairs per cycle, of which the sustained target of 5.4 is 90%. With fewer
+tiles the planned losses leave the target out of reach. The count is
+confirmed at the first synthesis. Tile growth goes into the tile's area and the outline,
+not into fewer units.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - Source
+     - Tile
+     - Top, own logic
+     - Block
+   * - Requirements estimate
+     - 26,000
+     - 25,000
+     - 337,000
+   * - Plan review estimate (DR-11)
+     - 35,000 to 45,000
+     - about 30,000
+     - 450,000 to 570,000
+   * - Measured at first synthesis
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The review estimate counts the products of one pair, 2,928 register-file
+flops, about 2,700 flops of pairs in flight and the return FIFO. It assumed
+that each multiplier serves both cycles of a pair, and the tile now gives
+each product its own (see `Pipeline`_).
+
+Data formats
+------------
+
+Every value is an integer with an implicit count of fraction bits. In the
+tables below ``uN`` is an unsigned value of N bits, ``sN`` a two's complement
+value of N bits, and ``Fk`` means k fraction bits. Lengths are in box edges
+``L``, charges in elementary charges ``e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+     - Notes
+   * - Coordinate
+     - u24 F24
+     - 2^-24 L
+     - box fraction, the box is periodic
+   * - Charge
+     - s16 F12
+     - 2^-12 e
+     - ``|q|`` up to 8
+   * - Displacement
+     - s24 F24
+     - 2^-24 L
+     - 24-bit wrapped difference, which is the minimum image
+   * - ``r^2``
+     - u48 F48
+     - 2^-48 L^2
+     - exact sum of three squares
+   * - Pair force component
+     - s16
+     - 32 e^2 / L^2
+     - at most 18,766 in magnitude
+   * - Tile partial force
+     - s24 per axis
+     - as the pair force
+     - wrapping, kept inside its range by `Pair-force bound`_
+   * - Tile return
+     - slot u11, three s24
+     - as the pair force
+     - ``force_`` port of the tile
+   * - Force sum
+     - s40 per axis
+     - as the pair force
+     - force bank word and force record
+
+The atom record and the force record are laid out in the interface
+description, sections Atom stream and Force stream. The atom bank word is the
+atom record as loaded. The force bank word is the force record.
+
+The pair force is ``F = qi qj (erfc(a r) / r + K exp(-a^2 r^2)) d / r^2``
+in units of ``e^2 / L^2``, with ``a`` from ALPHA and ``K`` from EWALD_K. The
+last shift of the force scale unit divides it by 32. That binary point lets
+447 of the largest pair forces fit in the 24-bit partial (see
+`Pair-force bound`_).
+
+Arithmetic
+----------
+
+The model ``model/rse_arith.py`` is the bit-exact definition of the pair
+force, and the tables below follow it step for step. The rules are these:
+every product keeps its full width into the sum that it feeds, each step
+rounds at most once, and accumulators wrap in two's complement.
+
+Rounding is always round to nearest, ties to even (rne). ``rne(v, k)`` takes
+``v / 2^k`` on a signed value. In hardware, take the floor of the shift, then
+add one when the dropped bits exceed half an LSB, or equal half and the kept
+LSB is 1. A shift written ``>> k`` below is ``rne(., k)``. Steps marked exact
+are additions or subtractions that lose no bit.
+
+Distance
+~~~~~~~~
+
+====  ===============================  ===============  =============  ========
+Step  Operation                        Operands         Rounding       Result
+====  ===============================  ===============  =============  ========
+1     ``d = h - n``, per axis          u24 F24          exact, wraps   s24 F24
+2     ``d^2``, per axis                s24 F24          exact          u47 F48
+3     ``r2 = dx^2 + dy^2 + dz^2``      3 x u47 F48      exact          u48 F48
+4     ``inside = r2[47:16] < CUTOFF``  u32, u32         \-             1 bit
+5     ``r2c = max(r2, R2_MIN)``        u48 F48          exact          u48 F48
+====  ===============================  ===============  =============  ========
+
+``h`` is the home atom and ``n`` the neighbor atom. ``CUTOFF`` is the run's
+copy of CUTOFF_SQ. ``R2_MIN`` is 2^36, so ``r`` is clamped to at least
+2^-6 L. The clamp keeps every later step in range and bounds the pair force
+(see `Pair-force bound`_). The cutoff test uses the unclamped ``r2``.
+
+Normalize
+~~~~~~~~~
+
+====  ====================================  =========  ======================  ==============
+Step  Operation                             Operands   Rounding                Result
+====  ====================================  =========  ======================  ==============
+1     ``e = (bit length of r2c - 1) / 2``   u48        floor                   18 to 23
+2     ``m = r2c / 2^(2e - 16)``             u48        >> (2e - 16), 20 to 30  u19 F16
+====  ====================================  =========  ======================  ==============
+
+After this step ``r2c = m 4^e``, with ``m`` read as a real number from 1 to
+4 (rounding can give 4 exactly), so ``r = sqrt(m) 2^(e - 24) L``. Step 1 is
+a leading-one detector and step 2 a shifter of six positions in steps of
+two.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit forms ``y = 1 / sqrt(m)`` in ``[0.5, 1]`` from the quadratic seed
+``y0 = C0 - m (C1 - C2 m)`` and two Newton steps
+``y <- y (3 - m y^2) / 2``.
+
+====  ==================  ========================  ========  ========
+Step  Operation           Operands                  Rounding  Result
+====  ==================  ========================  ========  ========
+1     ``p = C2 m``        u14 F18 x u19 F16         >> 16     u16 F18
+2     ``u = C1 - p``      u17 F18                   exact     u17 F18
+3     ``m u``             u19 F16 x u17 F18         >> 17     u17 F17
+4     ``y0 = C0 - m u``   u18 F17                   exact     u17 F17
+5     ``v = y^2``         u18 F17 x u18 F17         >> 17     u17 F17
+6     ``w = m v``         u19 F16 x u17 F17         >> 16     u18 F17
+7     ``z = 3 - w``       3 is 393,216 F17          exact     u19 F17
+8     ``y = y z / 2``     u18 F17 x u19 F17         >> 18     u18 F17
+====  ==================  ========================  ========  ========
+
+Steps 5 to 8 run twice. The result lies from 2^16 to 2^17 (0.5 to 1.0), and
+the model checks it.
+
+Scaled distance
+~~~~~~~~~~~~~~~
+
+====  ============================  ==================  ======================  ========
+Step  Operation                     Operands            Rounding                Result
+====  ============================  ==================  ======================  ========
+1     ``s = m y``, which is sqrt m  u19 F16 x u18 F17   >> 17                   u18 F16
+2     ``x = ALPHA s``               u16 F11 x u18 F16   >> (36 - e), 13 to 18   u20 F15
+3     ``x = min(x, X_MAX)``         u20 F15             saturates               u18 F15
+====  ============================  ==================  ======================  ========
+
+``x`` is ``a r`` and ``X_MAX`` is 2^18 - 1, just below 8. Saturation changes
+no force, because the exponential below is already zero from ``x`` = 3.63
+(118,916 F15) upward.
+
+Divide
+~~~~~~
+
+The unit forms ``t = 1 / (1 + p x)`` from the cubic seed
+``t0 = D0 - d (D1 - d (D2 - d D3))`` and two Newton steps
+``t <- t (2 - d t)``.
+
+====  ===================  ========================  ========  =====================
+Step  Operation            Operands                  Rounding  Result
+====  ===================  ========================  ========  =====================
+1     ``px = P x``         u17 F18 x u18 F15         >> 17     u18 F16
+2     ``d = 1 + px``       1 is 65,536 F16           exact     u18 F16, 1 to 3.62
+3     ``d D3``             u18 F16 x u14 F18         >> 16     u16 F18
+4     ``h2 = D2 - d D3``   u17 F18                   exact     u17 F18
+5     ``d h2``             u18 F16 x u17 F18         >> 17     u18 F17
+6     ``h1 = D1 - d h2``   u18 F17                   exact     u18 F17
+7     ``d h1``             u18 F16 x u18 F17         >> 16     u18 F17
+8     ``t0 = D0 - d h1``   u19 F17                   exact     u17 F17
+9     ``q = d t``          u18 F16 x u18 F17         >> 16     u18 F17
+10    ``r = 2 - q``        2 is 262,144 F17          exact     u18 F17
+11    ``t = t r``          u18 F17 x u18 F17         >> 17     u18 F17
+====  ===================  ========================  ========  =====================
+
+Steps 9 to 11 run twice. The result lies from 0.276 to 1.0, and the model
+checks it.
+
+Exponential
+~~~~~~~~~~~
+
+The unit forms ``E = exp(-x^2)`` as ``2^-(x^2 log2 e)``. The integer part
+``n`` of the exponent becomes a right shift and the fraction ``f`` goes
+through the quartic ``c0 + f (c1 + f (c2 + f (c3 + f c4)))`` for ``2^-f`` on
+``[0, 1)``.
+
+====  ===========================  ========================  ================  ================
+Step  Operation                    Operands                  Rounding          Result
+====  ===========================  ========================  ================  ================
+1     ``g = x LOG2_E``             u18 F15 x u18 F17         >> 17             u19 F15
+2     ``z = x g``                  u18 F15 x u19 F15         >> 14             u23 F16
+3     ``n = z[22:16]``,            u23 F16                   split             u7, u16 F16
+      ``f = z[15:0]``
+4     ``h = c4``                   s12 F18                   \-                s12 F18
+5     ``h = ci + f h``,            u16 F16 x s19 F18         >> 16             s19 F18
+      i = 3, 2, 1, 0
+6     ``E = h / 2^n``              u19 F18                   >> n, 0 to 92     u19 F18, 0 to 1
+====  ===========================  ========================  ================  ================
+
+``n`` is at most 92. ``E`` is zero whenever ``n`` is 19 or more, so the
+shifter of step 6 can stop at 19 and give zero beyond it.
+
+erfc polynomial
+~~~~~~~~~~~~~~~
+
+The unit forms ``tp = t P(t)`` with ``P(t) = A1 + t (A2 + t (A3 + t (A4 +
+t A5)))``, the rational form 7.1.26 of the Handbook of Mathematical Functions
+(Abramowitz and Stegun), so that
+``erfc(x) = tp E``.
+
+====  ===========================  ========================  ========  ================
+Step  Operation                    Operands                  Rounding  Result
+====  ===========================  ========================  ========  ================
+1     ``h = A5``                   s19 F17                   \-        s19 F17
+2     ``h = Ai + t h``,            u18 F17 x s19 F17         >> 17     s19 F17
+      i = 4, 3, 2, 1
+3     ``tp = t h``                 u18 F17 x s19 F17         >> 16     u19 F18, 0 to 1
+====  ===========================  ========================  ========  ================
+
+Force scale
+~~~~~~~~~~~
+
+====  ==========================================  ==========================  ================  ===================
+Step  Operation                                   Operands                    Rounding          Result
+====  ==========================================  ==========================  ================  ===================
+1     ``yy = y^2``, which is 1/m                  u18 F17 x u18 F17           >> 17             u18 F17
+2     ``he = E yy``                               u19 F18 x u18 F17           >> 17             u19 F18
+3     ``b = (tp y + EWALD_K 2^(e + 1)) / 2^e``    u19 F18 x u18 F17, u16 F10  >> e, 18 to 23    u18 F11
+4     ``g2 = b he``                               u18 F11 x u19 F18           >> 15             u22 F14
+5     ``qq = qi qj``                              s16 F12 x s16 F12           exact             s32 F24
+6     ``w = qq g2``                               s32 F24 x u22 F14           >> 28             s24 F10
+7     ``Fk = w dk``, per axis                     s24 F10 x s24 F24           >> (2e - 9),      s16
+                                                                              27 to 37
+8     ``F = 0`` when not ``inside``               \-                          \-                s16
+====  ==========================================  ==========================  ================  ===================
+
+In step 3 the product ``tp y`` (F35, at most 36 bits) and the shifted
+``EWALD_K`` (at most 40 bits) are added at full width and rounded once. ``b``
+is ``erfc(a r) / (E r) + K`` in F11 per box edge, so ``b E`` is the bracket of
+the force law. ``w`` then holds ``qi qj b E / m``, and step 7 applies
+``d / r^2 = d 2^(48 - 2e) / m`` together with the division by 32.
+
+The pair ``F`` is the force on the home atom. The neighbor atom receives
+``-F``. A pair outside the cutoff still runs through every step and leaves
+with zero force, so the issue rate does not depend on the data.
+
+Coefficients
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Real value
+     - Format
+     - Integer
+   * - ``C0``
+     - 1.34958982
+     - u18 F17
+     - 176,893
+   * - ``C1``
+     - 0.42127871
+     - u17 F18
+     - 110,436
+   * - ``C2``
+     - 0.05289877
+     - u14 F18
+     - 13,867
+   * - ``P``
+     - 0.3275911
+     - u17 F18
+     - 85,876
+   * - ``D0``
+     - 2.13290163
+     - u19 F17
+     - 279,564
+   * - ``D1``
+     - 1.57992039
+     - u18 F17
+     - 207,083
+   * - ``D2``
+     - 0.48558114
+     - u17 F18
+     - 127,292
+   * - ``D3``
+     - 0.05280615
+     - u14 F18
+     - 13,843
+   * - ``LOG2_E``
+     - log2 e = 1.44269504
+     - u18 F17
+     - 189,097
+   * - ``c0``
+     - 0.99999861
+     - s19 F18
+     - 262,144
+   * - ``c1``
+     - -0.6930587
+     - s19 F18
+     - -181,681
+   * - ``c2``
+     - 0.23946567
+     - s19 F18
+     - 62,774
+   * - ``c3``
+     - -0.05325605
+     - s19 F18
+     - -13,961
+   * - ``c4``
+     - 0.00685188
+     - s12 F18
+     - 1,796
+   * - ``A1``
+     - 0.254829592
+     - s19 F17
+     - 33,401
+   * - ``A2``
+     - -0.284496736
+     - s19 F17
+     - -37,290
+   * - ``A3``
+     - 1.421413741
+     - s19 F17
+     - 186,308
+   * - ``A4``
+     - -1.453152027
+     - s19 F17
+     - -190,468
+   * - ``A5``
+     - 1.061405429
+     - s19 F17
+     - 139,121
+   * - ``R2_MIN``
+     - 2^-12 L^2
+     - u48 F48
+     - 2^36
+   * - ``X_MAX``
+     - 7.99997
+     - u18 F15
+     - 262,143
+   * - ``PAIR_FORCE_MAX``
+     - \-
+     - s16
+     - 18,766
+
+The integers are the definition. ``c0`` rounds to exactly 1.0 in F18.
+
+Pair-force bound
+~~~~~~~~~~~~~~~~
+
+A home partial force sums the pairs of one home atom within one home batch.
+With cells of up to 32 atoms, a home atom meets at most 31 other atoms of its
+own cell (15 later in its batch and 16 in the later batch) and at most 32 in
+each of the 13 forward cells, which makes 13 x 32 + 31 = 447 terms. The
+partial stays inside s24 when every component is at most
+
+    ``PAIR_FORCE_MAX = floor((2^23 - 1) / 447) = 18,766``.
+
+The largest pair force is below that for every register value. Write
+``r_c = max(r, 2^-6)`` for the clamped distance. Because ``erfc`` and ``exp``
+are at most 1 and every component of ``d`` is at most ``r_c``, a component is
+at most ``|qi qj| (1/r_c + K) / (32 r_c)``. That is largest at the clamp,
+with ``|q| = 8`` for both charges, EWALD_K at its register maximum
+(``K`` just below 64) and ``ALPHA = 0``, where it is
+``64 x (64 + 64) x 64 / 32 = 16,384``. The model gives 16,384 at that point,
+and it checks every pair against ``PAIR_FORCE_MAX`` and raises an error on a
+miss, so every case that the model computes checks the bound. A neighbor atom's share sums at
+most 16 terms. The largest force sum of one atom, over 26 x 32 + 31 = 863
+pairs, stays far inside the 40-bit sum.
+
+Because every accumulator wraps and every addend is exact, a sum does not
+depend on the order in which its terms arrive. The model and the RTL agree
+bit for bit for any arbitration order.
+
+Pipeline
+--------
+
+Each tile holds one ``rse_pair_pipe``, which is fully pipelined and can take a
+pair every cycle, although the tile issues one every other cycle. Every
+product has its own pipelined multiplier. Sharing a multiplier between the two
+cycles of a pair would need an operand multiplexer and a multiply with its
+rounding in one cycle, which does not fit 709 ps at SS. A pair has 41
+products, of which 4 are by constants.
+
+.. list-table:: Latency, first budget
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Cycles
+   * - Input register, issue, Read A
+     - ``rse_pair_issue``
+     - 2
+   * - Minimum image, squares, ``r^2``
+     - ``rse_distance``
+     - 4
+   * - Cutoff test, normalize, ``1/r``
+     - ``rse_rsqrt``
+     - 14
+   * - ``t`` beside ``exp(-a^2 r^2)``
+     - ``rse_divide``, ``rse_exp``
+     - 14
+   * - ``erfc`` polynomial
+     - ``rse_erfc``
+     - 12
+   * - Force scale and components
+     - ``rse_force_scale``
+     - 8
+   * - Update of the home entry and the neighbor accumulator
+     - ``rse_force_update``
+     - 1
+   * - Total
+     -
+     - 55
+   * - Measured at first synthesis
+     -
+     - not yet measured
+
+A pair enters the tile at issue. From issue to the write of its partial force
+it must take at most 64 cycles, and the cap is 80. The bench asserts this for
+every pair. A neighbor atom can wait up to 30 cycles in the input register
+while it is paired with 16 home atoms, which is why the count starts at issue
+and not at the atom's arrival. The latency of ``rse_pair_pipe`` alone is
+``rse_pkg::PAIR_PIPE_LATENCY``.
+
+Tile
+----
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronized reset from the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``cfg_capture``
+     - in
+     - 1
+     - pulse at run start, the tile copies the three ``cfg_`` values
+   * - ``cfg_cutoff_sq``, ``cfg_alpha``, ``cfg_ewald_k``
+     - in
+     - 32, 16, 16
+     - run configuration
+   * - ``atom_valid``, ``atom_ready``
+     - in, out
+     - 1
+     - record handshake
+   * - ``atom_kind``
+     - in
+     - 2
+     - HOME 0, NEIGHBOR 1, FLUSH 2
+   * - ``atom_entry``
+     - in
+     - 4
+     - home entry of a HOME record
+   * - ``atom_pairs``
+     - in
+     - 5
+     - pair count of a NEIGHBOR record, 0 to 16
+   * - ``atom_slot``, ``atom_x``, ``atom_y``, ``atom_z``, ``atom_q``
+     - in
+     - 11, 24, 24, 24, 16
+     - atom fields
+   * - ``force_valid``, ``force_ready``
+     - out, in
+     - 1
+     - return handshake
+   * - ``force_slot``, ``force_fx``, ``force_fy``, ``force_fz``
+     - out
+     - 11, 24, 24, 24
+     - return record
+   * - ``idle``
+     - out
+     - 1
+     - nothing held, in flight or stored
+
+.. list-table:: Record kinds
+   :header-rows: 1
+
+   * - Kind
+     - Action
+   * - HOME
+     - Writes entry ``atom_entry`` with the slot, coordinates and charge
+       (Write B). It waits until every pair still to issue that reads the
+       entry has issued, and no longer.
+   * - NEIGHBOR
+     - Pairs the atom with entries 0 to ``atom_pairs - 1``, one pair every
+       other cycle. Its share, the sum of ``-F`` over its pairs, returns once
+       after its last pair has updated. A record with ``atom_pairs`` = 0 is
+       dropped.
+   * - FLUSH
+     - After every earlier pair has updated, returns the partial force of
+       every valid entry (Read C) and clears its valid bit.
+
+Home register file
+~~~~~~~~~~~~~~~~~~
+
+``rse_home_rf`` holds 16 entries in flip-flops beside the first multipliers.
+It has no latch array and no timing exception on its paths. Its area and its
+worst slack per port are reported with every tile run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry field
+     - Bits
+     - Written by
+   * - Atom slot, x, y, z, charge
+     - 11 + 72 + 16
+     - Write B
+   * - Owner slot
+     - 11
+     - Write A
+   * - Partial force, three axes
+     - 72
+     - Write A
+   * - Valid
+     - 1
+     - Write A, Read C, reset
+
+That is 183 bits per entry and 2,928 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - Read A
+     - atom fields of home atom ``i`` at pair issue
+   * - Read B
+     - owner, valid and partial force of ``i`` at the update stage
+   * - Read C
+     - drain of a partial force to the return FIFO at FLUSH
+   * - Write A
+     - owner, valid and partial force of ``i``, with bypass of the previous
+       cycle's write
+   * - Write B
+     - atom fields of a new home atom
+
+Each pair carries the slot of its home atom down the pipeline. At the update
+stage, entry ``k`` is updated as follows:
+
+* When the entry is valid and its owner equals the pair's home slot, ``F`` is
+  added to the partial force.
+* Otherwise, a valid entry first emits its owner and partial force as a
+  return. The owner then becomes the pair's home slot, the partial force
+  becomes ``F`` and the entry is marked valid.
+
+The update, with its bypass, completes in one cycle. The owner compare
+replaces a generation bit, which cannot tell a home atom from the one two
+batches earlier (see the design review, DR-2 and DR-17). Because the atom fields and the owner are separate, a new home
+atom can be written through Write B while pairs of the old one are still in
+flight, and the home-cell switch needs no drain bubble. Reset clears every
+valid bit.
+
+Returns and issue credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update stage can produce two returns in one cycle (an emitted home force
+and a finished neighbor atom), and up to about 27 pairs are in flight, so
+every return goes through a return FIFO of 32 entries. At issue, a pair
+reserves one FIFO entry if it is the last pair of its neighbor atom, and one
+more if it is the first pair to reach its entry since that entry was written
+by a HOME record. A pair issues only when the FIFO's free entries, less those
+reserved by pairs in flight, cover its own reservation. The drain at FLUSH
+takes one free entry per valid home entry. A return held off by
+``force_ready`` therefore never stalls the update stage.
+
+The neighbor accumulator sums ``-F`` of the current neighbor atom, whose
+pairs reach the update stage in order, and hands the sum and the atom's slot
+to the FIFO after the last pair.
+
+``idle`` is high when no record is held, the pipeline is empty, the FIFO is
+empty and no entry is valid. It is therefore low from the first pair until
+the FLUSH has drained the tile.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``rse_axi_regs``
+     - AXI4-Lite slave in the AXI domain, start request, status
+   * - ``rse_core_ctrl``
+     - core ready level, run start, end of compute, counters, clear sweep
+   * - ``rse_load``, ``rse_unload``
+     - atom stream into the atom banks, force stream out of the force banks
+   * - ``rse_sequencer``
+     - cell starts, home-batch dispatch, neighbor streams, end-of-run flush
+   * - ``rse_atom_network``
+     - two atom buses, one per half of the array, with a small queue
+       in front of each tile
+   * - ``rse_return_network``
+     - two return buses, each merging six tiles round-robin, with a
+       queue in front of each bank
+   * - ``rse_force_bank``
+     - read, add and write back, one return every other cycle
+   * - ``rse_sram_256x128``, ``rse_clock_gate``, ``rse_reset_sync``
+     - wrappers of the SRAM, the clock gate cell and the reset synchronizer
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+The engine has 2,048 atom slots. Slot ``s`` lives in bank ``s mod 8`` at
+address ``s div 8``, in the atom bank and in the force bank of that number.
+Every memory is a ``fakeram_256x128`` behind ``rse_sram_256x128``, with one
+port and read data registered in the cycle after the access. The contents
+are undefined after power-up.
+
+The grid has ``nx``, ``ny`` and ``nz`` from 3 to 8 and at most 128 cells, and
+wraps periodically. Each cell holds 0 to 32 atoms, and the counts add up to
+at most 2,048. At start the sequencer forms each cell's first slot as a prefix
+sum over the counts.
+
+Sequencer
+~~~~~~~~~
+
+Home cells are dispatched largest first, with ties taken in index order. A
+cell is split into batches of up to 16 atoms in slot order, and each batch
+goes to one tile. For a batch of ``n`` atoms the sequencer sends:
+
+1. HOME records for its atoms, into entries 0 to ``n - 1``.
+2. NEIGHBOR records for its own atoms, where the atom at position ``p``
+   within the batch gets ``p`` pairs. The atom at position 0 is not sent.
+3. NEIGHBOR records with ``n`` pairs for the atoms of the later batches of
+   the same cell.
+4. NEIGHBOR records with ``n`` pairs for the atoms of each forward neighbor
+   cell, with periodic wrap.
+
+The forward neighbor offsets ``(dx, dy, dz)`` of the half shell are
+(1, 0, 0), (-1, 1, 0), (0, 1, 0), (1, 1, 0) and the nine offsets
+(dx, dy, 1) with dx and dy from -1 to 1. With at least 3 cells per axis every
+offset and its negative reach different cells, so each pair of neighboring
+cells is visited once.
+
+A tile gets its next batch while it streams the last neighbor cell of the
+current one, so that the switch leaves no gap. Largest-first order keeps the
+tail of the run short (DR-5). After a tile's last batch, and also for a tile
+that had none, the sequencer sends one FLUSH. ``seq_done`` rises when every
+record of the run, each FLUSH included, has been taken by its tile.
+
+End of compute
+~~~~~~~~~~~~~~
+
+The run has finished computing in the first cycle in which all of these
+hold: ``seq_done``, every tile ``idle``, both networks and every bank queue
+empty, and no force bank with a pending write. The unload starts after that
+cycle. A tile's ``idle`` alone is not enough, because its last returns can
+still be in a network queue.
+
+Force banks
+~~~~~~~~~~~
+
+Each bank takes one return every other cycle, with a read cycle and then a
+write cycle, because the SRAM has one port. It sign-extends the three 24-bit
+components and adds them into the 40-bit sums. When the next return hits the
+slot of the pending write, the bank adds to the forwarded value, so that two
+returns to one slot back to back are both counted. The bank holds its input
+queue with ``ret_ready`` low meanwhile. No SRAM sees a read and a write in one
+cycle.
+
+After the core reset ends, a clear sweep writes zero to every force bank word
+in 256 cycles, all banks in parallel. The load stream is not ready until the
+sweep is done. The unload reads every slot from 0 to ``N - 1`` in order and
+writes zero behind it, so the banks are clear for the next run. Consecutive
+slots lie in different banks, so the unload can send one record per cycle.
+
+Networks
+~~~~~~~~
+
+Each of the two atom buses carries one tagged atom per cycle from the eight
+atom banks to the six tiles of its half, and each of the two return buses
+carries one return per cycle from its six tiles to the bank queues. The
+four buses need about 800 wires across the centre of the logic band, where
+full crossbars would need about 2,300 (DR-12). For the sustained workload the
+average demand is about 0.5 atoms and 0.5 returns per cycle in all. Runs
+with very small cells need more atom records per pair than the buses carry,
+so they run below the peak, with the same results.
+
+Control and counters
+~~~~~~~~~~~~~~~~~~~~
+
+Start, done and configuration cross between ``axi_clk`` and ``clk`` as timed
+synchronous paths. Every control signal that crosses is a level held until
+the other side acknowledges it, because the AXI domain samples every other
+core edge and the core sees each AXI level on two edges. A one-cycle pulse
+never crosses. The configuration registers cannot change from a start request
+to the end of its run, so the core copies them without a handshake.
+
+* The core exports a ready level (out of reset, clear sweep finished, no run
+  or unload in progress) and a run level (from start to the end of the
+  unload).
+* The AXI side checks a start request against the ready level, BUSY and the
+  configuration, and refuses it or raises a request level.
+* The core takes the request on its next edge with the ready level high,
+  copies the configuration, pulses ``run_start`` and ``cfg_capture``, and
+  raises an acknowledge level. The request falls after the acknowledge, and
+  the acknowledge after the request.
+* The core also exports its synchronized reset, so that the AXI side can tell
+  a run that ended by a core reset (ABORTED) from one that finished (DONE).
+
+PAIRS, CYCLES and LOADED count in the core domain and are read through the
+register block. PAIRS adds the ``atom_pairs`` of every NEIGHBOR record
+dispatched. CYCLES counts from the start being taken to the end of compute.
+Both are cleared at start and hold their values from the end of compute.
+
+Throughput
+~~~~~~~~~~
+
+The throughput figure is PAIRS divided by CYCLES. The sustained bench run
+prints it as ``FIGURE pairs_per_cycle``, and the top's limits hold it to at
+least 5.4, which is 90% of the peak of 6. The sustained workload fills the
+engine with 128 cells of 12 to 16 atoms, which is about 338,000 pairs and
+60,000 cycles. The budget of losses against the peak is about 3% for the tail
+of the last cells, 2% for bus and bank conflicts and 1% for start-up and the
+final flush. Every bench run together must finish within 40 seconds in
+Verilator. If the sustained run does not fit, this document sets a smaller
+grid whose cell count divides evenly among the tiles (DR-15).
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` each pass through their own ``rse_reset_sync``,
+two flops in their own clock domain. Every other flop uses the synchronized
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
+Datapath registers have no reset. Valid bits and control state do. Every
+clock gate is enabled while its domain is in reset, because a synchronous
+reset reaches a flop only through its clock.
+
+Each reset must be held low for at least 16 cycles of its own clock. That
+covers the two synchronizer stages, any reset pipeline (the interface allows
+8 cycles for a reset to take hold), and at least one sample of every crossing
+level by the other domain, which needs two core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect inside
+   * - ``rst_n``
+     - Clears the tiles' valid bits, pipeline valids, FIFOs and neighbor
+       accumulators, the sequencer, both networks and their queues, the
+       force bank units, load and unload, the counters, the ready level and
+       the acknowledge. After release, the clear sweep runs for 256 cycles.
+       Atom bank contents are kept. The AXI domain keeps its registers. When
+       a run that it requested ends with the core held in reset, it sets
+       ABORTED.
+   * - ``axi_rst_n``
+     - Clears the registers, the W1C bits and the request level. The core
+       sees the request fall. A run already taken goes on, and the AXI side
+       reports neither DONE nor ABORTED for it, because it no longer knows of
+       it.
+
+The outcome of each reset at the ports, and of requests that meet a reset,
+is given in the interface description, sections Resets and Collisions.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``clk``
+     - 709 ps
+     - 20 ps
+     - 10 ps
+     - port ``clk``
+   * - ``axi_clk``
+     - 1,418 ps
+     - 40 ps
+     - 10 ps
+     - port ``axi_clk``, generated from ``clk`` divided by 2
+   * - both, shift mode
+     - 10 ns
+     - as above
+     - 10 ps
+     - tester clock on both ports
+
+``axi_clk`` is created as a generated clock of ``clk`` with a division by 2
+on its own port, and its rising edges align with every other ``clk`` edge.
+Every path between the two clocks is timed, and no clocks are asynchronous.
+In shift mode ``axi_clk`` is created on its port at 10 ns, because a divided
+clock would be 20 ns.
+
+Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. In functional
+mode the streams have 284 ps outside the block and AXI4-Lite with ``irq`` has
+710 ps. Every other port takes the streams' 284 ps, except the reset inputs
+behind their synchronizers. In shift mode every port has 2.0 ns outside the
+block.
+
+Both clock pins enter in the central gap of the south edge. Each clock's
+tree starts at the centre of the logic band and runs over placed trunk
+buffers in the band and the channels, with a bound on its skew.
+
+Insertion delay is at most 650 ps from the block pin to every flop and SRAM,
+and skew at most 120 ps across the hierarchy. The budget is 400 ps from the
+pin to a tile's clock pin and 250 ps inside the tile. The SRAM clock pins and
+the top's own flops are balanced to the tiles' flops. The ``axi_clk`` tree
+gets a placed delay trunk sized to the measured ``clk`` arrival, so that the
+registers on both sides of every crossing lie within 120 ps of each other
+(DR-6).
+
+Port registers have a lower limit as well. The neighboring units on the
+chip's clock spine are balanced to 650 ps, so a port register on a much
+earlier tree launches too soon for their hold checks. A tree at 480 ps fails
+hold at ``force_out`` by about 120 ps. Every register on a port path must
+therefore lie between 600 and 650 ps at SS, and the project's clock latency
+check holds the layout to that window.
+
+Floorplan
+---------
+
+Sizes in this section are plan estimates until the first synthesis gives
+the tile's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Tile
+     - 85 x 112 um
+     - about 6,500 um2 of cells at 68% utilization
+   * - Tile array
+     - 560 x 234 um
+     - 6 x 85 + 5 x 10 wide, 2 x 112 + 10 high, 10 um channels
+   * - SRAM
+     - 16.72 x 84.0 um
+     - ``fakeram_256x128``, pins on its left edge on M4
+   * - Bank slice
+     - 48.4 x 84.0 um
+     - atom bank (MY), channel of about 15 um, force bank (R0)
+   * - Slice rows
+     - 2 x 193.8 um
+     - four slices west and four east of a central gap of about 170 um
+   * - Logic band
+     - 560 x 55 um
+     - the height left, at least 50 um
+   * - Outline
+     - 560 x 373 um
+     - 3:2, height 234 + 55 + 84
+
+At these sizes the array fills the outline's width and leaves no east or
+west margin, so the outline grows by that margin when the first synthesis
+fixes it.
+
+The tiles form one array of six columns and two rows at the north, all in
+R0, with their signal pins on the south edge. A tile has about 282 signal
+pins, which take about 54 um of its 85 um south edge on M5 at four tracks
+(192 nm) apart. The home register file lies near the tile's south edge
+beside the distance and first multiply stages, so its wide read ports travel
+a short way.
+
+The logic band runs east to west under the array. It holds the sequencer,
+both networks and a pipeline register stage for each tile column. Top routes
+reach the north row of tiles on M7 over the south row and drop into the
+channel between the rows.
+
+The 16 SRAMs stand along the south edge as eight bank slices. In each slice
+the atom bank is mirrored (MY), so that its pins face the force bank's pins
+across the channel. The channel holds that bank's read, add and write logic
+and the hold buffers of its pins. The central gap holds the register block and
+the clock and reset entry.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``atom_in_*``, ``force_out_*``
+     - west, beside the band
+   * - ``s_axi_*``, ``irq``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - south, in the central gap
+   * - ``scan_*``
+     - north
+
+The 260 stream pins take about 25 um of the west edge on M4 at two tracks
+(96 nm) apart, inside the band's height.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - Tile
+     - M1 to M6
+     - straps up to M6, which are the tile's power pins
+   * - Top
+     - M1 to M7
+     - M5 straps across the SRAMs' M4 supply pins, mesh on M8 and M9
+
+The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
+bump sites of each rail no more than about 45 um apart, about 13 by 9 sites
+per rail over the outline (DR-14). Static IR drop is at most 2% per rail,
+split as 0.5% inside a tile and 1.5% in the top, because the drops of the
+two levels add. Each SRAM is counted at 3 mW. LVT is the main threshold
+flavor, and SLVT stays under 32% of cells at each level.
+
+Test
+----
+
+Every flop is a scan flop. The tile stitches its own 8 chains, and the top
+stitches its own flops into 8 ``clk`` chains and 2 ``axi_clk`` chains and
+links every tile chain to its own ``scan_in`` and ``scan_out`` bit. That makes
+``8 TILES + 10`` chains, numbered as in the interface description, section
+Scan. No chain mixes clocks, no chain holds more than about 2,000 flops, and
+no chain ends on a synchronizer's first stage.
+
+Every clock gate is an ICG behind ``rse_clock_gate``, and its test enable is
+``scan_en``, so the gates are open during shift. In shift mode ``scan_en`` is
+1 and both clock pins run at 10 ns.
