@@ -1,0 +1,38 @@
+rtl/common/rse_pkg.sv
+rtl/common/rse_clock_gate.sv
+rtl/common/rse_reset_sync.sv
+rtl/common/rse_sram_256x128.sv
+rtl/tile/rse_delay.sv
+rtl/tile/rse_distance.sv
+rtl/tile/rse_divide.sv
+rtl/tile/rse_erfc.sv
+rtl/tile/rse_exp.sv
+rtl/tile/rse_force_scale.sv
+rtl/tile/rse_force_update.sv
+rtl/tile/rse_home_rf.sv
+rtl/tile/rse_pair_fifo.sv
+rtl/tile/rse_pair_issue.sv
+rtl/tile/rse_pair_pipe.sv
+rtl/tile/rse_record_queue.sv
+rtl/tile/rse_return_fifo.sv
+rtl/tile/rse_rsqrt.sv
+rtl/tile/rse_scaled_distance.sv
+rtl/tile/rse_tile.sv
+rtl/top/rse_atom_bus.sv
+rtl/top/rse_atom_network.sv
+rtl/top/rse_axi_regs.sv
+rtl/top/rse_bank_queue.sv
+rtl/top/rse_cell_planner.sv
+rtl/top/rse_cell_scan.sv
+rtl/top/rse_core_ctrl.sv
+rtl/top/rse_fifo.sv
+rtl/top/rse_force_bank.sv
+rtl/top/rse_interconnect.sv
+rtl/top/rse_load.sv
+rtl/top/rse_return_bus.sv
+rtl/top/rse_return_network.sv
+rtl/top/rse_round_robin.sv
+rtl/top/rse_sequencer.sv
+rtl/top/rse_tile_walker.sv
+rtl/top/rse_unload.sv
+rtl/top/rse_top.sv
