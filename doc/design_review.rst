@@ -4,16 +4,33 @@ Solvang-RSE design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Findings DR-1
 to DR-15 come from that review, and DR-16 to DR-20 from a second review of the
-corrected plan. The specification includes every fix below. A bench run is
-named by its plusarg (``+test=NAME``). Status is planned until the covering
-run or check has been run.
+corrected plan. DR-21 and DR-22 are changes that the RTL made to the
+architecture, reviewed in the same way. The specification includes every fix
+below.
+
+A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
+bench case by its own name. These unit benches have run and pass:
+
+* the tile cases ``random``, ``home_16_12_16``, ``home_3_2_2``,
+  ``home_3_2_3``, ``backpressure_single``, ``backpressure_full``,
+  ``two_runs`` and ``throughput``,
+* the pair pipeline's test of 102,803 vectors against the model,
+* the sequencer's ``seq_pairs``, ``seq_edges``, ``seq_stalls``,
+  ``seq_reset``, ``seq_sustained`` and ``seq_six_tiles``, with a behavioural
+  tile,
+* the register block's and the force bank's benches.
+
+The top-level bench has not been run yet. In the status column, done means
+that every covering run or check has passed, unit pass means that the unit
+benches or the synthesis named have passed and the rest is planned, and
+planned means that nothing covering has run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 16 6
+   :widths: 6 30 8 28 20 8
 
    * - No.
-     - Failing case
+     - Failing case or reason
      - Severity
      - Fix or reason for none
      - Covered by
@@ -24,20 +41,21 @@ run or check has been run.
        produce two in one cycle. Stalling issue on ``force_ready`` alone loses
        them.
      - high
-     - Return FIFO of 32 entries per tile, and issue only when free entries
-       cover every return that the pairs in flight and the new pair can
-       produce.
-     - ``+test=stalls``, with one-atom and 16-atom home cells
-     - planned
+     - Return FIFO of 32 entries plus its output register (33 credits) per
+       tile, and issue only when free credits cover every return that the
+       pairs in flight and the new pair can produce.
+     - ``backpressure_single``, ``backpressure_full``, ``+test=stalls``
+     - unit pass
    * - DR-2
-     - Home cells of 16, 12 and 16 atoms on one tile: entry 13 is drained in
+     - Home cells of 16, 12 and 16 atoms on one tile. Entry 13 is drained in
        the second cell but keeps generation 0, and the third cell adds onto
        the first cell's partial. At reset every entry looks valid for slot 0.
      - high
      - Valid bit per entry, cleared by reset and by the drain. Later replaced
        by the owner compare of DR-17.
-     - ``+test=home_switch``, ``+test=reset_start``
-     - planned
+     - ``home_16_12_16``, ``+test=tail`` (batches 16, 12, 16),
+       ``+test=resets``
+     - unit pass
    * - DR-3
      - Each tile's last home cell has no successor, so about 168 atoms of a
        128-cell run unload without their home share, and done can rise with
@@ -45,18 +63,18 @@ run or check has been run.
      - medium
      - FLUSH record to every tile at the end of the run, and done only after
        the end of compute (see DR-18).
-     - every run compares all force records with the model,
-       ``+test=flush_tail``
-     - planned
+     - ``seq_pairs`` (a FLUSH to every tile), every bench run compares all
+       force records with the model, ``+test=tail``
+     - unit pass
    * - DR-4
      - Returns to slot 40 from two tiles in cycles c and c+1 need a read and
        a write of one single-port SRAM in the same cycle.
      - medium
      - One return every other cycle per bank, forwarding from the pending
        write, back-pressure to the return network.
-     - ``+test=same_slot``, assertion that no SRAM reads and writes in one
-       cycle
-     - planned
+     - force bank bench (back-to-back returns), ``+test=hotspot``, assertion
+       that no SRAM sees two requests in one cycle
+     - unit pass
    * - DR-5
      - 500 random fills of 128 cells, dispatched in index order, lost 6.9% at
        worst to the tail against 3% budgeted. With a drain gap at each switch
@@ -64,8 +82,9 @@ run or check has been run.
      - medium
      - Largest-first dispatch, next home batch given before the tile goes
        idle, no drain gap at the switch.
-     - ``+test=sustained``, ``FIGURE pairs_per_cycle`` at least 5.4
-     - planned
+     - ``seq_sustained`` (5.750 pairs per cycle with a behavioural tile),
+       ``+test=workload``, ``FIGURE pairs_per_cycle`` at least 5.4
+     - unit pass
    * - DR-6
      - Tile flops near 650 ps and a separate ``axi_clk`` tree near 150 ps
        leave a core-to-AXI path about 70 ps for its wire and need about
@@ -83,8 +102,9 @@ run or check has been run.
      - ``r^2`` clamped to 2^36, pair force binary point set so that every
        partial stays in 24 bits, bound asserted by the model (re-derived for
        447 terms in DR-16).
-     - ``+test=dense_cluster``, model assertion on every pair
-     - planned
+     - pair pipeline test, ``+test=arith`` (dense cluster at the clamp),
+       model assertion on every pair
+     - unit pass
    * - DR-8
      - Both resets end together, and a start at AXI cycle 10 reaches the core
        during its 256-cycle clear sweep. The run reads undefined banks or the
@@ -94,15 +114,16 @@ run or check has been run.
      - Core ready level, start as a level handshake refused with ERROR while
        not ready, ABORTED after a core reset, configuration copied at start,
        minimum reset lengths.
-     - ``+test=resets``
-     - planned
+     - register block bench (start during the sweep, each reset during a
+       run), ``+test=resets``, ``+test=crossing``
+     - unit pass
    * - DR-9
      - Tiles issue every other core cycle and the AXI domain samples even
        core edges only, so a tile issuing on odd edges is never counted.
      - medium
      - PAIRS and CYCLES counted in the core domain, held at the end of
        compute, read over AXI.
-     - every run compares both registers with the bench's count
+     - every bench run compares both registers with the bench's count
      - planned
    * - DR-10
      - A divided ``axi_clk`` in the shift SDC is 20 ns against the 10 ns
@@ -117,10 +138,15 @@ run or check has been run.
        register-file flops and about 2,700 flops in flight, so a tile is
        35,000 to 45,000 cells against 26,000 planned.
      - high
-     - Tile count kept at 12, growth goes into the tile's area and the
-       outline (about 560 by 373 um, tile about 85 by 112 um).
-     - cell counts of the first synthesis
-     - planned
+     - Tile count set at the first synthesis to the value from 12 to 16
+       nearest 337,000 cells, never below 12. Growth goes into the tile's
+       area and the outline, which the floorplan runs set. The plan's 560 by
+       373 um outline and 85 by 112 um tile are superseded estimates.
+     - first synthesis (SS, 709 ps, before scan), which gives 67,807 cells and
+       10,310 um2 a tile and 49,357 cells in the top's own logic, about
+       863,000 with 12 tiles, so ``TILES`` stays 12. At 68% the tile needs
+       about 15,200 um2.
+     - done
    * - DR-12
      - Full crossbars put about 2,280 wires across a 36 um band that has
        about 1,580 horizontal tracks.
@@ -133,10 +159,11 @@ run or check has been run.
      - Pair (j, 15) issues 30 cycles after atom j arrives and reaches the
        update stage at about 85 cycles, over the cap of 80.
      - low
-     - Latency counted from issue, at most 64 cycles to the partial-force
-       write.
-     - bench assertion on every pair
-     - planned
+     - Latency counted from issue. The tile takes 50 cycles from issue to the
+       partial-force write.
+     - RTL assertions of the cap and of the 50-cycle spacing, checked in
+       every tile case and bench run
+     - unit pass
    * - DR-14
      - At about 2 W/mm2 the top's 1.5% drop needs feed points of each rail
        about 45 um apart, and feeding every strap hides the drop.
@@ -160,18 +187,19 @@ run or check has been run.
      - Cell counts up to 32, cells dispatched as home batches of up to 16
        with the pairs between batches, bound re-derived for 447 terms
        (PAIR_FORCE_MAX = 18,766).
-     - ``+test=full_load``, model assertion on every pair
+     - ``+test=sizes`` (full subdomain, cells of 0 to 32), model assertion
+       on every pair
      - planned
    * - DR-17
-     - Home cells of 3, 2 and 2 atoms on one tile: entry 2 is not updated by
+     - Home cells of 3, 2 and 2 atoms on one tile. Entry 2 is not updated by
        the middle cell, so with a one-bit generation the third cell's first
        update matches and adds one atom's force onto another's.
      - high
      - Each entry holds the slot that owns its partial, and an update starts
        afresh unless the entry is valid and its owner equals the pair's home
        slot.
-     - ``+test=owner_alias``
-     - planned
+     - ``home_3_2_2``, ``home_3_2_3``
+     - done
    * - DR-18
      - A tile's ``idle`` does not show that its returns have reached the
        banks, so the unload can start with forces still in a network or bank
@@ -179,9 +207,9 @@ run or check has been run.
      - high
      - End of compute needs every tile flushed and idle with no valid entry,
        both networks and every bank queue empty, and no pending bank write.
-     - every run compares all force records with the model,
-       ``+test=flush_tail``
-     - planned
+     - sequencer bench checks ``net_empty`` in every cycle, every bench run
+       compares all force records with the model, ``+test=tail``
+     - unit pass
    * - DR-19
      - Clock latency was only capped, while the neighboring units are
        balanced to 650 ps. A tree at 480 ps fails hold at the ``force_out``
@@ -193,10 +221,41 @@ run or check has been run.
      - planned
    * - DR-20
      - The plan shares each multiplier between the two cycles of a pair. A
-       multiplier used in both cycles needs an operand multiplexer and a multiply with
-       its rounding in one cycle, which does not fit 709 ps at SS.
+       multiplier used in both cycles needs an operand multiplexer and a
+       multiply with its rounding in one cycle, which does not fit 709 ps at
+       SS.
      - medium
-     - Every product gets its own pipelined multiplier, and the area goes
-       into the tile outline.
-     - cell count of the first synthesis, placed timing of the tile
-     - planned
+     - Every product gets its own pipelined multiplier (41 a pair), and the
+       area goes into the tile outline.
+     - first synthesis (pair pipeline 53,287 of the tile's 67,807 cells),
+       pair pipeline test, placed timing of the tile
+     - unit pass
+   * - DR-21
+     - An update that emits an old home force and ends a neighbor atom makes
+       two returns in one cycle. The plan writes both into the return FIFO,
+       which then needs a second write port on 32 entries of 83 bits. With
+       one write a cycle, the second return must still leave before the next
+       update makes two more.
+     - low
+     - The update stage holds the home and the neighbor return in two
+       registers and writes the home return first. Updates come at least two
+       cycles apart and the drain starts after the last update, so neither
+       register is overwritten (asserted). The 33 credits are unchanged.
+     - ``backpressure_single``, ``backpressure_full``, ``random``,
+       ``two_runs``, RTL assertions on the return registers
+     - unit pass
+   * - DR-22
+     - The plan puts the Read B multiplexer over 16 entries, the owner
+       compare, the 24-bit adds and a bypass multiplexer from the previous
+       write in one cycle ahead of Write A. A Read B registered a cycle early
+       misses the previous write when two updates of one entry come in
+       consecutive cycles.
+     - medium
+     - Read B registered one cycle early from the pair FIFO head, with no
+       bypass path. Issue every other cycle and a fixed 50-cycle latency keep
+       Write A out of consecutive cycles (asserted), and the add and the
+       write complete in the update cycle. Write A shows -16 ps in synthesis
+       before repair.
+     - ``home_3_2_2``, ``home_3_2_3``, ``throughput``, ``random``, RTL
+       assertion on the Write A spacing, placed timing of the tile
+     - unit pass

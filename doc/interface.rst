@@ -113,15 +113,18 @@ Atom stream
      - bit 112 is the valid flag, stored, not used by the engine
 
 Record ``n`` taken after the core reset, or after the last start was taken, is
-written to slot ``n`` (``n`` counts from 0). LOADED shows how many records have
-been taken. The atoms of cell 0 come first, then those of cell 1 and so on, so
-the first slot of cell ``c`` is the sum of the counts of cells 0 to ``c - 1``.
+written to slot ``n`` (``n`` counts from 0). LOADED counts the records taken.
+The atoms of cell 0 come first, then those of cell 1 and so on, so the first
+slot of cell ``c`` is the sum of the counts of cells 0 to ``c - 1``.
 Keep ``atom_in_valid`` and ``atom_in_data`` stable until the record is taken.
 
-``atom_in_ready`` is high only while READY is set and fewer than 2,048 records
-have been taken. It is low while the core is in reset and during the clear
-sweep. It falls in the cycle after a start is taken, and stays low until the
-unload of that run has finished.
+``atom_in_ready`` is high only while READY is set, no start request is being
+handled and fewer than 2,048 records have been taken. It is low while the core
+is in reset and during the clear sweep. It falls within 3 ``axi_clk`` cycles of
+a START write taking effect and stays low while the core checks the request.
+After a refusal it rises again, and the load goes on at the next slot. After a
+taken request it stays low until the unload of that run has finished and the
+run's completion has reached the AXI side.
 
 The engine does not compare LOADED with the run's atom count. A slot that was
 not written since power-up holds an undefined record, so you must load every
@@ -278,10 +281,14 @@ implemented.
 
 The slave handles one write and one read at a time. A write address and its
 data can arrive in either order or together. The write takes effect on the
-edge at which the later of the two is accepted, and its response follows. A
-read returns the register as it is after any write that takes effect on the
-edge at which the read address is accepted, so a read and a write in the same
-cycle are ordered write first.
+``axi_clk`` edge after the later of the two is accepted, which is the edge on
+which ``s_axi_bvalid`` rises.
+
+A read and a write are in the same cycle when the read address handshake and
+the last handshake of the write (address or data) fall in the same
+``axi_clk`` cycle. The write then goes first, and the read returns the new
+value. A read whose address is accepted in a later cycle also returns the new
+value, and one accepted in an earlier cycle returns the old value.
 
 Byte strobes apply to every read-write register, and a W1C bit is cleared
 only when its byte strobe is set. Addresses outside the map read as zero and
@@ -359,7 +366,8 @@ Registers
      - LOADED
      - RO
      - 0
-     - [11:0] atom records taken since the core reset or the last start
+     - [11:0] atom records taken on the stream since the core reset or since
+       the last start was taken
    * - 0x100 to 0x17C
      - COUNT0 to COUNT31
      - RW
@@ -380,8 +388,8 @@ Unused bits read as zero. Cell ``c`` of the grid is at ``(cx, cy, cz)`` with
    * - IRQ_EN
      - enables ``irq``
    * - READY
-     - The core is out of reset, its clear sweep has finished, and no run or
-       unload is in progress.
+     - The core is out of reset, its clear sweep has finished, and no run,
+       unload or completion is in progress.
    * - BUSY
      - set from the start being taken until the unload of that run finishes
    * - DONE
@@ -389,7 +397,7 @@ Unused bits read as zero. Cell ``c`` of the grid is at ``(cx, cy, cz)`` with
    * - ERROR
      - set when a start request is refused
    * - ABORTED
-     - set when a run ends by a core reset
+     - set when a core reset ends a run before its DONE is set
 
 DONE, ERROR and ABORTED are cleared only by a W1C write or the AXI reset. A
 start does not clear them. READY, BUSY, PAIRS, CYCLES and LOADED show state
@@ -398,8 +406,11 @@ value is that of the core reset.
 
 PAIRS and CYCLES are cleared when a start is taken, count during the run and
 hold their values from the end of compute until the next start is taken.
-PAIRS ends at the count given under `Pairs and forces`_. CYCLES counts the
-``clk`` cycles from the start being taken to the end of compute. It is less
+PAIRS ends at the count given under `Pairs and forces`_. During a run it can
+read 4,096 below the running count for one cycle at a time, so only its final
+value is exact. CYCLES counts the ``clk`` cycles from the cycle in which the
+core takes the start to the cycle in which it detects the end of compute, both
+included. When the core is ready at the START write, CYCLES is 40 to 50 less
 than the number of ``clk`` cycles from the START write taking effect to the
 first record offered on the force stream.
 
@@ -412,12 +423,15 @@ valid when nx, ny and nz each lie from 3 to 8, ``nx ny nz`` is at most 128,
 every cell count of the grid is at most 32, and the counts add up to at most
 2,048. A taken request clears START and sets BUSY, and the core copies the
 configuration. A request made while READY is clear or BUSY is set, or with an
-invalid configuration, is refused: START clears, ERROR is set and nothing else
-changes.
+invalid configuration, is refused. START then clears and ERROR is set. A
+load that the request held off goes on at the next slot.
 
-Every request is taken or refused within 8 ``axi_clk`` cycles of the START
-write taking effect. BUSY clears and DONE is set within 8 ``axi_clk`` cycles
-of the last force record being taken.
+A request is taken or refused within 24 ``axi_clk`` cycles of the START write
+taking effect. A ready core first checks the configuration for 36 ``clk``
+cycles, while a core that is not ready refuses within 8 ``axi_clk`` cycles. A
+request that is pending while the core is in reset is refused once the reset
+ends. BUSY clears and DONE is set within 8 ``axi_clk`` cycles of the last
+force record being taken.
 
 Resets
 ------
@@ -431,16 +445,18 @@ Resets
      - The core stops. Pairs, returns and stream transfers in flight are
        lost, ``atom_in_ready`` and ``force_out_valid`` go low, and the force
        banks are cleared by a sweep of 256 cycles after the reset ends. A run
-       in progress, including its unload, shows as BUSY clear and ABORTED
-       set. Atom records already loaded are kept in the atom banks, but the
-       load restarts at slot 0. The registers of the AXI domain keep their
-       values.
+       whose DONE is not yet set, including one in its unload, shows as BUSY
+       clear and ABORTED set. A START still pending is refused with ERROR once
+       the reset ends. Atom records already loaded are kept in the atom banks,
+       but the load restarts at slot 0. The registers of the AXI domain keep
+       their values.
    * - ``axi_rst_n`` low
      - Every read-write register and every W1C bit returns to its reset
-       value, and a pending start is dropped. A run already taken continues
-       with its copied configuration and unloads as usual. After the reset,
-       BUSY shows the state of the core, and neither DONE nor ABORTED is set
-       for a run that was taken before the reset.
+       value, and a pending start is dropped, also while the core checks it.
+       A run already taken continues with its copied configuration and
+       unloads as usual. After the reset, BUSY shows the state of the core,
+       and neither DONE nor ABORTED is set for a run that was taken before
+       the reset.
    * - both low
      - Both of the above. After both have ended, no run is in progress and
        every register reads its reset value.
@@ -458,37 +474,46 @@ Collisions
 
    * - Case
      - Outcome
-   * - AXI read and write of one register on the same edge
-     - The write comes first, and the read returns the new value.
+   * - AXI read and write of one register in the same cycle, as defined
+       under `AXI4-Lite`_
+     - The write goes first, and the read returns the new value.
    * - Write of START and write of a configuration register together
      - They cannot take effect on the same edge, because the slave handles
        one write at a time. A configuration write that takes effect before
        the START write is used by the run. One that takes effect while START
        reads 1 or BUSY is set is ignored with SLVERR.
    * - START while atoms are loading
-     - The request is handled as usual. A taken run uses the records taken up
-       to and including the cycle in which the core takes the start.
-       ``atom_in_ready`` falls in the next cycle, and a record still waiting
-       is taken after the unload, into slot 0. Finish the load before you
-       write START.
+     - The request is handled as usual. ``atom_in_ready`` falls within 3
+       ``axi_clk`` cycles of the START write taking effect, and a taken run
+       uses every record taken before that. A record still waiting is taken
+       after the unload, into slot 0. After a refusal the load goes on at the
+       next slot. Finish the load before you write START.
    * - START while a run or its unload is in progress
      - Refused, ERROR set. The run is not affected.
-   * - START during the clear sweep or the core reset
+   * - START during the clear sweep
      - Refused, ERROR set.
    * - START in the first cycle after ``axi_rst_n`` ends (alone or with
        ``rst_n``)
      - Refused, ERROR set, because GRID holds its reset value.
    * - START in the first cycle after ``rst_n`` alone ends
      - Refused, ERROR set, because the core is in its clear sweep.
-   * - START pending when ``rst_n`` takes hold
-     - Either the core took it first (BUSY is set, then ABORTED) or it is
-       refused (ERROR). Exactly one of ERROR and ABORTED is set.
+   * - START pending when ``rst_n`` takes hold, or written during the core
+       reset
+     - If the AXI side has already seen it taken, BUSY is set and then
+       ABORTED. Otherwise START stays 1 through the reset, and the request is
+       refused with ERROR once the reset ends. Exactly one of ERROR and
+       ABORTED is set.
    * - START pending when ``axi_rst_n`` takes hold
      - Dropped, unless the core had already taken it. In that case the run
        goes on, BUSY shows it, and it sets neither DONE nor ABORTED.
    * - Write of 1 to START while START reads 1
      - No further effect. The pending request stands.
-   * - W1C write of STATUS on the edge at which DONE, ERROR or ABORTED is set
+   * - Write of 1 to START that takes effect in the cycle in which the
+       previous request is taken or refused
+     - A new request. START stays 1, and the new request is handled as usual
+       (refused with ERROR if the previous one was taken).
+   * - W1C write of STATUS in the same ``axi_clk`` cycle as the event that
+       sets DONE, ERROR or ABORTED
      - The set wins, and the bit stays set.
    * - Two returns to one slot back to back, from one tile or two
      - Both are added. The force bank forwards its pending write to the
@@ -504,12 +529,15 @@ Collisions
    * - ``rst_n`` during the unload
      - The unload stops. Records already taken stand, the rest are lost.
        BUSY clears and ABORTED is set.
+   * - ``rst_n`` after the last force record is taken, before DONE is set
+     - ABORTED is set and DONE is not, although every record was sent.
    * - ``axi_rst_n`` during a run
      - The run completes and unloads as usual. DONE is not set for it.
    * - Configuration write during the core reset or the clear sweep
      - Accepted as usual, because the registers live in the AXI domain.
    * - Read of PAIRS or CYCLES during a run
-     - Returns the running count at some core edge near the read.
+     - Returns the running count at some core edge near the read. PAIRS can
+       also return that count less 4,096.
 
 Scan
 ----

@@ -42,12 +42,18 @@ Levels
      - 1
      - the delivered macro, with the tiles as macros
 
-``TILES`` is set in ``rse_pkg`` and the RTL accepts 6 to 16. Throughput is
-half a candidate pair per tile and cycle, so 12 tiles give the peak of 6
-pairs per cycle, of which the sustained target of 5.4 is 90%. With fewer
-tiles the planned losses leave the target out of reach. The count is
-confirmed at the first synthesis. Tile growth goes into the tile's area and the outline,
-not into fewer units.
+``TILES`` is set in ``rse_pkg``. The sequencer and the networks accept any
+even count from 6 to 16, while the top's scan ports are sized for 12 tiles
+and must be widened with the count. Throughput is half a candidate pair per
+tile and cycle, so 12 tiles give the peak of 6 pairs per cycle, of which the
+sustained target of 5.4 is 90%. With fewer tiles the planned losses leave the
+target out of reach.
+
+The count is the value from 12 to 16 that brings the block nearest the
+requirements' 337,000 cells, and it never goes below 12. The first synthesis
+puts 12 tiles and the top at about 863,000 cells, above that estimate at
+every allowed count, so ``TILES`` stays 12 (DR-11). The growth goes into the
+tile's area and the outline, not into fewer units.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -64,15 +70,77 @@ not into fewer units.
      - 35,000 to 45,000
      - about 30,000
      - 450,000 to 570,000
-   * - Measured at first synthesis
-     - not yet measured
-     - not yet measured
-     - not yet measured
+   * - First synthesis
+     - 67,807
+     - 49,357
+     - about 863,000 with 12 tiles
 
 The review estimate counts the products of one pair, 2,928 register-file
 flops, about 2,700 flops of pairs in flight and the return FIFO. It assumed
-that each multiplier serves both cycles of a pair, and the tile now gives
-each product its own (see `Pipeline`_).
+that each multiplier serves both cycles of a pair. The tile as built gives
+each of its 41 products a multiplier of its own, and about 5,400 of its
+pipeline flops are delay lines (see `Pipeline`_), which is most of the
+difference.
+
+The first synthesis is a trial synthesis of ``rse_tile`` and of ``rse_top``
+with the tile as a black box, at SS and 709 ps, with LVT and SLVT cells,
+registers kept and plain flops before scan insertion. Scan insertion and
+timing repair add to these figures. Placed counts come from the layout runs
+and are not given here.
+
+.. list-table:: First synthesis, SS, 709 ps, before scan
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``rse_tile``
+     - 67,807
+     - 16,310
+     - 10,310
+   * - ``rse_pair_pipe``
+     - 53,287
+     - 9,076
+     - 7,339
+   * - ``rse_home_rf``
+     - 5,558
+     - 3,012
+     - 1,210.8
+   * - ``rse_return_fifo``
+     - 4,381
+     - \-
+     - \-
+   * - ``rse_top``, own logic and SRAMs
+     - 49,357
+     - 14,752
+     - 30,085, of which the 16 SRAMs take 22,015
+   * - ``rse_interconnect``
+     - 25,383
+     - 8,439
+     - \-
+   * - ``rse_force_bank``, eight together
+     - 15,112
+     - \-
+     - \-
+   * - ``rse_axi_regs``
+     - 5,731
+     - \-
+     - \-
+   * - ``rse_core_ctrl``
+     - 3,066
+     - \-
+     - \-
+   * - ``rse_unload``
+     - 1,153
+     - \-
+     - \-
+   * - ``rse_load``
+     - 725
+     - \-
+     - \-
+
+SLVT cells are 10.6% of the tile's cells, against the cap of 32%.
 
 Data formats
 ------------
@@ -302,7 +370,10 @@ Step  Operation                                   Operands                    Ro
 ====  ==========================================  ==========================  ================  ===================
 
 In step 3 the product ``tp y`` (F35, at most 36 bits) and the shifted
-``EWALD_K`` (at most 40 bits) are added at full width and rounded once. ``b``
+``EWALD_K`` (at most 40 bits) are added at full width and rounded once. The
+RTL rounds ``tp y`` by ``e`` first and then adds ``2 EWALD_K``, which gives
+the same ``b`` because ``EWALD_K 2^(e + 1)`` is an even multiple of the
+rounding step. ``b``
 is ``erfc(a r) / (E r) + K`` in F11 per box edge, so ``b E`` is the bracket of
 the force law. ``w`` then holds ``qi qj b E / m``, and step 7 applies
 ``d / r^2 = d 2^(48 - 2e) / m`` together with the division by 32.
@@ -443,52 +514,75 @@ Pipeline
 --------
 
 Each tile holds one ``rse_pair_pipe``, which is fully pipelined and can take a
-pair every cycle, although the tile issues one every other cycle. Every
-product has its own pipelined multiplier. Sharing a multiplier between the two
-cycles of a pair would need an operand multiplexer and a multiply with its
-rounding in one cycle, which does not fit 709 ps at SS. A pair has 41
-products, of which 4 are by constants.
+pair every cycle, although the tile issues one every other cycle. A pair has
+41 products, of which 4 are by constants, and every product has a multiplier
+of its own. Sharing a multiplier between the two cycles of a pair would need
+an operand multiplexer and a multiply with its rounding in one cycle, which
+does not fit 709 ps at SS (DR-20).
 
-.. list-table:: Latency, first budget
+Each multiply has its own stage, which registers the full-width product. The
+rounding and the addition that follows take the next stage. When a rounded
+value feeds another multiply, the multiply takes the value's floor, and the
+round-up bit adds the other operand once more as an extra partial-product
+row. That is exact, and it keeps the rounding carry out of the multiplier's
+input. The sticky bit of each rounding is formed beside the product from the
+operands' trailing zeros.
+
+.. list-table:: Latency
    :header-rows: 1
 
    * - Step
      - Unit
+     - Arithmetic steps
      - Cycles
-   * - Input register, issue, Read A
+   * - Issue, Read A registered
      - ``rse_pair_issue``
-     - 2
-   * - Minimum image, squares, ``r^2``
+     - \-
+     - 1
+   * - Minimum image, ``r^2``, cutoff test, normalize
      - ``rse_distance``
+     - Distance, Normalize
      - 4
-   * - Cutoff test, normalize, ``1/r``
+   * - ``1/sqrt(m)``
      - ``rse_rsqrt``
-     - 14
-   * - ``t`` beside ``exp(-a^2 r^2)``
+     - Reciprocal square root
+     - 12
+   * - ``s``, ``x`` and ``yy``
+     - ``rse_scaled_distance``
+     - Scaled distance, Force scale step 1
+     - 3
+   * - ``t`` beside ``exp(-x^2)``
      - ``rse_divide``, ``rse_exp``
+     - Divide (14), Exponential (13)
      - 14
    * - ``erfc`` polynomial
      - ``rse_erfc``
-     - 12
+     - erfc polynomial
+     - 9
    * - Force scale and components
      - ``rse_force_scale``
-     - 8
-   * - Update of the home entry and the neighbor accumulator
-     - ``rse_force_update``
-     - 1
-   * - Total
+     - Force scale steps 2 to 8
+     - 7
+   * - Total, issue to update
      -
-     - 55
-   * - Measured at first synthesis
      -
-     - not yet measured
+     - 50
 
-A pair enters the tile at issue. From issue to the write of its partial force
-it must take at most 64 cycles, and the cap is 80. The bench asserts this for
-every pair. A neighbor atom can wait up to 30 cycles in the input register
-while it is paired with 16 home atoms, which is why the count starts at issue
-and not at the atom's arrival. The latency of ``rse_pair_pipe`` alone is
-``rse_pkg::PAIR_PIPE_LATENCY``.
+The pipeline alone takes ``rse_pkg::PAIR_PIPE_LATENCY`` = 49 cycles, and
+``rse_pair_pipe`` stops elaboration when its unit latencies add up to another
+value. A pair enters the tile at issue. Its update (``rse_force_update``)
+takes the force in the cycle in which it leaves the pipeline, 50 cycles after
+issue, and writes the partial force at the end of that cycle. The cap is 80
+cycles. The tile's RTL asserts the cap and that every Write A comes exactly
+50 cycles after its issue. A neighbor atom can wait up to 30 cycles in the
+input register while it is paired with 16 home atoms, which is why the count
+starts at issue and not at the atom's arrival (DR-13).
+
+Operands that are needed late travel beside the units in delay lines (the
+displacement, both charges, ``y``, ``yy`` and the exponential). In the
+first synthesis about 5,400 of the pipeline's 9,076 flops are delay lines,
+of which 2,888 carry the displacement, 1,344 the charges and 828 ``y`` and
+``yy`` (``1/r`` and ``1/r^2`` in scaled form).
 
 Tile
 ----
@@ -549,6 +643,11 @@ Tile
      - 1
      - nothing held, in flight or stored
 
+The tile registers ``rst_n`` once at its boundary, so that the reset tree
+inside has a whole cycle. ``atom_ready`` comes from a flop in front of a
+queue of two records, and ``force_valid`` and the return record come from the
+return FIFO's output register. ``cfg_capture`` is the top's ``run_start``.
+
 .. list-table:: Record kinds
    :header-rows: 1
 
@@ -556,23 +655,34 @@ Tile
      - Action
    * - HOME
      - Writes entry ``atom_entry`` with the slot, coordinates and charge
-       (Write B). It waits until every pair still to issue that reads the
-       entry has issued, and no longer.
+       (Write B). The write happens in the cycle in which the last pair that
+       reads the entry issues, or at once when no pair still to issue reads
+       it.
    * - NEIGHBOR
      - Pairs the atom with entries 0 to ``atom_pairs - 1``, one pair every
        other cycle. Its share, the sum of ``-F`` over its pairs, returns once
        after its last pair has updated. A record with ``atom_pairs`` = 0 is
-       dropped.
+       dropped without a return.
    * - FLUSH
-     - After every earlier pair has updated, returns the partial force of
-       every valid entry (Read C) and clears its valid bit.
+     - After every earlier pair has updated, steps through entries 0 to 15
+       (Read C), returns the partial force of every valid entry and clears
+       its valid bit.
+   * - 3
+     - Dropped. The RTL asserts that it never arrives.
+
+Records are handled in order. The next NEIGHBOR record is loaded in the cycle
+after the last pair of the current one issues, so a run of neighbor atoms
+issues with no gap. HOME records of a new batch follow the issue of the old
+neighbor atom's pairs entry by entry. When the new batch has more atoms than
+that neighbor atom had pairs, each extra atom costs one cycle.
 
 Home register file
 ~~~~~~~~~~~~~~~~~~
 
 ``rse_home_rf`` holds 16 entries in flip-flops beside the first multipliers.
-It has no latch array and no timing exception on its paths. Its area and its
-worst slack per port are reported with every tile run.
+It has no latch array and no timing exception on its paths. Each entry has two
+clock gates, one for the atom fields and one for the force group, which makes
+32 in all.
 
 .. list-table::
    :header-rows: 1
@@ -593,24 +703,37 @@ worst slack per port are reported with every tile run.
      - 1
      - Write A, Read C, reset
 
-That is 183 bits per entry and 2,928 flops in all.
+That is 183 bits per entry and 2,928 flops in all. With the 84 flops of the
+Read B register, the first synthesis counts 3,012 flops, 5,558 cells and
+1,210.8 um2 for the register file.
 
-.. list-table::
+.. list-table:: Ports and slack
    :header-rows: 1
 
    * - Port
      - Use
+     - Slack (ps)
    * - Read A
-     - atom fields of home atom ``i`` at pair issue
+     - atom fields of home atom ``i`` at pair issue, registered before the
+       first stage
+     - +509
    * - Read B
-     - owner, valid and partial force of ``i`` at the update stage
+     - owner, valid and partial force of ``i``, registered in the cycle
+       before the update
+     - +495
    * - Read C
-     - drain of a partial force to the return FIFO at FLUSH
+     - partial force of an entry at FLUSH
+     - +81
    * - Write A
-     - owner, valid and partial force of ``i``, with bypass of the previous
-       cycle's write
+     - owner, valid and partial force of ``i`` at the update
+     - -16
    * - Write B
      - atom fields of a new home atom
+     - +19
+
+The slacks are estimates from synthesis's report before repair, with ideal
+clocks and wire loads from fan-out, and they are pessimistic. The placed
+slack of each port comes from the tile's layout runs.
 
 Each pair carries the slot of its home atom down the pipeline. At the update
 stage, entry ``k`` is updated as follows:
@@ -621,33 +744,58 @@ stage, entry ``k`` is updated as follows:
   return. The owner then becomes the pair's home slot, the partial force
   becomes ``F`` and the entry is marked valid.
 
-The update, with its bypass, completes in one cycle. The owner compare
-replaces a generation bit, which cannot tell a home atom from the one two
-batches earlier (see the design review, DR-2 and DR-17). Because the atom fields and the owner are separate, a new home
-atom can be written through Write B while pairs of the old one are still in
-flight, and the home-cell switch needs no drain bubble. Reset clears every
-valid bit.
+The owner compare replaces a generation bit, which cannot tell a home atom
+from the one two batches earlier (see the design review, DR-2 and DR-17).
+Because the atom fields and the owner are separate, a new home atom can be
+written through Write B while pairs of the old one are still in flight, and
+the home-cell switch needs no drain bubble. Reset clears every valid bit.
+
+The partial-force update, with its bypass, must complete in one cycle. The
+update adds ``F`` to the value read through Read B and writes the sum through
+Write A, and the add and the write both fall in the update cycle. Read B is
+registered one cycle early, from the entry number at the head of the pair
+FIFO (see below), and has no bypass path. None is needed. Pairs issue at most
+every other cycle and all take the same 50 cycles, so Write A never happens in
+two consecutive cycles, and the previous update is already in the entry when
+the next one reads it. The RTL asserts that spacing, and that
+each Write A goes to the entry that Read B read in the cycle before.
 
 Returns and issue credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The update stage can produce two returns in one cycle (an emitted home force
-and a finished neighbor atom), and up to about 27 pairs are in flight, so
-every return goes through a return FIFO of 32 entries. At issue, a pair
-reserves one FIFO entry if it is the last pair of its neighbor atom, and one
-more if it is the first pair to reach its entry since that entry was written
-by a HOME record. A pair issues only when the FIFO's free entries, less those
-reserved by pairs in flight, cover its own reservation. The drain at FLUSH
-takes one free entry per valid home entry. A return held off by
-``force_ready`` therefore never stalls the update stage.
+and a finished neighbor atom). It holds them in two registers and writes the
+home return into the return FIFO first, one write a cycle. Updates come at
+least two cycles apart, and the drain at FLUSH starts only after the last
+update, so both registers are free again before the next update can fill
+them. The RTL asserts that no pending return is overwritten. The FIFO holds 32
+returns plus its output register, which gives 33 credits.
 
-The neighbor accumulator sums ``-F`` of the current neighbor atom, whose
-pairs reach the update stage in order, and hands the sum and the atom's slot
-to the FIFO after the last pair.
+A pair issues only when the free credits cover its reservation, which is:
 
-``idle`` is high when no record is held, the pipeline is empty, the FIFO is
-empty and no entry is valid. It is therefore low from the first pair until
-the FLUSH has drained the tile.
+* one credit when its entry has been written by a HOME record since that
+  entry's last issue, because its update may emit the older owner's force,
+* one more when it is the last pair of its neighbor atom.
+
+The update gives back the credits that it reserved and did not use. A drain
+step on a valid entry reserves one credit. A credit is freed when its return
+leaves the tile on ``force_``. A return held off by ``force_ready`` therefore
+never stalls the update stage.
+
+The entry, home slot, neighbor slot and credit flag of each pair travel in a
+pair FIFO of 25 entries beside the pipeline, enough for the 25 pairs that can
+be in flight over 50 cycles. The pipeline's own tag carries only the
+last-pair flag.
+
+The neighbor accumulator sums ``-F`` of the current neighbor atom, whose pairs
+reach the update stage in order. It restarts on the pair with entry 0 and
+hands the sum and the atom's slot to the return registers after the last
+pair.
+
+``idle`` is registered. It is high when no record is held or being taken, no
+pair is in flight, no return is pending or in the FIFO and no entry is valid.
+It falls in the cycle after a record is taken and stays low until the FLUSH
+has drained the tile.
 
 Top
 ---
@@ -660,9 +808,12 @@ Top
    * - ``rse_axi_regs``
      - AXI4-Lite slave in the AXI domain, start request, status
    * - ``rse_core_ctrl``
-     - core ready level, run start, end of compute, counters, clear sweep
+     - core ready level, configuration check and copy, run start, end of
+       compute, counters, clear sweep
    * - ``rse_load``, ``rse_unload``
      - atom stream into the atom banks, force stream out of the force banks
+   * - ``rse_interconnect``
+     - the sequencer and both networks under one boundary
    * - ``rse_sequencer``
      - cell starts, home-batch dispatch, neighbor streams, end-of-run flush
    * - ``rse_atom_network``
@@ -687,14 +838,20 @@ are undefined after power-up.
 
 The grid has ``nx``, ``ny`` and ``nz`` from 3 to 8 and at most 128 cells, and
 wraps periodically. Each cell holds 0 to 32 atoms, and the counts add up to
-at most 2,048. At start the sequencer forms each cell's first slot as a prefix
-sum over the counts.
+at most 2,048.
 
 Sequencer
 ~~~~~~~~~
 
-Home cells are dispatched largest first, with ties taken in index order. A
-cell is split into batches of up to 16 atoms in slot order, and each batch
+At ``run_start`` the sequencer forms the first slot of every cell with a
+prefix sum over the counts, two cells a cycle (64 cycles), and notes on the
+way which cell sizes occur. Home cells are dispatched largest first, with ties
+taken in index order. No sort hardware is needed for that, because the
+sequencer scans the grid once for each cell size that occurs, from the
+largest down. The first record reaches a tile about 90 cycles after
+``run_start``.
+
+A cell is split into batches of up to 16 atoms in slot order, and each batch
 goes to one tile. For a batch of ``n`` atoms the sequencer sends:
 
 1. HOME records for its atoms, into entries 0 to ``n - 1``.
@@ -722,34 +879,57 @@ End of compute
 
 The run has finished computing in the first cycle in which all of these
 hold: ``seq_done``, every tile ``idle``, both networks and every bank queue
-empty, and no force bank with a pending write. The unload starts after that
-cycle. A tile's ``idle`` alone is not enough, because its last returns can
-still be in a network queue.
+empty, and no force bank with a pending write. A tile's ``idle`` alone is not
+enough, because its last returns can still be in a network queue. The core
+registers these conditions, so it detects the end of compute about two cycles
+after the last bank write. It ignores them in the first four cycles of a run,
+while ``seq_done`` can still show the previous run. The unload starts in the
+next cycle, and the first force record is offered about six cycles after
+that.
 
 Force banks
 ~~~~~~~~~~~
 
-Each bank takes one return every other cycle, with a read cycle and then a
-write cycle, because the SRAM has one port. It sign-extends the three 24-bit
-components and adds them into the 40-bit sums. When the next return hits the
-slot of the pending write, the bank adds to the forwarded value, so that two
-returns to one slot back to back are both counted. The bank holds its input
-queue with ``ret_ready`` low meanwhile. No SRAM sees a read and a write in one
-cycle.
+Each bank takes one return every other cycle, because the SRAM has one
+port. A return passes through read, data, add and write stages, and the reads
+and writes of successive returns alternate on the port. The bank sign-extends
+the three 24-bit components and adds them into the 40-bit sums. ``ret_ready``
+is registered and stays low in the cycle after a return is taken.
+
+A read comes one cycle before the write of the previous return. When both hit
+one word, the read data is stale, and the bank takes the base of the sum from
+the pending write instead, so two returns to one slot back to back are both
+counted. Every later return reads the written word. The RTL asserts that no
+force bank SRAM sees two requests in one cycle, and that the load and the
+sequencer never use one atom bank port in the same cycle.
 
 After the core reset ends, a clear sweep writes zero to every force bank word
 in 256 cycles, all banks in parallel. The load stream is not ready until the
 sweep is done. The unload reads every slot from 0 to ``N - 1`` in order and
-writes zero behind it, so the banks are clear for the next run. Consecutive
-slots lie in different banks, so the unload can send one record per cycle.
+writes zero into each word in the cycle after its read, so the banks are
+clear for the next run. Consecutive slots lie in different banks, so the
+unload sends one record per cycle.
 
 Networks
 ~~~~~~~~
 
-Each of the two atom buses carries one tagged atom per cycle from the eight
-atom banks to the six tiles of its half, and each of the two return buses
-carries one return per cycle from its six tiles to the bank queues. The
-four buses need about 800 wires across the centre of the logic band, where
+``rse_interconnect`` holds the sequencer and both networks. Each half of the
+array has one atom bus, which reads one atom a cycle from the eight atom
+banks for its six tiles. The record passes a column register where the bus
+reaches each tile column and waits in a queue of two records in front of its
+tile. When both buses ask one bank in the same cycle, one of them waits a
+cycle, and the priority alternates after each conflict. A FLUSH record reads
+no bank.
+
+Each half also has one return bus. It holds one return in front of each of
+its six tiles, picks one of them a cycle round-robin, and writes it into the
+queue of its force bank. A bank queue has two entries, one for each bus, and
+a bus sends a return only while its entry in that bank's queue is free.
+``net_empty`` is exact in every cycle. It is formed from the valid bits and
+counts of every stage and queue of both networks, with no path from an input
+port.
+
+The four buses need about 800 wires across the centre of the logic band, where
 full crossbars would need about 2,300 (DR-12). For the sustained workload the
 average demand is about 0.5 atoms and 0.5 returns per cycle in all. Runs
 with very small cells need more atom records per pair than the buses carry,
@@ -765,22 +945,43 @@ core edge and the core sees each AXI level on two edges. A one-cycle pulse
 never crosses. The configuration registers cannot change from a start request
 to the end of its run, so the core copies them without a handshake.
 
-* The core exports a ready level (out of reset, clear sweep finished, no run
-  or unload in progress) and a run level (from start to the end of the
-  unload).
-* The AXI side checks a start request against the ready level, BUSY and the
-  configuration, and refuses it or raises a request level.
-* The core takes the request on its next edge with the ready level high,
-  copies the configuration, pulses ``run_start`` and ``cfg_capture``, and
-  raises an acknowledge level. The request falls after the acknowledge, and
-  the acknowledge after the request.
-* The core also exports its synchronized reset, so that the AXI side can tell
-  a run that ended by a core reset (ABORTED) from one that finished (DONE).
+Start is a four-phase handshake between a request level from the AXI side
+and an acknowledge level from the core, which carries a taken flag. The
+request falls after the acknowledge, and the acknowledge after the request.
+Completion is a second four-phase handshake, with a done request from the
+core and an acknowledge from the AXI side.
+
+* A write of 1 to START raises the request level, also when it takes effect
+  in the cycle in which the previous request settles.
+* The core refuses the request at once unless it is idle, which means out of
+  reset, clear sweep finished, and no run, unload or completion in progress.
+* An idle core stops the load and checks and copies the configuration in 36
+  cycles, four cells a cycle. It then refuses the request if the
+  configuration is invalid, and the load goes on, or takes it. A taken
+  request pulses ``run_start``, which is also every tile's ``cfg_capture``.
+* The core holds its busy level from the take to the end of the unload, and
+  then its done request until the AXI side acknowledges it.
+* The AXI side marks a run as its own when it sees it taken. It sets DONE on
+  the done request of its own run, and ABORTED when the busy level and the
+  done request of its own run are both low before a done request was seen.
+  Only a core reset can cause that, so a core reset before DONE is visible
+  shows as ABORTED.
+* An AXI reset clears the mark, so a run taken before an AXI reset finishes,
+  and its done request is acknowledged, without setting DONE.
+
+A START that is pending when a core reset takes hold stays pending through the
+reset. The core refuses it once the reset ends, because it is then in its
+clear sweep.
 
 PAIRS, CYCLES and LOADED count in the core domain and are read through the
-register block. PAIRS adds the ``atom_pairs`` of every NEIGHBOR record
-dispatched. CYCLES counts from the start being taken to the end of compute.
-Both are cleared at start and hold their values from the end of compute.
+register block. PAIRS copies the sequencer's count, the sum of ``atom_pairs``
+over the NEIGHBOR records taken by the atom network. The upper 20 bits of that
+count take the carry of the lower 12 one cycle late, to keep the adder short,
+so during a run PAIRS can read 4,096 low for one cycle. Its final value is
+exact. CYCLES counts the cycles from ``run_start`` to the cycle that detects
+the end of compute, both included. Both are cleared when a start is taken and
+hold their values from the end of compute. LOADED counts the atom records
+taken on the stream since the core reset or since the last start was taken.
 
 Throughput
 ~~~~~~~~~~
@@ -791,9 +992,20 @@ least 5.4, which is 90% of the peak of 6. The sustained workload fills the
 engine with 128 cells of 12 to 16 atoms, which is about 338,000 pairs and
 60,000 cycles. The budget of losses against the peak is about 3% for the tail
 of the last cells, 2% for bus and bank conflicts and 1% for start-up and the
-final flush. Every bench run together must finish within 40 seconds in
-Verilator. If the sustained run does not fit, this document sets a smaller
-grid whose cell count divides evenly among the tiles (DR-15).
+final flush.
+
+The sequencer's unit bench, with a behavioural tile in place of ``rse_tile``,
+runs a sustained 8 x 4 x 4 fill of cells of 12 to 16 atoms at 5.750 pairs per
+cycle (342,416 pairs in 59,547 cycles, ``seq_sustained``). A dispatch model of
+the sequencer over 20 such fills gives 5.744 at worst and 5.753 on average.
+Its losses against the peak are about 2.8% for the tail, 0.3% for start-up and
+the flush, and 1.1% for bus conflicts and batch switches. The figure that
+counts comes from the top-level bench with the real tiles, which has not been
+run yet.
+
+Every bench run together must finish within 40 seconds in Verilator. If the
+sustained run does not fit, this document sets a smaller grid whose cell count
+divides evenly among the tiles (DR-15).
 
 Resets
 ------
@@ -801,9 +1013,13 @@ Resets
 ``rst_n`` and ``axi_rst_n`` each pass through their own ``rse_reset_sync``,
 two flops in their own clock domain. Every other flop uses the synchronized
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
-Datapath registers have no reset. Valid bits and control state do. Every
-clock gate is enabled while its domain is in reset, because a synchronous
-reset reaches a flop only through its clock.
+Datapath registers have no reset. Valid bits and control state do. No flop
+with a reset sits behind a clock gate. The gates drive only data registers
+(register-file entries, FIFO storage and the run copy of the configuration),
+so a gate needs no override during reset. The top retimes each tile's reset
+with one flop beside the tile, and the tile registers it once more at its
+boundary, so the tiles enter and leave reset two cycles after the rest of the
+core.
 
 Each reset must be held low for at least 16 cycles of its own clock. That
 covers the two synchronizer stages, any reset pipeline (the interface allows
@@ -816,13 +1032,14 @@ level by the other domain, which needs two core cycles.
    * - Reset alone
      - Effect inside
    * - ``rst_n``
-     - Clears the tiles' valid bits, pipeline valids, FIFOs and neighbor
-       accumulators, the sequencer, both networks and their queues, the
-       force bank units, load and unload, the counters, the ready level and
-       the acknowledge. After release, the clear sweep runs for 256 cycles.
-       Atom bank contents are kept. The AXI domain keeps its registers. When
-       a run that it requested ends with the core held in reset, it sets
-       ABORTED.
+     - Clears the tiles' valid bits, pipeline valids, FIFOs, pending
+       returns and credits, the sequencer, both networks and their queues,
+       the force bank units, load and unload, the counters, the run state,
+       the start acknowledge and the done request. After release, the clear
+       sweep runs for 256 cycles. Atom bank contents are kept. The AXI domain
+       keeps its registers and sets ABORTED for a run of its own whose busy
+       level and done request fall with the reset. A START still pending
+       when the reset ends is refused with ERROR.
    * - ``axi_rst_n``
      - Clears the registers, the W1C bits and the request level. The core
        sees the request fall. A run already taken goes on, and the AXI side
@@ -893,8 +1110,12 @@ check holds the layout to that window.
 Floorplan
 ---------
 
-Sizes in this section are plan estimates until the first synthesis gives
-the tile's area.
+The first synthesis gives 10,310 um2 of tile cells before scan insertion
+and repair, where the plan assumed about 6,500 um2. At 68% utilization the
+tile therefore needs about 15,200 um2, and the outline and the tile size are
+set by the floorplan runs. The table keeps the plan's derivation. Its tile,
+array, band and outline sizes are superseded estimates, while the SRAM and
+bank slice sizes still hold.
 
 .. list-table::
    :header-rows: 1
@@ -903,10 +1124,10 @@ the tile's area.
      - Size
      - Derivation
    * - Tile
-     - 85 x 112 um
+     - 85 x 112 um, superseded
      - about 6,500 um2 of cells at 68% utilization
    * - Tile array
-     - 560 x 234 um
+     - 560 x 234 um, superseded
      - 6 x 85 + 5 x 10 wide, 2 x 112 + 10 high, 10 um channels
    * - SRAM
      - 16.72 x 84.0 um
@@ -918,22 +1139,21 @@ the tile's area.
      - 2 x 193.8 um
      - four slices west and four east of a central gap of about 170 um
    * - Logic band
-     - 560 x 55 um
+     - 560 x 55 um, superseded
      - the height left, at least 50 um
    * - Outline
-     - 560 x 373 um
+     - 560 x 373 um, superseded
      - 3:2, height 234 + 55 + 84
 
-At these sizes the array fills the outline's width and leaves no east or
-west margin, so the outline grows by that margin when the first synthesis
-fixes it.
+Even at the plan's sizes the array filled the outline's width and left no
+east or west margin.
 
 The tiles form one array of six columns and two rows at the north, all in
 R0, with their signal pins on the south edge. A tile has about 282 signal
-pins, which take about 54 um of its 85 um south edge on M5 at four tracks
-(192 nm) apart. The home register file lies near the tile's south edge
-beside the distance and first multiply stages, so its wide read ports travel
-a short way.
+pins, which take about 54 um of its south edge on M5 at four tracks (192 nm)
+apart. The home register file lies near the tile's south edge beside the
+distance and first multiply stages, so its wide read ports travel a short
+way.
 
 The logic band runs east to west under the array. It holds the sequencer,
 both networks and a pipeline register stage for each tile column. Top routes

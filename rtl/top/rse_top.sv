@@ -1,6 +1,8 @@
 // Solvang-RSE top level
 
-module rse_top (
+module rse_top
+  import rse_pkg::*;
+(
   input  logic         clk,
   input  logic         axi_clk,
   input  logic         rst_n,
@@ -34,11 +36,10 @@ module rse_top (
   output logic         irq,
 
   input  logic         scan_en,
-  input  logic [105:0] scan_in,
-  output logic [105:0] scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int TILES = rse_pkg::TILES;
   localparam int BANKS = 8;
 
   // Synchronize the resets
@@ -300,8 +301,8 @@ module rse_top (
       .clk           (clk),
       .rst_n         (tile_rst_n),
       .scan_en       (scan_en),
-      .scan_in       (scan_in[8*t +: 8]),
-      .scan_out      (scan_out[8*t +: 8]),
+      .scan_in       (scan_in[TILE_CHAINS*t +: TILE_CHAINS]),
+      .scan_out      (scan_out[TILE_CHAINS*t +: TILE_CHAINS]),
       .cfg_capture   (run_start),
       .cfg_cutoff_sq (run_cutoff_sq),
       .cfg_alpha     (run_alpha),
@@ -327,7 +328,7 @@ module rse_top (
   end
 
   // Tie off the chains stitched in layout
-  assign scan_out[105:8*TILES] = '0;
+  assign scan_out[SCAN_CHAINS-1:TILE_CHAINS*TILES] = '0;
 
   // Place the atom and force banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
