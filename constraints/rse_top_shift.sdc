@@ -1,0 +1,67 @@
+# Engine top, scan shift mode
+
+# Tester clocks
+# The tester drives both clock pins with its own 10 ns clock in shift mode, so
+# axi_clk is created on its port at that period rather than divided from clk.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -setup 40 [get_clocks axi_clk]
+set_clock_uncertainty -hold 10 [get_clocks {clk axi_clk}]
+
+# Scan shift
+# scan_en is high for the whole shift, so every flop takes its scan input and
+# every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its delays take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival axi_clk]
+
+# Ports on clk
+set core_in [get_ports {atom_in_valid atom_in_data[*] force_out_ready scan_en}]
+set core_out [get_ports {atom_in_ready force_out_valid force_out_data[*]}]
+for {set chain 0} {$chain < 104} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 2000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 2000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# Ports on axi_clk
+set bus_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[104] scan_in[105]}]
+set bus_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq scan_out[104] scan_out[105]}]
+set_input_delay {*}$bus -max 2000 $bus_in
+set_input_delay {*}$bus -min 0 $bus_in
+set_output_delay {*}$bus -max 2000 $bus_out
+set_output_delay {*}$bus -min 0 $bus_out
+
+# Core reset
+# rst_n is asynchronous and feeds only the first stage of its two-flop
+# synchronizer. Bound the wire to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+# The first stage samples an asynchronous pin, so it has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
+
+# Register block reset
+# axi_rst_n is asynchronous and feeds only the first stage of its two-flop
+# synchronizer. Bound the wire to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports axi_rst_n]
+# The first stage samples an asynchronous pin, so it has no hold requirement.
+set_false_path -hold -from [get_ports axi_rst_n]

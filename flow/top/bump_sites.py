@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Modelled bump sites of the top."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Bumps of each rail sit on every other M9 strap of that rail and every
+# 43.2 um up the strap, so that no feed point is more than 45 um from the
+# next one of its rail. The VSS bumps sit half a step over and up from the
+# VDD bumps, as in a checkerboard.
+PITCH = 43.2
+
+
+def strap_centres(text, net, scale):
+    """Return the M9 strap centres of a supply pin and its vertical extent."""
+    match = re.search(rf"^\s+- {net} \+ NET {net} .*?;", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"the DEF has no {net} pin")
+    entry = match.group(0)
+    place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
+    if not place:
+        raise ValueError(f"{net} is not placed")
+    x0, y0 = (int(value) for value in place.groups())
+    centres = []
+    low = high = None
+    for rect in re.finditer(r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+        left, bottom, right, top = (int(value) for value in rect.groups())
+        centres.append((x0 + (left + right) / 2) / scale)
+        low, high = (y0 + bottom) / scale, (y0 + top) / scale
+    if not centres:
+        raise ValueError(f"{net} has no M9 strap")
+    return sorted(centres), low, high
+
+
+def sites(centres, low, high, first, first_row):
+    """Pick every other strap, and points up it a pitch apart."""
+    columns = centres[first::2]
+    rows = []
+    y = low + first_row
+    while y < high:
+        rows.append(y)
+        y += PITCH
+    return [(x, y) for y in rows for x in columns]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+    text = pathlib.Path(args.def_file).read_text()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+
+    print("[power]")
+    for net, first, first_row in (("VDD", 0, PITCH / 2), ("VSS", 1, PITCH)):
+        centres, low, high = strap_centres(text, net, scale)
+        points = sites(centres, low, high, first, first_row)
+        print(f"# {net}: {len(points)} sites on M9, {PITCH} um apart", file=sys.stderr)
+        print(f"sources.{net} = [")
+        for x, y in points:
+            print(f'  ["M9", {x:.3f}, {y:.3f}],')
+        print("]")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

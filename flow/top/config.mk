@@ -1,0 +1,64 @@
+# Engine top layout settings
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+include $(COMMON_FLOW)/kit.mk
+
+# Design
+export DESIGN_NAME = rse_top
+export DESIGN_NICKNAME = rse_top
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_ROOT)/build/top/flow
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rse_top_func.sdc
+
+# Libraries
+# The tile views come from the tile flow. Timing is closed at the slow corner
+# and hold is also checked at the fast one, so both are loaded.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/abstract
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(KIT_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB = $(KIT_LIB_DIR)/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/rse_tile.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/rse_tile_SS.lib $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rse_tile_SS.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rse_tile_FF.lib $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# Cells
+# The platform sets its own list after this file, which the override keeps out.
+override export DONT_USE_CELLS = $(KIT_DONT_USE)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Taps and power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl
+
+# Scan
+# The top's own flops form eight clk chains and two axi_clk chains after the
+# tiles' 96. A chain must not end on a synchronizer's first stage.
+export SCAN_CHAINS = clk 96 8 axi_clk 104 2
+export SCAN_AVOID_LAST = *reset_sync.stage1_n*
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,476 @@
+# Engine top sign-off
+
+include = "signoff/rse_top.limits.toml"
+design = "design.json"
+
+# The clock generator aligns axi_clk with every other clk edge.
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+tile_views = "build/tile/abstract"
+layout = "build/top/flow/results/asap7/rse_top/base"
+
+[files]
+synth = "build/top/synth/rse_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_top_shift.sdc"]
+
+# The pair tile, hardened at its own level
+[[macro]]
+name = "rse_tile"
+lef = "$tile_views/rse_tile.lef"
+gds = "$tile_views/rse_tile.gds"
+lib = { slow = "$tile_views/rse_tile_SS.lib", typical = "$tile_views/rse_tile_TT.lib", fast = "$tile_views/rse_tile_FF.lib" }
+
+# The kit's SRAM, with the project's own simulation model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters only the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_en selects the scan input of each synchronizer's first stage, so the reset pins reach no register while shifting"
+
+# Modelled bump sites of each rail on the M9 straps, 43.2 um apart, as
+# flow/top/bump_sites.py writes them from the placed floorplan
+[power]
+sources.VDD = [
+  ["M9", 7.680, 22.671],
+  ["M9", 50.880, 22.671],
+  ["M9", 94.080, 22.671],
+  ["M9", 137.280, 22.671],
+  ["M9", 180.480, 22.671],
+  ["M9", 223.680, 22.671],
+  ["M9", 266.880, 22.671],
+  ["M9", 310.080, 22.671],
+  ["M9", 353.280, 22.671],
+  ["M9", 396.480, 22.671],
+  ["M9", 439.680, 22.671],
+  ["M9", 482.880, 22.671],
+  ["M9", 526.080, 22.671],
+  ["M9", 569.280, 22.671],
+  ["M9", 612.480, 22.671],
+  ["M9", 655.680, 22.671],
+  ["M9", 698.880, 22.671],
+  ["M9", 742.080, 22.671],
+  ["M9", 7.680, 65.871],
+  ["M9", 50.880, 65.871],
+  ["M9", 94.080, 65.871],
+  ["M9", 137.280, 65.871],
+  ["M9", 180.480, 65.871],
+  ["M9", 223.680, 65.871],
+  ["M9", 266.880, 65.871],
+  ["M9", 310.080, 65.871],
+  ["M9", 353.280, 65.871],
+  ["M9", 396.480, 65.871],
+  ["M9", 439.680, 65.871],
+  ["M9", 482.880, 65.871],
+  ["M9", 526.080, 65.871],
+  ["M9", 569.280, 65.871],
+  ["M9", 612.480, 65.871],
+  ["M9", 655.680, 65.871],
+  ["M9", 698.880, 65.871],
+  ["M9", 742.080, 65.871],
+  ["M9", 7.680, 109.071],
+  ["M9", 50.880, 109.071],
+  ["M9", 94.080, 109.071],
+  ["M9", 137.280, 109.071],
+  ["M9", 180.480, 109.071],
+  ["M9", 223.680, 109.071],
+  ["M9", 266.880, 109.071],
+  ["M9", 310.080, 109.071],
+  ["M9", 353.280, 109.071],
+  ["M9", 396.480, 109.071],
+  ["M9", 439.680, 109.071],
+  ["M9", 482.880, 109.071],
+  ["M9", 526.080, 109.071],
+  ["M9", 569.280, 109.071],
+  ["M9", 612.480, 109.071],
+  ["M9", 655.680, 109.071],
+  ["M9", 698.880, 109.071],
+  ["M9", 742.080, 109.071],
+  ["M9", 7.680, 152.271],
+  ["M9", 50.880, 152.271],
+  ["M9", 94.080, 152.271],
+  ["M9", 137.280, 152.271],
+  ["M9", 180.480, 152.271],
+  ["M9", 223.680, 152.271],
+  ["M9", 266.880, 152.271],
+  ["M9", 310.080, 152.271],
+  ["M9", 353.280, 152.271],
+  ["M9", 396.480, 152.271],
+  ["M9", 439.680, 152.271],
+  ["M9", 482.880, 152.271],
+  ["M9", 526.080, 152.271],
+  ["M9", 569.280, 152.271],
+  ["M9", 612.480, 152.271],
+  ["M9", 655.680, 152.271],
+  ["M9", 698.880, 152.271],
+  ["M9", 742.080, 152.271],
+  ["M9", 7.680, 195.471],
+  ["M9", 50.880, 195.471],
+  ["M9", 94.080, 195.471],
+  ["M9", 137.280, 195.471],
+  ["M9", 180.480, 195.471],
+  ["M9", 223.680, 195.471],
+  ["M9", 266.880, 195.471],
+  ["M9", 310.080, 195.471],
+  ["M9", 353.280, 195.471],
+  ["M9", 396.480, 195.471],
+  ["M9", 439.680, 195.471],
+  ["M9", 482.880, 195.471],
+  ["M9", 526.080, 195.471],
+  ["M9", 569.280, 195.471],
+  ["M9", 612.480, 195.471],
+  ["M9", 655.680, 195.471],
+  ["M9", 698.880, 195.471],
+  ["M9", 742.080, 195.471],
+  ["M9", 7.680, 238.671],
+  ["M9", 50.880, 238.671],
+  ["M9", 94.080, 238.671],
+  ["M9", 137.280, 238.671],
+  ["M9", 180.480, 238.671],
+  ["M9", 223.680, 238.671],
+  ["M9", 266.880, 238.671],
+  ["M9", 310.080, 238.671],
+  ["M9", 353.280, 238.671],
+  ["M9", 396.480, 238.671],
+  ["M9", 439.680, 238.671],
+  ["M9", 482.880, 238.671],
+  ["M9", 526.080, 238.671],
+  ["M9", 569.280, 238.671],
+  ["M9", 612.480, 238.671],
+  ["M9", 655.680, 238.671],
+  ["M9", 698.880, 238.671],
+  ["M9", 742.080, 238.671],
+  ["M9", 7.680, 281.871],
+  ["M9", 50.880, 281.871],
+  ["M9", 94.080, 281.871],
+  ["M9", 137.280, 281.871],
+  ["M9", 180.480, 281.871],
+  ["M9", 223.680, 281.871],
+  ["M9", 266.880, 281.871],
+  ["M9", 310.080, 281.871],
+  ["M9", 353.280, 281.871],
+  ["M9", 396.480, 281.871],
+  ["M9", 439.680, 281.871],
+  ["M9", 482.880, 281.871],
+  ["M9", 526.080, 281.871],
+  ["M9", 569.280, 281.871],
+  ["M9", 612.480, 281.871],
+  ["M9", 655.680, 281.871],
+  ["M9", 698.880, 281.871],
+  ["M9", 742.080, 281.871],
+  ["M9", 7.680, 325.071],
+  ["M9", 50.880, 325.071],
+  ["M9", 94.080, 325.071],
+  ["M9", 137.280, 325.071],
+  ["M9", 180.480, 325.071],
+  ["M9", 223.680, 325.071],
+  ["M9", 266.880, 325.071],
+  ["M9", 310.080, 325.071],
+  ["M9", 353.280, 325.071],
+  ["M9", 396.480, 325.071],
+  ["M9", 439.680, 325.071],
+  ["M9", 482.880, 325.071],
+  ["M9", 526.080, 325.071],
+  ["M9", 569.280, 325.071],
+  ["M9", 612.480, 325.071],
+  ["M9", 655.680, 325.071],
+  ["M9", 698.880, 325.071],
+  ["M9", 742.080, 325.071],
+  ["M9", 7.680, 368.271],
+  ["M9", 50.880, 368.271],
+  ["M9", 94.080, 368.271],
+  ["M9", 137.280, 368.271],
+  ["M9", 180.480, 368.271],
+  ["M9", 223.680, 368.271],
+  ["M9", 266.880, 368.271],
+  ["M9", 310.080, 368.271],
+  ["M9", 353.280, 368.271],
+  ["M9", 396.480, 368.271],
+  ["M9", 439.680, 368.271],
+  ["M9", 482.880, 368.271],
+  ["M9", 526.080, 368.271],
+  ["M9", 569.280, 368.271],
+  ["M9", 612.480, 368.271],
+  ["M9", 655.680, 368.271],
+  ["M9", 698.880, 368.271],
+  ["M9", 742.080, 368.271],
+  ["M9", 7.680, 411.471],
+  ["M9", 50.880, 411.471],
+  ["M9", 94.080, 411.471],
+  ["M9", 137.280, 411.471],
+  ["M9", 180.480, 411.471],
+  ["M9", 223.680, 411.471],
+  ["M9", 266.880, 411.471],
+  ["M9", 310.080, 411.471],
+  ["M9", 353.280, 411.471],
+  ["M9", 396.480, 411.471],
+  ["M9", 439.680, 411.471],
+  ["M9", 482.880, 411.471],
+  ["M9", 526.080, 411.471],
+  ["M9", 569.280, 411.471],
+  ["M9", 612.480, 411.471],
+  ["M9", 655.680, 411.471],
+  ["M9", 698.880, 411.471],
+  ["M9", 742.080, 411.471],
+  ["M9", 7.680, 454.671],
+  ["M9", 50.880, 454.671],
+  ["M9", 94.080, 454.671],
+  ["M9", 137.280, 454.671],
+  ["M9", 180.480, 454.671],
+  ["M9", 223.680, 454.671],
+  ["M9", 266.880, 454.671],
+  ["M9", 310.080, 454.671],
+  ["M9", 353.280, 454.671],
+  ["M9", 396.480, 454.671],
+  ["M9", 439.680, 454.671],
+  ["M9", 482.880, 454.671],
+  ["M9", 526.080, 454.671],
+  ["M9", 569.280, 454.671],
+  ["M9", 612.480, 454.671],
+  ["M9", 655.680, 454.671],
+  ["M9", 698.880, 454.671],
+  ["M9", 742.080, 454.671],
+  ["M9", 7.680, 497.871],
+  ["M9", 50.880, 497.871],
+  ["M9", 94.080, 497.871],
+  ["M9", 137.280, 497.871],
+  ["M9", 180.480, 497.871],
+  ["M9", 223.680, 497.871],
+  ["M9", 266.880, 497.871],
+  ["M9", 310.080, 497.871],
+  ["M9", 353.280, 497.871],
+  ["M9", 396.480, 497.871],
+  ["M9", 439.680, 497.871],
+  ["M9", 482.880, 497.871],
+  ["M9", 526.080, 497.871],
+  ["M9", 569.280, 497.871],
+  ["M9", 612.480, 497.871],
+  ["M9", 655.680, 497.871],
+  ["M9", 698.880, 497.871],
+  ["M9", 742.080, 497.871],
+]
+sources.VSS = [
+  ["M9", 26.680, 44.271],
+  ["M9", 69.880, 44.271],
+  ["M9", 113.080, 44.271],
+  ["M9", 156.280, 44.271],
+  ["M9", 199.480, 44.271],
+  ["M9", 242.680, 44.271],
+  ["M9", 285.880, 44.271],
+  ["M9", 329.080, 44.271],
+  ["M9", 372.280, 44.271],
+  ["M9", 415.480, 44.271],
+  ["M9", 458.680, 44.271],
+  ["M9", 501.880, 44.271],
+  ["M9", 545.080, 44.271],
+  ["M9", 588.280, 44.271],
+  ["M9", 631.480, 44.271],
+  ["M9", 674.680, 44.271],
+  ["M9", 717.880, 44.271],
+  ["M9", 761.080, 44.271],
+  ["M9", 26.680, 87.471],
+  ["M9", 69.880, 87.471],
+  ["M9", 113.080, 87.471],
+  ["M9", 156.280, 87.471],
+  ["M9", 199.480, 87.471],
+  ["M9", 242.680, 87.471],
+  ["M9", 285.880, 87.471],
+  ["M9", 329.080, 87.471],
+  ["M9", 372.280, 87.471],
+  ["M9", 415.480, 87.471],
+  ["M9", 458.680, 87.471],
+  ["M9", 501.880, 87.471],
+  ["M9", 545.080, 87.471],
+  ["M9", 588.280, 87.471],
+  ["M9", 631.480, 87.471],
+  ["M9", 674.680, 87.471],
+  ["M9", 717.880, 87.471],
+  ["M9", 761.080, 87.471],
+  ["M9", 26.680, 130.671],
+  ["M9", 69.880, 130.671],
+  ["M9", 113.080, 130.671],
+  ["M9", 156.280, 130.671],
+  ["M9", 199.480, 130.671],
+  ["M9", 242.680, 130.671],
+  ["M9", 285.880, 130.671],
+  ["M9", 329.080, 130.671],
+  ["M9", 372.280, 130.671],
+  ["M9", 415.480, 130.671],
+  ["M9", 458.680, 130.671],
+  ["M9", 501.880, 130.671],
+  ["M9", 545.080, 130.671],
+  ["M9", 588.280, 130.671],
+  ["M9", 631.480, 130.671],
+  ["M9", 674.680, 130.671],
+  ["M9", 717.880, 130.671],
+  ["M9", 761.080, 130.671],
+  ["M9", 26.680, 173.871],
+  ["M9", 69.880, 173.871],
+  ["M9", 113.080, 173.871],
+  ["M9", 156.280, 173.871],
+  ["M9", 199.480, 173.871],
+  ["M9", 242.680, 173.871],
+  ["M9", 285.880, 173.871],
+  ["M9", 329.080, 173.871],
+  ["M9", 372.280, 173.871],
+  ["M9", 415.480, 173.871],
+  ["M9", 458.680, 173.871],
+  ["M9", 501.880, 173.871],
+  ["M9", 545.080, 173.871],
+  ["M9", 588.280, 173.871],
+  ["M9", 631.480, 173.871],
+  ["M9", 674.680, 173.871],
+  ["M9", 717.880, 173.871],
+  ["M9", 761.080, 173.871],
+  ["M9", 26.680, 217.071],
+  ["M9", 69.880, 217.071],
+  ["M9", 113.080, 217.071],
+  ["M9", 156.280, 217.071],
+  ["M9", 199.480, 217.071],
+  ["M9", 242.680, 217.071],
+  ["M9", 285.880, 217.071],
+  ["M9", 329.080, 217.071],
+  ["M9", 372.280, 217.071],
+  ["M9", 415.480, 217.071],
+  ["M9", 458.680, 217.071],
+  ["M9", 501.880, 217.071],
+  ["M9", 545.080, 217.071],
+  ["M9", 588.280, 217.071],
+  ["M9", 631.480, 217.071],
+  ["M9", 674.680, 217.071],
+  ["M9", 717.880, 217.071],
+  ["M9", 761.080, 217.071],
+  ["M9", 26.680, 260.271],
+  ["M9", 69.880, 260.271],
+  ["M9", 113.080, 260.271],
+  ["M9", 156.280, 260.271],
+  ["M9", 199.480, 260.271],
+  ["M9", 242.680, 260.271],
+  ["M9", 285.880, 260.271],
+  ["M9", 329.080, 260.271],
+  ["M9", 372.280, 260.271],
+  ["M9", 415.480, 260.271],
+  ["M9", 458.680, 260.271],
+  ["M9", 501.880, 260.271],
+  ["M9", 545.080, 260.271],
+  ["M9", 588.280, 260.271],
+  ["M9", 631.480, 260.271],
+  ["M9", 674.680, 260.271],
+  ["M9", 717.880, 260.271],
+  ["M9", 761.080, 260.271],
+  ["M9", 26.680, 303.471],
+  ["M9", 69.880, 303.471],
+  ["M9", 113.080, 303.471],
+  ["M9", 156.280, 303.471],
+  ["M9", 199.480, 303.471],
+  ["M9", 242.680, 303.471],
+  ["M9", 285.880, 303.471],
+  ["M9", 329.080, 303.471],
+  ["M9", 372.280, 303.471],
+  ["M9", 415.480, 303.471],
+  ["M9", 458.680, 303.471],
+  ["M9", 501.880, 303.471],
+  ["M9", 545.080, 303.471],
+  ["M9", 588.280, 303.471],
+  ["M9", 631.480, 303.471],
+  ["M9", 674.680, 303.471],
+  ["M9", 717.880, 303.471],
+  ["M9", 761.080, 303.471],
+  ["M9", 26.680, 346.671],
+  ["M9", 69.880, 346.671],
+  ["M9", 113.080, 346.671],
+  ["M9", 156.280, 346.671],
+  ["M9", 199.480, 346.671],
+  ["M9", 242.680, 346.671],
+  ["M9", 285.880, 346.671],
+  ["M9", 329.080, 346.671],
+  ["M9", 372.280, 346.671],
+  ["M9", 415.480, 346.671],
+  ["M9", 458.680, 346.671],
+  ["M9", 501.880, 346.671],
+  ["M9", 545.080, 346.671],
+  ["M9", 588.280, 346.671],
+  ["M9", 631.480, 346.671],
+  ["M9", 674.680, 346.671],
+  ["M9", 717.880, 346.671],
+  ["M9", 761.080, 346.671],
+  ["M9", 26.680, 389.871],
+  ["M9", 69.880, 389.871],
+  ["M9", 113.080, 389.871],
+  ["M9", 156.280, 389.871],
+  ["M9", 199.480, 389.871],
+  ["M9", 242.680, 389.871],
+  ["M9", 285.880, 389.871],
+  ["M9", 329.080, 389.871],
+  ["M9", 372.280, 389.871],
+  ["M9", 415.480, 389.871],
+  ["M9", 458.680, 389.871],
+  ["M9", 501.880, 389.871],
+  ["M9", 545.080, 389.871],
+  ["M9", 588.280, 389.871],
+  ["M9", 631.480, 389.871],
+  ["M9", 674.680, 389.871],
+  ["M9", 717.880, 389.871],
+  ["M9", 761.080, 389.871],
+  ["M9", 26.680, 433.071],
+  ["M9", 69.880, 433.071],
+  ["M9", 113.080, 433.071],
+  ["M9", 156.280, 433.071],
+  ["M9", 199.480, 433.071],
+  ["M9", 242.680, 433.071],
+  ["M9", 285.880, 433.071],
+  ["M9", 329.080, 433.071],
+  ["M9", 372.280, 433.071],
+  ["M9", 415.480, 433.071],
+  ["M9", 458.680, 433.071],
+  ["M9", 501.880, 433.071],
+  ["M9", 545.080, 433.071],
+  ["M9", 588.280, 433.071],
+  ["M9", 631.480, 433.071],
+  ["M9", 674.680, 433.071],
+  ["M9", 717.880, 433.071],
+  ["M9", 761.080, 433.071],
+  ["M9", 26.680, 476.271],
+  ["M9", 69.880, 476.271],
+  ["M9", 113.080, 476.271],
+  ["M9", 156.280, 476.271],
+  ["M9", 199.480, 476.271],
+  ["M9", 242.680, 476.271],
+  ["M9", 285.880, 476.271],
+  ["M9", 329.080, 476.271],
+  ["M9", 372.280, 476.271],
+  ["M9", 415.480, 476.271],
+  ["M9", 458.680, 476.271],
+  ["M9", 501.880, 476.271],
+  ["M9", 545.080, 476.271],
+  ["M9", 588.280, 476.271],
+  ["M9", 631.480, 476.271],
+  ["M9", 674.680, 476.271],
+  ["M9", 717.880, 476.271],
+  ["M9", 761.080, 476.271],
+]
