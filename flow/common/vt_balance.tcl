@@ -1,0 +1,70 @@
+# SLVT share balance
+
+# Swap SLVT cells back to their LVT twins, those with the most setup slack
+# first, until the share is at the target. A swap that leaves its cell under
+# the margin is taken back.
+set target [expr {$::env(SLVT_SHARE_TARGET) / 100.0}]
+set margin $::env(SLVT_SWAP_MARGIN)
+
+# Count the cells
+set total 0
+set candidates {}
+foreach cell [get_cells *] {
+  set ref [get_property $cell ref_name]
+  if {[string match "TAPCELL*" $ref] || [string match "FILLER*" $ref] || [string match "DECAP*" $ref]} {
+    continue
+  }
+  incr total
+  if {![string match "*_SL" $ref]} {
+    continue
+  }
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  lappend candidates [list $cell $slack $ref]
+}
+set slvt [llength $candidates]
+set limit [expr {int(floor($target * $total))}]
+puts [format "vt balance: %d of %d cells SLVT (%.1f%%), target %.1f%%" $slvt $total \
+  [expr {100.0 * $slvt / $total}] [expr {100.0 * $target}]]
+
+# Swap by falling slack
+set swapped 0
+set kept 0
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+  if {$slvt <= $limit} {
+    break
+  }
+  lassign $entry cell slack ref
+  if {$slack < $margin} {
+    break
+  }
+  set twin [get_lib_cells -quiet */[regsub {_SL$} $ref _L]]
+  if {![llength $twin] || [get_property [lindex $twin 0] dont_use]} {
+    continue
+  }
+  replace_cell $cell [lindex $twin 0]
+  set after 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $after} {
+      set after $pin_slack
+    }
+  }
+  if {$after < $margin} {
+    replace_cell $cell [lindex [get_lib_cells */$ref] 0]
+    incr kept
+    continue
+  }
+  incr swapped
+  incr slvt -1
+}
+puts [format "vt balance: %d swapped to LVT, %d kept, now %.1f%% SLVT" $swapped $kept \
+  [expr {100.0 * $slvt / $total}]]
+if {$slvt > $limit} {
+  puts "vt balance: SLVT share stays over the target"
+}

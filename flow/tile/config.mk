@@ -1,0 +1,67 @@
+# Pair tile layout settings
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+include $(COMMON_FLOW)/kit.mk
+
+# Design
+export DESIGN_NAME = rse_tile
+export DESIGN_NICKNAME = rse_tile
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_ROOT)/build/tile/flow
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rse_tile_func.sdc
+
+# Libraries
+# LVT is the main flavor and SLVT serves the late paths. Timing is closed at
+# the slow corner, so the flow loads the SS views.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Cells
+# The platform sets its own list after this file, which the override keeps out.
+override export DONT_USE_CELLS = $(KIT_DONT_USE)
+
+# Floorplan
+# The outline comes from the trial netlist: 10,511 um2 of cells and 16,241
+# flops, which the scan swap makes 11,695 um2. At 68% utilization and in the
+# plan's 85:112 proportion that is a core of 2,116 sites by 558 rows.
+export DIE_AREA = 0 0 116.424 152.82
+export CORE_AREA = 1.08 1.08 115.344 151.74
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export HOME_RF_INSTANCE = u_home_rf
+
+# Taps and power grid
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+# Eight chains on the tile's scan ports. The plan bounds a chain at about
+# 2,000 flops, which the check reads as at most 2,100.
+export SCAN_CHAINS = clk 0 8
+export SCAN_MAX_LENGTH = 2100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export IO_PLACER_V = M5
+export IO_PLACER_H = M4
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.05
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
+
+# Setup repair and threshold voltage share
+# Repair reaches for SLVT freely. The share is brought back to 30% after
+# placement, below the 32% cap, so that the clock tree and hold buffers fit.
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
+export SLVT_SHARE_TARGET = 30
+export SLVT_SWAP_MARGIN = 20

@@ -1,0 +1,41 @@
+include = "signoff/rse_tile.limits.toml"
+design = "designs/rse_tile.json"
+
+[files]
+synth = "build/tile/synth/rse_tile.v"
+def = "build/tile/flow/results/asap7/rse_tile/base/6_final.def"
+gds = "build/tile/flow/results/asap7/rse_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first placement, and scan_out is tied low in the RTL"
+
+# The tile's own port budgets: 400 ps of the 709 ps period outside the tile,
+# since the tile registers its ports and the top pipelines the way to them
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Scan shift at 100 MHz from the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
