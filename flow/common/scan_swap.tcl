@@ -33,6 +33,9 @@ puts "scan swap: $swapped flops"
 # Check that no other register is left
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
   if {[$master isSequential] && ![string match "SDFH*" [$master getName]] && ![string match "ICG*" [$master getName]]} {
     error "scan swap: [$inst getName] ([$master getName]) has no scan twin"
   }
