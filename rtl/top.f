@@ -35,4 +35,5 @@ rtl/top/rse_round_robin.sv
 rtl/top/rse_sequencer.sv
 rtl/top/rse_tile_walker.sv
 rtl/top/rse_unload.sv
+rtl/top/rse_skid_buffer.sv
 rtl/top/rse_top.sv

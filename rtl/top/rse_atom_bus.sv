@@ -19,7 +19,7 @@ module rse_atom_bus #(
   output logic                         issue_read,
   output logic [2:0]                   issue_bank,
   output logic [7:0]                   issue_address,
-  input  logic [1023:0]                atom_rd_data,
+  input  logic [8*88-1:0]              bank_atom,
   output logic                         bus_valid,
   output logic [TILE_W-1:0]            bus_tile,
   output logic [1:0]                   bus_kind,
@@ -32,9 +32,9 @@ module rse_atom_bus #(
 
   import rse_pkg::*;
 
-  // Count the free queue entries of each tile
+  // Count the free queue entries of each tile. record_taken comes registered
+  // from beside the tile queues.
   logic [CREDIT_W-1:0]      credit [TILES_PER_BUS];
-  logic [TILES_PER_BUS-1:0] taken;
   logic [TILES_PER_BUS-1:0] eligible;
   logic [TILES_PER_BUS-1:0] grant;
   logic [TILE_W-1:0]        grant_index;
@@ -43,19 +43,11 @@ module rse_atom_bus #(
   logic                     issue_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= '0;
-    end else begin
-      taken <= record_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int t = 0; t < TILES_PER_BUS; t++) begin
       if (!rst_n) begin
         credit[t] <= CREDIT_W'(QUEUE_DEPTH);
       end else begin
-        credit[t] <= credit[t] - CREDIT_W'(grant[t]) + CREDIT_W'(taken[t]);
+        credit[t] <= credit[t] - CREDIT_W'(grant[t]) + CREDIT_W'(record_taken[t]);
       end
     end
   end
@@ -146,36 +138,47 @@ module rse_atom_bus #(
   assign issue_bank = issue_slot[2:0];
   assign issue_address = issue_slot[10:3];
 
-  // Read stage, while the bank reads
-  logic              read_valid;
-  logic              read_bank_used;
-  logic [TILE_W-1:0] read_tile;
-  logic [1:0]        read_kind;
-  logic [3:0]        read_entry;
-  logic [4:0]        read_pairs;
-  logic [10:0]       read_slot;
-  logic              leaving;
+  // Carry the record beside the bank access: the request register in the
+  // bank slice, the SRAM read, and the read data register in the slice
+  localparam int TAG_W = TILE_W + 2 + 4 + 5 + 11;
+  localparam int ACCESS_STAGES = 3;
+
+  logic [ACCESS_STAGES-1:0] access_valid;
+  logic [ACCESS_STAGES-1:0] access_bank_used;
+  logic [TAG_W-1:0]         access_tag [ACCESS_STAGES];
+  logic                     leaving;
 
   assign leaving = issue_valid && !hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_bank_used <= 1'b0;
+      access_valid <= '0;
+      access_bank_used <= '0;
     end else begin
-      read_valid <= leaving;
-      read_bank_used <= leaving && issue_read;
+      access_valid <= {access_valid[ACCESS_STAGES-2:0], leaving};
+      access_bank_used <= {access_bank_used[ACCESS_STAGES-2:0], leaving && issue_read};
     end
   end
 
   // Load every cycle, because the stages below never stall
   always_ff @(posedge clk) begin
-    read_tile <= issue_tile;
-    read_kind <= issue_kind;
-    read_entry <= issue_entry;
-    read_pairs <= issue_pairs;
-    read_slot <= issue_slot;
+    access_tag[0] <= {issue_tile, issue_kind, issue_entry, issue_pairs, issue_slot};
+    for (int s = 1; s < ACCESS_STAGES; s++) begin
+      access_tag[s] <= access_tag[s-1];
+    end
   end
+
+  logic              data_valid;
+  logic              data_bank_used;
+  logic [TILE_W-1:0] data_tile;
+  logic [1:0]        data_kind;
+  logic [3:0]        data_entry;
+  logic [4:0]        data_pairs;
+  logic [10:0]       data_slot;
+
+  assign data_valid = access_valid[ACCESS_STAGES-1];
+  assign data_bank_used = access_bank_used[ACCESS_STAGES-1];
+  assign {data_tile, data_kind, data_entry, data_pairs, data_slot} = access_tag[ACCESS_STAGES-1];
 
   // Select the bank. A flush reads no bank and carries zeros.
   logic [87:0] selected_atom;
@@ -183,8 +186,8 @@ module rse_atom_bus #(
   always_comb begin
     selected_atom = '0;
     for (int b = 0; b < 8; b++) begin
-      if (read_bank_used && (read_slot[2:0] == 3'(b))) begin
-        selected_atom = selected_atom | atom_rd_data[128 * b +: 88];
+      if (data_bank_used && (data_slot[2:0] == 3'(b))) begin
+        selected_atom = selected_atom | bank_atom[88 * b +: 88];
       end
     end
   end
@@ -194,19 +197,19 @@ module rse_atom_bus #(
     if (!rst_n) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= read_valid;
+      bus_valid <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bus_tile <= read_tile;
-    bus_kind <= read_kind;
-    bus_entry <= read_entry;
-    bus_pairs <= read_pairs;
-    bus_slot <= read_slot;
+    bus_tile <= data_tile;
+    bus_kind <= data_kind;
+    bus_entry <= data_entry;
+    bus_pairs <= data_pairs;
+    bus_slot <= data_slot;
     bus_atom <= selected_atom;
   end
 
-  assign busy = issue_valid || read_valid || bus_valid;
+  assign busy = issue_valid || (|access_valid) || bus_valid;
 
 endmodule

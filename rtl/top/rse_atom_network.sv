@@ -46,6 +46,7 @@ module rse_atom_network #(
   logic [2*RECORD_W-1:0] bus_record;
   logic [1:0]            bus_busy;
   logic [TILES-1:0]      record_taken;
+  logic [8*88-1:0]       bank_atom;
 
   for (genvar h = 0; h < 2; h++) begin : g_bus
     logic [1:0]  kind;
@@ -71,7 +72,7 @@ module rse_atom_network #(
       .issue_read    (issue_read[h]),
       .issue_bank    (issue_bank[3 * h +: 3]),
       .issue_address (issue_address[8 * h +: 8]),
-      .atom_rd_data  (atom_rd_data),
+      .bank_atom     (bank_atom),
       .bus_valid     (bus_valid[h]),
       .bus_tile      (bus_tile[TILE_W * h +: TILE_W]),
       .bus_kind      (kind),
@@ -102,22 +103,49 @@ module rse_atom_network #(
   end
 
   // Drive the bank reads
-  logic [7:0] west_read;
-  logic [7:0] east_read;
+  logic [7:0]  west_read;
+  logic [7:0]  east_read;
+  logic [7:0]  read_enable;
+  logic [63:0] read_address;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       west_read[b] = issue_read[0] && !hold[0] && (issue_bank[2:0] == 3'(b));
       east_read[b] = issue_read[1] && !hold[1] && (issue_bank[5:3] == 3'(b));
-      atom_rd_en[b] = west_read[b] || east_read[b];
+      read_enable[b] = west_read[b] || east_read[b];
       if (west_read[b]) begin
-        atom_rd_addr[8 * b +: 8] = issue_address[7:0];
+        read_address[8 * b +: 8] = issue_address[7:0];
       end else if (east_read[b]) begin
-        atom_rd_addr[8 * b +: 8] = issue_address[15:8];
+        read_address[8 * b +: 8] = issue_address[15:8];
       end else begin
-        atom_rd_addr[8 * b +: 8] = '0;
+        read_address[8 * b +: 8] = '0;
       end
     end
+  end
+
+  // Register the read request and the read data in each bank slice, so that
+  // neither crosses the band and the SRAM row in one cycle
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic        request_valid_q;
+    logic [7:0]  request_address_q;
+    logic [87:0] atom_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_valid_q <= 1'b0;
+      end else begin
+        request_valid_q <= read_enable[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      request_address_q <= read_address[8 * b +: 8];
+      atom_q <= atom_rd_data[128 * b +: 88];
+    end
+
+    assign atom_rd_en[b] = request_valid_q;
+    assign atom_rd_addr[8 * b +: 8] = request_address_q;
+    assign bank_atom[88 * b +: 88] = atom_q;
   end
 
   // Register each bus where it turns up to a tile column
@@ -182,13 +210,15 @@ module rse_atom_network #(
     assign {tile_atom_kind[2 * t +: 2], tile_atom_entry[4 * t +: 4], tile_atom_pairs[5 * t +: 5],
             tile_atom_slot[11 * t +: 11], tile_atom_q[16 * t +: 16], tile_atom_z[24 * t +: 24],
             tile_atom_y[24 * t +: 24], tile_atom_x[24 * t +: 24]} = head;
-    assign record_taken[t] = pop;
     assign taken_flush = pop && (head[RECORD_W-1 -: 2] == KIND_FLUSH);
 
+    // Register the pops beside the queue, which can lie far from the bus
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        record_taken[t] <= 1'b0;
         flush_taken[t] <= 1'b0;
       end else begin
+        record_taken[t] <= pop;
         flush_taken[t] <= taken_flush;
       end
     end

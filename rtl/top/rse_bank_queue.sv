@@ -54,12 +54,14 @@ module rse_bank_queue (
     end
   end
 
+  // Follow the bus into a free entry, so that the bus valid from the band
+  // drives only the full flags and not every entry flop
   always_ff @(posedge clk) begin
-    if (west_valid) begin
+    if (!west_full) begin
       west_entry_address <= west_address;
       west_entry_force <= west_force;
     end
-    if (east_valid) begin
+    if (!east_full) begin
       east_entry_address <= east_address;
       east_entry_force <= east_force;
     end

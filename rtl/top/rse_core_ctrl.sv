@@ -63,7 +63,7 @@ module rse_core_ctrl #(
 
   logic [5:0]  walk_index;
   logic        word_valid;
-  logic [4:0]  word_index;
+  logic [3:0]  word_inside;
   logic [31:0] word_value;
   logic        cells_valid;
   logic [23:0] cells;
@@ -203,9 +203,12 @@ module rse_core_ctrl #(
     end
   end
 
+  // Compare the cell numbers with the grid size beside the word select
   always_ff @(posedge clk) begin
-    word_index <= walk_index[4:0];
     word_value <= cfg_counts[32 * walk_index[4:0] +: 32];
+    for (int k = 0; k < 4; k++) begin
+      word_inside[k] <= {3'd0, walk_index[4:0], 2'(k)} < cell_limit;
+    end
   end
 
   // Form the cell count in two steps, long before a request can arrive
@@ -228,7 +231,7 @@ module rse_core_ctrl #(
     word_sum = '0;
     word_over = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if ({3'd0, word_index, 2'(k)} < cell_limit) begin
+      if (word_inside[k]) begin
         word_cells[6*k +: 6] = word_value[8*k +: 6];
         word_sum = word_sum + {2'd0, word_value[8*k +: 6]};
         word_over = word_over || word_value[8*k +: 8] > 8'd32;

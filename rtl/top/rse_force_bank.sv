@@ -26,14 +26,14 @@ module rse_force_bank (
   logic [7:0]   read_addr;
   logic [71:0]  read_force;
   logic         data_valid;
+  logic         data_forward;
+  logic [119:0] data_word;
   logic         add_valid;
   logic [7:0]   add_addr;
   logic [71:0]  add_force;
-  logic [119:0] add_base;
   logic         write_valid;
   logic [7:0]   write_addr;
   logic [119:0] write_sum;
-  logic         forward_valid;
 
   logic         unload_read_valid;
   logic [7:0]   unload_read_addr;
@@ -81,6 +81,27 @@ module rse_force_bank (
     end
   end
 
+  // Decide on forwarding while the SRAM reads. A return two cycles behind the
+  // one before it reads the word before that one is written, so when both hit
+  // one word its base comes from the earlier sum, which is ready one cycle
+  // later. Only the return directly ahead can be unwritten at a read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_forward <= 1'b0;
+    end else begin
+      data_forward <= read_valid && add_valid && add_addr == read_addr;
+    end
+  end
+
+  // Register the base of the sum before the adder, for the returns and the unload
+  always_ff @(posedge clk) begin
+    if (data_valid || unload_write_valid) begin
+      data_word <= data_forward ? write_sum : sram_rdata[119:0];
+    end
+  end
+
+  assign unload_data = data_word;
+
   // The next return is taken no earlier than the edge that ends the data
   // stage, so the read stage registers still hold this return
   always_ff @(posedge clk) begin
@@ -90,44 +111,37 @@ module rse_force_bank (
     end
   end
 
-  // Capture the base of the sum, from the read data or from the pending
-  // write to the same word, which the read came too early to see
-  logic data_forward;
+  // Add the low 25 bits and register their carry. The high 15 bits take the
+  // carry and the sign of the force one stage later, beside the SRAM.
+  for (genvar axis = 0; axis < 3; axis++) begin : g_add
+    logic [25:0] low;
+    logic        negative;
+    logic [24:0] sum_low;
+    logic        sum_carry;
+    logic [14:0] sum_high;
+    logic        sum_negative;
+    logic [14:0] high_step;
 
-  assign data_forward = forward_valid && write_addr == read_addr;
+    assign negative = add_force[24*axis+23];
+    assign low = {1'b0, data_word[40*axis +: 25]} + {1'b0, negative, add_force[24*axis +: 24]};
 
-  always_ff @(posedge clk) begin
-    if (data_valid || unload_write_valid) begin
-      add_base <= data_forward ? write_sum : sram_rdata[119:0];
+    always_ff @(posedge clk) begin
+      if (add_valid) begin
+        sum_low <= low[24:0];
+        sum_carry <= low[25];
+        sum_high <= data_word[40*axis+25 +: 15];
+        sum_negative <= negative;
+      end
     end
+
+    // A negative force adds all ones above bit 24, so the step is -1, 0 or +1
+    assign high_step = {{14{sum_negative && !sum_carry}}, sum_negative != sum_carry};
+    assign write_sum[40*axis +: 40] = {sum_high + high_step, sum_low};
   end
 
-  assign unload_data = add_base;
-
-  // Add the sign-extended components
-  logic [119:0] sum;
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    logic [39:0] addend;
-
-    assign addend = {{16{add_force[24*axis+23]}}, add_force[24*axis +: 24]};
-    assign sum[40*axis +: 40] = add_base[40*axis +: 40] + addend;
-  end
-
-  // Register the sum
   always_ff @(posedge clk) begin
     if (add_valid) begin
       write_addr <= add_addr;
-      write_sum <= sum;
-    end
-  end
-
-  // Forward only within a run
-  always_ff @(posedge clk) begin
-    if (!rst_n || !returns_enable) begin
-      forward_valid <= 1'b0;
-    end else if (add_valid) begin
-      forward_valid <= 1'b1;
     end
   end
 

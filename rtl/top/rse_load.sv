@@ -16,12 +16,30 @@ module rse_load (
   output logic [11:0]  loaded
 );
 
+  logic         port_valid;
+  logic         port_ready;
+  logic [127:0] port_data;
   logic         take;
-  logic         held_valid;
-  logic [10:0]  held_slot;
-  logic [127:0] held_data;
+  logic [1:0]   pending;
+  logic [12:0]  reserved;
 
-  assign take = atom_in_valid && atom_in_ready;
+  // Register the port without logic in front, to keep the pins close to
+  // their flops. A record is known to be taken one cycle after its edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= atom_in_valid;
+      port_ready <= atom_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= atom_in_data;
+  end
+
+  assign take = port_valid && port_ready;
 
   // Count the records taken
   always_ff @(posedge clk) begin
@@ -32,27 +50,17 @@ module rse_load (
     end
   end
 
-  // Drive ready from a register, low once 2,048 records are taken
+  // Drive ready from a register, low once 2,048 records are taken. The record
+  // being registered and the one that the present ready may take both count.
+  assign pending = 2'(take) + 2'(atom_in_ready);
+  assign reserved = {1'b0, loaded} + {11'd0, pending};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       atom_in_ready <= 1'b0;
     end else begin
-      atom_in_ready <= load_enable && !loaded[11] && !(take && loaded == 12'd2047);
+      atom_in_ready <= load_enable && reserved < 13'd2048;
     end
-  end
-
-  // Register the port without an enable, to keep the input fan-out low
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    held_data <= atom_in_data;
-    held_slot <= loaded[10:0];
   end
 
   // Write the atom banks
@@ -60,14 +68,14 @@ module rse_load (
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
-      write_enable <= {7'd0, held_valid} << held_slot[2:0];
+      write_enable <= {7'd0, take} << loaded[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_valid) begin
-      write_addr <= held_slot[10:3];
-      write_data <= held_data;
+    if (take) begin
+      write_addr <= loaded[10:3];
+      write_data <= port_data;
     end
   end
 

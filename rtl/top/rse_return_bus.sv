@@ -52,11 +52,26 @@ module rse_return_bus #(
     end
   end
 
-  // Send a return only while the bank's entry for this bus is free
+  // Send a return only while the bank's entry for this bus is free. The
+  // full flags come from the bank slices and are registered here before the
+  // arbiter, so a flag is a cycle old. A return sent in the last two cycles
+  // therefore blocks its bank as well, because its flag is not yet seen.
+  logic [7:0]               full_seen;
+  logic [7:0]               sent_before;
   logic [7:0]               blocked;
   logic [TILES_PER_BUS-1:0] eligible;
 
-  assign blocked = bank_full | (bus_valid ? bus_bank : 8'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_seen <= '0;
+      sent_before <= '0;
+    end else begin
+      full_seen <= bank_full;
+      sent_before <= bus_valid ? bus_bank : 8'd0;
+    end
+  end
+
+  assign blocked = full_seen | sent_before | (bus_valid ? bus_bank : 8'd0);
 
   always_comb begin
     for (int t = 0; t < TILES_PER_BUS; t++) begin

@@ -130,6 +130,10 @@ module rse_top
   logic             net_empty;
   logic [TILES-1:0] tile_idle;
   logic [BANKS-1:0] bank_idle;
+  logic             seq_done_q;
+  logic             net_empty_q;
+  logic [TILES-1:0] tile_idle_q;
+  logic [BANKS-1:0] bank_idle_q;
   logic [31:0]      pair_count;
   logic             load_enable;
   logic             clear_valid;
@@ -168,10 +172,10 @@ module rse_top
     .run_alpha      (run_alpha),
     .run_ewald_k    (run_ewald_k),
     .returns_enable (returns_enable),
-    .seq_done       (seq_done),
-    .net_empty      (net_empty),
-    .tile_idle      (tile_idle),
-    .bank_idle      (bank_idle),
+    .seq_done       (seq_done_q),
+    .net_empty      (net_empty_q),
+    .tile_idle      (tile_idle_q),
+    .bank_idle      (bank_idle_q),
     .pair_count     (pair_count),
     .pairs          (pairs),
     .cycles         (cycles),
@@ -205,20 +209,40 @@ module rse_top
   logic [BANKS-1:0]     unload_read;
   logic [7:0]           unload_addr;
   logic [120*BANKS-1:0] unload_data;
+  logic                 record_valid;
+  logic                 record_ready;
+  logic [127:0]         record_data;
+  logic                 port_empty;
 
   // Unload the forces
   rse_unload u_unload (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .unload_start    (unload_start),
-    .unload_total    (unload_total),
-    .unload_done     (unload_done),
-    .bank_read       (unload_read),
-    .bank_addr       (unload_addr),
-    .bank_data       (unload_data),
-    .force_out_valid (force_out_valid),
-    .force_out_ready (force_out_ready),
-    .force_out_data  (force_out_data)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .unload_start (unload_start),
+    .unload_total (unload_total),
+    .unload_done  (unload_done),
+    .bank_read    (unload_read),
+    .bank_addr    (unload_addr),
+    .bank_data    (unload_data),
+    .record_valid (record_valid),
+    .record_ready (record_ready),
+    .record_data  (record_data),
+    .port_empty   (port_empty)
+  );
+
+  // Drive the force stream from registers beside its pins
+  rse_skid_buffer #(
+    .WIDTH (128)
+  ) u_force_port (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (record_valid),
+    .in_ready  (record_ready),
+    .in_data   (record_data),
+    .out_valid (force_out_valid),
+    .out_ready (force_out_ready),
+    .out_data  (force_out_data),
+    .empty     (port_empty)
   );
 
   // Connect the sequencer and networks
@@ -288,8 +312,89 @@ module rse_top
     .pair_count       (pair_count)
   );
 
+  // Register the status for the end of compute. The tile and bank flags are
+  // registered beside their units, so that the run control sees no long wire
+  // into its AND, and the network flags take the same delay to stay aligned.
+  always_ff @(posedge clk) begin
+    seq_done_q <= seq_done;
+    net_empty_q <= net_empty;
+  end
+
+  // Register the run configuration in the band under each tile column. The
+  // tiles copy it one cycle after run_start, and it holds for the whole run.
+  localparam int HALF = TILES / 2;
+  localparam int HALF_COLUMNS = (HALF + 1) / 2;
+  localparam int COLUMNS = 2 * HALF_COLUMNS;
+
+  logic [COLUMNS-1:0]    column_capture;
+  logic [32*COLUMNS-1:0] column_cutoff_sq;
+  logic [16*COLUMNS-1:0] column_alpha;
+  logic [16*COLUMNS-1:0] column_ewald_k;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic        capture;
+    logic [31:0] cutoff_sq;
+    logic [15:0] alpha;
+    logic [15:0] ewald_k;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        capture <= 1'b0;
+      end else begin
+        capture <= run_start;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cutoff_sq <= run_cutoff_sq;
+      alpha <= run_alpha;
+      ewald_k <= run_ewald_k;
+    end
+
+    assign column_capture[c] = capture;
+    assign column_cutoff_sq[32*c +: 32] = cutoff_sq;
+    assign column_alpha[16*c +: 16] = alpha;
+    assign column_ewald_k[16*c +: 16] = ewald_k;
+  end
+
+  // Register every scan port once, beside its pin, on the clock of its chain.
+  // The top's own chains are stitched in layout between the two registers of
+  // their chain, so here each input register feeds its output register.
+  localparam int TOP_FIRST_CHAIN = TILE_CHAINS * TILES;
+  localparam int AXI_FIRST_CHAIN = TOP_FIRST_CHAIN + TOP_CORE_CHAINS;
+
+  logic [TOP_FIRST_CHAIN-1:0] chain_in;
+  logic [SCAN_CHAINS-1:0]     chain_out;
+
+  for (genvar k = 0; k < SCAN_CHAINS; k++) begin : g_scan_chain
+    logic scan_port_in_q;
+    logic scan_port_out_q;
+
+    if (k < AXI_FIRST_CHAIN) begin : g_core
+      always_ff @(posedge clk) begin
+        scan_port_in_q <= scan_in[k];
+        scan_port_out_q <= chain_out[k];
+      end
+    end else begin : g_axi
+      always_ff @(posedge axi_clk) begin
+        scan_port_in_q <= scan_in[k];
+        scan_port_out_q <= chain_out[k];
+      end
+    end
+
+    if (k < TOP_FIRST_CHAIN) begin : g_tile_chain
+      assign chain_in[k] = scan_port_in_q;
+    end else begin : g_top_chain
+      assign chain_out[k] = scan_port_in_q;
+    end
+
+    assign scan_out[k] = scan_port_out_q;
+  end
+
   // Place the pair tiles
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int COLUMN = (t / HALF) * HALF_COLUMNS + (t % HALF) / 2;
+
     logic tile_rst_n;
 
     // Retime the reset beside the tile
@@ -301,12 +406,12 @@ module rse_top
       .clk           (clk),
       .rst_n         (tile_rst_n),
       .scan_en       (scan_en),
-      .scan_in       (scan_in[TILE_CHAINS*t +: TILE_CHAINS]),
-      .scan_out      (scan_out[TILE_CHAINS*t +: TILE_CHAINS]),
-      .cfg_capture   (run_start),
-      .cfg_cutoff_sq (run_cutoff_sq),
-      .cfg_alpha     (run_alpha),
-      .cfg_ewald_k   (run_ewald_k),
+      .scan_in       (chain_in[TILE_CHAINS*t +: TILE_CHAINS]),
+      .scan_out      (chain_out[TILE_CHAINS*t +: TILE_CHAINS]),
+      .cfg_capture   (column_capture[COLUMN]),
+      .cfg_cutoff_sq (column_cutoff_sq[32*COLUMN +: 32]),
+      .cfg_alpha     (column_alpha[16*COLUMN +: 16]),
+      .cfg_ewald_k   (column_ewald_k[16*COLUMN +: 16]),
       .atom_valid    (tile_atom_valid[t]),
       .atom_ready    (tile_atom_ready[t]),
       .atom_kind     (tile_atom_kind[2*t +: 2]),
@@ -325,28 +430,60 @@ module rse_top
       .force_fz      (tile_force_fz[24*t +: 24]),
       .idle          (tile_idle[t])
     );
+
+    always_ff @(posedge clk) begin
+      tile_idle_q[t] <= tile_idle[t];
+    end
   end
 
-  // Tie off the chains stitched in layout
-  assign scan_out[SCAN_CHAINS-1:TILE_CHAINS*TILES] = '0;
+  // Carry the atom writes to the banks through one register in the band over
+  // each half of the SRAM row, so that no write crosses the whole row
+  logic [BANKS-1:0]     band_write;
+  logic [8*2-1:0]       band_addr;
+  logic [128*2-1:0]     band_data;
+
+  for (genvar h = 0; h < 2; h++) begin : g_load_half
+    logic [BANKS/2-1:0] write_enable;
+    logic [7:0]         write_addr;
+    logic [127:0]       write_data;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        write_enable <= '0;
+      end else begin
+        write_enable <= load_write[BANKS/2*h +: BANKS/2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_addr <= load_addr;
+      write_data <= load_data;
+    end
+
+    assign band_write[BANKS/2*h +: BANKS/2] = write_enable;
+    assign band_addr[8*h +: 8] = write_addr;
+    assign band_data[128*h +: 128] = write_data;
+  end
 
   // Place the atom and force banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int HALF_INDEX = b / (BANKS / 2);
+
     logic         atom_ce;
     logic         atom_we;
     logic [7:0]   atom_addr;
 
     // Share the atom bank port
-    assign atom_ce = load_write[b] || atom_rd_en[b];
-    assign atom_we = load_write[b];
-    assign atom_addr = load_write[b] ? load_addr : atom_rd_addr[8*b +: 8];
+    assign atom_ce = band_write[b] || atom_rd_en[b];
+    assign atom_we = band_write[b];
+    assign atom_addr = band_write[b] ? band_addr[8*HALF_INDEX +: 8] : atom_rd_addr[8*b +: 8];
 
     rse_sram_256x128 u_atom_sram (
       .clk   (clk),
       .ce    (atom_ce),
       .we    (atom_we),
       .addr  (atom_addr),
-      .wdata (load_data),
+      .wdata (band_data[128*HALF_INDEX +: 128]),
       .rdata (atom_rd_data[128*b +: 128])
     );
 
@@ -368,11 +505,15 @@ module rse_top
       .idle           (bank_idle[b])
     );
 
+    always_ff @(posedge clk) begin
+      bank_idle_q[b] <= bank_idle[b];
+    end
+
 `ifndef SYNTHESIS
     // Check the port sharing
     always_ff @(posedge clk) begin
       if (core_rst_n) begin
-        assert (!(load_write[b] && atom_rd_en[b]))
+        assert (!(band_write[b] && atom_rd_en[b]))
           else $error("atom bank %0d loaded and read in one cycle", b);
       end
     end

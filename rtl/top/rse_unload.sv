@@ -11,9 +11,10 @@ module rse_unload (
   output logic [7:0]    bank_addr,
   input  logic [959:0]  bank_data,
 
-  output logic          force_out_valid,
-  input  logic          force_out_ready,
-  output logic [127:0]  force_out_data
+  output logic          record_valid,
+  input  logic          record_ready,
+  output logic [127:0]  record_data,
+  input  logic          port_empty
 );
 
   // Edges from a bank read request to its held data
@@ -31,7 +32,7 @@ module rse_unload (
 
   // Issue only while each bank holds at most one word not yet taken
   assign issue = active && issue_slot != unload_total && !outstanding[3];
-  assign output_free = !force_out_valid || force_out_ready;
+  assign output_free = !record_valid || record_ready;
   assign take = active && arrived != '0 && output_free;
 
   // Track the unload
@@ -93,29 +94,29 @@ module rse_unload (
     bank_addr <= issue_slot[10:3];
   end
 
-  // Drive the stream
+  // Pass the records to the port stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      force_out_valid <= 1'b0;
+      record_valid <= 1'b0;
     end else if (take) begin
-      force_out_valid <= 1'b1;
-    end else if (force_out_ready) begin
-      force_out_valid <= 1'b0;
+      record_valid <= 1'b1;
+    end else if (record_ready) begin
+      record_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      force_out_data <= {8'd0, bank_data[120*take_slot[2:0] +: 120]};
+      record_data <= {8'd0, bank_data[120*take_slot[2:0] +: 120]};
     end
   end
 
-  // Signal the end of the unload
+  // Signal the end of the unload once the port stage has sent the last record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unload_done <= 1'b0;
     end else begin
-      unload_done <= active && !unload_done && take_slot == unload_total && output_free;
+      unload_done <= active && !unload_done && take_slot == unload_total && !record_valid && port_empty;
     end
   end
 

@@ -32,6 +32,10 @@ module rse_force_bank_tb;
   logic         unload_start = 1'b0;
   logic [11:0]  unload_total = '0;
   logic         unload_done;
+  logic         record_valid;
+  logic         record_ready;
+  logic [127:0] record_data;
+  logic         port_empty;
   logic         force_out_valid;
   logic         force_out_ready = 1'b0;
   logic [127:0] force_out_data;
@@ -57,17 +61,32 @@ module rse_force_bank_tb;
   end
 
   rse_unload u_unload (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .unload_start    (unload_start),
-    .unload_total    (unload_total),
-    .unload_done     (unload_done),
-    .bank_read       (unload_read),
-    .bank_addr       (unload_addr),
-    .bank_data       (unload_data),
-    .force_out_valid (force_out_valid),
-    .force_out_ready (force_out_ready),
-    .force_out_data  (force_out_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .unload_start (unload_start),
+    .unload_total (unload_total),
+    .unload_done  (unload_done),
+    .bank_read    (unload_read),
+    .bank_addr    (unload_addr),
+    .bank_data    (unload_data),
+    .record_valid (record_valid),
+    .record_ready (record_ready),
+    .record_data  (record_data),
+    .port_empty   (port_empty)
+  );
+
+  rse_skid_buffer #(
+    .WIDTH (128)
+  ) u_force_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (record_valid),
+    .in_ready  (record_ready),
+    .in_data   (record_data),
+    .out_valid (force_out_valid),
+    .out_ready (force_out_ready),
+    .out_data  (force_out_data),
+    .empty     (port_empty)
   );
 
   // Expected sums per slot, 40 bits an axis
@@ -155,6 +174,17 @@ module rse_force_bank_tb;
     #1;
   endtask
 
+  // Steady stream rate on bank 0: one return every other cycle
+  int stream_cycles = 0;
+  int stream_taken = 0;
+
+  always @(negedge clk) begin
+    if (ret_valid[0] && returns_enable) begin
+      stream_cycles++;
+      if (ret_ready[0]) stream_taken++;
+    end
+  end
+
   initial begin
     for (int s = 0; s < SLOTS; s++) begin
       expect_x[s] = '0;
@@ -209,6 +239,11 @@ module rse_force_bank_tb;
       $error("returns taken: %0d and %0d", taken[0], taken[4]);
       errors++;
     end
+    if (stream_cycles > 2 * stream_taken) begin
+      $error("bank 0 took %0d returns in %0d cycles of valid, below one every other cycle", stream_taken,
+             stream_cycles);
+      errors++;
+    end
 
     $display("rse_force_bank_tb: unload");
     unload_and_check(SLOTS, 1'b0);
@@ -227,17 +262,6 @@ module rse_force_bank_tb;
       $fatal(1, "rse_force_bank_tb failed");
     end
     $finish;
-  end
-
-  // Steady stream rate on bank 0: one return every other cycle
-  int stream_cycles = 0;
-  int stream_taken = 0;
-
-  always @(negedge clk) begin
-    if (ret_valid[0] && returns_enable) begin
-      stream_cycles++;
-      if (ret_ready[0]) stream_taken++;
-    end
   end
 
   final begin

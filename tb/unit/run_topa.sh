@@ -20,7 +20,8 @@ common="rtl/common/rse_pkg.sv rtl/common/rse_clock_gate.sv rtl/common/rse_reset_
 
 declare -A sources
 sources[rse_axi_regs_tb]="rtl/top/rse_axi_regs.sv rtl/top/rse_core_ctrl.sv tb/unit/rse_axi_regs_tb.sv"
-sources[rse_force_bank_tb]="rtl/top/rse_force_bank.sv rtl/top/rse_unload.sv tb/unit/rse_force_bank_tb.sv"
+sources[rse_force_bank_tb]="rtl/top/rse_force_bank.sv rtl/top/rse_unload.sv rtl/top/rse_skid_buffer.sv
+  tb/unit/rse_force_bank_tb.sv"
 
 passed=0
 failed=0
