@@ -1,0 +1,115 @@
+{
+  "top": "rse_top",
+  "files": [
+    "rtl/common/rse_pkg.sv",
+    "rtl/common/rse_clock_gate.sv",
+    "rtl/common/rse_reset_sync.sv",
+    "rtl/common/rse_sram_256x128.sv",
+    "rtl/tile/rse_delay.sv",
+    "rtl/tile/rse_distance.sv",
+    "rtl/tile/rse_divide.sv",
+    "rtl/tile/rse_erfc.sv",
+    "rtl/tile/rse_exp.sv",
+    "rtl/tile/rse_force_scale.sv",
+    "rtl/tile/rse_force_update.sv",
+    "rtl/tile/rse_home_rf.sv",
+    "rtl/tile/rse_pair_fifo.sv",
+    "rtl/tile/rse_pair_issue.sv",
+    "rtl/tile/rse_pair_pipe.sv",
+    "rtl/tile/rse_record_queue.sv",
+    "rtl/tile/rse_return_fifo.sv",
+    "rtl/tile/rse_rsqrt.sv",
+    "rtl/tile/rse_scaled_distance.sv",
+    "rtl/tile/rse_tile.sv",
+    "rtl/top/rse_atom_bus.sv",
+    "rtl/top/rse_atom_network.sv",
+    "rtl/top/rse_axi_regs.sv",
+    "rtl/top/rse_bank_queue.sv",
+    "rtl/top/rse_cell_planner.sv",
+    "rtl/top/rse_cell_scan.sv",
+    "rtl/top/rse_core_ctrl.sv",
+    "rtl/top/rse_fifo.sv",
+    "rtl/top/rse_force_bank.sv",
+    "rtl/top/rse_interconnect.sv",
+    "rtl/top/rse_load.sv",
+    "rtl/top/rse_return_bus.sv",
+    "rtl/top/rse_return_network.sv",
+    "rtl/top/rse_round_robin.sv",
+    "rtl/top/rse_sequencer.sv",
+    "rtl/top/rse_tile_walker.sv",
+    "rtl/top/rse_unload.sv",
+    "rtl/top/rse_skid_buffer.sv",
+    "rtl/top/rse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.418,
+      "target_ns": 1.418
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rse_tb",
+    "files": [
+      "tb/rse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 36,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=arith",
+      "+test=stalls +case=random +seed=1",
+      "+test=stalls +case=sparse +seed=2",
+      "+test=sizes",
+      "+test=tail",
+      "+test=hotspot",
+      "+test=resets +seed=3",
+      "+test=crossing",
+      "+test=axi +seed=4",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rse_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/rse_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
