@@ -32,11 +32,18 @@ help:
 	@echo "  tile-synth             pair tile synthesis and cell counts"
 	@echo "  tile-floorplan         outline, scan swap, home register file region, taps, power grid"
 	@echo "  tile-place             scan chains, pins, placement, placed DEF and timing report"
-	@echo "  tile-check             placement slack against the pending list"
+	@echo "  tile-cts               clock tree, setup and hold repair, shift-mode hold repair"
+	@echo "  tile-groute            global route and repair"
+	@echo "  tile-route             detailed route and fill"
+	@echo "  tile-final             final DEF, parasitics, GDS and routed timing"
+	@echo "  tile-check             floorplan, slack, SLVT share and router DRC against the pending list"
+	@echo "  tile-clock-check       insertion delay, skew and slew of the routed clock tree"
 	@echo "  tile-early             early sign-off on the placed DEF"
-	@echo "  tile-equiv             equivalence of the placed netlist with the RTL"
-	@echo "  tile-abstract          tile LEF and SS and FF timing views for the top"
-	@echo "  tile-image             picture of the placed tile"
+	@echo "  tile-equiv             equivalence of the routed netlist with the RTL"
+	@echo "  tile-abstract          tile LEF, GDS and SS, FF and TT timing views for the top"
+	@echo "  tile-image             picture of the routed tile"
+	@echo "  tile-signoff-timing    sign-off slack, electrical and clock checks of the routed tile"
+	@echo "  tile-signoff           whole sign-off run of the routed tile"
 	@echo "  top-synth top-floorplan top-place top-groute top-early top-check top-picture"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
@@ -52,13 +59,19 @@ TILE_CONFIG := $(CURDIR)/flow/tile/config.mk
 TILE_WORK := $(CURDIR)/$(TILE_BUILD)/flow
 TILE_RESULTS := $(TILE_WORK)/results/asap7/rse_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/rse_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/rse_tile/base
 TILE_PLACED := $(TILE_RESULTS)/3_place.def
+TILE_FINAL := $(TILE_RESULTS)/6_final.def
 TILE_VIEWS := $(TILE_BUILD)/abstract
 TILE_KEEP_MODULES ?= rse_*
-TILE_FLOW_FILES = $(sort $(wildcard flow/tile/* flow/common/*) constraints/rse_tile_func.sdc tools/tools.mk)
+TILE_SETTINGS = flow/tile/config.mk flow/common/kit.mk tools/tools.mk tools/tree.mk constraints/rse_tile_func.sdc
 TILE_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
+TILE_SESSION_ENV = STAGE_LIBS_SLOW='$(KIT_SLOW_LIBS)' STAGE_LIBS_FAST='$(KIT_FAST_LIBS)' \
+  STAGE_LIBS_TYPICAL='$(KIT_TYPICAL_LIBS)' TILE_FUNC_SDC=constraints/rse_tile_func.sdc \
+  TILE_SHIFT_SDC=constraints/rse_tile_shift.sdc COMMON_FLOW=flow/common
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-equiv tile-abstract tile-image
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-check \
+  tile-clock-check tile-early tile-equiv tile-abstract tile-image tile-signoff-timing tile-signoff
 
 tile-synth: $(TILE_NETLIST)
 
@@ -72,10 +85,13 @@ $(TILE_NETLIST): $(TILE_BUILD)/synth.hash
 	$(call synthesize,rse_tile,$(TILE_FILELIST),constraints/rse_tile_func.sdc,$(TILE_SYNTH),$(TILE_KEEP_MODULES))
 	$(PYTHON) flow/common/cell_counts.py $(TILE_NETLIST) $(KIT_CELL_LEFS) | tee $(TILE_SYNTH)/cell_counts.txt
 
+# Each layout stage reruns when its input database, its own scripts or the
+# common settings change, and saves its database for the next one.
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_BUILD)/floorplan.hash: $(TILE_NETLIST) FORCE
-	@$(STAMP) $@ $(TILE_NETLIST) $(TILE_FLOW_FILES)
+	@$(STAMP) $@ $(TILE_NETLIST) $(TILE_SETTINGS) flow/tile/floorplan.tcl flow/tile/pdn.tcl \
+	  flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/check_supply.tcl
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.hash
 	@echo "tile: floorplan"
@@ -88,7 +104,9 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.hash
 tile-place: $(TILE_PLACED)
 
 $(TILE_BUILD)/place.hash: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW_FILES)
+	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_SETTINGS) flow/tile/pins.tcl flow/tile/detail_place.tcl \
+	  flow/common/scan_stitch.tcl flow/common/buffer_scan_enable.tcl flow/common/vt_balance.tcl \
+	  flow/common/place_report.tcl
 
 $(TILE_PLACED): $(TILE_BUILD)/place.hash
 	@echo "tile: placement"
@@ -96,55 +114,157 @@ $(TILE_PLACED): $(TILE_BUILD)/place.hash
 	grep -E '^(scan stitch|vt balance):' $(TILE_BUILD)/place.log
 	grep -E '^(setup|cells|cell area)' $(TILE_REPORTS)/place_summary.txt
 
-tile-check: $(TILE_PLACED)
-	@echo "tile: placement slack"
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_BUILD)/cts.hash: $(TILE_PLACED) FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_SETTINGS) constraints/rse_tile_shift.sdc \
+	  flow/tile/clock_tree.tcl flow/tile/clock_repair.tcl flow/common/vt_balance.tcl flow/common/stage_report.tcl
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/cts.hash
+	@echo "tile: clock tree and repair"
+	$(TILE_LAYOUT) do-cts > $(TILE_BUILD)/cts.log 2>&1 || { tail -30 $(TILE_BUILD)/cts.log; exit 1; }
+	grep -E 'CTS-0901|^vt balance:' $(TILE_BUILD)/cts.log
+	grep -E '^(setup|hold|cells|clock|cell area)' $(TILE_REPORTS)/cts_summary.txt
+
+tile-groute: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_BUILD)/groute.hash: $(TILE_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/4_cts.odb $(TILE_SETTINGS) flow/tile/global_route.tcl \
+	  flow/common/vt_balance.tcl flow/common/stage_report.tcl
+
+# Global routing stops on overflow, and then detailed routing is not tried.
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_BUILD)/groute.hash
+	@echo "tile: global route and repair"
+	$(TILE_LAYOUT) do-5_1_grt > $(TILE_BUILD)/groute.log 2>&1 || { tail -30 $(TILE_BUILD)/groute.log; exit 1; }
+	grep -E '^Total|^vt balance:' $(TILE_BUILD)/groute.log | tail -3
+	grep -E '^(setup|hold|cells|clock|cell area)' $(TILE_REPORTS)/groute_summary.txt
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_BUILD)/route.hash: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_SETTINGS)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_BUILD)/route.hash
+	@echo "tile: detailed route and fill"
+	$(TILE_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TILE_BUILD)/route.log 2>&1 \
+	  || { tail -30 $(TILE_BUILD)/route.log; exit 1; }
+	grep -E 'Number of violations' $(TILE_BUILD)/route.log | tail -1 | tee $(TILE_REPORTS)/route_violations.txt
+
+tile-final: $(TILE_FINAL)
+
+$(TILE_BUILD)/final.hash: $(TILE_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/5_route.odb $(TILE_SETTINGS) constraints/rse_tile_shift.sdc \
+	  flow/common/routed_report.tcl flow/common/stage_report.tcl
+
+# The final step writes the DEF and the netlist before it extracts the
+# parasitics, which drops the router's patches from the database.
+$(TILE_FINAL): $(TILE_BUILD)/final.hash
+	@echo "tile: final database, parasitics and GDS"
+	$(TILE_LAYOUT) do-finish do-gds > $(TILE_BUILD)/final.log 2>&1 || { tail -30 $(TILE_BUILD)/final.log; exit 1; }
+	@echo "tile: routed timing"
+	@$(TILE_SESSION_ENV) REPORTS_DIR=$(TILE_REPORTS) STAGE_NAME=route \
+	  REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  $(call layout_session,flow/common/routed_report.tcl,$(TILE_BUILD)/routed_report.log)
+	grep -E '^(setup|hold|shift|cells|clock|cell area)' $(TILE_REPORTS)/route_summary.txt
+
+# Hold the layout's figures to their bounds, unless the pending list names the miss
+tile-check: $(TILE_FINAL)
+	@echo "tile: floorplan, slack and routing figures"
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED) --config flow/tile/config.mk \
+	  $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef))
 	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/place_summary.txt \
 	  --figure '^setup wns (\S+) ps' --min 0 --key tile_place_setup
-	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/place_summary.txt \
-	  --figure '^cells .*SLVT \d+ \((\S+)%\)' --max 32 --key tile_place_slvt
+	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/route_summary.txt \
+	  --figure '^setup wns (\S+) ps' --min 0 --key tile_route_setup
+	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/route_summary.txt \
+	  --figure '^hold wns (\S+) ps' --min 0 --key tile_route_hold
+	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/route_summary.txt \
+	  --figure '^shift hold wns (\S+) ps' --min 0 --key tile_route_shift_hold
+	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/route_summary.txt \
+	  --figure '^cells .*SLVT \d+ \((\S+)%\)' --max 32 --key tile_route_slvt
+	$(PYTHON) flow/common/check_pending.py --report $(TILE_REPORTS)/route_violations.txt \
+	  --figure 'Number of violations = (\d+)' --max 0 --key tile_route_drc
+
+# Insertion delay, skew and slew of the routed clock tree at each corner
+tile-clock-check: $(TILE_BUILD)/clock_tree/report.txt
+
+$(TILE_BUILD)/clock_tree/report.txt: $(TILE_FINAL) flow/common/clock_tree_pins.tcl scripts/check_clock_tree.py
+	@echo "tile: clock tree"
+	mkdir -p $(TILE_BUILD)/clock_tree
+	@for corner in slow typical fast; do \
+	  echo "tile: clock tree pins at the $$corner corner"; \
+	  $(TILE_SESSION_ENV) CLOCK_CORNER=$$corner CLOCK_DB=$(TILE_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef CLOCK_PINS_OUT=$(TILE_BUILD)/clock_tree/pins_$$corner.tsv \
+	    $(call layout_session,flow/common/clock_tree_pins.tcl,$(TILE_BUILD)/clock_tree/pins_$$corner.log); \
+	done
+	$(PYTHON) scripts/check_clock_tree.py $(TILE_BUILD)/clock_tree/pins_*.tsv \
+	  --sdc func=constraints/rse_tile_func.sdc --sdc shift=constraints/rse_tile_shift.sdc \
+	  --insertion-budget 250 --skew-budget 120 --report $@.part
+	mv $@.part $@
 
 tile-early: $(TILE_PLACED)
 	@echo "tile: early sign-off"
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_PLACED)
 
-tile-abstract: $(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_SS.lib $(TILE_VIEWS)/rse_tile_FF.lib
+# Views for the top
+# Each corner's timing model is written in a session of its own, from
+# constraints without the driving cell, which would else enter every arc.
+tile-abstract: $(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_SS.lib $(TILE_VIEWS)/rse_tile_FF.lib \
+  $(TILE_VIEWS)/rse_tile_TT.lib $(TILE_VIEWS)/rse_tile.gds
 
-# The views are written one corner a session, from constraints without the
-# driving cell, which would else enter every arc of the model.
 $(TILE_VIEWS)/rse_tile_views.sdc: constraints/rse_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_SS.lib &: $(TILE_PLACED) $(TILE_VIEWS)/rse_tile_views.sdc flow/common/write_abstract.tcl
+TILE_VIEW_INPUTS = $(TILE_FINAL) $(TILE_VIEWS)/rse_tile_views.sdc flow/common/write_abstract.tcl
+TILE_VIEW_ENV = ABSTRACT_DB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef \
+  ABSTRACT_SDC=$(TILE_VIEWS)/rse_tile_views.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl
+
+$(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_SS.lib &: $(TILE_VIEW_INPUTS)
 	@echo "tile: views at SS"
-	@ABSTRACT_LIBS='$(KIT_SLOW_LIBS)' ABSTRACT_DB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TILE_VIEWS)/rse_tile_views.sdc \
-	  ABSTRACT_RC=$(KIT_DIR)/setRC.tcl ABSTRACT_NAME=rse_tile_SS ABSTRACT_LIB_OUT=$(TILE_VIEWS)/rse_tile_SS.lib \
-	  ABSTRACT_LEF_OUT=$(TILE_VIEWS)/rse_tile.lef \
+	@$(TILE_VIEW_ENV) ABSTRACT_LIBS='$(KIT_SLOW_LIBS)' ABSTRACT_NAME=rse_tile_SS \
+	  ABSTRACT_LIB_OUT=$(TILE_VIEWS)/rse_tile_SS.lib ABSTRACT_LEF_OUT=$(TILE_VIEWS)/rse_tile.lef \
 	  $(call layout_session,flow/common/write_abstract.tcl,$(TILE_VIEWS)/views_SS.log)
 
-$(TILE_VIEWS)/rse_tile_FF.lib: $(TILE_PLACED) $(TILE_VIEWS)/rse_tile_views.sdc flow/common/write_abstract.tcl
+$(TILE_VIEWS)/rse_tile_FF.lib: $(TILE_VIEW_INPUTS)
 	@echo "tile: views at FF"
-	@ABSTRACT_LIBS='$(KIT_FAST_LIBS)' ABSTRACT_DB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TILE_VIEWS)/rse_tile_views.sdc \
-	  ABSTRACT_RC=$(KIT_DIR)/setRC.tcl ABSTRACT_NAME=rse_tile_FF ABSTRACT_LIB_OUT=$@ \
+	@$(TILE_VIEW_ENV) ABSTRACT_LIBS='$(KIT_FAST_LIBS)' ABSTRACT_NAME=rse_tile_FF ABSTRACT_LIB_OUT=$@ \
 	  $(call layout_session,flow/common/write_abstract.tcl,$(TILE_VIEWS)/views_FF.log)
+
+$(TILE_VIEWS)/rse_tile_TT.lib: $(TILE_VIEW_INPUTS)
+	@echo "tile: views at TT"
+	@$(TILE_VIEW_ENV) ABSTRACT_LIBS='$(KIT_TYPICAL_LIBS)' ABSTRACT_NAME=rse_tile_TT ABSTRACT_LIB_OUT=$@ \
+	  $(call layout_session,flow/common/write_abstract.tcl,$(TILE_VIEWS)/views_TT.log)
+
+$(TILE_VIEWS)/rse_tile.gds: $(TILE_FINAL)
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.gds $@
 
 tile-equiv: $(TILE_BUILD)/equiv/run.log
 
 # Prove the last netlist of the flow equal to the RTL
-$(TILE_BUILD)/equiv/run.log: $(TILE_PLACED)
-	@echo "tile: equivalence of the placed netlist"
+$(TILE_BUILD)/equiv/run.log: $(TILE_RESULTS)/5_route.odb
+	@echo "tile: equivalence of the routed netlist"
 	mkdir -p $(TILE_BUILD)/netlist
-	@NETLIST_DB=$(TILE_RESULTS)/3_place.odb NETLIST_REMOVE_CELLS='TAPCELL*' NETLIST_OUT=$(TILE_BUILD)/netlist/rse_tile_placed.v \
+	@NETLIST_DB=$(TILE_RESULTS)/5_route.odb NETLIST_REMOVE_CELLS='TAPCELL* FILLER*' \
+	  NETLIST_OUT=$(TILE_BUILD)/netlist/rse_tile_routed.v \
 	  $(call layout_session,flow/common/write_netlist.tcl,$(TILE_BUILD)/netlist/write.log)
-	$(call prove_equivalent,rse_tile,$(TILE_FILELIST),$(TILE_BUILD)/netlist/rse_tile_placed.v,$(TILE_BUILD)/equiv,$(TILE_SYNTH)/stages,clk,scan_en: 0,scan_out)
+	$(call prove_equivalent,rse_tile,$(TILE_FILELIST),$(TILE_BUILD)/netlist/rse_tile_routed.v,$(TILE_BUILD)/equiv,$(TILE_SYNTH)/stages,clk,scan_en: 0,scan_out)
 
-tile-image: $(TILE_BUILD)/rse_tile_placed.png
+tile-image: $(TILE_BUILD)/rse_tile_routed.png
 
-$(TILE_BUILD)/rse_tile_placed.png: $(TILE_PLACED) flow/common/save_image.tcl
+$(TILE_BUILD)/rse_tile_routed.png: $(TILE_FINAL) flow/common/save_image.tcl
 	@echo "tile: picture"
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PLACED) IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_FINAL) IMAGE_FILE=$@ \
 	  IMAGE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
 	  openroad -exit -no_splash flow/common/save_image.tcl > $(TILE_BUILD)/image.log 2>&1
+
+# Sign-off of the routed tile
+tile-signoff-timing: $(TILE_FINAL)
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only slack,electrical,clocks --out build/signoff-tile-timing
+
+tile-signoff: $(TILE_FINAL) tile-clock-check
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 
 # Continuous integration
 ci: check-tools ci-front ci-tile ci-top
@@ -155,11 +275,11 @@ ci-front:
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench
 
-ci-tile: tile-place tile-check tile-early tile-equiv tile-abstract
+ci-tile: tile-place tile-early tile-final tile-check tile-equiv tile-abstract
 
 ci-top: ci-tile top-place top-check top-early
 
 # Sign-off of every level
-signoff: ci-tile ci-top
+signoff: ci-tile ci-top tile-clock-check
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES)

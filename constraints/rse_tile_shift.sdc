@@ -5,6 +5,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock slew
+# The kit's limit on clock pins is 60 ps at the typical corner. It is held at
+# every corner, so that the tree meets it at SS as well.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -6,6 +6,12 @@ synth = "build/tile/synth/rse_tile.v"
 def = "build/tile/flow/results/asap7/rse_tile/base/6_final.def"
 gds = "build/tile/flow/results/asap7/rse_tile/base/6_final.gds"
 
+# The kit's SRAM, which the top's bench holds around the tile, with the
+# project's own simulation model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_tile_func.sdc"]

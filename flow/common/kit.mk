@@ -32,3 +32,11 @@ KIT_FAST_LIBS = $(foreach vt,$(KIT_VTS),\
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_*.lib.gz) \
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_*.lib) \
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_*.lib.gz))
+
+# Typical corner Liberty, for the typical timing view
+KIT_TYPICAL_LIBS = $(foreach vt,$(KIT_VTS),\
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_*.lib.gz) \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_*.lib.gz) \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_*.lib.gz) \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib) \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_*.lib.gz))

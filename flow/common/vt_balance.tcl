@@ -2,12 +2,15 @@
 
 # Swap SLVT cells back to their LVT twins, those with the most setup slack
 # first, until the share is at the target. A swap that leaves its cell under
-# the margin is taken back.
+# the margin is taken back. Cells of the clock tree keep their flavor, since
+# their outputs carry no slack and would be swapped first, which would slow
+# the tree and widen its skew and slew.
 set target [expr {$::env(SLVT_SHARE_TARGET) / 100.0}]
 set margin $::env(SLVT_SWAP_MARGIN)
 
 # Count the cells
 set total 0
+set kept_clock 0
 set candidates {}
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
@@ -19,15 +22,23 @@ foreach cell [get_cells *] {
     continue
   }
   set slack 1e30
+  set clock 0
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      set clock 1
+    }
     set pin_slack [get_property $pin slack_max]
     if {$pin_slack ne "" && $pin_slack < $slack} {
       set slack $pin_slack
     }
   }
+  if {$clock} {
+    incr kept_clock
+    continue
+  }
   lappend candidates [list $cell $slack $ref]
 }
-set slvt [llength $candidates]
+set slvt [expr {[llength $candidates] + $kept_clock}]
 set limit [expr {int(floor($target * $total))}]
 puts [format "vt balance: %d of %d cells SLVT (%.1f%%), target %.1f%%" $slvt $total \
   [expr {100.0 * $slvt / $total}] [expr {100.0 * $target}]]
@@ -63,8 +74,8 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
   incr swapped
   incr slvt -1
 }
-puts [format "vt balance: %d swapped to LVT, %d kept, now %.1f%% SLVT" $swapped $kept \
-  [expr {100.0 * $slvt / $total}]]
+puts [format "vt balance: %d swapped to LVT, %d kept, %d of the clock tree kept, now %.1f%% SLVT" \
+  $swapped $kept $kept_clock [expr {100.0 * $slvt / $total}]]
 if {$slvt > $limit} {
   puts "vt balance: SLVT share stays over the target"
 }

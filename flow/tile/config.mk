@@ -13,10 +13,13 @@ export WORK_HOME ?= $(PROJECT_ROOT)/build/tile/flow
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rse_tile_func.sdc
 
 # Libraries
-# LVT is the main flavor and SLVT serves the late paths. Timing is closed at
-# the slow corner, so the flow loads the SS views.
+# LVT is the main flavor and SLVT serves the late paths. Setup is closed at
+# the slow corner and hold at the fast one, so both sets of views are loaded.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS)
 
 # Cells
 # The platform sets its own list after this file, which the override keeps out.
@@ -65,3 +68,32 @@ export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
 export SLVT_SHARE_TARGET = 30
 export SLVT_SWAP_MARGIN = 20
+
+# Clock tree
+# One tree from the clk pin over every flop and the 88 clock gates, in SLVT
+# buffers. The skew bound of 30 ps keeps the tile's share of the hierarchy's
+# 120 ps. The leaves aim at 45 ps of slew at SS, which leaves room under the
+# constraints' 60 ps on clock pins for the routed wires.
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/clock_repair.tcl
+export TILE_FUNC_SDC = $(PROJECT_ROOT)/constraints/rse_tile_func.sdc
+export TILE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/rse_tile_shift.sdc
+
+# Repair margins
+# Setup keeps 10 ps for the routed wires. Hold keeps 5 ps for the step from
+# estimated to extracted wires. Most hold repairs are on the scan chains,
+# where one flop's output drives the next one's scan input directly. A
+# margin of 10 ps took 8,355 hold buffers at the clock tree step, 5 ps 6,188.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
+
+include $(PROJECT_ROOT)/tools/tree.mk
