@@ -59,6 +59,11 @@ module rse_axi_regs (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // Ignore the byte offset within a word
+  logic unused_byte_offset;
+
+  assign unused_byte_offset = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+
   // Hold the write address and data
   logic        aw_held;
   logic [9:0]  aw_word;

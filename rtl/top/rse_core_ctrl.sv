@@ -304,16 +304,21 @@ module rse_core_ctrl #(
   assign compute_end = seq_done_seen && net_empty_seen && tiles_idle_seen && banks_idle_seen
                     && cycles[31:2] != '0;
 
-  // Count cycles and pairs
+  // Count cycles
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || take) begin
       cycles <= '0;
-      pairs <= '0;
-    end else if (take) begin
-      cycles <= '0;
-      pairs <= '0;
     end else if (state == RUN) begin
       cycles <= cycles + 32'd1;
+    end
+  end
+
+  // Copy the pair count. The sequencer clears its count on run_start, so
+  // in that cycle it still shows the last run and is not copied.
+  always_ff @(posedge clk) begin
+    if (!rst_n || take) begin
+      pairs <= '0;
+    end else if (state == RUN && !run_start) begin
       pairs <= pair_count;
     end
   end

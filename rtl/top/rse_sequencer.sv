@@ -188,7 +188,15 @@ module rse_sequencer #(
     end
   end
 
-  assign pair_count = {count_high, count_low[11:0]};
+  // Hold the last exact count while a carry has not yet reached the upper
+  // bits, because the combined count then reads 4,096 low
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_start) begin
+      pair_count <= '0;
+    end else if (!count_low[12]) begin
+      pair_count <= {count_high, count_low[11:0]};
+    end
+  end
 
   // Report done once every tile has taken its flush
   logic [TILES-1:0] flushed;

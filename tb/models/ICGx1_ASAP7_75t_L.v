@@ -1,18 +1,18 @@
-// Behavioural model of the integrated clock gate
+// Integrated clock gate model
 
 module ICGx1_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
 );
 
-  reg enable_latched;
+  logic enable_latched;
 
-  // Hold the enable through the high phase
-  always @(CLK or ENA or SE) begin
+  // Pass the enable while the clock is low
+  always_latch begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
 

@@ -306,6 +306,45 @@ module rse_seq_tb;
     end
   end
 
+  // Check that pair_count only shows counts that the sequencer really reached,
+  // within the last few cycles. The reference adds the pairs of the neighbor
+  // records that the atom network takes from the sequencer.
+  localparam int COUNT_HISTORY = 8;
+
+  longint reached_count;
+  longint reached [$];
+  int     count_lag;
+  int     count_lag_max = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || run_start) begin
+      reached_count = 0;
+      reached = {0};
+    end else begin
+      count_lag = -1;
+      foreach (reached[i]) begin
+        if (longint'(pair_count) == reached[i]) begin
+          count_lag = reached.size() - 1 - i;
+        end
+      end
+      if (count_lag < 0) begin
+        fail($sformatf("pair_count %0d at %0t is no count of the last %0d cycles (now %0d)", pair_count, $time,
+                       reached.size(), reached_count));
+      end else if (count_lag > count_lag_max) begin
+        count_lag_max = count_lag;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (dut.u_sequencer.request_taken[t] && (dut.u_sequencer.request_kind[2 * t +: 2] == KIND_NEIGHBOR)) begin
+          reached_count += longint'(dut.u_sequencer.request_pairs[5 * t +: 5]);
+        end
+      end
+      reached.push_back(reached_count);
+      if (reached.size() > COUNT_HISTORY) begin
+        void'(reached.pop_front());
+      end
+    end
+  end
+
   // Check the empty flags against the traffic at the ports, in every cycle
   longint records_granted;
   longint records_out;
@@ -477,6 +516,7 @@ module rse_seq_tb;
     if (pair_count != 32'(total_pairs)) begin
       fail($sformatf("pair_count %0d, expected %0d", pair_count, total_pairs));
     end
+    $display("pair_count trailed the records by up to %0d cycles", count_lag_max);
 
     $display("checking the order of home batches");
     begin
