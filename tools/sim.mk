@@ -24,11 +24,14 @@ $(BENCH_BUILD)/poppy/$(BENCH_TOP): $(BENCH_SOURCES) rtl/top.f
 	$(POPPY) verilate $(BENCH_FLAGS) -Mdir $(BENCH_BUILD)/poppy -o $(BENCH_TOP) \
 	  > $(BENCH_BUILD)/poppy/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/poppy/build.log; exit 1; }
 
-# Build the bench in Verilator, which the sign-off command runs
+# Build the bench in Verilator with the sign-off command's -O1 and unique X
+# values. The sign-off build models the kit cells itself and runs faster, and
+# the run time that counts is the one its bench report gives.
 $(BENCH_BUILD)/verilator/$(BENCH_TOP): $(BENCH_SOURCES) rtl/top.f
 	@mkdir -p $(BENCH_BUILD)/verilator
-	$(VERILATOR) $(BENCH_FLAGS) -Wno-fatal --build-jobs $(SIM_THREADS) -Mdir $(BENCH_BUILD)/verilator \
-	  -o $(BENCH_TOP) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+	$(VERILATOR) $(BENCH_FLAGS) -Wno-fatal --x-initial unique --x-assign unique \
+	  --build-jobs $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -20 $(BENCH_BUILD)/verilator/build.log; exit 1; }
 
 # Run every run of design.json and count the runs whose last BENCH line passes
