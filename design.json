@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 26,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=arith",
@@ -89,6 +89,7 @@
       "+test=resets +seed=3",
       "+test=crossing",
       "+test=axi +seed=4",
+      "+test=collisions",
       "+test=workload"
     ]
   },

@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 26,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
@@ -78,6 +78,7 @@
       "+test=resets +seed=3",
       "+test=crossing",
       "+test=axi +seed=4",
+      "+test=collisions",
       "+test=workload"
     ]
   },

@@ -310,6 +310,53 @@ def workload_case(rng):
     return random_atoms(config, rng), [config]
 
 
+def pair_case(rng):
+    """Two atoms in one cell, for runs that only exercise control."""
+    counts = [0] * 27
+    counts[13] = 2
+    config = model.Config(3, 3, 3, counts, 0xFFFFFFFF, alpha_of(2.0), ewald_k_of(2.0))
+    return random_atoms(config, rng, (4.0, 8.0)), [config]
+
+
+def owner_case(rng):
+    """Home cells of 3, then 2, then 2 atoms on each tile, and slot 0 last.
+
+    Twelve cells of 3 atoms go out first, one to each tile. The next cells of
+    2 atoms in index order have empty forward neighbors, so their entry 1 gets
+    no update, and the last twelve have full forward neighbors, so a tile that
+    takes one of each updates entry 1 two home cells after its last owner.
+    Cell 0 holds the only single atom, so it is dispatched last and the force
+    of slot 0 returns at the final flush.
+    """
+    nx, ny, nz = 8, 4, 4
+    config = model.Config(nx, ny, nz, [0] * 128, cutoff_sq_of(0.2), alpha_of(10.0),
+                          ewald_k_of(10.0))
+    quiet = [model.cell_index(x, y, 0, config) for y in (0, 2) for x in (0, 2, 4, 6)]
+    quiet.remove(0)
+    upper = [model.cell_index(x, y, z, config) for z in (2, 3) for y in range(ny)
+             for x in range(nx)]
+    rng.shuffle(upper)
+    triples = [model.cell_index(1, 0, 0, config), model.cell_index(0, 1, 0, config)]
+    triples += upper[:10]
+    pairs = upper[10:22]
+    config.counts[0] = 1
+    for cell in triples:
+        config.counts[cell] = 3
+    for cell in quiet + pairs:
+        config.counts[cell] = 2
+
+    # Check the layout that the case relies on
+    for cell in quiet:
+        if any(config.counts[n] for n in model.forward_cells(cell, config)):
+            raise AssertionError(f"cell {cell} has forward neighbors")
+    for cell in pairs:
+        if cell < max(quiet) or not any(config.counts[n] for n in model.forward_cells(cell, config)):
+            raise AssertionError(f"cell {cell} cannot follow the quiet cells")
+    if model.dispatch_order(config)[-1] != 0:
+        raise AssertionError("cell 0 is not dispatched last")
+    return random_atoms(config, rng, (1.0, 4.0)), [config]
+
+
 # Refused configurations
 
 def refused_configs():
@@ -373,6 +420,8 @@ def main():
         "tail": tail_case,
         "generation": generation_case,
         "workload": workload_case,
+        "pair": pair_case,
+        "owner": owner_case,
     }
     wanted = args.names or list(builders) + ["hub_small", "hub_star", "hub_all", "refusals"]
     for number, name in enumerate(builders):

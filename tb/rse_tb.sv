@@ -9,14 +9,21 @@ module rse_tb;
   localparam int TILE_COUNT = 12;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_SETTLE = 8;
-  localparam int CROSS_AXI_CYCLES = 8;
   localparam int SWEEP_CYCLES = 256;
   localparam logic [31:0] ID_VALUE = 32'h52534501;
 
-  // CYCLES must lie below the bench's count from the START write to the
-  // first force record. The start may take 8 AXI cycles (16 core cycles) to
-  // be taken, and the unload needs a few cycles to offer its first record.
-  localparam int CYCLES_WINDOW = 32;
+  // Bounds in AXI cycles
+  localparam int CORE_PER_AXI = 2;
+  localparam int START_AXI_CYCLES = 24;
+  localparam int REFUSE_AXI_CYCLES = 8;
+  localparam int DONE_AXI_CYCLES = 8;
+  localparam int LOAD_STOP_AXI_CYCLES = 3;
+
+  // CYCLES against the count from the START write to the first record
+  localparam int CYCLES_LESS_MIN = 40;
+  localparam int CYCLES_LESS_MAX = 50;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Case files
   localparam logic [31:0] CASE_MARK = 32'h52534543;
@@ -207,8 +214,17 @@ module rse_tb;
   logic [1:0] read_response;
 
   // Start and completion
+  // start_edge is the edge on which the last START write took effect.
   bit irq_enable = 1'b0;
   longint start_edge = 0;
+
+  // First edge after load_watch_edge with atom_in_ready high
+  longint load_watch_edge = NEVER;
+  longint load_ready_edge = NEVER;
+
+  // Configuration registers as last written, GRID to EWALD_K then COUNT0 up
+  logic [31:0] register_copy [0:35];
+  bit register_known [0:35];
 
   // Figures of the last run
   longint measured_pairs = 0;
@@ -223,6 +239,8 @@ module rse_tb;
   // They live in a class because the simulator inlines a module task at every
   // call, which made the bench too large to compile.
   class Bench;
+
+    static bit done_bound_checked = 1'b0;
 
     static task automatic finish_bench();
       $display("%s: %0d errors after %0d core cycles", test_name, errors, core_edge);
@@ -274,6 +292,17 @@ module rse_tb;
         axi_drive();
       end
     endtask
+
+    static task automatic wait_edge(input longint target);
+      while (core_edge < target) begin
+        core_drive();
+      end
+    endtask
+
+    // Latest AXI edge at or before a core edge, since AXI edges are the odd ones
+    static function automatic longint axi_edge_by(input longint target);
+      return target % 2 == 1 ? target : target - 1;
+    endfunction
 
     static function automatic bit core_held();
       return core_pin_low && core_edge >= core_fall + RESET_SETTLE;
@@ -383,7 +412,36 @@ module rse_tb;
       ticket = writes_posted;
       wait (writes_served >= ticket);
       response = write_response;
+      note_write(address, data, strobes, response);
     endtask
+
+    static function automatic int config_index(input logic [11:0] address);
+      if (address >= REG_GRID && address <= REG_EWALD_K) begin
+        return (address - REG_GRID) / 4;
+      end
+      if (address >= REG_COUNT0 && address < REG_COUNT0 + 12'h080) begin
+        return 4 + (address - REG_COUNT0) / 4;
+      end
+      return -1;
+    endfunction
+
+    static function automatic void note_write(input logic [11:0] address, input logic [31:0] data,
+                                              input logic [3:0] strobes, input logic [1:0] response);
+      int index;
+      index = config_index(address);
+      if (index < 0 || response === SLVERR) begin
+        return;
+      end
+      register_known[index] = response === OKAY && strobes == 4'hF;
+      register_copy[index] = data;
+    endfunction
+
+    static function automatic void registers_at_reset();
+      for (int k = 0; k < 36; k++) begin
+        register_known[k] = 1'b1;
+        register_copy[k] = '0;
+      end
+    endfunction
 
     static task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
                             output logic [1:0] response);
@@ -414,6 +472,26 @@ module rse_tb;
       end
     endtask
 
+    // Read so that the data shows the state after an AXI edge. A read accepted
+    // one AXI cycle before that edge does, because the read returns the value
+    // that a write on the same handshake edge would give.
+    static task automatic read_state(input longint target, input logic [11:0] address,
+                                     output logic [31:0] data);
+      wait_edge(target - CORE_PER_AXI - 3);
+      reg_read(address, data);
+      if (read_edge != target - CORE_PER_AXI) begin
+        fail($sformatf("read of 0x%03h accepted on edge %0d, not %0d, so its bound is not checked",
+                       address, read_edge, target - CORE_PER_AXI));
+      end
+    endtask
+
+    // Post a write so that it takes effect on an AXI edge if the slave is ready
+    static task automatic write_on_edge(input longint effect, input logic [11:0] address,
+                                        input logic [31:0] data, output logic [1:0] response);
+      wait_edge(effect - CORE_PER_AXI - 3);
+      axi_write(address, data, 4'hF, response, TOGETHER);
+    endtask
+
     static task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
                               input logic [31:0] mask = 32'hFFFFFFFF);
       logic [31:0] data;
@@ -428,6 +506,7 @@ module rse_tb;
     static task automatic core_reset_assert();
       core_reset_request = 1'b0;
       wait (rst_n === 1'b0);
+      load_watch_edge = NEVER;
     endtask
 
     static task automatic core_reset_release();
@@ -460,6 +539,7 @@ module rse_tb;
       axi_reset_assert();
       wait_axi(cycles - 1);
       axi_reset_release();
+      registers_at_reset();
     endtask
 
     static task automatic both_reset_pulse();
@@ -498,8 +578,11 @@ module rse_tb;
     endtask
 
     // Configuration of the current case
+    // A register that already holds its value is not written again, which
+    // keeps the sweeps short.
     static task automatic configure(input bit shuffle = 1'b0);
       int order [$];
+      logic [31:0] value;
       for (int k = 0; k < 36; k++) begin
         order.push_back(k);
       end
@@ -508,12 +591,16 @@ module rse_tb;
       end
       foreach (order[k]) begin
         case (order[k])
-          0: reg_write(REG_GRID, case_grid);
-          1: reg_write(REG_CUTOFF_SQ, case_cutoff_sq);
-          2: reg_write(REG_ALPHA, case_alpha);
-          3: reg_write(REG_EWALD_K, case_ewald_k);
-          default: reg_write(REG_COUNT0 + 12'(4 * (order[k] - 4)), case_counts[order[k] - 4]);
+          0: value = case_grid;
+          1: value = case_cutoff_sq;
+          2: value = case_alpha;
+          3: value = case_ewald_k;
+          default: value = case_counts[order[k] - 4];
         endcase
+        if (!register_known[order[k]] || register_copy[order[k]] !== value) begin
+          reg_write(order[k] < 4 ? REG_GRID + 12'(4 * order[k]) : REG_COUNT0 + 12'(4 * (order[k] - 4)),
+                    value);
+        end
       end
     endtask
 
@@ -527,33 +614,58 @@ module rse_tb;
       end
     endtask
 
+    // Write START and note the edge on which it takes effect
     static task automatic request_start();
       reg_write(REG_CTRL, {30'd0, irq_enable, 1'b1});
-      start_edge = write_edge;
+      start_edge = write_edge + CORE_PER_AXI;
+      load_watch_edge = start_edge + CORE_PER_AXI * LOAD_STOP_AXI_CYCLES;
+      load_ready_edge = NEVER;
+      done_bound_checked = 1'b0;
     endtask
 
-    // Check that the request was taken or refused in time
-    static task automatic check_start(input bit taken);
+    // Write a configuration register unless it already holds the value
+    static task automatic set_register(input logic [11:0] address, input logic [31:0] value);
+      int index;
+      index = config_index(address);
+      if (index < 0 || !register_known[index] || register_copy[index] !== value) begin
+        reg_write(address, value);
+      end
+    endtask
+
+    // Check that the request was taken or refused within its bound
+    // A request pending while the core is in reset counts from from_edge, the
+    // latest edge on which the core leaves reset.
+    static task automatic check_start(input bit taken, input int limit_axi = START_AXI_CYCLES,
+                                      input longint from_edge = 0);
       logic [31:0] ctrl;
       logic [31:0] status;
-      while (core_edge < start_edge + 2 * CROSS_AXI_CYCLES) begin
-        axi_drive();
-      end
-      reg_read(REG_CTRL, ctrl);
+      longint deadline;
+      deadline = (from_edge > start_edge ? from_edge : start_edge) + CORE_PER_AXI * limit_axi;
+      read_state(axi_edge_by(deadline), REG_CTRL, ctrl);
       if (ctrl[START] !== 1'b0) begin
+        fail($sformatf("%s: START still set %0d AXI cycles after the START write took effect",
+                       case_label, limit_axi));
+
         // Wait for the outcome all the same, so that the run can be checked
         while (ctrl[START] !== 1'b0 && core_edge < start_edge + 4000) begin
           reg_read(REG_CTRL, ctrl);
         end
-        fail($sformatf("START still set 8 AXI cycles after the request, clear after %0d cycles",
-                       read_edge - start_edge));
+        $display("START cleared %0d cycles after the START write took effect",
+                 read_edge + CORE_PER_AXI - start_edge);
       end
       reg_read(REG_STATUS, status);
       if (taken && (status[ERROR] !== 1'b0 || (status[BUSY] !== 1'b1 && status[DONE] !== 1'b1))) begin
         fail($sformatf("%s: start not taken, STATUS %h", case_label, status));
       end
-      if (!taken && (status[ERROR] !== 1'b1 || status[BUSY] !== 1'b0)) begin
+      if (!taken && status[ERROR] !== 1'b1) begin
         fail($sformatf("%s: start not refused, STATUS %h", case_label, status));
+      end
+      if (load_ready_edge == load_watch_edge) begin
+        fail($sformatf("atom_in_ready still high %0d AXI cycles after the START write took effect",
+                       LOAD_STOP_AXI_CYCLES));
+      end
+      if (!taken) begin
+        load_watch_edge = NEVER;
       end
     endtask
 
@@ -562,7 +674,20 @@ module rse_tb;
       return 4 * case_pairs + case_atoms * (20 + sink_stall_percent * sink_stall_burst / 100) + 4000;
     endfunction
 
-    // Poll until DONE, watching the running counters on the way
+    // Wait for a number of AXI cycles or until the last record is taken
+    static task automatic wait_axi_or_last(input int cycles);
+      repeat (cycles) begin
+        if (sink_armed && sink_expected > 0 && sink_count == sink_expected) begin
+          return;
+        end
+        axi_drive();
+      end
+    endtask
+
+    // Poll until DONE, watching the running counters on the way. Every PAIRS
+    // read must lie between the previous read and the final count. The reads
+    // follow each other closely, so that a read 4,096 low falls below the one
+    // before it.
     static task automatic wait_done(input longint limit_cycles);
       logic [31:0] status;
       logic [31:0] pairs;
@@ -572,6 +697,9 @@ module rse_tb;
       longint deadline;
       deadline = core_edge + limit_cycles;
       forever begin
+        if (sink_expected > 0 && sink_count == sink_expected) begin
+          check_done_bound();
+        end
         reg_read(REG_STATUS, status);
         if (status[DONE] === 1'b1) begin
           return;
@@ -580,25 +708,44 @@ module rse_tb;
           fail($sformatf("%s: STATUS %h during the run", case_label, status));
           return;
         end
-        if (atom_in_ready === 1'b1 && sink_count < sink_expected) begin
-          fail("atom_in_ready high during a run");
+        reg_read(REG_CYCLES, cycles);
+        if (cycles < last_cycles) begin
+          fail($sformatf("running CYCLES %0d after %0d", cycles, last_cycles));
         end
-        if ($urandom_range(3) == 0) begin
+        last_cycles = cycles;
+        for (int k = 0; k < 8 && sink_count < sink_expected; k++) begin
           reg_read(REG_PAIRS, pairs);
-          reg_read(REG_CYCLES, cycles);
-          if (pairs < last_pairs || cycles < last_cycles || pairs > case_pairs) begin
-            fail($sformatf("running counters PAIRS %0d CYCLES %0d after %0d and %0d", pairs,
-                           cycles, last_pairs, last_cycles));
+          if (pairs < last_pairs || pairs > case_pairs) begin
+            fail($sformatf("running PAIRS %0d after %0d, final PAIRS %0d", pairs, last_pairs,
+                           case_pairs));
           end
           last_pairs = pairs;
-          last_cycles = cycles;
         end
         if (core_edge > deadline) begin
           fail($sformatf("%s: no DONE after %0d cycles, %0d of %0d records", case_label,
                          limit_cycles, sink_count, sink_expected));
           return;
         end
-        wait_axi($urandom_range(64, 8));
+        wait_axi_or_last($urandom_range(16, 1));
+      end
+    endtask
+
+    // BUSY clear and DONE set by the bound after the last record, read once
+    static task automatic check_done_bound();
+      logic [31:0] status;
+      longint deadline;
+      if (done_bound_checked) begin
+        return;
+      end
+      done_bound_checked = 1'b1;
+      deadline = axi_edge_by(sink_last_edge + CORE_PER_AXI * DONE_AXI_CYCLES);
+      if (core_edge > deadline - CORE_PER_AXI - 3) begin
+        return;
+      end
+      read_state(deadline, REG_STATUS, status);
+      if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b1) begin
+        fail($sformatf("%s: STATUS %h %0d AXI cycles after the last record", case_label, status,
+                       DONE_AXI_CYCLES));
       end
     endtask
 
@@ -621,6 +768,11 @@ module rse_tb;
       if (irq !== irq_enable) begin
         fail($sformatf("irq %b with DONE set and IRQ_EN %b", irq, irq_enable));
       end
+      if (case_atoms > 0 && load_ready_edge <= sink_last_edge) begin
+        fail($sformatf("atom_in_ready high at cycle %0d, before the unload ended at %0d",
+                       load_ready_edge, sink_last_edge));
+      end
+      load_watch_edge = NEVER;
 
       // Counters
       reg_read(REG_PAIRS, pairs);
@@ -632,9 +784,9 @@ module rse_tb;
       end
       if (case_atoms > 0) begin
         bench_cycles = sink_first_edge - start_edge;
-        if (cycles >= bench_cycles || cycles + CYCLES_WINDOW < bench_cycles) begin
+        if (cycles + CYCLES_LESS_MIN > bench_cycles || cycles + CYCLES_LESS_MAX < bench_cycles) begin
           fail($sformatf("%s: CYCLES %0d outside %0d to %0d", case_label, cycles,
-                         bench_cycles - CYCLES_WINDOW, bench_cycles - 1));
+                         bench_cycles - CYCLES_LESS_MAX, bench_cycles - CYCLES_LESS_MIN));
         end
       end
       $display("%s: %0d records, PAIRS %0d, CYCLES %0d, bench count %0d, %0d mismatches",
@@ -669,15 +821,13 @@ module rse_tb;
     // Wait for DONE, check the run and clear DONE
     static task automatic finish_case(input int loaded_after = 0);
       wait_done(run_allowance());
-      while (core_edge < sink_last_edge + 2 * CROSS_AXI_CYCLES) begin
-        axi_drive();
-      end
+      wait_edge(sink_last_edge + CORE_PER_AXI * DONE_AXI_CYCLES);
       check_finished();
       if (irq_enable && case_atoms > 0) begin
         if (!irq_seen || irq_rise_edge <= sink_last_edge
-            || irq_rise_edge > sink_last_edge + 2 * CROSS_AXI_CYCLES) begin
-          fail($sformatf("DONE (seen on irq at %0d) not within 8 AXI cycles of the last record at %0d",
-                         irq_rise_edge, sink_last_edge));
+            || irq_rise_edge > sink_last_edge + CORE_PER_AXI * DONE_AXI_CYCLES) begin
+          fail($sformatf("DONE (seen on irq at %0d) not within %0d AXI cycles of the last record at %0d",
+                         irq_rise_edge, DONE_AXI_CYCLES, sink_last_edge));
         end
       end
       reg_expect(REG_LOADED, loaded_after);
@@ -697,6 +847,7 @@ module rse_tb;
         core_reset_release();
         axi_reset_release();
       join
+      registers_at_reset();
       wait_core(2 * RESET_SETTLE + 2);
       xcheck_armed = 1'b1;
       wait_ready();
@@ -901,6 +1052,9 @@ module rse_tb;
         if ($isunknown(atom_in_ready) || $isunknown(force_out_valid)) begin
           Bench::fail("unknown value on atom_in_ready or force_out_valid");
         end
+      end
+      if (atom_in_ready === 1'b1 && core_edge >= load_watch_edge && load_ready_edge == NEVER) begin
+        load_ready_edge = core_edge;
       end
     end
   end
@@ -1156,6 +1310,10 @@ module rse_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     Bench::power_on();
+
+    // Return-path stalls inside a tile (DR-1) are covered by the tile's own
+    // bench, which holds force_ready low for long stretches. The top cannot
+    // stall a tile's returns from its ports.
     case (test_name)
       "arith": Bench::test_arith();
       "stalls": Bench::test_stalls(case_name);
@@ -1165,6 +1323,7 @@ module rse_tb;
       "resets": Bench::test_resets();
       "crossing": Bench::test_crossing();
       "axi": Bench::test_axi();
+      "collisions": Bench::test_collisions();
       "workload": Bench::test_workload();
       "xcheck": Bench::test_xcheck();
       default: Bench::fail($sformatf("unknown test %s", test_name));

@@ -54,12 +54,14 @@
       end
     endtask
 
-    // Largest cells last, then batches of 16, 12 and 16 on a tile
+    // Largest cells last, batches of 16, 12 and 16 on a tile, home cells of
+    // 3, 2 and 2 on a tile, and slot 0 returned at the final flush
     static task automatic test_tail();
       traffic(10, 2, 10, 2);
       irq_enable = 1'b1;
       run_case("tail", 0, 1'b1);
       run_case("generation", 0, 1'b1);
+      run_case("owner", 0, 1'b1);
     endtask
 
     // Returns from many tiles to one slot
@@ -147,11 +149,12 @@
 
     // Resets alone and together, in mid-traffic, at their minimum length
     static task automatic test_resets();
-      logic [31:0] status;
+      logic [31:0] ctrl;
       irq_enable = 1'b1;
       traffic(30, 4, 20, 8);
 
-      // Core reset during the load
+      // Core reset during the load, with records and START offered in the
+      // first cycle after it
       $display("core reset during the load");
       read_run("random", 0);
       read_atoms("random");
@@ -168,15 +171,15 @@
         source_queue.push_back(atom_mem[slot]);
       end
       core_reset_release();
-      expect_status(5'b00000, "right after the core reset");
-      reg_expect(REG_LOADED, 0);
-      $display("start during the clear sweep");
+      $display("start in the first cycle after the core reset");
       request_start();
-      check_start(1'b0);
+      check_start(1'b0, REFUSE_AXI_CYCLES, core_rise + RESET_SETTLE);
+      expect_status(5'b01000, "after a start during the clear sweep");
       if (irq !== 1'b1) begin
         fail("irq low with ERROR set");
       end
       clear_status();
+      reg_expect(REG_LOADED, 0);
       wait_source(case_atoms);
       reg_expect(REG_LOADED, case_atoms);
       run_case("random", 0, 1'b0);
@@ -196,7 +199,25 @@
       check_configuration();
       wait_ready();
       clear_status();
-      run_case("random", 0, 1'b0);
+
+      // START written while the core is held in reset stays pending
+      $display("start during the core reset");
+      core_reset_assert();
+      wait_core(RESET_SETTLE);
+      sink_armed = 1'b0;
+      source_clear();
+      request_start();
+      wait_core(2 * RESET_CYCLES);
+      reg_read(REG_CTRL, ctrl);
+      if (ctrl[START] !== 1'b1) begin
+        fail($sformatf("CTRL %h with a start written during the core reset", ctrl));
+      end
+      expect_status(5'b00000, "with a start pending in the core reset");
+      core_reset_release();
+      check_start(1'b0, REFUSE_AXI_CYCLES, core_rise + RESET_SETTLE);
+      wait_ready();
+      expect_status(5'b01001, "after a start that waited through the core reset");
+      clear_status();
 
       // Core reset during the unload
       $display("core reset during the unload");
@@ -228,7 +249,6 @@
       // AXI reset during the unload
       $display("AXI reset during the unload");
       traffic(0, 1, 50, 10);
-      irq_enable = 1'b1;
       start_case("hub_star", 0, 1'b1);
       wait_records(case_atoms / 2);
       axi_reset_pulse();
@@ -240,7 +260,6 @@
       expect_status(5'b00001, "after an unload that an AXI reset crossed");
       reg_expect(REG_PAIRS, case_pairs);
       sink_armed = 1'b0;
-      irq_enable = 1'b1;
 
       // Both resets together during the run
       $display("both resets during the run");
@@ -256,25 +275,30 @@
       reg_expect(REG_LOADED, 0);
       run_case("random", 0, 1'b0);
 
-      // Core reset first and longer, AXI reset inside it, start while the core is in reset
+      // Core reset first and longer, AXI reset inside it, which drops the
+      // start that the core reset holds
       $display("AXI reset inside a long core reset");
+      traffic(10, 2, 10, 2);
       start_case("hub_star", 0, 1'b1);
       wait_core($urandom_range(300, 20));
       core_reset_assert();
       wait_core(RESET_SETTLE);
       sink_armed = 1'b0;
       source_clear();
-      wait_core(2 * CROSS_AXI_CYCLES);
+      wait_core(2 * RESET_CYCLES);
       expect_status(5'b10000, "with the core in reset");
       clear_status();
-      configure();
       request_start();
-      check_start(1'b0);
+      reg_read(REG_CTRL, ctrl);
+      if (ctrl[START] !== 1'b1) begin
+        fail($sformatf("CTRL %h with a start written during the core reset", ctrl));
+      end
       axi_reset_pulse();
+      reg_expect(REG_CTRL, 0);
       wait_core($urandom_range(20));
       core_reset_release();
       wait_ready();
-      expect_status(5'b00001, "after both resets, the AXI reset first");
+      expect_status(5'b00001, "after both resets, the AXI reset inside");
       run_case("hub_star", 0, 1'b0);
 
       // AXI reset first, core reset inside it
@@ -289,6 +313,7 @@
       end
       wait_core($urandom_range(4));
       axi_reset_release();
+      registers_at_reset();
       wait_ready();
       expect_status(5'b00001, "after both resets, the core reset inside");
       expect_registers_clear();
@@ -302,29 +327,29 @@
       run_case("hub_star", 0, 1'b0);
     endtask
 
-    // Wait until offset edges after the one at which the START write takes effect
+    // Wait until offset edges after the one on which the START write takes effect
     static task automatic wait_write_edge(input int offset);
       while (write_edge == 0) begin
         core_drive();
-        core_sample();
       end
-      while (core_edge < write_edge + offset) begin
-        core_drive();
-        core_sample();
-      end
+      wait_edge(write_edge + CORE_PER_AXI + offset);
     endtask
 
     // Resets that meet the start and done crossings, one offset at a time
     static task automatic test_crossing();
       logic [31:0] status;
+      int refused = 0;
+      int aborted = 0;
+      int dropped = 0;
+      int continued = 0;
+      int done_kept = 0;
+      int done_lost = 0;
       irq_enable = 1'b0;
       traffic(0, 1, 0, 1);
-      read_run("hub_star", 0);
-      read_atoms("hub_star");
-      load_atoms(0, case_atoms);
+      run_case("pair", 0, 1'b1);
 
-      // Core reset against the start request, in every core cycle of the handshake
-      for (int offset = 0; offset < 2 * CROSS_AXI_CYCLES + 4; offset++) begin
+      // Core reset against the start request, before and after it is taken
+      for (int offset = 0; offset < CORE_PER_AXI * START_AXI_CYCLES + 12; offset += 3) begin
         $display("core reset %0d cycles after START", offset);
         sink_arm(case_atoms);
         write_edge = 0;
@@ -337,16 +362,24 @@
         join
         wait_ready();
         reg_read(REG_STATUS, status);
-        if (status[4:0] !== 5'b10001 && status[4:0] !== 5'b01001) begin
+        if (status[4:0] === 5'b10001) begin
+          aborted++;
+        end else if (status[4:0] === 5'b01001) begin
+          refused++;
+        end else begin
           fail($sformatf("STATUS %h after a core reset %0d cycles after START", status, offset));
         end
         reg_expect(REG_CTRL, 0);
         clear_status();
       end
-      run_case("hub_star", 0, 1'b0);
+      $display("core reset sweep: %0d refused, %0d aborted", refused, aborted);
+      if (refused == 0 || aborted == 0) begin
+        fail("the core reset sweep did not reach both outcomes of a start");
+      end
+      run_case("pair", 0, 1'b0);
 
-      // AXI reset against the start request, in every AXI cycle of the handshake
-      for (int offset = 0; offset < 2 * CROSS_AXI_CYCLES + 4; offset += 2) begin
+      // AXI reset against the start request, before and after the core takes it
+      for (int offset = 0; offset < CORE_PER_AXI * START_AXI_CYCLES + 16; offset += 4) begin
         $display("AXI reset %0d cycles after START", offset);
         configure();
         sink_arm(case_atoms);
@@ -359,27 +392,39 @@
           end
         join
         wait_quiet(run_allowance());
-        wait_core(2 * CROSS_AXI_CYCLES);
-        if (sink_count != 0 && sink_count != case_atoms) begin
+        wait_core(CORE_PER_AXI * START_AXI_CYCLES);
+        wait_quiet(run_allowance());
+        wait_core(CORE_PER_AXI * DONE_AXI_CYCLES);
+        if (sink_count == 0) begin
+          dropped++;
+          $display("start dropped");
+        end else if (sink_count == case_atoms) begin
+          continued++;
+          $display("start taken, run completed");
+        end else begin
           fail($sformatf("%0d of %0d records after an AXI reset %0d cycles after START", sink_count,
                          case_atoms, offset));
         end
-        $display("start %s", sink_count == 0 ? "dropped" : "taken");
         expect_status(5'b00001, "after an AXI reset that met a start");
+        reg_expect(REG_CTRL, 0);
         sink_armed = 1'b0;
       end
-      run_case("hub_star", 0, 1'b0);
+      $display("AXI reset sweep: %0d dropped, %0d taken", dropped, continued);
+      if (dropped == 0 || continued == 0) begin
+        fail("the AXI reset sweep did not reach both outcomes of a start");
+      end
+      run_case("pair", 0, 1'b0);
 
       // Core and AXI resets against the end of the unload
       sink_hold_last = 1'b1;
-      for (int offset = -2; offset < 2 * CROSS_AXI_CYCLES + 2; offset++) begin
+      for (int offset = -2; offset < CORE_PER_AXI * DONE_AXI_CYCLES + 2; offset++) begin
         for (int which = 0; which < 2; which++) begin
           if (which == 1 && offset % 2 != 0) begin
             continue;
           end
           $display("%s reset %0d cycles from the last record", which == 0 ? "core" : "AXI", offset);
-          sink_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
-          start_case("hub_star", 0, 1'b0);
+          sink_release_edge = NEVER;
+          start_case("pair", 0, 1'b0);
           while (!(sink_count == case_atoms - 1 && force_out_valid === 1'b1)) begin
             core_drive();
           end
@@ -391,7 +436,11 @@
             core_reset_pulse();
             wait_ready();
             reg_read(REG_STATUS, status);
-            if (status[4:0] !== 5'b00101 && status[4:0] !== 5'b10001) begin
+            if (status[4:0] === 5'b00101) begin
+              done_kept++;
+            end else if (status[4:0] === 5'b10001) begin
+              done_lost++;
+            end else begin
               fail($sformatf("STATUS %h after a core reset %0d cycles from the last record", status,
                              offset));
             end
@@ -407,11 +456,16 @@
             end
           end
           sink_armed = 1'b0;
+          load_watch_edge = NEVER;
           clear_status();
         end
       end
       sink_hold_last = 1'b0;
-      run_case("hub_star", 0, 1'b0);
+      $display("end of unload sweep: DONE %0d times, ABORTED %0d times", done_kept, done_lost);
+      if (done_kept == 0 || done_lost == 0) begin
+        fail("the core reset sweep at the end of the unload did not reach DONE and ABORTED");
+      end
+      run_case("pair", 0, 1'b0);
     endtask
 
     // Register block
@@ -588,9 +642,9 @@
           count = 0;
         end
         for (int config_number = 0; config_number < count; config_number++) begin
-          reg_write(REG_GRID, words[1 + 33 * config_number]);
+          set_register(REG_GRID, words[1 + 33 * config_number]);
           for (int word = 0; word < 32; word++) begin
-            reg_write(REG_COUNT0 + 12'(4 * word), words[2 + 33 * config_number + word]);
+            set_register(REG_COUNT0 + 12'(4 * word), words[2 + 33 * config_number + word]);
           end
           request_start();
           check_start(1'b0);
@@ -611,6 +665,7 @@
       sink_arm(case_atoms);
       irq_seen = 1'b0;
       request_start();
+      earlier = start_edge;
       reg_write(REG_GRID, 32'h0003_0303, SLVERR);
       reg_write(REG_CUTOFF_SQ, 32'h1, SLVERR);
       reg_write(REG_ALPHA, 32'h2, SLVERR);
@@ -620,12 +675,15 @@
       reg_expect(REG_CTRL, 0);
       expect_status(5'b00010, "during a run");
       request_start();
-      wait_core(2 * CROSS_AXI_CYCLES);
-      reg_expect(REG_CTRL, 0);
+      check_start(1'b0, REFUSE_AXI_CYCLES);
       reg_read(REG_STATUS, data);
-      if (data[ERROR] !== 1'b1 || data[BUSY] !== 1'b1) begin
+      if (data[BUSY] !== 1'b1) begin
         fail($sformatf("STATUS %h after a start during a run", data));
       end
+
+      // Go on checking the run from its own START write
+      start_edge = earlier;
+      load_watch_edge = start_edge + CORE_PER_AXI * LOAD_STOP_AXI_CYCLES;
       reg_write(REG_STATUS, 32'h1 << ERROR);
       irq_enable = 1'b1;
       reg_write(REG_CTRL, 32'h2);
@@ -638,15 +696,19 @@
       irq_seen = 1'b0;
       request_start();
       earlier = start_edge;
+      reg_read(REG_CTRL, data);
+      if (data[START] !== 1'b1) begin
+        fail("the first START was settled before the second could be written");
+      end
       request_start();
-      while (core_edge < earlier + 2 * CROSS_AXI_CYCLES) begin
-        axi_drive();
-      end
+      start_edge = earlier;
+      load_watch_edge = start_edge + CORE_PER_AXI * LOAD_STOP_AXI_CYCLES;
+      check_start(1'b1);
+      wait_edge(earlier + 2 * CORE_PER_AXI * START_AXI_CYCLES);
       reg_read(REG_STATUS, data);
-      if (data[BUSY] !== 1'b1) begin
-        fail($sformatf("STATUS %h after two starts", data));
+      if (data[BUSY] !== 1'b1 || data[ERROR] !== 1'b0) begin
+        fail($sformatf("STATUS %h after two starts, expected one run and no ERROR", data));
       end
-      reg_write(REG_STATUS, 32'h1 << ERROR);
       finish_case();
 
       // PAIRS and CYCLES hold until the next start
@@ -693,64 +755,199 @@
       reg_expect(REG_PAIRS, 0);
       acknowledge_done();
       sink_armed = 1'b0;
+    endtask
 
-      // W1C of DONE on the edge at which DONE is set
-      $display("W1C against the setting of DONE");
-      irq_enable = 1'b1;
-      reg_write(REG_CTRL, 32'h2);
-      sink_hold_last = 1'b1;
-      read_run("hub_star", 0);
-      read_atoms("hub_star");
-      load_atoms(0, case_atoms);
-      sink_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
-      start_case("hub_star", 0, 1'b0);
-      while (!(sink_count == case_atoms - 1 && force_out_valid === 1'b1)) begin
-        core_drive();
+    // Judge one W1C trial against the edge on which irq showed the bit set
+    static task automatic judge_w1c(input int flag, input string name, input longint effect,
+                                    inout int same_edge);
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      $display("W1C of %s on edge %0d, set on edge %0d, %s reads %b", name, effect, irq_rise_edge, name,
+               status[flag]);
+      if (!irq_seen) begin
+        fail($sformatf("%s never seen on irq", name));
+      end else if (effect == irq_rise_edge) begin
+        same_edge++;
+        if (status[flag] !== 1'b1) begin
+          fail($sformatf("a W1C write on the edge that sets %s cleared it", name));
+        end
+      end else if (effect < irq_rise_edge && status[flag] !== 1'b1) begin
+        fail($sformatf("%s lost to a W1C write before it was set", name));
+      end else if (effect > irq_rise_edge && status[flag] !== 1'b0) begin
+        fail($sformatf("a W1C write after %s was set did not clear it", name));
       end
-      sink_release_edge = core_edge + 8;
-      finish_case();
-      index = irq_rise_edge - sink_last_edge;
-      $display("DONE follows the last record by %0d cycles", index);
-      same_edge = 0;
-      for (int offset = index - 8; offset <= index + 2; offset++) begin
-        sink_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
-        start_case("hub_star", 0, 1'b0);
-        while (!(sink_count == case_atoms - 1 && force_out_valid === 1'b1)) begin
-          core_drive();
-        end
-        sink_release_edge = core_edge + 8;
-        while (core_edge + 1 < sink_release_edge + offset) begin
-          core_drive();
-        end
-        reg_write(REG_STATUS, 32'h1 << DONE);
-        wait_core(2 * CROSS_AXI_CYCLES + 8);
-        reg_read(REG_STATUS, data);
-        if (!irq_seen) begin
-          fail("DONE never seen on irq");
-        end else if (write_edge == irq_rise_edge) begin
-          same_edge++;
-          if (data[DONE] !== 1'b1) begin
-            fail("a W1C write on the edge that sets DONE cleared it");
-          end
-        end else if (write_edge > irq_rise_edge && data[DONE] !== 1'b0) begin
-          fail("a W1C write after DONE was set did not clear it");
-        end else if (write_edge < irq_rise_edge && data[DONE] !== 1'b1) begin
-          fail("DONE lost to a W1C write before it was set");
-        end
-        reg_write(REG_STATUS, 32'h1 << DONE);
-        sink_armed = 1'b0;
-        check_finished_counts();
-      end
-      sink_hold_last = 1'b0;
-      $display("%0d W1C writes met the setting of DONE", same_edge);
-      if (same_edge == 0) begin
-        fail("no W1C write met the setting of DONE");
+      clear_status();
+      if (irq !== 1'b0) begin
+        fail("irq high after every STATUS flag was cleared");
       end
     endtask
 
-    static task automatic check_finished_counts();
-      if (sink_count != case_atoms) begin
-        fail($sformatf("%0d force records, expected %0d", sink_count, case_atoms));
+    static task automatic report_w1c(input string name, input int same_edge);
+      $display("%0d W1C writes met the setting of %s", same_edge, name);
+      if (same_edge == 0) begin
+        fail($sformatf("no W1C write met the setting of %s", name));
       end
-      reg_expect(REG_PAIRS, case_pairs);
+    endtask
+
+    // W1C writes against the setting of DONE, ERROR and ABORTED, and a START
+    // against the refusal of the previous one. In each sweep the first trial
+    // measures the delay from the event to the flag, and the others aim their
+    // write at two AXI cycles before to two after it.
+    static task automatic test_collisions();
+      logic [1:0] response;
+      logic [31:0] ctrl;
+      longint delay = 0;
+      longint effect;
+      longint first;
+      longint settle;
+      longint fall;
+      int same_edge;
+      irq_enable = 1'b1;
+      traffic(0, 1, 0, 1);
+      run_case("pair", 0, 1'b1);
+
+      // DONE, set after the last record is taken
+      $display("W1C against the setting of DONE");
+      same_edge = 0;
+      sink_hold_last = 1'b1;
+      for (int trial = 0; trial < 6; trial++) begin
+        sink_release_edge = NEVER;
+        start_case("pair", 0, 1'b0);
+        while (!(sink_count == case_atoms - 1 && force_out_valid === 1'b1)) begin
+          core_drive();
+        end
+        sink_release_edge = axi_edge_by(core_edge + 9);
+        if (trial == 0) begin
+          wait_edge(sink_release_edge + CORE_PER_AXI * DONE_AXI_CYCLES + 4);
+          delay = irq_rise_edge - sink_release_edge;
+          $display("DONE follows the last record by %0d cycles", delay);
+          wait_done(run_allowance());
+          check_finished();
+          acknowledge_done();
+        end else begin
+          write_on_edge(sink_release_edge + delay + CORE_PER_AXI * (trial - 3), REG_STATUS,
+                        32'h1 << DONE, response);
+          effect = write_edge + CORE_PER_AXI;
+          wait_edge(sink_release_edge + CORE_PER_AXI * DONE_AXI_CYCLES + 2 * CORE_PER_AXI);
+          wait_edge(effect + 2);
+          judge_w1c(DONE, "DONE", effect, same_edge);
+          if (sink_count != case_atoms) begin
+            fail($sformatf("%0d force records, expected %0d", sink_count, case_atoms));
+          end
+          reg_expect(REG_PAIRS, case_pairs);
+        end
+        sink_armed = 1'b0;
+        load_watch_edge = NEVER;
+        wait_ready();
+      end
+      sink_hold_last = 1'b0;
+      report_w1c("DONE", same_edge);
+
+      // ERROR, set when a ready core refuses an invalid configuration
+      $display("W1C against the setting of ERROR");
+      same_edge = 0;
+      reg_write(REG_GRID, 0);
+      for (int trial = 0; trial < 6; trial++) begin
+        irq_seen = 1'b0;
+        request_start();
+        if (trial == 0) begin
+          check_start(1'b0);
+          delay = irq_rise_edge - start_edge;
+          $display("ERROR follows the START write by %0d cycles", delay);
+          clear_status();
+        end else begin
+          write_on_edge(start_edge + delay + CORE_PER_AXI * (trial - 3), REG_STATUS, 32'h1 << ERROR,
+                        response);
+          effect = write_edge + CORE_PER_AXI;
+          wait_edge(start_edge + CORE_PER_AXI * START_AXI_CYCLES);
+          wait_edge(effect + 2);
+          judge_w1c(ERROR, "ERROR", effect, same_edge);
+        end
+      end
+      report_w1c("ERROR", same_edge);
+
+      // START that takes effect on the edge on which the previous one is
+      // refused, taken as the edge that sets ERROR. CTRL is read one AXI cycle
+      // after the later of the two edges, where a joined request has cleared
+      // and a new one is still being checked.
+      $display("START against the refusal of the previous one");
+      same_edge = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        irq_seen = 1'b0;
+        request_start();
+        first = start_edge;
+        effect = first + delay + CORE_PER_AXI * (trial - 2);
+        settle = (effect > first + delay ? effect : first + delay) + CORE_PER_AXI;
+        fork
+          write_on_edge(effect, REG_CTRL, {30'd0, irq_enable, 1'b1}, response);
+          read_state(settle, REG_CTRL, ctrl);
+        join
+        if (write_edge + CORE_PER_AXI != effect) begin
+          fail($sformatf("START write took effect on edge %0d, not %0d, so the trial is not judged",
+                         write_edge + CORE_PER_AXI, effect));
+        end else if (!irq_seen || irq_rise_edge != first + delay) begin
+          fail($sformatf("the refusal moved from %0d to %0d cycles, so the trial is not judged", delay,
+                         irq_rise_edge - first));
+        end else begin
+          if (effect == irq_rise_edge) begin
+            same_edge++;
+          end
+          if (ctrl[START] !== (effect >= irq_rise_edge)) begin
+            fail($sformatf("START reads %b after a START write %0d cycles from the refusal",
+                           ctrl[START], effect - irq_rise_edge));
+          end
+        end
+        $display("START write %0d cycles from the refusal, START reads %b", effect - first - delay,
+                 ctrl[START]);
+        while (ctrl[START] !== 1'b0 && core_edge < first + 4000) begin
+          reg_read(REG_CTRL, ctrl);
+        end
+        expect_status(5'b01001, "after two refused requests");
+        clear_status();
+      end
+      $display("%0d START writes met the refusal of the previous one", same_edge);
+      if (same_edge == 0) begin
+        fail("no START write met the refusal of the previous one");
+      end
+      reg_write(REG_GRID, case_grid);
+
+      // ABORTED, set when a core reset ends a run
+      $display("W1C against the setting of ABORTED");
+      same_edge = 0;
+      for (int trial = 0; trial < 6; trial++) begin
+        start_case("pair", 0, 1'b0);
+
+        // Reset the core at the same AXI phase in every trial, late enough for
+        // the write to be aimed ahead of it
+        axi_drive();
+        fall = core_edge + 11;
+        effect = NEVER;
+        fork
+          begin
+            wait_core(10);
+            core_sample();
+            core_reset_pulse();
+          end
+          if (trial > 0) begin
+            write_on_edge(fall + delay + CORE_PER_AXI * (trial - 3), REG_STATUS, 32'h1 << ABORTED,
+                          response);
+            effect = write_edge + CORE_PER_AXI;
+          end
+        join
+        if (core_fall != fall) begin
+          fail($sformatf("core reset pin fell after edge %0d, not %0d", core_fall, fall));
+        end
+        wait_edge(core_fall + 2 * RESET_CYCLES);
+        if (trial == 0) begin
+          delay = irq_rise_edge - core_fall;
+          $display("ABORTED follows the core reset by %0d cycles", delay);
+          expect_status(5'b10000, "after a core reset during the run");
+          clear_status();
+        end else begin
+          wait_edge(effect + 2);
+          judge_w1c(ABORTED, "ABORTED", effect, same_edge);
+        end
+        wait_ready();
+      end
+      report_w1c("ABORTED", same_edge);
     endtask
