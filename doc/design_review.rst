@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Findings DR-1
 to DR-15 come from that review, and DR-16 to DR-20 from a second review of the
 corrected plan. DR-21 and DR-22 are changes that the RTL made to the
-architecture, reviewed in the same way. The specification includes every fix
-below.
+architecture, reviewed in the same way. DR-23 and DR-24 record the register
+stages that the first placement of the top called for. The specification
+includes every fix below.
 
 A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
 bench case by its own name. These unit benches have run and pass:
@@ -20,10 +21,13 @@ bench case by its own name. These unit benches have run and pass:
   tile,
 * the register block's and the force bank's benches.
 
-The top-level bench has not been run yet. In the status column, done means
-that every covering run or check has passed, unit pass means that the unit
-benches or the synthesis named have passed and the rest is planned, and
-planned means that nothing covering has run.
+The top-level bench at commit cb28f8f runs ``arith``, ``stalls`` (random and
+sparse), ``sizes``, ``tail``, ``hotspot``, ``resets``, ``crossing``, ``axi``,
+``collisions`` and ``workload``, and all 11 runs pass, every force record bit
+for bit with the model. In the status column, done means that every covering
+run or check has passed, partly means that some have passed and the rest
+wait for a layout stage that has not run, and planned means that nothing
+covering has run.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +48,10 @@ planned means that nothing covering has run.
      - Return FIFO of 32 entries plus its output register (33 credits) per
        tile, and issue only when free credits cover every return that the
        pairs in flight and the new pair can produce.
-     - ``backpressure_single``, ``backpressure_full``, ``+test=stalls``
-     - unit pass
+     - ``backpressure_single``, ``backpressure_full`` of the tile's unit
+       bench. The engine's ports cannot stall a tile's returns, so the
+       top-level bench does not reach this case.
+     - done
    * - DR-2
      - Home cells of 16, 12 and 16 atoms on one tile. Entry 13 is drained in
        the second cell but keeps generation 0, and the third cell adds onto
@@ -55,7 +61,7 @@ planned means that nothing covering has run.
        by the owner compare of DR-17.
      - ``home_16_12_16``, ``+test=tail`` (batches 16, 12, 16),
        ``+test=resets``
-     - unit pass
+     - done
    * - DR-3
      - Each tile's last home cell has no successor, so about 168 atoms of a
        128-cell run unload without their home share, and done can rise with
@@ -65,7 +71,7 @@ planned means that nothing covering has run.
        the end of compute (see DR-18).
      - ``seq_pairs`` (a FLUSH to every tile), every bench run compares all
        force records with the model, ``+test=tail``
-     - unit pass
+     - done
    * - DR-4
      - Returns to slot 40 from two tiles in cycles c and c+1 need a read and
        a write of one single-port SRAM in the same cycle.
@@ -74,7 +80,7 @@ planned means that nothing covering has run.
        write, back-pressure to the return network.
      - force bank bench (back-to-back returns), ``+test=hotspot``, assertion
        that no SRAM sees two requests in one cycle
-     - unit pass
+     - done
    * - DR-5
      - 500 random fills of 128 cells, dispatched in index order, lost 6.9% at
        worst to the tail against 3% budgeted. With a drain gap at each switch
@@ -82,9 +88,9 @@ planned means that nothing covering has run.
      - medium
      - Largest-first dispatch, next home batch given before the tile goes
        idle, no drain gap at the switch.
-     - ``seq_sustained`` (5.750 pairs per cycle with a behavioural tile),
-       ``+test=workload``, ``FIGURE pairs_per_cycle`` at least 5.4
-     - unit pass
+     - ``+test=workload``, 5.762 pairs per cycle at commit cb28f8f against
+       at least 5.4, ``seq_sustained`` (5.732 with a behavioural tile)
+     - done
    * - DR-6
      - Tile flops near 650 ps and a separate ``axi_clk`` tree near 150 ps
        leave a core-to-AXI path about 70 ps for its wire and need about
@@ -92,7 +98,8 @@ planned means that nothing covering has run.
      - high
      - Placed delay trunk for ``axi_clk`` sized to the ``clk`` arrival, both
        sides of every crossing within 120 ps.
-     - clock latency check of the top, flat timing of both clocks
+     - clock latency check of the top, flat timing of both clocks. Open,
+       because the top's clock tree has not been built.
      - planned
    * - DR-7
      - A home partial of 223 terms wraps after 65 terms of 2^17 - 1, and two
@@ -104,7 +111,7 @@ planned means that nothing covering has run.
        447 terms in DR-16).
      - pair pipeline test, ``+test=arith`` (dense cluster at the clamp),
        model assertion on every pair
-     - unit pass
+     - done
    * - DR-8
      - Both resets end together, and a start at AXI cycle 10 reaches the core
        during its 256-cycle clear sweep. The run reads undefined banks or the
@@ -115,16 +122,18 @@ planned means that nothing covering has run.
        not ready, ABORTED after a core reset, configuration copied at start,
        minimum reset lengths.
      - register block bench (start during the sweep, each reset during a
-       run), ``+test=resets``, ``+test=crossing``
-     - unit pass
+       run, a start pending across a core reset), ``+test=resets``,
+       ``+test=crossing``
+     - done
    * - DR-9
      - Tiles issue every other core cycle and the AXI domain samples even
        core edges only, so a tile issuing on odd edges is never counted.
      - medium
      - PAIRS and CYCLES counted in the core domain, held at the end of
        compute, read over AXI.
-     - every bench run compares both registers with the bench's count
-     - planned
+     - every bench run compares both registers with the bench's count, and
+       the bench checks PAIRS read during a run
+     - done
    * - DR-10
      - A divided ``axi_clk`` in the shift SDC is 20 ns against the 10 ns
        shift clock, and its setup uncertainty was 20 ps instead of 40 ps.
@@ -144,8 +153,9 @@ planned means that nothing covering has run.
        373 um outline and 85 by 112 um tile are superseded estimates.
      - first synthesis (SS, 709 ps, before scan), which gives 67,807 cells and
        10,310 um2 a tile and 49,357 cells in the top's own logic, about
-       863,000 with 12 tiles, so ``TILES`` stays 12. At 68% the tile needs
-       about 15,200 um2.
+       863,000 with 12 tiles, so ``TILES`` stays 12. tile-route-1 gives
+       78,317 cells in a 116.424 x 152.82 um tile, and top-place-1 an outline
+       of 771.12 x 514.08 um.
      - done
    * - DR-12
      - Full crossbars put about 2,280 wires across a 36 um band that has
@@ -153,8 +163,10 @@ planned means that nothing covering has run.
      - medium
      - Two atom buses and two return buses, one of each per half of the array
        (about 800 wires), band at least 50 um high.
-     - global-route overflow of the top at the first placement
-     - planned
+     - global route of top-place-1, 5 to 22 tracks of overflow once the bus
+       multiplexers are held in the band, no region above 100%. The top's
+       detailed route has not run.
+     - partly
    * - DR-13
      - Pair (j, 15) issues 30 cycles after atom j arrives and reaches the
        update stage at about 85 cycles, over the cap of 80.
@@ -163,7 +175,7 @@ planned means that nothing covering has run.
        partial-force write.
      - RTL assertions of the cap and of the 50-cycle spacing, checked in
        every tile case and bench run
-     - unit pass
+     - done
    * - DR-14
      - At about 2 W/mm2 the top's 1.5% drop needs feed points of each rail
        about 45 um apart, and feeding every strap hides the drop.
@@ -178,8 +190,10 @@ planned means that nothing covering has run.
      - open
      - Measure it at the first bench run, and set a smaller grid that
        divides evenly among the tiles if the sustained run does not fit.
-     - run time of the whole bench
-     - planned
+     - run time of the whole bench, 23.0 s for 11 runs in the sign-off
+       command's build at commit cb28f8f, so the sustained grid stays
+       8 x 4 x 4
+     - done
    * - DR-16
      - A full subdomain of 2,048 atoms does not fit in 128 cells when a cell
        holds at most 16 atoms.
@@ -189,7 +203,7 @@ planned means that nothing covering has run.
        (PAIR_FORCE_MAX = 18,766).
      - ``+test=sizes`` (full subdomain, cells of 0 to 32), model assertion
        on every pair
-     - planned
+     - done
    * - DR-17
      - Home cells of 3, 2 and 2 atoms on one tile. Entry 2 is not updated by
        the middle cell, so with a one-bit generation the third cell's first
@@ -198,7 +212,8 @@ planned means that nothing covering has run.
      - Each entry holds the slot that owns its partial, and an update starts
        afresh unless the entry is valid and its owner equals the pair's home
        slot.
-     - ``home_3_2_2``, ``home_3_2_3``
+     - ``home_3_2_2``, ``home_3_2_3``, the ``owner`` case of
+       ``+test=tail`` (home cells of 3, 2 and 2 on one tile)
      - done
    * - DR-18
      - A tile's ``idle`` does not show that its returns have reached the
@@ -208,8 +223,9 @@ planned means that nothing covering has run.
      - End of compute needs every tile flushed and idle with no valid entry,
        both networks and every bank queue empty, and no pending bank write.
      - sequencer bench checks ``net_empty`` in every cycle, every bench run
-       compares all force records with the model, ``+test=tail``
-     - unit pass
+       compares all force records with the model, ``+test=tail`` (slot 0
+       returned at the final flush)
+     - done
    * - DR-19
      - Clock latency was only capped, while the neighboring units are
        balanced to 650 ps. A tree at 480 ps fails hold at the ``force_out``
@@ -217,7 +233,9 @@ planned means that nothing covering has run.
      - high
      - Port registers balanced between 600 and 650 ps at SS, with the lower
        limit held by the project's clock latency check.
-     - clock latency check of the top (written with the clock tree stage)
+     - clock latency check of the top. Open, because the top's clock tree
+       has not been built. tile-route-1 sets the top's aim of about 430 to
+       450 ps at the tile's clock pin.
      - planned
    * - DR-20
      - The plan shares each multiplier between the two cycles of a pair. A
@@ -228,8 +246,8 @@ planned means that nothing covering has run.
      - Every product gets its own pipelined multiplier (41 a pair), and the
        area goes into the tile outline.
      - first synthesis (pair pipeline 53,287 of the tile's 67,807 cells),
-       pair pipeline test, placed timing of the tile
-     - unit pass
+       pair pipeline test, tile-route-1 (setup +25.7 ps at sign-off)
+     - done
    * - DR-21
      - An update that emits an old home force and ends a neighbor atom makes
        two returns in one cycle. The plan writes both into the return FIFO,
@@ -242,8 +260,9 @@ planned means that nothing covering has run.
        cycles apart and the drain starts after the last update, so neither
        register is overwritten (asserted). The 33 credits are unchanged.
      - ``backpressure_single``, ``backpressure_full``, ``random``,
-       ``two_runs``, RTL assertions on the return registers
-     - unit pass
+       ``two_runs``, RTL assertions on the return registers in every bench
+       run
+     - done
    * - DR-22
      - The plan puts the Read B multiplexer over 16 entries, the owner
        compare, the 24-bit adds and a bypass multiplexer from the previous
@@ -257,5 +276,35 @@ planned means that nothing covering has run.
        write complete in the update cycle. Write A shows -16 ps in synthesis
        before repair.
      - ``home_3_2_2``, ``home_3_2_3``, ``throughput``, ``random``, RTL
-       assertion on the Write A spacing, placed timing of the tile
-     - unit pass
+       assertion on the Write A spacing, tile-route-1 (setup +25.7 ps at
+       sign-off)
+     - done
+   * - DR-23
+     - The top's scan chains end at the scan ports on the north edge, about
+       400 um from the band, and functional mode times those ports with the
+       streams' 284 ps. top-place-1 fails on them by up to 314 ps.
+     - medium
+     - One register for each chain beside its ``scan_in`` pin and one beside
+       its ``scan_out`` pin, on the clock of the chain, with the stitched
+       flops between them. Every chain is two flops longer.
+     - top-place-2 (WNS +47.8 ps). The scan shift simulation through every
+       chain is not written yet.
+     - partly
+   * - DR-24
+     - top-place-1 fails on wires of 300 to 750 um: the load data to bank 7
+       (-210 ps), far atom SRAMs to the bus (-156 ps), the configuration to
+       all tiles (-133 ps), the return queue handshake (-138 ps), the force
+       bank's read-add-write loop and the force port.
+     - high
+     - Register stages on the load path and in the band over each half of
+       the SRAM row, atom read request and data in each bank slice, the
+       configuration under each tile column, registered queue full flags in
+       the return buses, registered read data and a split add in the force
+       banks, a skid buffer on the force stream and registered end-of-compute
+       flags. Results are unchanged, and the latencies move as the
+       specification gives under Register stages.
+     - top-place-2 (WNS +47.8 ps against -199.6 ps before, same flow), every
+       bench run, ``+test=workload`` (5.762 pairs per cycle),
+       ``seq_sustained`` (5.732). The top's clock tree and routing have not
+       run.
+     - partly

@@ -84,12 +84,13 @@ Scan
 ----
 
 The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``,
-numbered as in the interface description, section Scan. Each chain is clocked
-by one clock only (96 tile chains and 8 top chains on ``clk``, 2 top chains on
-``axi_clk``) and holds at most about 2,000 flops. The chain order and length
-come from the routed layout. Hold ``scan_en`` low in functional mode.
-``scan_en`` is also the test enable of every clock gate, so all gated clocks
-run during shift. It is buffered inside the block.
+numbered as in the interface description, section Scan, which also gives
+their lengths. Each chain is clocked by one clock only (96 tile chains and 8
+top chains on ``clk``, 2 top chains on ``axi_clk``) and has a register beside
+each of its two pins. The order of the top's chains comes from its layout.
+Hold ``scan_en`` low in functional mode. ``scan_en`` is also the test enable
+of every clock gate, so all gated clocks run during shift. It is buffered
+inside the block.
 
 Power
 -----
@@ -103,8 +104,16 @@ at 3 mW. Any drop in the chip's grid above the block adds to that.
 Sign-off state
 --------------
 
-The block is not signed off. No level has passed sign-off yet, so every
-timing, IR and physical figure in these views is provisional, and the tile
-size and the outline are plan estimates until the first synthesis. The README
-and ``signoff/pending`` carry the current state, with each open miss and its
-figure.
+The block is not signed off. The tile is routed and signed off in timing and
+layout (tile-route-1): setup +25.7 ps at SS and hold +1.4 ps at FF, with the
+layout, DRC and LVS checks passing. Its checks that rest on the testbench,
+and its power and IR drop, have not passed yet. ``make tile-abstract`` writes
+the tile's LEF, GDS and timing views at SS, FF and TT to
+``build/tile/abstract``, where the top's flow reads them.
+
+The top has been placed in trial runs on the placed tile's abstract
+(top-place-1 and top-place-2) but not routed, and its clock tree has not been
+built. The top's netlist, SPEF, Liberty models and clock latency report
+therefore do not exist yet, and every figure of the top is a trial figure. The
+README and ``signoff/pending`` carry the current state, with each open miss
+and its figure.

@@ -117,6 +117,9 @@ written to slot ``n`` (``n`` counts from 0). LOADED counts the records taken.
 The atoms of cell 0 come first, then those of cell 1 and so on, so the first
 slot of cell ``c`` is the sum of the counts of cells 0 to ``c - 1``.
 Keep ``atom_in_valid`` and ``atom_in_data`` stable until the record is taken.
+``atom_in_ready`` comes from a flop, and ``atom_in_valid`` and
+``atom_in_data`` go straight into registers beside their pins, so LOADED
+counts a record one cycle after the edge on which it is taken.
 
 ``atom_in_ready`` is high only while READY is set, no start request is being
 handled and fewer than 2,048 records have been taken. It is low while the core
@@ -179,6 +182,11 @@ slot order, where ``N`` is the sum of the run's cell counts. A run with
 until the record is taken, and ``force_out_ready`` can be held low for any
 length of time. Each slot is cleared to zero as it is read, so the force banks
 are clear for the next run.
+
+The force stream is driven from a skid buffer of two records beside the pins.
+``force_out_valid`` and ``force_out_data`` come from its output register,
+and ``force_out_ready`` goes into that buffer only. The buffer adds one cycle
+before the first record of a run.
 
 Pairs and forces
 ----------------
@@ -280,15 +288,16 @@ implemented.
      - 1
 
 The slave handles one write and one read at a time. A write address and its
-data can arrive in either order or together. The write takes effect on the
-``axi_clk`` edge after the later of the two is accepted, which is the edge on
-which ``s_axi_bvalid`` rises.
+data can arrive in either order or together. A write takes effect on the
+``axi_clk`` edge on which ``s_axi_bvalid`` rises, one edge after the later of
+the address and data handshakes.
 
-A read and a write are in the same cycle when the read address handshake and
-the last handshake of the write (address or data) fall in the same
-``axi_clk`` cycle. The write then goes first, and the read returns the new
-value. A read whose address is accepted in a later cycle also returns the new
-value, and one accepted in an earlier cycle returns the old value.
+A read whose address handshake is on or after the edge of the last handshake
+of a write (address or data) returns the new value, and one whose address
+handshake is on an earlier edge returns the old value. When the read address
+handshake and the last write handshake fall on the same edge, the read is
+held for one cycle so that the write goes first, and ``s_axi_rvalid`` rises
+one cycle later than usual.
 
 Byte strobes apply to every read-write register, and a W1C bit is cleared
 only when its byte strobe is set. Addresses outside the map read as zero and
@@ -299,7 +308,8 @@ answered with SLVERR, so the running configuration never changes. Every other
 response is OKAY.
 
 ``irq`` is a level, high while ``CTRL.IRQ_EN`` is set and any of DONE, ERROR
-or ABORTED is set.
+or ABORTED is set. It comes from the registers of those bits without a
+further stage, so it rises on the ``axi_clk`` edge on which a bit is set.
 
 Registers
 ---------
@@ -406,13 +416,17 @@ value is that of the core reset.
 
 PAIRS and CYCLES are cleared when a start is taken, count during the run and
 hold their values from the end of compute until the next start is taken.
-PAIRS ends at the count given under `Pairs and forces`_. During a run it can
-read 4,096 below the running count for one cycle at a time, so only its final
-value is exact. CYCLES counts the ``clk`` cycles from the cycle in which the
-core takes the start to the cycle in which it detects the end of compute, both
-included. When the core is ready at the START write, CYCLES is 40 to 50 less
-than the number of ``clk`` cycles from the START write taking effect to the
-first record offered on the force stream.
+PAIRS ends at the count given under `Pairs and forces`_. A read of either
+during a run returns the running count at some core edge near the read. PAIRS
+shows only counts that the run has really reached, at most four core cycles
+behind the engine's own count, so successive reads never decrease.
+
+CYCLES counts the ``clk`` cycles from the first cycle after the core takes the
+start to the cycle in which it detects the end of compute, both included.
+When the core is ready at the START write, CYCLES is 40 to 50 less than the
+number of ``clk`` cycles from the START write taking effect to the first
+record offered on the force stream. The bench at commit cb28f8f measures 47
+in every run.
 
 Start
 -----
@@ -423,15 +437,22 @@ valid when nx, ny and nz each lie from 3 to 8, ``nx ny nz`` is at most 128,
 every cell count of the grid is at most 32, and the counts add up to at most
 2,048. A taken request clears START and sets BUSY, and the core copies the
 configuration. A request made while READY is clear or BUSY is set, or with an
-invalid configuration, is refused. START then clears and ERROR is set. A
-load that the request held off goes on at the next slot.
+invalid configuration, is refused. ERROR is then set on the ``axi_clk`` edge
+on which START clears. A load that the request held off goes on at the next
+slot.
+
+A START write that takes effect on the edge on which the previous request is
+taken or refused is a new request. START then stays 1, so after a refusal
+START can read 1 while ERROR is already set.
 
 A request is taken or refused within 24 ``axi_clk`` cycles of the START write
-taking effect. A ready core first checks the configuration for 36 ``clk``
-cycles, while a core that is not ready refuses within 8 ``axi_clk`` cycles. A
-request that is pending while the core is in reset is refused once the reset
-ends. BUSY clears and DONE is set within 8 ``axi_clk`` cycles of the last
-force record being taken.
+taking effect (at most 20 in the register block's unit bench). A ready core
+first checks the configuration for 36 ``clk`` cycles, while a core that is
+not ready refuses within 8 ``axi_clk`` cycles. A request that is pending
+while the core is in reset stays pending, with START reading 1, and is
+refused with ERROR within 8 ``axi_clk`` cycles after the core leaves reset.
+BUSY clears and DONE is set within 8 ``axi_clk`` cycles of the last force
+record being taken.
 
 Resets
 ------
@@ -446,8 +467,9 @@ Resets
        lost, ``atom_in_ready`` and ``force_out_valid`` go low, and the force
        banks are cleared by a sweep of 256 cycles after the reset ends. A run
        whose DONE is not yet set, including one in its unload, shows as BUSY
-       clear and ABORTED set. A START still pending is refused with ERROR once
-       the reset ends. Atom records already loaded are kept in the atom banks,
+       clear and ABORTED set. A START still pending stays pending through the
+       reset and is refused with ERROR afterwards, as given under `Start`_.
+       Atom records already loaded are kept in the atom banks,
        but the load restarts at slot 0. The registers of the AXI domain keep
        their values.
    * - ``axi_rst_n`` low
@@ -474,9 +496,10 @@ Collisions
 
    * - Case
      - Outcome
-   * - AXI read and write of one register in the same cycle, as defined
-       under `AXI4-Lite`_
-     - The write goes first, and the read returns the new value.
+   * - AXI read of a register whose address handshake falls on the edge of
+       the last handshake of a write to it
+     - The write goes first, and the read returns the new value, as given
+       under `AXI4-Lite`_.
    * - Write of START and write of a configuration register together
      - They cannot take effect on the same edge, because the slave handles
        one write at a time. A configuration write that takes effect before
@@ -501,20 +524,22 @@ Collisions
        reset
      - If the AXI side has already seen it taken, BUSY is set and then
        ABORTED. Otherwise START stays 1 through the reset, and the request is
-       refused with ERROR once the reset ends. Exactly one of ERROR and
-       ABORTED is set.
+       refused with ERROR within 8 ``axi_clk`` cycles after the core leaves
+       reset. Exactly one of ERROR and ABORTED is set.
    * - START pending when ``axi_rst_n`` takes hold
      - Dropped, unless the core had already taken it. In that case the run
        goes on, BUSY shows it, and it sets neither DONE nor ABORTED.
    * - Write of 1 to START while START reads 1
      - No further effect. The pending request stands.
-   * - Write of 1 to START that takes effect in the cycle in which the
+   * - Write of 1 to START that takes effect on the edge on which the
        previous request is taken or refused
      - A new request. START stays 1, and the new request is handled as usual
        (refused with ERROR if the previous one was taken).
-   * - W1C write of STATUS in the same ``axi_clk`` cycle as the event that
-       sets DONE, ERROR or ABORTED
-     - The set wins, and the bit stays set.
+   * - W1C write of STATUS that takes effect on the ``axi_clk`` edge on which
+       DONE, ERROR or ABORTED is set
+     - The set wins, and the bit stays set. A W1C that takes effect on a
+       later edge clears it. With IRQ_EN set, ``irq`` rises on the edge on
+       which the bit is set.
    * - Two returns to one slot back to back, from one tile or two
      - Both are added. The force bank forwards its pending write to the
        second return.
@@ -536,8 +561,8 @@ Collisions
    * - Configuration write during the core reset or the clear sweep
      - Accepted as usual, because the registers live in the AXI domain.
    * - Read of PAIRS or CYCLES during a run
-     - Returns the running count at some core edge near the read. PAIRS can
-       also return that count less 4,096.
+     - Returns the running count at some core edge near the read, as given
+       under `Registers`_.
 
 Scan
 ----
@@ -567,3 +592,30 @@ Scan
 ``scan_en`` is held low in functional mode, where ``scan_out`` has no meaning.
 In shift mode both clock pins are driven by the tester's 10 ns clock. The
 width of both scan buses is ``8 TILES + 10``.
+
+Every chain has one register beside its ``scan_in`` pin and one beside its
+``scan_out`` pin, on the clock of the chain, so each chain is two flops longer
+than the flops stitched into it.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Stitched flops
+     - Flops from ``scan_in`` to ``scan_out``
+   * - 0 to 95, in the tiles
+     - ``clk``
+     - 2,038 or 2,039
+     - 2,040 or 2,041
+   * - 96 to 103
+     - ``clk``
+     - about 1,929
+     - about 1,931
+   * - 104 and 105
+     - ``axi_clk``
+     - about 614
+     - about 616
+
+The tile chains are fixed by the tile's layout. The top's chains are stitched
+after its placement, and their exact lengths come from the top's layout.

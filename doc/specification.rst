@@ -42,12 +42,11 @@ Levels
      - 1
      - the delivered macro, with the tiles as macros
 
-``TILES`` is set in ``rse_pkg``. The sequencer and the networks accept any
-even count from 6 to 16, while the top's scan ports are sized for 12 tiles
-and must be widened with the count. Throughput is half a candidate pair per
-tile and cycle, so 12 tiles give the peak of 6 pairs per cycle, of which the
-sustained target of 5.4 is 90%. With fewer tiles the planned losses leave the
-target out of reach.
+``TILES`` is set in ``rse_pkg``. The sequencer, the networks and the scan
+ports follow any even count from 6 to 16. Throughput is half a candidate pair
+per tile and cycle, so 12 tiles give the peak of 6 pairs per cycle, of which
+the sustained target of 5.4 is 90%. With fewer tiles the planned losses leave
+the target out of reach.
 
 The count is the value from 12 to 16 that brings the block nearest the
 requirements' 337,000 cells, and it never goes below 12. The first synthesis
@@ -74,6 +73,14 @@ tile's area and the outline, not into fewer units.
      - 67,807
      - 49,357
      - about 863,000 with 12 tiles
+   * - Trial synthesis with the register stages (top-place-2)
+     - \-
+     - 61,585
+     - \-
+   * - Routed tile, with scan, repair and hold buffers (tile-route-1)
+     - 78,317
+     - \-
+     - \-
 
 The review estimate counts the products of one pair, 2,928 register-file
 flops, about 2,700 flops of pairs in flight and the return FIFO. It assumed
@@ -85,8 +92,9 @@ difference.
 The first synthesis is a trial synthesis of ``rse_tile`` and of ``rse_top``
 with the tile as a black box, at SS and 709 ps, with LVT and SLVT cells,
 registers kept and plain flops before scan insertion. Scan insertion and
-timing repair add to these figures. Placed counts come from the layout runs
-and are not given here.
+timing repair add to these figures. The top's trial synthesis after the
+register stages of `Register stages`_ counts 61,585 cells and 16,865 flops
+in its own logic. The routed tile is described under `Tile as routed`_.
 
 .. list-table:: First synthesis, SS, 709 ps, before scan
    :header-rows: 1
@@ -140,7 +148,8 @@ and are not given here.
      - \-
      - \-
 
-SLVT cells are 10.6% of the tile's cells, against the cap of 32%.
+SLVT cells are 10.6% of the tile's cells after the first synthesis, against
+the cap of 32%. Timing repair raises that to 30.0% in the routed tile.
 
 Data formats
 ------------
@@ -605,7 +614,8 @@ Tile
    * - ``cfg_capture``
      - in
      - 1
-     - pulse at run start, the tile copies the three ``cfg_`` values
+     - pulse one cycle after run start, the tile copies the three ``cfg_``
+       values
    * - ``cfg_cutoff_sq``, ``cfg_alpha``, ``cfg_ewald_k``
      - in
      - 32, 16, 16
@@ -646,7 +656,35 @@ Tile
 The tile registers ``rst_n`` once at its boundary, so that the reset tree
 inside has a whole cycle. ``atom_ready`` comes from a flop in front of a
 queue of two records, and ``force_valid`` and the return record come from the
-return FIFO's output register. ``cfg_capture`` is the top's ``run_start``.
+return FIFO's output register. ``cfg_capture`` and the ``cfg_`` values come
+from the top's register under the tile's column, so ``cfg_capture`` is the
+top's ``run_start`` one cycle late.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside the tile, every input and output
+     - Driver and load
+   * - Functional
+     - 400 ps max, 0 min
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+   * - Shift
+     - 2.0 ns max, 0 min
+     - as functional
+
+The budget is taken from the tile's mean clock arrival. Of the 709 ps period,
+400 ps outside and 20 ps of uncertainty leave 289 ps inside the tile. That is
+enough because every output comes straight from a flop and every input
+reaches a flop through at most a few gates (``force_ready`` passes the return
+FIFO's pop and the credit count). The inside of a port path is therefore one
+register and a buffered wire of at most about 150 um, the tile's height. The
+400 ps outside covers the top's wire from its register in the band under the
+tile column, which is balanced to the tile's flops. The minimum of 0 makes the
+tile meet hold at its ports on its own paths.
 
 .. list-table:: Record kinds
    :header-rows: 1
@@ -824,6 +862,8 @@ Top
        queue in front of each bank
    * - ``rse_force_bank``
      - read, add and write back, one return every other cycle
+   * - ``rse_skid_buffer``
+     - registered force stream port
    * - ``rse_sram_256x128``, ``rse_clock_gate``, ``rse_reset_sync``
      - wrappers of the SRAM, the clock gate cell and the reset synchronizer
 
@@ -848,7 +888,7 @@ prefix sum over the counts, two cells a cycle (64 cycles), and notes on the
 way which cell sizes occur. Home cells are dispatched largest first, with ties
 taken in index order. No sort hardware is needed for that, because the
 sequencer scans the grid once for each cell size that occurs, from the
-largest down. The first record reaches a tile about 90 cycles after
+largest down. The first record reaches a tile about 92 cycles after
 ``run_start``.
 
 A cell is split into batches of up to 16 atoms in slot order, and each batch
@@ -880,27 +920,31 @@ End of compute
 The run has finished computing in the first cycle in which all of these
 hold: ``seq_done``, every tile ``idle``, both networks and every bank queue
 empty, and no force bank with a pending write. A tile's ``idle`` alone is not
-enough, because its last returns can still be in a network queue. The core
-registers these conditions, so it detects the end of compute about two cycles
-after the last bank write. It ignores them in the first four cycles of a run,
-while ``seq_done`` can still show the previous run. The unload starts in the
-next cycle, and the first force record is offered about six cycles after
-that.
+enough, because its last returns can still be in a network queue. Each
+condition is registered beside its unit and once more in the core, so the
+core detects the end of compute about three cycles after the last bank write.
+It ignores the conditions in the first four cycles of a run, while
+``seq_done`` can still show the previous run. The unload starts in the next
+cycle, and the first force record is offered about seven cycles after that,
+the last of them in the skid buffer of the force stream.
 
 Force banks
 ~~~~~~~~~~~
 
 Each bank takes one return every other cycle, because the SRAM has one
 port. A return passes through read, data, add and write stages, and the reads
-and writes of successive returns alternate on the port. The bank sign-extends
-the three 24-bit components and adds them into the 40-bit sums. ``ret_ready``
-is registered and stays low in the cycle after a return is taken.
+and writes of successive returns alternate on the port. The data stage
+registers the SRAM's read data before the adder. The add stage adds the low 25
+bits of each 40-bit sum to the sign-extended 24-bit component and registers
+the carry, and the write stage adds the carry and the sign into the upper 15
+bits beside the SRAM. ``ret_ready`` is registered, and a return is taken only
+when its read slot and the write slot three cycles later are both free.
 
 A read comes one cycle before the write of the previous return. When both hit
-one word, the read data is stale, and the bank takes the base of the sum from
-the pending write instead, so two returns to one slot back to back are both
-counted. Every later return reads the written word. The RTL asserts that no
-force bank SRAM sees two requests in one cycle, and that the load and the
+one word, the read data is stale, and the data stage takes the base of the sum
+from the pending write instead, so two returns to one slot back to back are
+both counted. Every later return reads the written word. The RTL asserts that
+no force bank SRAM sees two requests in one cycle, and that the load and the
 sequencer never use one atom bank port in the same cycle.
 
 After the core reset ends, a clear sweep writes zero to every force bank word
@@ -915,16 +959,22 @@ Networks
 
 ``rse_interconnect`` holds the sequencer and both networks. Each half of the
 array has one atom bus, which reads one atom a cycle from the eight atom
-banks for its six tiles. The record passes a column register where the bus
-reaches each tile column and waits in a queue of two records in front of its
-tile. When both buses ask one bank in the same cycle, one of them waits a
-cycle, and the priority alternates after each conflict. A FLUSH record reads
-no bank.
+banks for its six tiles. Each bank slice registers the read request before
+its SRAM and the read data after it, so that no atom read crosses the band
+and the SRAM row in one cycle. The record then passes a column register where
+the bus reaches each tile column and waits in a queue of two records in front
+of its tile, 7 cycles after the bus granted it. When both buses ask one bank
+in the same cycle, one of them waits a cycle, and the priority alternates
+after each conflict. A FLUSH record reads no bank. The queue's pops return to
+the bus through a register beside the queue.
 
-Each half also has one return bus. It holds one return in front of each of
-its six tiles, picks one of them a cycle round-robin, and writes it into the
-queue of its force bank. A bank queue has two entries, one for each bus, and
-a bus sends a return only while its entry in that bank's queue is free.
+Each half also has one return bus. It holds one return in front of each of its
+six tiles, picks one of them a cycle round-robin, and writes it into the queue
+of its force bank. A bank queue has two entries, one for each bus. The bus
+registers the queues' full flags before its arbiter, so a flag is one cycle
+old, and it treats a bank to which it sent in either of the last two cycles as
+full. A bus therefore sends to one bank at most once every 4 cycles, and the
+two buses together match the bank's rate of one return every other cycle.
 ``net_empty`` is exact in every cycle. It is formed from the valid bits and
 counts of every stage and queue of both networks, with no path from an input
 port.
@@ -958,7 +1008,9 @@ core and an acknowledge from the AXI side.
 * An idle core stops the load and checks and copies the configuration in 36
   cycles, four cells a cycle. It then refuses the request if the
   configuration is invalid, and the load goes on, or takes it. A taken
-  request pulses ``run_start``, which is also every tile's ``cfg_capture``.
+  request pulses ``run_start``. The run configuration and ``run_start`` are
+  registered once under each tile column, and that register drives the
+  column's ``cfg_`` values and ``cfg_capture``.
 * The core holds its busy level from the take to the end of the unload, and
   then its done request until the AXI side acknowledges it.
 * The AXI side marks a run as its own when it sees it taken. It sets DONE on
@@ -976,36 +1028,104 @@ clear sweep.
 PAIRS, CYCLES and LOADED count in the core domain and are read through the
 register block. PAIRS copies the sequencer's count, the sum of ``atom_pairs``
 over the NEIGHBOR records taken by the atom network. The upper 20 bits of that
-count take the carry of the lower 12 one cycle late, to keep the adder short,
-so during a run PAIRS can read 4,096 low for one cycle. Its final value is
-exact. CYCLES counts the cycles from ``run_start`` to the cycle that detects
-the end of compute, both included. Both are cleared when a start is taken and
-hold their values from the end of compute. LOADED counts the atom records
-taken on the stream since the core reset or since the last start was taken.
+count take the carry of the lower 12 one cycle late, to keep the adder short.
+The sequencer registers the combined count only in cycles with no carry
+pending, because the combined value then reads 4,096 low. The core does not
+copy the count in the cycle of ``run_start``, in which the sequencer still
+shows the previous run. A read during a run therefore returns a count that
+was really reached, at most four cycles behind the records, and the final
+value is exact. CYCLES counts the cycles from ``run_start`` to the cycle that
+detects the end of compute, both included. Both are cleared when a start is
+taken and hold their values from the end of compute. LOADED counts the atom
+records taken on the stream since the core reset or since the last start was
+taken.
+
+Register stages
+~~~~~~~~~~~~~~~
+
+The first placement of the top (top-place-1) failed on wires of 300 to
+750 um between the band, the SRAM row, the tile array and the ports. The
+stages below break those paths. The same trial flow gives WNS -199.6 ps on
+the RTL before them and +47.8 ps with them (top-place-2). No result changes,
+and only the latencies in the right-hand column move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stage
+     - Effect
+   * - Atom stream to atom banks
+     - port registers on ``atom_in_valid``, ``atom_in_data`` and the ready
+       flop, then one band register for each half of the SRAM row
+     - a record reaches its bank one cycle later
+   * - Atom bank reads
+     - read request and read data registered in each bank slice
+     - records reach a tile queue 7 cycles after the grant, the first about
+       92 cycles after ``run_start``
+   * - Configuration to the tiles
+     - one register for each tile column
+     - ``cfg_capture`` is ``run_start`` one cycle late
+   * - Return buses to bank queues
+     - bank queues' full flags registered in each bus
+     - a bus sends to one bank at most once every 4 cycles
+   * - Force bank read, add and write
+     - SRAM read data registered, 40-bit add split after the low 25 bits
+       with a registered carry
+     - still one return every other cycle
+   * - Force stream
+     - skid buffer of two records beside the pins
+     - first force record one cycle later
+   * - End-of-compute conditions
+     - tile, bank and network flags registered beside their units
+     - CYCLES and the unload start one cycle later
+   * - Scan ports
+     - one register beside each ``scan_in`` and each ``scan_out`` pin
+     - every chain two flops longer than its stitched flops
 
 Throughput
 ~~~~~~~~~~
 
 The throughput figure is PAIRS divided by CYCLES. The sustained bench run
 prints it as ``FIGURE pairs_per_cycle``, and the top's limits hold it to at
-least 5.4, which is 90% of the peak of 6. The sustained workload fills the
-engine with 128 cells of 12 to 16 atoms, which is about 338,000 pairs and
-60,000 cycles. The budget of losses against the peak is about 3% for the tail
-of the last cells, 2% for bus and bank conflicts and 1% for start-up and the
-final flush.
+least 5.4, which is 90% of the peak of 6. The sustained workload fills an
+8 x 4 x 4 grid, 128 cells, with 12 to 16 atoms a cell.
 
-The sequencer's unit bench, with a behavioural tile in place of ``rse_tile``,
-runs a sustained 8 x 4 x 4 fill of cells of 12 to 16 atoms at 5.750 pairs per
-cycle (342,416 pairs in 59,547 cycles, ``seq_sustained``). A dispatch model of
-the sequencer over 20 such fills gives 5.744 at worst and 5.753 on average.
-Its losses against the peak are about 2.8% for the tail, 0.3% for start-up and
-the flush, and 1.1% for bus conflicts and batch switches. The figure that
-counts comes from the top-level bench with the real tiles, which has not been
-run yet.
+The bench's workload run at commit cb28f8f, with the real tiles, gives 5.762
+pairs per cycle (332,279 pairs in 57,663 cycles). The sequencer's unit bench,
+with a behavioural tile in place of ``rse_tile``, gives 5.732 after the
+register stages (``seq_sustained``). A dispatch model of the sequencer over 20
+such fills gives 5.744 at worst and 5.753 on average.
 
-Every bench run together must finish within 40 seconds in Verilator. If the
-sustained run does not fit, this document sets a smaller grid whose cell count
-divides evenly among the tiles (DR-15).
+.. list-table::
+   :header-rows: 1
+
+   * - Loss against the peak of 6
+     - Budget
+     - Measured or modelled
+   * - Tail of the last cells
+     - 3%
+     - about 2.8% in the dispatch model
+   * - Bus and bank conflicts, batch switches
+     - 2%
+     - about 1.1% in the dispatch model
+   * - Start-up and the final flush
+     - 1%
+     - about 1.7% in the workload run
+   * - Total
+     - 6%
+     - 4.0% in the workload run
+
+Start-up and the final flush take about 1,000 cycles of every run. The
+``hub_star`` case, with 114 pairs, runs for 1,097 cycles. In the workload's
+57,663 cycles that is about 1.7%, which is a known shortfall against the
+budget of 1%. The dispatch model's 0.3% for start-up and the flush
+understates it. The total loss stays within the budget of 6%, so the target
+of 5.4 is met.
+
+The 11 runs of the bench take 23.0 s together in the sign-off command's
+build at commit cb28f8f, within the 40 seconds allowed, so the sustained
+grid stays 8 x 4 x 4 (DR-15).
 
 Resets
 ------
@@ -1093,29 +1213,32 @@ tree starts at the centre of the logic band and runs over placed trunk
 buffers in the band and the channels, with a bound on its skew.
 
 Insertion delay is at most 650 ps from the block pin to every flop and SRAM,
-and skew at most 120 ps across the hierarchy. The budget is 400 ps from the
-pin to a tile's clock pin and 250 ps inside the tile. The SRAM clock pins and
-the top's own flops are balanced to the tiles' flops. The ``axi_clk`` tree
-gets a placed delay trunk sized to the measured ``clk`` arrival, so that the
-registers on both sides of every crossing lie within 120 ps of each other
-(DR-6).
+and skew at most 120 ps across the hierarchy. The tile's own tree is held to
+at most 250 ps. As routed (tile-route-1), it reaches the tile's flops 164 to
+197 ps after the tile's clock pin at SS, 173 ps on average, with 33 ps of
+skew. Its worst clock slew is 49.3 ps, against the 60 ps that the tile's SDC
+sets on clock paths. The SRAM clock pins and the top's own flops are balanced
+to the tiles' flops. The ``axi_clk`` tree gets a placed delay trunk sized to
+the measured ``clk`` arrival, so that the registers on both sides of every
+crossing lie within 120 ps of each other (DR-6).
 
 Port registers have a lower limit as well. The neighboring units on the
 chip's clock spine are balanced to 650 ps, so a port register on a much
 earlier tree launches too soon for their hold checks. A tree at 480 ps fails
 hold at ``force_out`` by about 120 ps. Every register on a port path must
 therefore lie between 600 and 650 ps at SS, and the project's clock latency
-check holds the layout to that window.
+check holds the layout to that window. With the tile's tree as routed, the top
+must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
+that the tiles' flops and the top's port registers balanced to them land in
+that window. The top's clock tree has not been built yet.
 
 Floorplan
 ---------
 
-The first synthesis gives 10,310 um2 of tile cells before scan insertion
-and repair, where the plan assumed about 6,500 um2. At 68% utilization the
-tile therefore needs about 15,200 um2, and the outline and the tile size are
-set by the floorplan runs. The table keeps the plan's derivation. Its tile,
-array, band and outline sizes are superseded estimates, while the SRAM and
-bank slice sizes still hold.
+The outline is set by the tile's measured size. The tile was floorplanned at
+68% utilization, which gives a core of 17,215 um2 in a die of 116.424 x 152.82
+um (tile-place-1). The top's sizes below follow from the tile and the SRAM
+(top-place-1).
 
 .. list-table::
    :header-rows: 1
@@ -1124,29 +1247,33 @@ bank slice sizes still hold.
      - Size
      - Derivation
    * - Tile
-     - 85 x 112 um, superseded
-     - about 6,500 um2 of cells at 68% utilization
+     - 116.424 x 152.82 um
+     - 68% utilization at placement, 68.7% in tile-place-1
    * - Tile array
-     - 560 x 234 um, superseded
-     - 6 x 85 + 5 x 10 wide, 2 x 112 + 10 high, 10 um channels
+     - 748.34 x 315.64 um
+     - six columns 126.384 um apart (the tile and a channel of 9.96 um, a
+       whole number of M5 tracks), two rows with a 10 um channel
    * - SRAM
      - 16.72 x 84.0 um
      - ``fakeram_256x128``, pins on its left edge on M4
    * - Bank slice
-     - 48.4 x 84.0 um
-     - atom bank (MY), channel of about 15 um, force bank (R0)
+     - 48.44 x 84.0 um
+     - atom bank (MY), channel of 15 um, force bank (R0)
    * - Slice rows
-     - 2 x 193.8 um
-     - four slices west and four east of a central gap of about 170 um
-   * - Logic band
-     - 560 x 55 um, superseded
-     - the height left, at least 50 um
+     - four slices about 100 um apart in each half
+     - each half spans 348.5 um west or east of a central gap of 72 um
    * - Outline
-     - 560 x 373 um, superseded
-     - 3:2, height 234 + 55 + 84
+     - 771.12 x 514.08 um
+     - the array's width with 10 um side margins and the 1.08 um core inset,
+       rounded up to the 0.81 um grid, height at 3:2
+   * - Logic band
+     - 106.9 um high
+     - 514.08 less the core inset (2 x 1.08), the north margin (5.4), the
+       array (315.64) and the SRAM row (84.0), at least 50 um
 
-Even at the plan's sizes the array filled the outline's width and left no
-east or west margin.
+The band keeps 104.7 um of rows between the halos of the SRAMs and the tiles.
+The plan's estimate of a 560 x 373 um outline with 85 x 112 um tiles rested
+on about 6,500 um2 of tile cells, where the first synthesis gives 10,310 um2.
 
 The tiles form one array of six columns and two rows at the north, all in
 R0, with their signal pins on the south edge. A tile has about 282 signal
@@ -1181,6 +1308,43 @@ the clock and reset entry.
 The 260 stream pins take about 25 um of the west edge on M4 at two tracks
 (96 nm) apart, inside the band's height.
 
+Tile as routed
+~~~~~~~~~~~~~~
+
+The tile has been taken through clock tree, routing and GDS (tile-route-1,
+commit 078957c). Its clock tree is given under `Clocking`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at sign-off, SS
+     - +25.7 ps
+   * - Hold slack at sign-off, FF
+     - +1.4 ps
+   * - Cells
+     - 78,317
+   * - Flops
+     - 16,310
+   * - Cell area
+     - 12,549 um2 in the 17,215 um2 core (73.3%)
+   * - SLVT cells
+     - 30.0%
+   * - Hold buffers
+     - 7,162, of which 6,256 sit on scan links
+   * - Global route overflow
+     - 0
+   * - Router violations
+     - 0
+   * - Scan chains
+     - 8, of 2,038 or 2,039 flops
+
+The utilization grows from 68.7% at placement to 73.3% with the clock tree,
+timing repair and the hold buffers. The tile's sign-off checks that rest on
+its testbench (bench, coverage, mutants, gate-level simulation, power and IR)
+have not passed yet.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
@@ -1207,12 +1371,21 @@ flavor, and SLVT stays under 32% of cells at each level.
 Test
 ----
 
-Every flop is a scan flop. The tile stitches its own 8 chains, and the top
-stitches its own flops into 8 ``clk`` chains and 2 ``axi_clk`` chains and
-links every tile chain to its own ``scan_in`` and ``scan_out`` bit. That makes
-``8 TILES + 10`` chains, numbered as in the interface description, section
-Scan. No chain mixes clocks, no chain holds more than about 2,000 flops, and
-no chain ends on a synchronizer's first stage.
+Every flop other than the scan port registers sits on a chain. The tile
+stitches its own 8 chains, and the top stitches its own flops into 8 ``clk``
+chains of about 1,929 flops and 2 ``axi_clk`` chains of about 614 (top-place-2)
+and links every tile chain to its own ``scan_in`` and ``scan_out`` bit. That
+makes ``8 TILES + 10`` chains, numbered as in the interface description,
+section Scan, which also gives their lengths. No chain mixes clocks, no chain
+holds more than about 2,000 stitched flops, and no chain ends on a
+synchronizer's first stage.
+
+Every chain has one register beside its ``scan_in`` pin and one beside its
+``scan_out`` pin, on the clock of the chain, and the stitched flops lie
+between them. The scan pins sit on the north edge, about 400 um from the
+band, and functional mode times them with the streams' 284 ps. Without the
+registers, the top's chains failed by up to 314 ps in functional mode
+(top-place-1).
 
 Every clock gate is an ICG behind ``rse_clock_gate``, and its test enable is
 ``scan_en``, so the gates are open during shift. In shift mode ``scan_en`` is
