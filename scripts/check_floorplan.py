@@ -34,6 +34,7 @@ TARGETS = {
             ("scan_*", "north"),
         ],
         "keep_out": 1.0,
+        "tile_chains": 8,
         "aspect": 1.5,
         "tile_columns": 6,
         "tile_rows": 2,
@@ -140,17 +141,34 @@ def read_def(path):
     if not rows:
         raise CheckError("DEF has no rows")
 
-    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d) ", section(text, "NETS")[1]))
-    return design.group(1), die, rows, components, pins, blockages, routed_layers
+    _, body = section(text, "NETS")
+    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d) ", body))
+    nets = {}
+    for entry in body.split(";"):
+        name = re.match(r"\s*- (\S+)", entry)
+        if not name:
+            continue
+        head = entry.split(" + ", 1)[0]
+        nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+    return design.group(1), die, rows, components, pins, blockages, routed_layers, nets
+
+
+def read_words(config, name):
+    """Return the words of a variable that the flow's settings export, or None."""
+    for line in pathlib.Path(config).read_text().splitlines():
+        match = re.match(rf"\s*export\s+{name}\s*[:?]?=(.*)$", line)
+        if match:
+            return match.group(1).split()
+    return None
 
 
 def read_setting(config, name):
     """Return a variable that the flow's settings export."""
-    for line in pathlib.Path(config).read_text().splitlines():
-        match = re.match(rf"\s*export\s+{name}\s*[:?]?=\s*(\S+)", line)
-        if match:
-            return match.group(1)
-    raise CheckError(f"{config} does not set {name}")
+    words = read_words(config, name)
+    if not words:
+        raise CheckError(f"{config} does not set {name}")
+    return words[0]
 
 
 class Report:
@@ -213,6 +231,150 @@ def check_layers(report, target, config, pins, routed_layers):
                  (f", above {target['max_layer']}: {' '.join(high)}" if high else ""))
 
 
+# Cells that a scan path may pass through
+PASS_CELLS = ("BUF", "INV", "HB", "CKINV", "CKBUF")
+
+
+def net_map(nets):
+    """Return the net on each instance pin."""
+    pins = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            pins[(inst, pin)] = net
+    return pins
+
+
+def clock_root(flop, nets, pin_net, masters):
+    """Follow a flop's clock back through gates and buffers to its port."""
+    net = pin_net.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        ends = nets[net]
+        port = next((pin for inst, pin in ends if inst == "PIN"), None)
+        if port is not None:
+            return port
+        driver = next(((inst, pin) for inst, pin in ends if pin in ("GCLK", "Y")), None)
+        if driver is None:
+            return None
+        inst = driver[0]
+        net = pin_net.get((inst, "CLK" if masters[inst].startswith("ICG") else "A"))
+    return None
+
+
+def next_links(net, nets, pin_net, masters, end_port):
+    """Find the scan inputs and the end port that a net reaches through buffers."""
+    found = []
+    reached_end = False
+    queue = [net]
+    seen = set()
+    while queue:
+        current = queue.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in nets.get(current, []):
+            if inst == "PIN":
+                reached_end = reached_end or pin == end_port
+                continue
+            master = masters[inst]
+            if master.startswith("SDFH") and pin == "SI":
+                found.append((inst, None))
+            elif master == "rse_tile" and pin.startswith("scan_in["):
+                found.append((inst, pin))
+            elif master.startswith(PASS_CELLS) and pin == "A":
+                output = pin_net.get((inst, "Y"))
+                if output is not None:
+                    queue.append(output)
+    return found, reached_end
+
+
+def trace_chain(port, nets, pin_net, masters):
+    """Return the flops and tile segments of one chain, from scan_in to scan_out."""
+    net = next((name for name, ends in nets.items() if ("PIN", f"scan_in[{port}]") in ends), None)
+    if net is None:
+        raise CheckError(f"scan_in[{port}] drives no net")
+    links = []
+    visited = set()
+    while True:
+        found, reached_end = next_links(net, nets, pin_net, masters, f"scan_out[{port}]")
+        if reached_end and not found:
+            return links, None
+        if len(found) != 1:
+            what = "forks to " + ", ".join(inst for inst, _ in found[:3]) if found else "stops"
+            return links, f"chain {port} {what} after {len(links)} links"
+        inst, tile_pin = found[0]
+        if (inst, tile_pin) in visited:
+            return links, f"chain {port} runs into itself at {inst}"
+        visited.add((inst, tile_pin))
+        links.append((inst, tile_pin))
+        if tile_pin is None:
+            net = pin_net.get((inst, "QN"))
+        else:
+            net = pin_net.get((inst, tile_pin.replace("scan_in", "scan_out")))
+        if net is None:
+            return links, f"chain {port} ends at {inst} with no output net"
+
+
+def check_chains(report, target, config, components, nets):
+    """Trace every scan chain and hold it to the plan."""
+    masters = {name: master for name, master, _, _, _ in components}
+    pin_net = net_map(nets)
+    plan = read_words(config, "SCAN_CHAINS")
+    if not plan or len(plan) % 3:
+        raise CheckError(f"{config} sets no SCAN_CHAINS of clock, first chain and count")
+    avoid_last = read_words(config, "SCAN_AVOID_LAST") or []
+    excluded = read_words(config, "SCAN_EXCLUDE") or []
+    max_length = int((read_words(config, "SCAN_MAX_LENGTH") or ["2000"])[0])
+    clocks = {}
+    for clock, first, count in zip(plan[0::3], plan[1::3], plan[2::3]):
+        for port in range(int(first), int(first) + int(count)):
+            clocks[port] = clock
+    ports = sorted(int(match) for net in nets.values() for inst, pin in net if inst == "PIN"
+                   for match in re.findall(r"^scan_in\[(\d+)\]$", pin))
+    tiles_per_chain = target.get("tile_chains", 0)
+
+    faults = []
+    stitched = set()
+    lengths = []
+    for port in ports:
+        links, fault = trace_chain(port, nets, pin_net, masters)
+        if fault:
+            faults.append(fault)
+            continue
+        flops = [inst for inst, tile_pin in links if tile_pin is None]
+        tiles = [(inst, tile_pin) for inst, tile_pin in links if tile_pin is not None]
+        stitched.update(flops)
+        own = [inst for inst in flops if not any(fnmatch.fnmatchcase(inst, pattern) for pattern in excluded)]
+        if port in clocks:
+            if tiles:
+                faults.append(f"chain {port} passes through {tiles[0][0]}")
+            roots = {clock_root(inst, nets, pin_net, masters) for inst in flops}
+            if roots != {clocks[port]}:
+                faults.append(f"chain {port} is clocked by {' '.join(sorted(map(str, roots)))}, plan {clocks[port]}")
+            if len(own) > max_length:
+                faults.append(f"chain {port} holds {len(own)} flops, over {max_length}")
+            if own and any(fnmatch.fnmatchcase(own[-1], pattern) for pattern in avoid_last):
+                faults.append(f"chain {port} ends on {own[-1]}")
+            lengths.append(len(own))
+        else:
+            index, bit = divmod(port, tiles_per_chain) if tiles_per_chain else (None, None)
+            wanted = f"g_tile[{index}].u_tile"
+            if tiles != [(wanted, f"scan_in[{bit}]")] or own:
+                faults.append(f"chain {port} should run through {wanted} scan_in[{bit}] alone, "
+                              f"found {len(tiles)} tile links and {len(own)} top flops")
+    report.check("scan chains", not faults and len(ports) > 0,
+                 f"{len(ports)} chains, {len(lengths)} stitched from {min(lengths, default=0)} to "
+                 f"{max(lengths, default=0)} flops, plan at most {max_length}" +
+                 ("; " + "; ".join(faults[:6]) if faults else ""))
+
+    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    loose = sorted(flops - stitched)
+    report.check("scan coverage", not loose,
+                 f"{len(stitched)} of {len(flops)} scan flops on a chain" +
+                 (", off every chain: " + " ".join(loose[:6]) if loose else ""))
+
+
 def overlaps(a, b):
     """Tell whether two rectangles share area."""
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
@@ -230,7 +392,7 @@ def main():
 
     print(f"floorplan check: {args.level} from {args.def_file}", flush=True)
     sizes = read_lef_sizes(args.lef)
-    design, die, rows, components, pins, blockages, routed_layers = read_def(args.def_file)
+    design, die, rows, components, pins, blockages, routed_layers, nets = read_def(args.def_file)
     report.check("design", design == target["design"], f"{design}, plan {target['design']}")
     print(f"floorplan check: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
           f"{len(components)} components, {len(pins)} pins", flush=True)
@@ -282,6 +444,7 @@ def main():
 
     check_pins(report, target, pins, die, regions)
     check_layers(report, target, args.config, pins, routed_layers)
+    check_chains(report, target, args.config, components, nets)
 
     print(f"floorplan check: {report.passed} passed, {report.failed} failed", flush=True)
     return 1 if report.failed else 0

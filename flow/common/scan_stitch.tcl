@@ -59,10 +59,60 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Match an instance name against glob patterns
+proc name_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the one flop that a chain's end template names
+# The template holds %d for the chain number and may hold *, while its
+# brackets are taken as they stand. The database escapes the brackets of
+# instance names, so the match reads them without the backslashes.
+proc chain_end_flop {block template port} {
+  set pattern [string map {[ \\[ ] \\]} [format $template $port]]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan stitch: [llength $found] flops match [format $template $port], expected one"
+  }
+  return [lindex $found 0]
+}
+
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+set head_template [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : ""}]
+set tail_template [expr {[info exists ::env(SCAN_TAIL)] ? $::env(SCAN_TAIL) : ""}]
+if {($head_template eq "") != ($tail_template eq "")} {
+  error "scan stitch: SCAN_HEAD and SCAN_TAIL must be given together"
+}
+set enable_net [port_net $block scan_en]
+
 # Collect the scan flops of each clock
+# A flop that SCAN_EXCLUDE names joins no chain. Its scan input takes its data
+# input and its enable the scan enable, so it holds the same word in both
+# modes. The chain ends below rewire the scan input of a tail flop.
 set flops {}
+set kept_out 0
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[name_matches [$inst getName] $excluded]} {
+    set data_net [[$inst findITerm D] getNet]
+    if {$data_net eq "NULL"} {
+      error "scan stitch: [$inst getName] has no data input"
+    }
+    [$inst findITerm SE] connect $enable_net
+    [$inst findITerm SI] connect $data_net
+    incr kept_out
     continue
   }
   if {![$inst isPlaced]} {
@@ -79,7 +129,9 @@ foreach inst [$block getInsts] {
 # Stitch the chains of each clock
 set max_length [expr {[info exists ::env(SCAN_MAX_LENGTH)] ? $::env(SCAN_MAX_LENGTH) : 2000}]
 set avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : {}}]
-set enable_net [port_net $block scan_en]
+if {$kept_out} {
+  puts "scan stitch: $kept_out flops kept out of the chains"
+}
 foreach {clock first count} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     error "scan stitch: no flop on clock $clock"
@@ -99,10 +151,33 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       error "scan stitch: chain [expr {$first + $chain}] would hold $length flops, over $max_length"
     }
 
+    # Find the chain's ends
+    set port [expr {$first + $chain}]
+    set head ""
+    set tail ""
+    if {$head_template ne ""} {
+      set head [chain_end_flop $block $head_template $port]
+      set tail [chain_end_flop $block $tail_template $port]
+    }
+
     # Run north on the west half of the strip and back south on the east half
+    # A chain whose ends lie north of its strip runs south first instead, so
+    # that it starts and finishes beside them.
     set half [expr {$length / 2}]
-    set west [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set outward -increasing
+    set inward -decreasing
+    if {$head ne ""} {
+      set total_y 0
+      foreach entry $strip {
+        incr total_y [lindex $entry 2]
+      }
+      if {[lindex [$head getLocation] 1] > $total_y / $length} {
+        set outward -decreasing
+        set inward -increasing
+      }
+    }
+    set west [lsort -integer $outward -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer $inward -index 2 [lrange $strip $half end]]
     set order [concat $west $east]
 
     # Keep listed flops off the chain's end
@@ -127,14 +202,24 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       set order [concat [lreplace $order $index $index] [list $moved]]
     }
 
-    # Wire scan_in, the flops and scan_out in order
-    set port [expr {$first + $chain}]
-    set previous [port_net $block "scan_in\[$port\]"]
+    # Wire the head, the flops and the tail in order
+    if {$head ne ""} {
+      set previous [output_net $block [$head findITerm QN]]
+    } else {
+      set previous [port_net $block "scan_in\[$port\]"]
+    }
     foreach entry $order {
       set inst [lindex $entry 0]
       [$inst findITerm SE] connect $enable_net
       [$inst findITerm SI] connect $previous
       set previous [output_net $block [$inst findITerm QN]]
+    }
+    if {$tail ne ""} {
+      set tail_input [$tail findITerm SI]
+      $tail_input disconnect
+      $tail_input connect $previous
+      puts "scan stitch: chain $port on $clock, $length flops from [$head getName] to [$tail getName]"
+      continue
     }
 
     # Replace the tie cell that drives scan_out in the text

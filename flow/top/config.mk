@@ -46,10 +46,15 @@ export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl
 
 # Scan
 # The top's own flops form eight clk chains and two axi_clk chains after the
-# tiles' 96. A chain must not end on a synchronizer's first stage.
+# tiles' 96. A chain must not end on a synchronizer's first stage. Every scan
+# port has one register beside its pin, which joins no chain, and each of the
+# top's chains runs between the two registers of its number.
 export SCAN_CHAINS = clk 96 8 axi_clk 104 2
 export SCAN_AVOID_LAST = *reset_sync.stage1_n*
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_EXCLUDE = *scan_port_*
+export SCAN_HEAD = g_scan_chain[%d].scan_port_in_q*
+export SCAN_TAIL = g_scan_chain[%d].scan_port_out_q*
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -62,3 +67,37 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree
+# The tree builder roots each clock's tree in the band and balances the top's
+# flops against the tiles' flops, counting the tiles' own latency. The SRAMs
+# leave the builder and join their banks' leaves after it. Both clocks are
+# then lengthened at their pins to the chip spine's latency, and axi_clk to
+# the measured clk arrival. SLVT buffers keep the tree's own latency under
+# that aim. The skew bound of 40 ps leaves the tiles' own spread of about
+# 60 ps within the hierarchy's 120 ps. Leaf clusters span at most 30 um,
+# because a cluster along a bank channel's 84 um gave 119 ps of slew.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
+export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/rse_top_func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/rse_top_shift.sdc
+
+# Repair margins
+# Setup keeps 10 ps for the routed wires and hold 5 ps for the step from
+# estimated to extracted wires, as in the tile. The routing step clears the
+# stock names, so its own hook reads the hold margin and the extraction rules
+# under names of the top's.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+export TOP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export TOP_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
+
+# Port register clocks after routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+
+include $(PROJECT_ROOT)/tools/tree.mk
+export CTS_ARGS += -sink_clustering_max_diameter 30

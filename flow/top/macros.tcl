@@ -26,13 +26,9 @@ if {[dict size $tiles] != 12 || [dict size $atom_banks] != 8 || [dict size $forc
 }
 
 # Place the tile array
-# Tiles 0 to 5 form the west half of the array and 6 to 11 the east half,
-# each half on its own atom and return bus. A half fills three columns,
-# south row first.
 dict for {index inst} $tiles {
-  set half [expr {$index / 6}]
-  set column [expr {3 * $half + ($index % 6) / 2}]
-  set row [expr {$index % 2}]
+  set column [tile_column $index]
+  set row [tile_row $index]
   set x [expr {$array_x + $column * $column_step}]
   set y [expr {$array_y + $row * $row_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
@@ -68,10 +64,13 @@ create_blockage -soft -region [list [microns [$south_west xMin]] [microns [$sout
 
 # Keep the placer out of the SRAM row between slices
 # Over the SRAMs only M5 to M7 are free, so wires between the SRAM row and the
-# band are scarce there. Soft blockages over the backs of the slices and the
-# central gap send the logic that needs no SRAM pin up into the band, and
-# leave each slice channel to its bank.
+# band are scarce there. Soft blockages over the backs of the slices send the
+# logic that needs no SRAM pin up into the band, and leave each slice channel
+# to its bank. The central gap stays open for the register block.
 for {set bank 0} {$bank < 7} {incr bank} {
+  if {$bank == 3} {
+    continue
+  }
   set west [[dict get $force_banks $bank] getBBox]
   set east [[dict get $atom_banks [expr {$bank + 1}]] getBBox]
   create_blockage -soft -region [list [microns [$west xMax]] [microns [$west yMin]] \

@@ -47,6 +47,17 @@ set core_lly $core_inset
 set core_urx [expr {$die_width - $core_inset}]
 set core_ury [expr {$die_height - $core_inset}]
 
+# Tiles 0 to 5 form the west half of the array and 6 to 11 the east half,
+# each half on its own atom and return bus. A half fills three columns,
+# south row first.
+proc tile_column {index} {
+  return [expr {3 * ($index / 6) + ($index % 6) / 2}]
+}
+
+proc tile_row {index} {
+  return [expr {$index % 2}]
+}
+
 # Place the regions
 set array_x [expr {($die_width - $array_width) / 2}]
 set array_y [expr {$core_ury - $north_margin - $array_height}]

@@ -13,12 +13,15 @@ TILE_VIEWS ?= build/tile/abstract
 TOP_TILE_VIEWS = $(abspath $(TILE_VIEWS))
 TOP_MACRO_VIEWS = $(TOP_TILE_VIEWS)/rse_tile.lef $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(TOP_TILE_VIEWS)/rse_tile_FF.lib
 TOP_MACRO_LIBS = $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
-TOP_REPORT_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk
-TOP_FLOW_FILES = $(sort $(filter-out $(TOP_REPORT_FILES),$(wildcard flow/top/* flow/common/*)) \
+# The scripts of later steps and reports do not touch the placement.
+TOP_LATER_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk \
+  flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl \
+  flow/top/port_registers.tcl flow/top/detail_route.tcl
+TOP_FLOW_FILES = $(sort $(filter-out $(TOP_LATER_FILES),$(wildcard flow/top/* flow/common/*)) \
   constraints/rse_top_func.sdc tools/tools.mk)
 TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-check top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-final top-clock-check top-groute top-early top-check top-picture
 
 # Synthesis with the tiles and SRAMs as macros
 top-synth: $(TOP_NETLIST)
@@ -43,7 +46,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/rse_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_LAYOUT) do-1_synth do-floorplan
+	$(TOP_LAYOUT) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
+	grep -E '^(Outline|scan swap|regions|supply check):' $(TOP_BUILD)/floorplan.log
 
 # Placement, timed at the slow corner
 top-place: $(TOP_RESULTS)/3_place.def
@@ -53,18 +57,93 @@ $(TOP_BUILD)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
 
 $(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place.hash
 	@echo "top: placement"
-	$(TOP_LAYOUT) do-place
+	$(TOP_LAYOUT) do-place > $(TOP_BUILD)/place.log 2>&1 || { tail -30 $(TOP_BUILD)/place.log; exit 1; }
+	grep -E '^scan stitch: [0-9]' $(TOP_BUILD)/place.log
+	grep -E '^(setup|cells|cell area)' $(TOP_REPORTS)/place_summary.txt
+
+# Clock trees, lengthened trunks and repair
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_BUILD)/cts.hash: $(TOP_RESULTS)/3_place.def FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb flow/top/config.mk flow/top/clock_tree.tcl flow/top/clock_repair.tcl \
+	  constraints/rse_top_func.sdc constraints/rse_top_shift.sdc tools/tree.mk
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
+	@echo "top: clock tree"
+	$(TOP_LAYOUT) do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+	grep -E '^clock (tree|repair):' $(TOP_BUILD)/cts.log
+
+# Global route with repair
+top-route: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	@echo "top: global route"
+	$(TOP_LAYOUT) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
+	grep -E 'GRT-0096' -A 12 $(TOP_BUILD)/grt.log | grep -E '^Total'
+
+# Detailed route
+top-droute: $(TOP_RESULTS)/5_2_route.odb
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl flow/top/port_registers.tcl
+	@echo "top: detailed route"
+	$(TOP_LAYOUT) do-5_2_route > $(TOP_BUILD)/droute.log 2>&1 || { tail -30 $(TOP_BUILD)/droute.log; exit 1; }
+	grep -E '^port clocks:' $(TOP_BUILD)/droute.log
+	grep -E 'Number of violations' $(TOP_BUILD)/droute.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt
+
+# Final database, parasitics and routed timing
+top-final: $(TOP_RESULTS)/6_final.odb
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/top/routed_timing.tcl
+	@echo "top: final database and parasitics"
+	$(TOP_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(TOP_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	@echo "top: routed timing"
+	@ROUTED_SLOW_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ROUTED_FAST_LIBS='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ROUTED_DB=$@ ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef ROUTED_REPORT=$(TOP_REPORTS)/route_summary.txt \
+	  TOP_FUNC_SDC=constraints/rse_top_func.sdc TOP_SHIFT_SDC=constraints/rse_top_shift.sdc \
+	  $(call layout_session,flow/top/routed_timing.tcl,$(TOP_BUILD)/routed_timing.log)
+	cat $(TOP_REPORTS)/route_summary.txt
+
+# Routed slack, router violations, clock latency and skew against the pending list
+# The clock figures count the tiles' own latency from their views.
+top-clock-check: $(TOP_REPORTS)/clock_latency.txt
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
+	  --figure '^setup wns (\S+) ps' --min 0 --key top_route_setup
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
+	  --figure '^hold wns (\S+) ps' --min 0 --key top_route_hold
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
+	  --figure '^shift hold wns (\S+) ps' --min 0 --key top_route_shift_hold
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_violations.txt \
+	  --figure 'Number of violations = (\d+)' --max 0 --key top_route_drc
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^latency max (\S+) ps' --max 650 --key top_clock_latency
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^skew (\S+) ps' --max 120 --key top_clock_skew
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^port latency min (\S+) ps' --min 600 --key top_port_latency_min
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^port latency max (\S+) ps' --max 650 --key top_port_latency_max
+
+$(TOP_REPORTS)/clock_latency.txt: $(TOP_RESULTS)/6_final.odb flow/top/clock_report.tcl flow/top/port_registers.tcl
+	@echo "top: clock latency"
+	@CLOCK_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_RC= \
+	  CLOCK_TILE_LIB=$(TOP_TILE_VIEWS)/rse_tile_SS.lib TOP_FUNC_SDC=constraints/rse_top_func.sdc CLOCK_REPORT=$@ \
+	  $(call layout_session,flow/top/clock_report.tcl,$(TOP_BUILD)/clock_report.log)
+	cat $@
 
 # Trial global route of the placed design
 top-groute: $(TOP_REPORTS)/trial_route.txt
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^setup wns (\S+) ps' --min 0 --key top_groute_setup
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^overflow (\d+)' --max 0 --key top_groute_overflow
 
 $(TOP_REPORTS)/trial_route.txt: $(TOP_RESULTS)/3_place.def flow/top/trial_route.tcl
 	@echo "top: trial global route"
 	rm -f $@
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/top/trial_route.tcl RUN_LOG_NAME_STEM=3_trial_route \
 	  > $(TOP_BUILD)/trial_route.log 2>&1 || { tail -20 $(TOP_BUILD)/trial_route.log; exit 1; }
-	sed -n '/Final congestion report/,/Tightest area/p' $(TOP_BUILD)/trial_route.log >> $@
-	head -40 $@
+	tac $(TOP_BUILD)/trial_route.log | sed -n '/Tightest area/,/Final congestion report/{p;/Final congestion report/q}' \
+	  | tac > $(TOP_BUILD)/trial_route_congestion.txt
+	cat $(TOP_BUILD)/trial_route_congestion.txt >> $@
+	awk '/^Total/ {print "overflow", $$NF}' $(TOP_BUILD)/trial_route_congestion.txt >> $@
+	grep -E '^(routed|setup|hold|overflow)' $@
 
 # Early sign-off on the placed design
 top-early: $(TOP_RESULTS)/3_place.def
@@ -73,9 +152,13 @@ top-early: $(TOP_RESULTS)/3_place.def
 
 # Floorplan targets of the placed design
 top-check: $(TOP_RESULTS)/3_place.def
-	@echo "top: floorplan check"
+	@echo "top: floorplan, scan and placement slack"
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
 	  --config flow/top/config.mk $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/place_summary.txt \
+	  --figure '^setup wns (\S+) ps' --min 0 --key top_place_setup
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/place_summary.txt \
+	  --figure '^cells .*SLVT \d+ \((\S+)%\)' --max 32 --key top_place_slvt
 
 # Picture of the placed design
 top-picture: $(TOP_BUILD)/rse_top_placed.png

@@ -8,13 +8,26 @@ source $::env(FASTROUTE_TCL)
 # The clock nets are still ideal and get their trees later, so the route
 # leaves them out.
 pin_access
-global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
+global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS) -skip_large_fanout_nets 1000 \
   -congestion_report_file $::env(REPORTS_DIR)/trial_route_congestion.rpt
+estimate_parasitics -global_routing
+set routed_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set routed_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+# Repair on the routes, as the routing stage of the flow does
+# Long nets of the band come out about 40% heavier on their routes than
+# placement estimates them, so the repair sizes their buffers again here.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/trial_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Report overflow and slack
 set report_file $::env(REPORTS_DIR)/trial_route.txt
 set report [open $report_file w]
+puts $report [format "routed setup wns %.1f ps, tns %.1f ps, before repair" $routed_wns $routed_tns]
 puts $report [format "setup wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "setup tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
