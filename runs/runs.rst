@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with OCV and
+uncertainty in, before the clock tree unless the stage says otherwise.
+Hold is at FF. Area is standard-cell area without macros. A dash means the
+stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `tile-synth-1 <tile-synth-1.rst>`_
+     - 2b0e802
+     - tile
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,310
+   * - `tile-place-1 <tile-place-1.rst>`_
+     - be75852
+     - tile
+     - placement
+     - +18.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 11,819
+   * - `top-place-1 <top-place-1.rst>`_
+     - 592144a
+     - top
+     - global route
+     - -314 (with scan), -77 (without)
+     - -10,400 (with scan)
+     - \-
+     - 5 to 22 tracks
+     - \-
+     - \-
+   * - `top-place-2 <top-place-2.rst>`_
+     - 3b11d38
+     - top
+     - placement
+     - +47.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 11,913
+   * - `tile-route-1 <tile-route-1.rst>`_
+     - 078957c
+     - tile
+     - sign-off
+     - +25.7
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 12,549
+
+Pictures: the placed tile (tile_placed.png), the routed tile
+(tile_routed.png) and the placed top (top_placed.png).
