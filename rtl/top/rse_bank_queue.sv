@@ -69,8 +69,16 @@ module rse_bank_queue (
 
   // Check that a bus writes only into its own free entry
   // synthesis translate_off
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(west_valid && west_full))
         else $error("rse_bank_queue: west entry overwritten");
       assert (!(east_valid && east_full))

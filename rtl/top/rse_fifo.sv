@@ -48,8 +48,16 @@ module rse_fifo #(
 
   // Check for overflow and underflow, which the senders' credits rule out
   // synthesis translate_off
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && (count == (POINTER_W + 1)'(DEPTH))))
         else $error("rse_fifo: push into a full FIFO");
       assert (!(pop && (count == '0)))

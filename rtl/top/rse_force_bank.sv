@@ -186,9 +186,17 @@ module rse_force_bank (
   assign idle = !read_valid && !data_valid && !add_valid && !write_valid;
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one request a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0({read_valid, write_valid, unload_read_valid, unload_write_valid, clear_write_valid}))
         else $error("force bank SRAM has two requests in one cycle");
     end

@@ -510,14 +510,24 @@ module rse_top
     end
 
 `ifndef SYNTHESIS
-    // Check the port sharing
+    // Check the port sharing once the core reset has acted, because a random
+    // power-up state can show the synchronizer released before any reset
+    logic core_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (core_rst_n) begin
+      if (!core_rst_n) begin
+        core_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst_n && core_reset_seen) begin
         assert (!(band_write[b] && atom_rd_en[b]))
           else $error("atom bank %0d loaded and read in one cycle", b);
       end
     end
 `endif
   end
+
 
 endmodule
