@@ -96,7 +96,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rse_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rse_tile"
   ],
   "platform": "asap7",
   "flow": {
