@@ -70,5 +70,16 @@ stage does not give the figure.
      - 0
      - 12,549
 
+   * - `top-place-3 <top-place-3.rst>`_
+     - 21cfd25
+     - top
+     - placement, with scan
+     - +32.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 11,967
+
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png) and the placed top (top_placed.png).
