@@ -273,7 +273,7 @@ ci: check-tools ci-front ci-tile ci-top
 ci-front:
 	@echo "ci: lock, design and bench"
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
 ci-tile: tile-place tile-early tile-final tile-check tile-equiv tile-abstract
 
