@@ -420,7 +420,9 @@ def main():
         left, bottom = max(box[0] - keep_out, core[0]), max(box[1] - keep_out, core[1])
         right, top = min(box[2] + keep_out, core[2]), min(box[3] + keep_out, core[3])
         free -= max(0.0, right - left) * max(0.0, top - bottom)
-    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box, _ in cells)
+    # Fill and decap cells of a routed layout take no part
+    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, master, box, _ in cells
+                    if not master.startswith(("FILLER", "DECAP")))
     utilization = 100.0 * cell_area / free
     low, high = target["utilization"]
     report.check("utilization", low <= utilization <= high,

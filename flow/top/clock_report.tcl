@@ -5,15 +5,10 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
+read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  source $::env(CLOCK_RC)
-  estimate_parasitics -global_routing
-}
 
 # Read the tile's own clock latency
 # The tile's view gives the rising latency from its clk pin to its earliest
@@ -45,12 +40,52 @@ close $file
 set earliest_table [tile_table $text min]
 set latest_table [tile_table $text max]
 
-# Collect the clock arrivals
-# Top registers and SRAMs count at their clock pins, and each tile's flops
-# at its clk pin plus the tile's own latency.
 # Find the port registers
-source [file join [file dirname [info script]] port_registers.tcl]
-set port_registers [port_registers]
+# A port register stands next to a data port, with buffers and inverters
+# alone between them. scan_en reaches every flop and is left out.
+proc passes_signal {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk axi_clk scan_en}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+          dict set port_registers [$inst getName] 1
+        } elseif {[$iterm isInputSignal] && [passes_signal $inst]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    continue
+  }
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![passes_signal $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne "" && [string match "SDFH*" [[$driver getMaster] getName]]} {
+    dict set port_registers [$driver getName] 1
+  }
+}
 
 set report [open $::env(CLOCK_REPORT) w]
 proc note {text} {
@@ -59,6 +94,9 @@ proc note {text} {
   puts $report $text
 }
 
+# Collect the clock arrivals
+# Top registers and SRAMs count at their clock pins, and each tile's flops
+# at its clk pin plus the tile's own latency.
 set all_low ""
 set all_high ""
 foreach clock {clk axi_clk} {
@@ -82,7 +120,7 @@ foreach clock {clk axi_clk} {
       continue
     }
     dict lappend groups [expr {$master eq "fakeram_256x128" ? "SRAMs" : "registers"}] $arrival
-    if {[dict exists $port_registers [[[ord::get_db_block] findInst $name] getName]]} {
+    if {[dict exists $port_registers [[$block findInst $name] getName]]} {
       dict lappend groups "port registers" $arrival
     }
   }

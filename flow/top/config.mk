@@ -88,16 +88,9 @@ export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/rse_top_shift.sdc
 
 # Repair margins
 # Setup keeps 10 ps for the routed wires and hold 5 ps for the step from
-# estimated to extracted wires, as in the tile. The routing step clears the
-# stock names, so its own hook reads the hold margin and the extraction rules
-# under names of the top's.
+# estimated to extracted wires, as in the tile.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
-export TOP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export TOP_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
-
-# Port register clocks after routing
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 
 include $(PROJECT_ROOT)/tools/tree.mk
 export CTS_ARGS += -sink_clustering_max_diameter 30

@@ -15,8 +15,7 @@ TOP_MACRO_VIEWS = $(TOP_TILE_VIEWS)/rse_tile.lef $(TOP_TILE_VIEWS)/rse_tile_SS.l
 TOP_MACRO_LIBS = $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
 # The scripts of later steps and reports do not touch the placement.
 TOP_LATER_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk \
-  flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl \
-  flow/top/port_registers.tcl flow/top/detail_route.tcl
+  flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl
 TOP_FLOW_FILES = $(sort $(filter-out $(TOP_LATER_FILES),$(wildcard flow/top/* flow/common/*)) \
   constraints/rse_top_func.sdc tools/tools.mk)
 TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_TILE_VIEWS)
@@ -84,10 +83,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # Detailed route
 top-droute: $(TOP_RESULTS)/5_2_route.odb
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl flow/top/port_registers.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top: detailed route"
 	$(TOP_LAYOUT) do-5_2_route > $(TOP_BUILD)/droute.log 2>&1 || { tail -30 $(TOP_BUILD)/droute.log; exit 1; }
-	grep -E '^port clocks:' $(TOP_BUILD)/droute.log
 	grep -E 'Number of violations' $(TOP_BUILD)/droute.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt
 
 # Final database, parasitics and routed timing
@@ -105,9 +103,11 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/top/routed_timing.
 	  $(call layout_session,flow/top/routed_timing.tcl,$(TOP_BUILD)/routed_timing.log)
 	cat $(TOP_REPORTS)/route_summary.txt
 
-# Routed slack, router violations, clock latency and skew against the pending list
+# Routed floorplan, chains, slack, router violations, clock latency and skew
 # The clock figures count the tiles' own latency from their views.
 top-clock-check: $(TOP_REPORTS)/clock_latency.txt
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/6_final.def \
+	  --config flow/top/config.mk $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
 	  --figure '^setup wns (\S+) ps' --min 0 --key top_route_setup
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
@@ -121,10 +121,10 @@ top-clock-check: $(TOP_REPORTS)/clock_latency.txt
 	$(PYTHON) flow/common/check_pending.py --report $< --figure '^port latency min (\S+) ps' --min 600 --key top_port_latency_min
 	$(PYTHON) flow/common/check_pending.py --report $< --figure '^port latency max (\S+) ps' --max 650 --key top_port_latency_max
 
-$(TOP_REPORTS)/clock_latency.txt: $(TOP_RESULTS)/6_final.odb flow/top/clock_report.tcl flow/top/port_registers.tcl
+$(TOP_REPORTS)/clock_latency.txt: $(TOP_RESULTS)/6_final.odb flow/top/clock_report.tcl
 	@echo "top: clock latency"
 	@CLOCK_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
-	  CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_RC= \
+	  CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  CLOCK_TILE_LIB=$(TOP_TILE_VIEWS)/rse_tile_SS.lib TOP_FUNC_SDC=constraints/rse_top_func.sdc CLOCK_REPORT=$@ \
 	  $(call layout_session,flow/top/clock_report.tcl,$(TOP_BUILD)/clock_report.log)
 	cat $@
