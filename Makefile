@@ -18,8 +18,11 @@ include flow/common/kit.mk
 # Fragments of the bench, the unit tests and the top flow
 UNIT_TESTS :=
 -include tools/sim.mk
+-include tools/scan_sim.mk
 -include $(wildcard tb/unit/*.mk)
+-include $(wildcard tb/scan/*.mk)
 -include flow/top/top.mk
+-include flow/hier/hier.mk
 UNIT_TESTS += $(foreach fragment,$(wildcard tb/unit/*.mk),test-$(subst _,-,$(basename $(notdir $(fragment)))))
 
 .PHONY: help units ci ci-front ci-tile ci-top signoff FORCE
