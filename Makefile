@@ -269,6 +269,33 @@ tile-signoff-timing: $(TILE_FINAL)
 tile-signoff: $(TILE_FINAL) tile-clock-check
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 
+# Routed connectivity of each level
+# Every signal net with two pins or more has wires, every supply pin is
+# joined, and every instance is placed inside the die.
+.PHONY: tile-routed-check top-routed-check
+
+tile-routed-check: $(TILE_BUILD)/routed_check.txt
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^unrouted nets (\d+)' --max 0 --key tile_route_unrouted
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^open supply pins (\d+)' --max 0 --key tile_route_supply
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^misplaced instances (\d+)' --max 0 --key tile_route_placement
+
+$(TILE_BUILD)/routed_check.txt: $(TILE_FINAL) flow/common/check_routed.tcl
+	@echo "tile: routed connectivity"
+	@ROUTED_DB=$(TILE_RESULTS)/6_final.odb ROUTED_REPORT=$@.part \
+	  $(call layout_session,flow/common/check_routed.tcl,$(TILE_BUILD)/routed_check.log)
+	mv $@.part $@
+
+top-routed-check: $(TOP_BUILD)/routed_check.txt
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^unrouted nets (\d+)' --max 0 --key top_route_unrouted
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^open supply pins (\d+)' --max 0 --key top_route_supply
+	$(PYTHON) flow/common/check_pending.py --report $< --figure '^misplaced instances (\d+)' --max 0 --key top_route_placement
+
+$(TOP_BUILD)/routed_check.txt: $(TOP_RESULTS)/6_final.odb flow/common/check_routed.tcl
+	@echo "top: routed connectivity"
+	@ROUTED_DB=$(TOP_RESULTS)/6_final.odb ROUTED_REPORT=$@.part \
+	  $(call layout_session,flow/common/check_routed.tcl,$(TOP_BUILD)/routed_check.log)
+	mv $@.part $@
+
 # Continuous integration
 ci: check-tools ci-front ci-tile ci-top
 	@echo "ci: done"
