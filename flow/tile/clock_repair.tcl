@@ -1,5 +1,10 @@
 # Pair tile repair after the clock tree
 
+# Order the scan chains by clock leaf
+# Most hold buffers sat on scan links between flops of different leaves,
+# whose clock paths part early. The chains are ordered before any repair.
+source $::env(TILE_FLOW)/scan_order.tcl
+
 # Count the port budgets from the built tree
 # The stock step still holds the constraints of the placement, whose budgets
 # count from the ideal clock.

@@ -1,6 +1,6 @@
 # Pair tile layout settings
 
-TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
 export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 include $(COMMON_FLOW)/kit.mk
@@ -85,9 +85,10 @@ export TILE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/rse_tile_shift.sdc
 
 # Repair margins
 # Setup keeps 10 ps for the routed wires. Hold keeps 5 ps for the step from
-# estimated to extracted wires. Most hold repairs are on the scan chains,
-# where one flop's output drives the next one's scan input directly. A
-# margin of 10 ps took 8,355 hold buffers at the clock tree step, 5 ps 6,188.
+# estimated to extracted wires. On the scan chains one flop's output drives
+# the next one's scan input directly, so a link between two clock leaves
+# takes a hold buffer. Ordered by leaf, the chains took 1,360 hold buffers
+# at the clock tree step, against 6,188 in the stitched order.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
