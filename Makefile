@@ -48,6 +48,10 @@ help:
 	@echo "  tile-signoff-timing    sign-off slack, electrical and clock checks of the routed tile"
 	@echo "  tile-signoff           whole sign-off run of the routed tile"
 	@echo "  top-synth top-floorplan top-place top-groute top-early top-check top-picture"
+	@echo "  tile-routed-check top-routed-check   routed nets, supply pins and placement of each level"
+	@echo "  scan-tile scan-top     scan shift through every chain of the routed netlists"
+	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
+	@echo "  hier-check             flat timing, clock latency and skew, SLVT share across the hierarchy"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
 
@@ -121,12 +125,13 @@ tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_BUILD)/cts.hash: $(TILE_PLACED) FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_SETTINGS) constraints/rse_tile_shift.sdc \
-	  flow/tile/clock_tree.tcl flow/tile/clock_repair.tcl flow/common/vt_balance.tcl flow/common/stage_report.tcl
+	  flow/tile/clock_tree.tcl flow/tile/clock_repair.tcl flow/tile/scan_order.tcl flow/common/vt_balance.tcl \
+	  flow/common/stage_report.tcl
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/cts.hash
 	@echo "tile: clock tree and repair"
 	$(TILE_LAYOUT) do-cts > $(TILE_BUILD)/cts.log 2>&1 || { tail -30 $(TILE_BUILD)/cts.log; exit 1; }
-	grep -E 'CTS-0901|^vt balance:' $(TILE_BUILD)/cts.log
+	grep -E 'CTS-0901|^(scan order|vt balance):' $(TILE_BUILD)/cts.log
 	grep -E '^(setup|hold|cells|clock|cell area)' $(TILE_REPORTS)/cts_summary.txt
 
 tile-groute: $(TILE_RESULTS)/5_1_grt.odb
@@ -297,7 +302,7 @@ $(TOP_BUILD)/routed_check.txt: $(TOP_RESULTS)/6_final.odb flow/common/check_rout
 	mv $@.part $@
 
 # Continuous integration
-ci: check-tools ci-front ci-tile ci-top
+ci: check-tools ci-front ci-tile ci-top ci-checks
 	@echo "ci: done"
 
 ci-front:
@@ -305,11 +310,15 @@ ci-front:
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
-ci-tile: tile-place tile-early tile-final tile-check tile-equiv tile-abstract
+ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-equiv tile-abstract
 
-ci-top: ci-tile top-place top-check top-early
+ci-top: ci-tile top-place top-check top-early top-clock-check top-routed-check
+
+# Scan shift, four-state runs and the checks across the hierarchy
+ci-checks: ci-top scan-tile scan-top xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist hier-check
 
 # Sign-off of every level
-signoff: ci-tile ci-top tile-clock-check
+# The top's run needs the tile's whole run, so they go in that order.
+signoff: ci-tile ci-top ci-checks tile-clock-check
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES)
