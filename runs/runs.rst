@@ -69,7 +69,6 @@ stage does not give the figure.
      - 0
      - 0
      - 12,549
-
    * - `top-place-3 <top-place-3.rst>`_
      - 21cfd25
      - top
@@ -80,6 +79,16 @@ stage does not give the figure.
      - \-
      - \-
      - 11,967
+   * - `tile-route-2 <tile-route-2.rst>`_
+     - 88724de
+     - tile
+     - sign-off subsets (timing, IR, DRC, LVS)
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,204
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png) and the placed top (top_placed.png).
