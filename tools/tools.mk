@@ -37,24 +37,31 @@ layout_session = $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Outputs that
 # the layout adds or rewires (scan) are taken off both designs, and inputs
-# that the layout adds are held at their functional value.
-# $(call prove_equivalent,TOP,FILELIST,NETLIST,FOLDER,STAGES,CLOCKS,CONSTANTS,DROPPED_PORTS)
+# that the layout adds are held at their functional value. Hardened blocks
+# named as black boxes, and macros that come as Liberty alone (SRAMs), are
+# compared at their pins. With more than one clock the checker needs
+# control_rule off, which leaves glitches and crossings between the clocks
+# unchecked.
+# $(call prove_equivalent,TOP,FILELIST,NETLIST,FOLDER,STAGES,CLOCKS,CONSTANTS,DROPPED_PORTS,BLACKBOXES,MACRO_LIBS)
 define prove_equivalent
 @rm -rf $(4) && mkdir -p $(4)/inputs
-@$(SYNTH) ref --top $(1) $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+@$(SYNTH) ref --top $(1) $(foreach lib,$(KIT_SLOW_LIBS) $(10),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+  $(foreach box,$(9),--blackbox $(box)) \
   -o $(4)/inputs/golden.v --findings $(4)/inputs/golden.findings -f $(2) > $(4)/golden.log 2>&1 \
   || { tail -20 $(4)/golden.log; exit 1; }
 @$(PYTHON) flow/common/drop_ports.py $(3) $(4)/inputs/candidate.v --top $(1) $(foreach port,$(8),--port $(port))
 @cp -r $(5) $(4)/inputs/stages
 @printf '%s\n' \
-  "input_paths: ['inputs/golden.v', 'inputs/candidate.v']" \
+  $(if $(strip $(9)),"input_paths:" "  - ['inputs/golden.v'$(comma) 'inputs/golden.v.boxes']" \
+    "  - ['inputs/candidate.v'$(comma) 'inputs/golden.v.boxes']","input_paths: ['inputs/golden.v'$(comma) 'inputs/candidate.v']") \
   "verilog_design1_top: '$(1)'" \
   "verilog_design2_top: '$(1)'" \
-  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS),'$(lib)'))]" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS) $(10),'$(lib)'))]" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
-  "clock: [$(subst $(eval) ,$(comma) ,$(6))]" \
+  "clock: [$(subst $(eval) ,$(comma) ,$(strip $(6)))]" \
+  $(if $(word 2,$(6)),"control_rule: off") \
   "constants: {$(7)}" \
   "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']" \
   "hints: ['inputs/stages']" \
