@@ -6,10 +6,11 @@ import pathlib
 import re
 import sys
 
-# Bumps of each rail sit on every other M9 strap of that rail and every
-# 43.2 um up the strap, so that no feed point is more than 45 um from the
+# Bumps of each rail sit 43.2 um apart across the M9 straps of that rail and
+# 43.2 um up each strap, so that no feed point is more than 45 um from the
 # next one of its rail. The VSS bumps sit half a step over and up from the
-# VDD bumps, as in a checkerboard.
+# VDD bumps, as in a checkerboard. Each bump takes the strap of its rail that
+# lies nearest its place, so the sites do not follow the strap pitch.
 PITCH = 43.2
 
 
@@ -34,9 +35,15 @@ def strap_centres(text, net, scale):
     return sorted(centres), low, high
 
 
-def sites(centres, low, high, first, first_row):
-    """Pick every other strap, and points up it a pitch apart."""
-    columns = centres[first::2]
+def sites(centres, low, high, first_column, first_row):
+    """Pick the strap nearest each bump column, and points up it a pitch apart."""
+    columns = []
+    x = first_column
+    while x < centres[-1] + PITCH / 2:
+        nearest = min(centres, key=lambda centre: abs(centre - x))
+        if abs(nearest - x) < PITCH / 4 and nearest not in columns:
+            columns.append(nearest)
+        x += PITCH
     rows = []
     y = low + first_row
     while y < high:
@@ -53,9 +60,10 @@ def main():
     scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
 
     print("[power]")
-    for net, first, first_row in (("VDD", 0, PITCH / 2), ("VSS", 1, PITCH)):
+    origin = strap_centres(text, "VDD", scale)[0][0]
+    for net, first_column, first_row in (("VDD", origin, PITCH / 2), ("VSS", origin + PITCH / 2, PITCH)):
         centres, low, high = strap_centres(text, net, scale)
-        points = sites(centres, low, high, first, first_row)
+        points = sites(centres, low, high, first_column, first_row)
         print(f"# {net}: {len(points)} sites on M9, {PITCH} um apart", file=sys.stderr)
         print(f"sources.{net} = [")
         for x, y in points:

@@ -1,6 +1,13 @@
 # Engine top clock latency and repair
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+# Load the estimate and repair settings
+# The tree builder ran on the stock estimate, which placed the tiles' clock
+# pins within 16 ps of each other. The estimate by the extraction rules then
+# judges the tree that it built.
+source $::env(TOOL_SETTINGS)
 
 # Hang each SRAM on the tree of its bank
 # The nearest flop of the same bank gives the leaf. Each SRAM gets a buffer
@@ -63,64 +70,87 @@ read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean and spread of a clock's arrivals at the top's registers and SRAMs
-proc clock_arrivals {clock} {
-  set total 0.0
-  set count 0
-  set low ""
-  set high ""
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || [string match "*u_tile*" [get_full_name $pin]]} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-    set low [expr {$low eq "" ? $arrival : min($low, $arrival)}]
-    set high [expr {$high eq "" ? $arrival : max($high, $arrival)}]
-  }
-  if {$count == 0} {
-    error "clock repair: no register on $clock"
-  }
-  return [list [expr {$total / $count}] $low $high $count]
-}
-
 # Lengthen a clock's trunk to a latency
 # The tree builder roots each tree in the band and clones its first buffers
 # for far branches, so the delay goes in beside the clock pin, ahead of every
-# branch. Buffers are added one at a time up the central gap until the mean
-# arrival reaches the aim.
+# branch. LVT buffers of about 17 ps are added one at a time up the central
+# gap, then SLVT buffers of about 11 ps, until the mean arrival is within a
+# few picoseconds of the aim.
 proc lengthen_trunk {clock port aim} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   lassign [[$block findBTerm $port] getFirstPinLocation] found x y
   set added 0
   lassign [clock_arrivals $clock] mean
-  while {$mean < $aim && $added < 60} {
-    set location [list [ord::dbu_to_microns $x] [expr {2.0 + 1.08 * $added}]]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
-      -buffer_name ${port}_delay -net_name ${port}_delay]
-    set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-    incr added
-    estimate_parasitics -placement
-    lassign [clock_arrivals $clock] mean
+  foreach {cell margin} {BUFx2_ASAP7_75t_L 17.0 BUFx2_ASAP7_75t_SL 6.0} {
+    while {$mean < $aim - $margin && $added < 60} {
+      set location [list [ord::dbu_to_microns $x] [expr {2.0 + 1.08 * $added}]]
+      set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+        -buffer_name ${port}_delay -net_name ${port}_delay]
+      set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+      incr added
+      estimate_parasitics -placement
+      lassign [clock_arrivals $clock] mean
+    }
   }
   puts [format "clock repair: %s lengthened by %d buffers to a mean arrival of %.1f ps" $port $added $mean]
 }
 
 # Bring both trees to the spine's latency
-# The chip spine is balanced to 650 ps at the block pin. The core tree is
-# lengthened until its registers sit near 620 ps by the estimate, which ran
-# 46 ps above extraction after routing, so the latest register lands under
-# 650 ps. The register block's tree then follows the core's own mean, so that
-# the registers on both sides of every crossing are clocked together.
-lengthen_trunk clk clk 620.0
+# The chip spine is balanced to 650 ps at the block pin, and every port
+# register must lie from 600 to 650 ps at SS. The core tree's mean is
+# brought to 598 to 611 ps by the estimate, which ran 2 to 8 ps under
+# extraction. The SRAMs and the tiles' latest flops lie up to 36 ps after the
+# mean, and must stay under 650 ps. The register block's tree then follows
+# the core's own mean, so that the registers on both sides of every crossing
+# are clocked together.
+lengthen_trunk clk clk 604.0
 lassign [clock_arrivals clk] core_mean
 lengthen_trunk axi_clk axi_clk $core_mean
+
+# Lift the early port registers
+# Port registers must lie from 600 ps on, and those of clk within 35.45 ps
+# of the mean of all its registers at every corner. Those under 606 ps by
+# the estimate get a buffer of their own between their leaf and their clock
+# pins, one group to a leaf, and again until none is left under the aim or
+# after four rounds. Every group gets a BUFx4f amid its pins, whose step is
+# 13 to 20 ps, because a BUFx2 on six pins stepped them by 33 ps. Placed by
+# the tool, one such buffer put its two registers 37 ps after the mean once
+# extracted.
+set port_registers [find_port_registers]
 foreach clock {clk axi_clk} {
-  lassign [clock_arrivals $clock] mean low high count
-  puts [format "clock repair: %s %d registers and SRAMs from %.1f to %.1f ps, mean %.1f ps" $clock $count $low $high $mean]
+  for {set round 1} {$round <= 4} {incr round} {
+    set groups [dict create]
+    foreach pin [port_clock_pins $clock $port_registers] {
+      if {[get_property $pin arrival_max_rise] < 606.0} {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
+      }
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    set count 0
+    dict for {leaf pins} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+        [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location $centre \
+        -buffer_name port_clock -net_name port_clock
+      incr count [llength $pins]
+    }
+    estimate_parasitics -placement
+    puts "clock repair: round $round lifted $count port registers of $clock on [dict size $groups] leaves"
+  }
 }
+report_clock_sinks "clock repair" $port_registers
 
 # Repair setup at SS and hold at FF
 read_sdc $::env(TOP_FUNC_SDC)

@@ -26,6 +26,7 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/rse_tile_SS.lib $(SRAM_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rse_tile_SS.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rse_tile_FF.lib $(SRAM_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+export TOOL_SETTINGS = $(PROJECT_ROOT)/tools/layout_settings.tcl
 
 # Cells
 # The platform sets its own list after this file, which the override keeps out.
@@ -86,11 +87,29 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/rse_top_func.sdc
 export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/rse_top_shift.sdc
 
+# Global route
+# The stock repair_design after global routing is skipped, and the hook
+# repairs timing alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# GDS
+# The tile's own GDS is merged in. The kit's SRAM has an abstract only, so
+# its cell is left empty.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/rse_tile.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
 # Repair margins
-# Setup keeps 10 ps for the routed wires and hold 5 ps for the step from
-# estimated to extracted wires, as in the tile.
+# Setup repair keeps every buffer, because it took out the input buffers of
+# force_out_ready and two bits of s_axi_wdata, which sign-off wants at every
+# port that switches. Setup keeps 10 ps for the routed wires. Hold keeps
+# 12 ps for the step from estimated to extracted wires, because the input
+# port registers, which are clocked after the mean, missed hold by 1.6 ps
+# after extraction with 5, and by 0.2 ps at sign-off with 10. With 15 the
+# hold buffers grew from 9,000 to 17,000.
+export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
 
 include $(PROJECT_ROOT)/tools/tree.mk
 export CTS_ARGS += -sink_clustering_max_diameter 30

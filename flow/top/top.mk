@@ -15,12 +15,14 @@ TOP_MACRO_VIEWS = $(TOP_TILE_VIEWS)/rse_tile.lef $(TOP_TILE_VIEWS)/rse_tile_SS.l
 TOP_MACRO_LIBS = $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
 # The scripts of later steps and reports do not touch the placement.
 TOP_LATER_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk \
-  flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl
+  flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl \
+  flow/top/clock_sinks.tcl flow/top/global_route.tcl
 TOP_FLOW_FILES = $(sort $(filter-out $(TOP_LATER_FILES),$(wildcard flow/top/* flow/common/*)) \
   constraints/rse_top_func.sdc tools/tools.mk)
 TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-final top-clock-check top-groute top-early top-check top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-final top-clock-check top-groute top-early top-check \
+  top-picture top-equiv top-abstract
 
 # Synthesis with the tiles and SRAMs as macros
 top-synth: $(TOP_NETLIST)
@@ -65,7 +67,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_BUILD)/cts.hash: $(TOP_RESULTS)/3_place.def FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb flow/top/config.mk flow/top/clock_tree.tcl flow/top/clock_repair.tcl \
-	  constraints/rse_top_func.sdc constraints/rse_top_shift.sdc tools/tree.mk
+	  flow/top/clock_sinks.tcl constraints/rse_top_func.sdc constraints/rse_top_shift.sdc tools/tree.mk \
+	  tools/layout_settings.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 	@echo "top: clock tree"
@@ -75,7 +78,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 # Global route with repair
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl tools/layout_settings.tcl
 	@echo "top: global route"
 	$(TOP_LAYOUT) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
 	grep -E 'GRT-0096' -A 12 $(TOP_BUILD)/grt.log | grep -E '^Total'
@@ -93,7 +96,7 @@ top-final: $(TOP_RESULTS)/6_final.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/top/routed_timing.tcl
 	@echo "top: final database and parasitics"
-	$(TOP_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(TOP_BUILD)/final.log 2>&1 \
+	$(TOP_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(TOP_BUILD)/final.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
 	@echo "top: routed timing"
 	@ROUTED_SLOW_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
@@ -114,6 +117,8 @@ top-clock-check: $(TOP_REPORTS)/clock_latency.txt
 	  --figure '^hold wns (\S+) ps' --min 0 --key top_route_hold
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
 	  --figure '^shift hold wns (\S+) ps' --min 0 --key top_route_shift_hold
+	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
+	  --figure '^cells .*SLVT \d+ \((\S+)%\)' --max 32 --key top_route_slvt
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_violations.txt \
 	  --figure 'Number of violations = (\d+)' --max 0 --key top_route_drc
 	$(PYTHON) flow/common/check_pending.py --report $< --figure '^latency max (\S+) ps' --max 650 --key top_clock_latency
@@ -128,6 +133,70 @@ $(TOP_REPORTS)/clock_latency.txt: $(TOP_RESULTS)/6_final.odb flow/top/clock_repo
 	  CLOCK_TILE_LIB=$(TOP_TILE_VIEWS)/rse_tile_SS.lib TOP_FUNC_SDC=constraints/rse_top_func.sdc CLOCK_REPORT=$@ \
 	  $(call layout_session,flow/top/clock_report.tcl,$(TOP_BUILD)/clock_report.log)
 	cat $@
+
+# Equivalence of the routed netlist with the RTL
+# The tiles and SRAMs are compared at their pins, scan_en is held low and the
+# stitched scan outputs are left out.
+top-equiv: $(TOP_BUILD)/equiv/run.log
+
+$(TOP_BUILD)/equiv/run.log: $(TOP_RESULTS)/5_route.odb
+	@echo "top: equivalence of the routed netlist"
+	mkdir -p $(TOP_BUILD)/netlist
+	@NETLIST_DB=$(TOP_RESULTS)/5_route.odb NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
+	  NETLIST_OUT=$(TOP_BUILD)/netlist/rse_top_routed.v \
+	  $(call layout_session,flow/common/write_netlist.tcl,$(TOP_BUILD)/netlist/write.log)
+	$(call prove_equivalent,rse_top,$(TOP_FILELIST),$(TOP_BUILD)/netlist/rse_top_routed.v,$(TOP_BUILD)/equiv,$(TOP_SYNTH)/stages,clk axi_clk,scan_en: 0,scan_out,rse_tile,$(KIT_LIB_DIR)/fakeram_256x128.lib)
+
+# Hand-off views of the routed top
+# Each corner's timing model is written in a session of its own, from
+# constraints without the driving cell, which would else enter every arc.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/rse_top_views.sdc flow/common/write_abstract.tcl
+TOP_VIEW_ENV = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+  ABSTRACT_SDC=$(TOP_HANDOFF)/rse_top_views.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl
+
+top-abstract: $(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_SS.lib $(TOP_HANDOFF)/rse_top_FF.lib \
+  $(TOP_HANDOFF)/rse_top_TT.lib $(TOP_HANDOFF)/rse_top.gds $(TOP_HANDOFF)/rse_top.v $(TOP_HANDOFF)/rse_top.spef \
+  $(TOP_HANDOFF)/rse_top_func.sdc $(TOP_HANDOFF)/rse_top_shift.sdc
+
+$(TOP_HANDOFF)/rse_top_views.sdc: constraints/rse_top_func.sdc
+	mkdir -p $(TOP_HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_SS.lib &: $(TOP_VIEW_INPUTS)
+	@echo "top: views at SS"
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ABSTRACT_NAME=rse_top_SS ABSTRACT_LIB_OUT=$(TOP_HANDOFF)/rse_top_SS.lib ABSTRACT_LEF_OUT=$(TOP_HANDOFF)/rse_top.lef \
+	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_SS.log)
+
+$(TOP_HANDOFF)/rse_top_FF.lib: $(TOP_VIEW_INPUTS)
+	@echo "top: views at FF"
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ABSTRACT_NAME=rse_top_FF ABSTRACT_LIB_OUT=$@ \
+	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_FF.log)
+
+$(TOP_HANDOFF)/rse_top_TT.lib: $(TOP_VIEW_INPUTS)
+	@echo "top: views at TT"
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rse_tile_TT.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ABSTRACT_NAME=rse_top_TT ABSTRACT_LIB_OUT=$@ \
+	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_TT.log)
+
+# Copy the routed netlist, parasitics, GDS and constraints
+$(TOP_HANDOFF)/rse_top.v: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.v $@
+
+$(TOP_HANDOFF)/rse_top.spef: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.spef $@
+
+$(TOP_HANDOFF)/rse_top.gds: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_HANDOFF)/rse_top_%.sdc: constraints/rse_top_%.sdc
+	mkdir -p $(TOP_HANDOFF)
+	cp $< $@
 
 # Trial global route of the placed design
 top-groute: $(TOP_REPORTS)/trial_route.txt
