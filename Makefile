@@ -52,6 +52,7 @@ help:
 	@echo "  scan-tile scan-top     scan shift through every chain of the routed netlists"
 	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
 	@echo "  hier-check             flat timing, clock latency and skew, SLVT share across the hierarchy"
+	@echo "  handoff                top GDS, netlist, SPEF, SDC, LEF and Liberty, tile abstract, clock latency report"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
 
@@ -301,6 +302,20 @@ $(TOP_BUILD)/routed_check.txt: $(TOP_RESULTS)/6_final.odb flow/common/check_rout
 	  $(call layout_session,flow/common/check_routed.tcl,$(TOP_BUILD)/routed_check.log)
 	mv $@.part $@
 
+# Hand-off to chip integration
+# The top's views with the tile abstract inside it and the clock latency
+# report of the flat timing.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: top-abstract tile-abstract hier-clocks
+	mkdir -p $(HANDOFF)/rse_tile
+	cp $(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_*.lib $(TOP_HANDOFF)/rse_top.gds $(TOP_HANDOFF)/rse_top.v \
+	  $(TOP_HANDOFF)/rse_top.spef $(TOP_HANDOFF)/rse_top_func.sdc $(TOP_HANDOFF)/rse_top_shift.sdc $(HANDOFF)/
+	cp $(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_*.lib $(TILE_VIEWS)/rse_tile.gds $(HANDOFF)/rse_tile/
+	cp $(HIER_BUILD)/clock_latency.txt $(HANDOFF)/
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
 # Continuous integration
 ci: check-tools ci-front ci-tile ci-top ci-checks
 	@echo "ci: done"
@@ -312,13 +327,13 @@ ci-front:
 
 ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-equiv tile-abstract
 
-ci-top: ci-tile top-place top-check top-early top-clock-check top-routed-check
+ci-top: ci-tile top-place top-check top-early top-groute top-clock-check top-routed-check top-equiv
 
 # Scan shift, four-state runs and the checks across the hierarchy
 ci-checks: ci-top scan-tile scan-top xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist hier-check
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order.
-signoff: ci-tile ci-top ci-checks tile-clock-check
+signoff: ci-tile ci-top ci-checks tile-clock-check handoff
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES)

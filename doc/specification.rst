@@ -1213,10 +1213,13 @@ tree starts at the centre of the logic band and runs over placed trunk
 buffers in the band and the channels, with a bound on its skew.
 
 Insertion delay is at most 650 ps from the block pin to every flop and SRAM,
-and skew at most 120 ps across the hierarchy. The tile's own tree is held to
-at most 250 ps. As routed (tile-route-1), it reaches the tile's flops 164 to
-197 ps after the tile's clock pin at SS, 173 ps on average, with 33 ps of
-skew. Its worst clock slew is 49.3 ps, against the 60 ps that the tile's SDC
+and skew at most 120 ps across the hierarchy. Both are read on the nominal
+arrival, midway between the early and the late arrival under the 5% OCV
+derates, which is how the sign-off command reads clock latency. The late
+arrival lies about 35 to 40 ps above it at SS. The tile's own tree is held to
+at most 250 ps. As routed (tile-route-2), it reaches the tile's flops 160 to
+197 ps after the tile's clock pin at SS, 172 ps on average, with 37 ps of
+skew. Its worst clock slew is 52.1 ps, against the 60 ps that the tile's SDC
 sets on clock paths. The SRAM clock pins and the top's own flops are balanced
 to the tiles' flops. The ``axi_clk`` tree gets a placed delay trunk sized to
 the measured ``clk`` arrival, so that the registers on both sides of every

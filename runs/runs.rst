@@ -89,6 +89,16 @@ stage does not give the figure.
      - 0
      - 0
      - 12,204
+   * - `top-route-1 <top-route-1.rst>`_
+     - c46cbcb
+     - top
+     - routed, GDS, sign-off subsets
+     - +11.8
+     - 0
+     - -0.6
+     - 14 edges after the tree
+     - 0
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png) and the placed top (top_placed.png).
