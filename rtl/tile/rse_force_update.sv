@@ -127,14 +127,23 @@ module rse_force_update (
   end
 
   // Every return has a credit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     update_valid |-> 2'(emit) + 2'(update_last) <= update_credits);
 
   // The drain waits for the last update
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_fire && update_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(drain_fire && update_valid));
 
   // No pending return is overwritten
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) emit || drain_fire |-> !home_pending || home_sent);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) update_valid && update_last |-> !nbr_pending || nbr_sent);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) emit || drain_fire |-> !home_pending || home_sent);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) update_valid && update_last |-> !nbr_pending || nbr_sent);
 
 endmodule

@@ -160,11 +160,20 @@ module rse_home_rf (
   assign read_c_fz = partial_z[read_c_entry];
 
   // One write of the force group per entry and cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(write_a_enable && read_c_clear && write_a_entry == read_c_entry));
 
   // Registered Read B needs no forwarding, because Write A never comes in two cycles running
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     write_a_enable |-> !$past(write_a_enable) && $past(read_b_entry) == write_a_entry);
 
 endmodule

@@ -90,7 +90,16 @@ module rse_pair_fifo #(
   end
 
   // Occupancy bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> count < COUNT_WIDTH'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push && !pop |-> count < COUNT_WIDTH'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head_valid);
 
 endmodule

@@ -205,13 +205,22 @@ module rse_pair_issue #(
   assign busy = rec_valid || pairs_left || pair_valid;
 
   // Record checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_neighbor |-> rec_pairs <= 5'd16);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_unused);
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) head_neighbor |-> rec_pairs <= 5'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !head_unused);
 
   // Credit and flag checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     COUNT_WIDTH'(credit_release) + COUNT_WIDTH'(return_pop) <= credits);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pairs_left == (nbr_index != nbr_pairs));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) last == (nbr_index + 5'd1 == nbr_pairs));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pairs_left == (nbr_index != nbr_pairs));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) last == (nbr_index + 5'd1 == nbr_pairs));
 
 endmodule

@@ -63,6 +63,15 @@ module rse_record_queue #(
   assign out_data = slot_data[read_index];
 
   // Queue bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_pop |-> out_valid);
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) out_pop |-> out_valid);
 
 endmodule

@@ -80,7 +80,16 @@ module rse_return_fifo #(
   end
 
   // No overflow, and pointers that wrap with the count
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> stored < COUNT_WIDTH'(DEPTH) || out_load);
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> stored < COUNT_WIDTH'(DEPTH) || out_load);
   assert property (@(posedge clk) (DEPTH & (DEPTH - 1)) == 0);
 
 endmodule

@@ -363,8 +363,17 @@ module rse_tile (
   end
 
   // Pair latency, from issue to the partial-force write
+  // Hold the checks until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   assert property (@(posedge clk) ISSUE_TO_UPDATE <= 80);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) out_valid |-> pair_info_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) out_valid |-> pair_info_valid);
 
   // Keep a copy of the issue flags, cleared by reset together with the pairs in
   // flight. Only the latency check reads it, so synthesis removes it.
@@ -378,7 +387,7 @@ module rse_tile (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     write_a_enable == issue_history[ISSUE_TO_UPDATE-1]);
 
 endmodule
