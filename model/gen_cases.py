@@ -357,6 +357,283 @@ def owner_case(rng):
     return random_atoms(config, rng, (1.0, 4.0)), [config]
 
 
+# Rounding ties
+
+TIE_ALPHA = 0xFFFF
+TIE_EWALD_K = 0xFFFF
+TIE_ATTEMPTS = 300
+SHAPE_FIRST = 2
+G_ROUNDING = 35
+W_ROUNDING = 36
+TIE_EVERY_CELL = ("tie 18", "w sticky side 0 zeros 8")
+
+
+def traced_force(home, neighbor, cfg, flip=0):
+    """Pair force with the operands of every rounding, numbered from 1 in the
+    model's order, and with rounding number flip turned the other way."""
+    roundings = []
+    plain = rse_arith.rne
+
+    def rne(value, shift):
+        result = plain(value, shift)
+        roundings.append((value, shift))
+        if len(roundings) == flip and shift > 0:
+            floor = value >> shift
+            result = floor + 1 if result == floor else floor
+        return result
+
+    rse_arith.rne = rne
+    try:
+        force = rse_arith.pair_force(home, neighbor, cfg)[0]
+    finally:
+        rse_arith.rne = plain
+    return force, roundings
+
+
+def is_tie(value, shift):
+    return shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1)
+
+
+def trailing_zeros(value):
+    value = abs(value)
+    return (value & -value).bit_length() - 1 if value else 64
+
+
+def sticky_slip(a, b, shift, side, zeros_wrong):
+    """Whether rounding a b by shift changes when the sticky bit below the half
+    is found from trailing zeros and operand side has zeros_wrong zeros counted
+    as zeros_wrong ^ 1."""
+    zeros = [trailing_zeros(a), trailing_zeros(b)]
+    if zeros[side] != zeros_wrong or 64 in zeros:
+        return False
+    product = a * b
+    half = (product >> (shift - 1)) & 1
+    low = (product >> shift) & 1
+    right = half & (low | (sum(zeros) < shift - 1))
+    zeros[side] ^= 1
+    wrong = half & (low | (sum(zeros) < shift - 1))
+    return right != wrong
+
+
+def shape_stages(m, e, cfg):
+    """b, he and g of a pair whose r^2 normalizes to (m, e), with the
+    roundings in the model's order."""
+    y = rse_arith.rsqrt(m)
+    x = rse_arith.scaled_distance(m, y, e, cfg["alpha"])
+    t = rse_arith.divide(x)
+    big_e = rse_arith.exp_neg_square(x)
+    tp = rse_arith.erfc_poly(t)
+    yy = rse_arith.rne(y * y, 17)
+    he = rse_arith.rne(big_e * yy, 17)
+    b = rse_arith.rne(tp * y + (cfg["ewald_k"] << (1 + e)), e)
+    return b, he, rse_arith.rne(b * he, 15)
+
+
+def shape_table(cfg):
+    """Roundings 2 to 35 depend only on m and e. Note the ties among them and
+    b, he and g for every m at e = 18 and 19."""
+    ties = {}
+    g_operands = {}
+    plain = rse_arith.rne
+    number = [0]
+
+    def rne(value, shift):
+        if is_tie(value, shift):
+            ties.setdefault(number[0], []).append(shape)
+        number[0] += 1
+        return plain(value, shift)
+
+    rse_arith.rne = rne
+    try:
+        for e in (18, 19):
+            for m in range(1 << 16, 1 << 18):
+                shape = (m, e)
+                number[0] = SHAPE_FIRST
+                g_operands[shape] = shape_stages(m, e, cfg)
+    finally:
+        rse_arith.rne = plain
+    return ties, g_operands
+
+
+def displacement_of(shape, rng):
+    """A displacement whose r^2 normalizes to (m, e)."""
+    m, e = shape
+    shift = 2 * e - 16
+    for _ in range(100):
+        target = (m << shift) + rng.randrange(-(1 << (shift - 2)), 1 << (shift - 2))
+        a = rng.randrange(math.isqrt(target) + 1)
+        b = rng.randrange(math.isqrt(target - a * a) + 1)
+        c = math.isqrt(target - a * a - b * b)
+        r2 = a * a + b * b + c * c
+        if rse_arith.normalize(max(r2, rse_arith.R2_MIN)) == shape:
+            return tuple(d * rng.choice((1, -1)) for d in (a, b, c))
+    return None
+
+
+def charges_of(zeros, rng):
+    """Two charges whose product has the given count of trailing zeros."""
+    for _ in range(100):
+        first = rng.randrange(max(0, zeros - 15), min(zeros, 15) + 1)
+        second = zeros - first
+        qi = rng.choice((1, -1)) * (rng.randrange(1, 1 << (16 - first), 2) << first)
+        qj = rng.choice((1, -1)) * (rng.randrange(1, 1 << (16 - second), 2) << second)
+        if Q_MIN <= min(qi, qj) and max(qi, qj) <= Q_MAX and trailing_zeros(qi * qj) == zeros:
+            return qi, qj
+    return None
+
+
+def pair_seen(cfg, shape, charges, rounding, rng, condition=None, tries=40):
+    """A pair of this shape that meets condition at the rounding and whose
+    force changes when that rounding goes the other way. charges is a pair
+    of charges or a function that draws one."""
+    for _ in range(tries):
+        disp = displacement_of(shape, rng)
+        both = charges(rng) if callable(charges) else charges
+        if disp is None:
+            continue
+        home = (0, 0, 0, both[0])
+        neighbor = ((-disp[0]) % BOX, (-disp[1]) % BOX, (-disp[2]) % BOX, both[1])
+        try:
+            force, roundings = traced_force(home, neighbor, cfg)
+            turned, _ = traced_force(home, neighbor, cfg, rounding)
+        except rse_arith.BoundError:
+            continue
+        if force != turned and (condition is None or condition(roundings)):
+            return disp, both
+    return None
+
+
+def large_charges(rng):
+    return tuple(rng.choice((1, -1)) * rng.randrange(8192, Q_MAX + 1) for _ in range(2))
+
+
+def tie_config(ewald_k):
+    return {"cutoff_sq": 0xFFFFFFFF, "alpha": TIE_ALPHA, "ewald_k": ewald_k}
+
+
+def tie_pairs(cfg, rng):
+    """Pairs at an exact tie of each rounding up to g, and pairs on which a
+    trailing-zero count off by one flips the rounding of g or w."""
+    ties, g_operands = shape_table(cfg)
+    found = []
+    missed = []
+
+    def note(name, pair):
+        (found if pair else missed).append((name, pair))
+
+    # Exact ties
+    for rounding in range(SHAPE_FIRST, G_ROUNDING + 1):
+        shapes = ties.get(rounding, [])
+        pair = None
+        for _ in range(TIE_ATTEMPTS if shapes else 0):
+            pair = pair_seen(cfg, rng.choice(shapes), large_charges, rounding, rng,
+                             lambda r, n=rounding: is_tie(*r[n - 1]), tries=4)
+            if pair:
+                break
+        note(f"tie {rounding}", pair)
+
+    # Sticky bit of g from the zeros of b and he
+    for side in (0, 1):
+        for zeros in range(0, 19):
+            shapes = [shape for shape, (b, he, _) in g_operands.items()
+                      if sticky_slip(b, he, 15, side, zeros)]
+            pair = None
+            for _ in range(TIE_ATTEMPTS // 10 if shapes else 0):
+                pair = pair_seen(cfg, rng.choice(shapes), large_charges, G_ROUNDING, rng)
+                if pair:
+                    break
+            note(f"g sticky side {side} zeros {zeros}", pair)
+
+    # Sticky bit of w from the zeros of qi qj and g
+    by_zeros = {}
+    for shape, (_, _, g2) in g_operands.items():
+        by_zeros.setdefault(trailing_zeros(g2), []).append(shape)
+    for side in (0, 1):
+        for zeros in range(0, 31):
+            total = 27 if zeros % 2 else 26
+            g_zeros = total - zeros if side == 0 else zeros
+            q_zeros = zeros if side == 0 else total - zeros
+            pair = None
+            for _ in range(TIE_ATTEMPTS if 0 <= q_zeros <= 30 and by_zeros.get(g_zeros) else 0):
+                charges = charges_of(q_zeros, rng)
+                shape = rng.choice(by_zeros[g_zeros])
+                g2 = g_operands[shape][2]
+                if charges and sticky_slip(charges[0] * charges[1], g2, 28, side, zeros):
+                    pair = pair_seen(cfg, shape, charges, W_ROUNDING, rng, tries=100)
+                    if pair:
+                        break
+            note(f"w sticky side {side} zeros {zeros}", pair)
+    return found, missed
+
+
+def ewald_k_for(g2, rng):
+    """An EWALD_K for which some m at e = 18 gives exactly this g."""
+    while True:
+        m = rng.randrange(1 << 16, 1 << 18)
+        low, high = 0, 0xFFFF
+        while low < high:
+            middle = (low + high) // 2
+            cfg = {"alpha": TIE_ALPHA, "ewald_k": middle}
+            if shape_stages(m, 18, cfg)[2] < g2:
+                low = middle + 1
+            else:
+                high = middle
+        if shape_stages(m, 18, {"alpha": TIE_ALPHA, "ewald_k": low})[2] == g2:
+            return low
+
+
+def ties_case(rng):
+    """Pairs for the rounding ties and sticky slips that the search finds, each
+    on its own spot of a 3 x 3 x 3 grid. The first run has the largest EWALD_K.
+    The second has one for which g can be 3 << 18, which the 8 trailing zeros
+    of qi qj need, and the pairs of the first run stay inside the force bound
+    there because g grows with EWALD_K. A fault in one tile shows only in the
+    pairs of its own home cells, so the pairs in TIE_EVERY_CELL go into every
+    cell."""
+    # Check that roundings 35 and 36 are still g and w in the model
+    _, roundings = traced_force((0, 0, 0, 1), (1 << 20, 0, 0, 1), tie_config(TIE_EWALD_K))
+    if (roundings[G_ROUNDING - 1][1], roundings[W_ROUNDING - 1][1]) != (15, 28):
+        raise AssertionError("the model's roundings are numbered differently")
+
+    names = []
+    pairs = []
+    configs = []
+    for ewald_k in (TIE_EWALD_K, ewald_k_for(3 << 18, rng)):
+        cfg = tie_config(ewald_k)
+        found, missed = tie_pairs(cfg, rng)
+        print(f"ties, EWALD_K {ewald_k}: {len(found)} pairs, none for: "
+              + ", ".join(name for name, _ in missed))
+        fresh = [name for name, _ in found if name not in names]
+        names += fresh
+        pairs += [pair for name, pair in found if name in fresh]
+        configs.append(model.Config(3, 3, 3, [0] * 27, 0xFFFFFFFF, TIE_ALPHA, ewald_k))
+    # Place a copy of each pair in TIE_EVERY_CELL in every cell, so that every
+    # tile computes one, and the other pairs on the spots left
+    spots = []
+    for cell in range(27):
+        bounds = cell_bounds(cell, configs[0])
+        spots.append([tuple(low + (high - low) * (1 + 2 * ((corner >> axis) & 1)) // 4
+                            for axis, (low, high) in enumerate(bounds))
+                      for corner in range(8)])
+    placed = []
+    for name, pair in zip(names, pairs):
+        if name in TIE_EVERY_CELL:
+            placed += [(cell_spots.pop(0), pair) for cell_spots in spots]
+    free = [spot for cell_spots in spots for spot in cell_spots]
+    others = [pair for name, pair in zip(names, pairs) if name not in TIE_EVERY_CELL]
+    if len(others) > len(free):
+        raise AssertionError("more tie pairs than spots")
+    placed += list(zip(free, others))
+    atoms = []
+    for spot, (disp, charges) in placed:
+        atoms.append(spot + (charges[0],))
+        atoms.append(tuple((p - d) % BOX for p, d in zip(spot, disp)) + (charges[1],))
+    atoms, counts = sort_by_cell(atoms, configs[0])
+    for config in configs:
+        config.counts = list(counts) + [0] * (128 - len(counts))
+    return atoms, configs
+
+
 # Refused configurations
 
 def refused_configs():
@@ -422,6 +699,7 @@ def main():
         "workload": workload_case,
         "pair": pair_case,
         "owner": owner_case,
+        "ties": ties_case,
     }
     wanted = args.names or list(builders) + ["hub_small", "hub_star", "hub_all", "refusals"]
     for number, name in enumerate(builders):

@@ -45,3 +45,13 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The tile's own bench drives the tile ports directly, with records back to
+# back and the return path held off in long stretches, which the engine bench
+# cannot do through the top. It runs every tile case in one run.
+[[extra_bench]]
+top = "rse_tile_tb"
+files = ["tb/unit/rse_tile_tb.sv"]
+defines = ["PORTS_ONLY"]
+timescale = "1ns/1ps"
+plusargs = ["+suite"]

@@ -474,3 +474,8 @@ sources.VSS = [
   ["M9", 717.880, 476.271],
   ["M9", 761.080, 476.271],
 ]
+
+[[coverage.exclude]]
+module = "rse_core_ctrl"
+text = ["default: state <= CLEAR"]
+reason = "the run sequence uses six of the eight state codes, and every arm of the case moves only between those six, so no input reaches the two unused codes"

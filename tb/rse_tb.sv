@@ -151,6 +151,11 @@ module rse_tb;
   bit axi_pin_low = 1'b1;
   bit xcheck_armed = 1'b0;
 
+  // Set once each reset has taken hold. Outputs are not judged before then,
+  // because a random power-up state can show any value on them.
+  bit core_reset_acted = 1'b0;
+  bit axi_reset_acted = 1'b0;
+
   // Case data
   logic [127:0] atom_mem [0:SLOTS];
   logic [127:0] force_mem [0:SLOTS];
@@ -999,7 +1004,7 @@ module rse_tb;
         force_out_ready = 1'b1;
       end
       core_sample();
-      if (force_out_valid === 1'b1) begin
+      if (force_out_valid === 1'b1 && core_reset_acted) begin
         if (held && force_out_data !== held_data) begin
           Bench::fail("force record changed while it was held");
         end
@@ -1040,6 +1045,9 @@ module rse_tb;
     forever begin
       core_drive();
       core_sample();
+      if (Bench::core_held()) begin
+        core_reset_acted = 1'b1;
+      end
       if (Bench::core_held() || (!core_pin_low && core_edge < core_rise + SWEEP_CYCLES)) begin
         if (atom_in_ready === 1'b1) begin
           Bench::fail("atom_in_ready high during the core reset or the clear sweep");
@@ -1083,6 +1091,7 @@ module rse_tb;
       axi_drive();
       core_sample();
       if (Bench::axi_held()) begin
+        axi_reset_acted = 1'b1;
         aw_taken = 0;
         w_taken = 0;
         axi_writes_open = 0;
@@ -1095,7 +1104,7 @@ module rse_tb;
         if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
           Bench::fail("AXI response valid during the AXI reset");
         end
-      end else begin
+      end else if (axi_reset_acted) begin
         if (xcheck_armed && !Bench::axi_unsettled()) begin
           if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq})) begin
             Bench::fail("unknown value on an AXI ready or valid, or on irq");

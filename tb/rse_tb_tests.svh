@@ -9,6 +9,11 @@
       run_case("arith", 1, 1'b0);
       run_case("arith", 2, 1'b0);
       run_case("arith", 3, 1'b0);
+
+      // Pairs at exact rounding ties and at the trailing-zero edges of the
+      // sticky bits, where a rounding turned the wrong way shows in the forces
+      run_case("ties", 0, 1'b1);
+      run_case("ties", 1, 1'b0);
     endtask
 
     // Random gaps on the atom stream and long stalls on the force stream

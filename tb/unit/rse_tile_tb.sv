@@ -1,10 +1,17 @@
 // Pair tile unit testbench
 
+`timescale 1ns / 1ps
+
 module rse_tile_tb;
 
   localparam int SLOTS = 2048;
   localparam int TIMEOUT = 200000;
   localparam int RESET_CYCLES = 4;
+
+  // Every case of tests/cases/tile, for a run of the whole set
+  localparam string SUITE [8] = '{"random", "home_16_12_16", "home_3_2_2", "home_3_2_3",
+                                  "two_runs", "backpressure_single", "backpressure_full",
+                                  "throughput"};
 
   logic        clk;
   logic        rst_n = 1'b0;
@@ -33,9 +40,12 @@ module rse_tile_tb;
   logic [23:0] force_fz;
   logic        idle;
 
+  real period_ns = 0.709;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #1 clk = !clk;
+    forever #(period_ns / 2.0) clk = !clk;
   end
 
   rse_tile dut (
@@ -136,6 +146,24 @@ module rse_tile_tb;
     if (fd == 0) begin
       $fatal(1, "cannot open case file %s", path);
     end
+    rec_kind.delete();
+    rec_entry.delete();
+    rec_pairs.delete();
+    rec_slot.delete();
+    rec_x.delete();
+    rec_y.delete();
+    rec_z.delete();
+    rec_q.delete();
+    rec_returns.delete();
+    rec_valid_entries.delete();
+    rec_pause.delete();
+    expected_returns.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        expected_sum[slot][axis] = '0;
+        got_sum[slot][axis] = '0;
+      end
+    end
     expected_span = -1;
     expected_pairs = -1;
     case_ended = 0;
@@ -230,21 +258,26 @@ module rse_tile_tb;
   int          peak_used;
   logic [82:0] key;
 
-  initial begin
-    if (!$value$plusargs("case=%s", case_path)) begin
-      $fatal(1, "no case file given (+case=FILE)");
+  // Run one case file from reset and count its errors. With stall set, the
+  // records come back to back and the return path is held off for long
+  // stretches, so that the return FIFO fills at any point of the case.
+  task automatic run_case(string path, bit stall = 1'b0);
+    load_case(path);
+    if (stall) begin
+      valid_percent = 100;
+      ready_high_max = 4;
+      ready_low_max = 200;
+      random_state = ~random_state;
+      case_name = {case_name, " stalled"};
     end
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        expected_sum[slot][axis] = '0;
-        got_sum[slot][axis] = '0;
-      end
-    end
-    load_case(case_path);
     $display("case %s: %0d records, %0d pairs, %0d returns expected",
              case_name, rec_kind.size(), expected_pairs, expected_return_count);
 
     // Reset, then the first record and the configuration at once
+    @(negedge clk);
+    rst_n = 1'b0;
+    atom_valid = 1'b0;
+    force_ready = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -319,6 +352,7 @@ module rse_tile_tb;
         returns_seen++;
       end
 
+`ifndef PORTS_ONLY
       // Return FIFO occupancy, output register included
       if (int'(dut.u_return_fifo.stored) + int'(force_valid) > peak_used) begin
         peak_used = int'(dut.u_return_fifo.stored) + int'(force_valid);
@@ -332,6 +366,7 @@ module rse_tile_tb;
         end
         last_pair_cycle = cycle;
       end
+`endif
 
       // Drive the next record, holding one that was not taken
       @(negedge clk);
@@ -386,6 +421,7 @@ module rse_tile_tb;
         end
       end
     end
+`ifndef PORTS_ONLY
     if (pairs_seen != expected_pairs) begin
       $error("%0d pairs issued, %0d expected", pairs_seen, expected_pairs);
       errors++;
@@ -398,11 +434,40 @@ module rse_tile_tb;
         errors++;
       end
     end
+`endif
     if (errors != 0) begin
-      $fatal(1, "case %s FAILED with %0d errors", case_name, errors);
+      $display("case %s FAILED with %0d errors", case_name, errors);
+    end else begin
+      $display("case %s passed: %0d cycles, %0d pairs, %0d returns, return FIFO peak %0d",
+               case_name, cycle, pairs_seen, returns_seen, peak_used);
     end
-    $display("case %s passed: %0d cycles, %0d pairs, %0d returns, return FIFO peak %0d",
-             case_name, cycle, pairs_seen, returns_seen, peak_used);
+  endtask
+
+  // Run one case, or every case of the suite with a reset between them
+  int failed_cases = 0;
+
+  initial begin
+    if ($test$plusargs("suite")) begin
+      for (int stall = 0; stall < 2; stall++) begin
+        foreach (SUITE[k]) begin
+          run_case($sformatf("tests/cases/tile/%s.txt", SUITE[k]), stall);
+          failed_cases += int'(errors != 0);
+        end
+      end
+      $display("%0d of %0d tile cases failed", failed_cases, 2 * $size(SUITE));
+      if (failed_cases == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+    end else if (!$value$plusargs("case=%s", case_path)) begin
+      $fatal(1, "no case file given (+case=FILE or +suite)");
+    end else begin
+      run_case(case_path);
+      if (errors != 0) begin
+        $fatal(1, "case %s FAILED with %0d errors", case_name, errors);
+      end
+    end
     $finish;
   end
 
