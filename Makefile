@@ -48,6 +48,7 @@ help:
 	@echo "  tile-signoff-timing    sign-off slack, electrical and clock checks of the routed tile"
 	@echo "  tile-signoff           whole sign-off run of the routed tile"
 	@echo "  top-synth top-floorplan top-place top-groute top-early top-check top-picture"
+	@echo "  tile-regfile           area and worst slack of each home register file port"
 	@echo "  tile-routed-check top-routed-check   routed nets, supply pins and placement of each level"
 	@echo "  scan-tile scan-top     scan shift through every chain of the routed netlists"
 	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
@@ -275,6 +276,18 @@ tile-signoff-timing: $(TILE_FINAL)
 tile-signoff: $(TILE_FINAL) tile-clock-check
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
 
+# Area and worst slack of each port of the home register file, at SS on
+# the routed tile
+.PHONY: tile-regfile
+tile-regfile: $(TILE_BUILD)/regfile.txt
+	cat $<
+
+$(TILE_BUILD)/regfile.txt: $(TILE_FINAL) flow/tile/regfile_report.tcl
+	@echo "tile: register file ports"
+	@$(TILE_SESSION_ENV) REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  REGFILE_REPORT=$@.part $(call layout_session,flow/tile/regfile_report.tcl,$(TILE_BUILD)/regfile.log)
+	mv $@.part $@
+
 # Routed connectivity of each level
 # Every signal net with two pins or more has wires, every supply pin is
 # joined, and every instance is placed inside the die.
@@ -325,7 +338,7 @@ ci-front:
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
-ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-equiv tile-abstract
+ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-regfile tile-equiv tile-abstract
 
 ci-top: ci-tile top-place top-check top-early top-groute top-clock-check top-routed-check top-equiv
 
