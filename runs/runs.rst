@@ -99,6 +99,16 @@ stage does not give the figure.
      - 14 edges after the tree
      - 0
      - \-
+   * - `tile-signoff-2 <tile-signoff-2.rst>`_
+     - d9a01db
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,205
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png) and the placed top (top_placed.png).
