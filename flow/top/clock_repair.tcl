@@ -98,31 +98,33 @@ proc lengthen_trunk {clock port aim} {
 
 # Bring both trees to the spine's latency
 # The chip spine is balanced to 650 ps at the block pin, and every port
-# register must lie from 600 to 650 ps at SS. The core tree's mean is
-# brought to 598 to 611 ps by the estimate, which ran 2 to 8 ps under
-# extraction. The SRAMs and the tiles' latest flops lie up to 36 ps after the
-# mean, and must stay under 650 ps. The register block's tree then follows
-# the core's own mean, so that the registers on both sides of every crossing
-# are clocked together.
-lengthen_trunk clk clk 604.0
+# register must lie from 600 to 650 ps at SS, read midway between the early
+# and the late arrival. The core tree's mean is brought to 593 to 605 ps by
+# the estimate, which ran 0 to 8 ps under extraction. The SRAMs and the tiles'
+# latest flops lie up to 38 ps after the mean, and must stay under 650 ps.
+# The register block's tree ran 8 ps over extraction, so it is brought to
+# 16 ps after the core's mean by the estimate, and the registers on both
+# sides of every crossing are clocked together once routed. The estimate's
+# error moved by up to 8 ps from one placement to the next.
+lengthen_trunk clk clk 599.0
 lassign [clock_arrivals clk] core_mean
-lengthen_trunk axi_clk axi_clk $core_mean
+lengthen_trunk axi_clk axi_clk [expr {$core_mean + 16.0}]
 
 # Lift the early port registers
 # Port registers must lie from 600 ps on, and those of clk within 35.45 ps
-# of the mean of all its registers at every corner. Those under 606 ps by
-# the estimate get a buffer of their own between their leaf and their clock
-# pins, one group to a leaf, and again until none is left under the aim or
-# after four rounds. Every group gets a BUFx4f amid its pins, whose step is
-# 13 to 20 ps, because a BUFx2 on six pins stepped them by 33 ps. Placed by
-# the tool, one such buffer put its two registers 37 ps after the mean once
-# extracted.
+# of the mean of all its registers at every corner. Those under 608 ps by
+# the estimate, which leaves room for its error, get a buffer of their own
+# between their leaf and their clock pins, one group to a leaf, and again
+# until none is left under the aim or after four rounds. Every group gets a
+# BUFx4f amid its pins, whose step is 13 to 20 ps, because a BUFx2 on six
+# pins stepped them by 33 ps. Placed by the tool, one such buffer put its
+# two registers 37 ps after the mean once extracted.
 set port_registers [find_port_registers]
 foreach clock {clk axi_clk} {
   for {set round 1} {$round <= 4} {incr round} {
     set groups [dict create]
     foreach pin [port_clock_pins $clock $port_registers] {
-      if {[get_property $pin arrival_max_rise] < 606.0} {
+      if {[nominal_arrival $pin] < 608.0} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
       }

@@ -52,9 +52,11 @@ proc note {text} {
   puts $report $text
 }
 
-# Collect the clock arrivals
+# Collect the nominal clock arrivals
 # Top registers and SRAMs count at their clock pins, and each tile's flops
-# at its clk pin plus the tile's own latency.
+# at its clk pin plus the tile's own latency. The tile's view gives its
+# earliest flop early and its latest flop late, each under the 5% derate, so
+# both are scaled back to nominal.
 set all_low ""
 set all_high ""
 foreach clock {clk axi_clk} {
@@ -62,15 +64,15 @@ foreach clock {clk axi_clk} {
   if {$clock eq "clk"} {
     foreach tile [get_cells -filter "ref_name == rse_tile"] {
       set pin [get_pins [get_full_name $tile]/clk]
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [nominal_arrival $pin]
       set slew [get_property $pin slew_max_rise]
       dict lappend groups "tile pins" $arrival
-      dict lappend groups "tile flops" [expr {$arrival + [table_at $earliest_table $slew]}]
-      dict lappend groups "tile flops" [expr {$arrival + [table_at $latest_table $slew]}]
+      dict lappend groups "tile flops" [expr {$arrival + [table_at $earliest_table $slew] / 0.95}]
+      dict lappend groups "tile flops" [expr {$arrival + [table_at $latest_table $slew] / 1.05}]
     }
   }
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [nominal_arrival $pin]
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]

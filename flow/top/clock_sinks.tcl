@@ -52,6 +52,19 @@ proc find_port_registers {} {
   return $found
 }
 
+# Read a clock pin's nominal arrival
+# The latency budgets are read midway between the early and the late arrival
+# under the 5% derates, as the sign-off reads them. The late arrival is
+# scaled back instead, because with both corners loaded the early arrival is
+# the fast corner's.
+proc nominal_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq ""} {
+    return ""
+  }
+  return [expr {$late / 1.05}]
+}
+
 # Mean and spread of a clock's arrivals at the top's registers and SRAMs
 proc clock_arrivals {clock} {
   set total 0.0
@@ -59,7 +72,7 @@ proc clock_arrivals {clock} {
   set low ""
   set high ""
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [nominal_arrival $pin]
     if {$arrival eq "" || [string match "*u_tile*" [get_full_name $pin]]} {
       continue
     }
@@ -92,12 +105,12 @@ proc report_clock_sinks {step port_registers} {
   foreach clock {clk axi_clk} {
     lassign [clock_arrivals $clock] mean low high count
     puts [format "%s: %s %d registers and SRAMs from %.1f to %.1f ps, mean %.1f ps" $step $clock $count $low $high $mean]
-    set arrivals [lmap pin [port_clock_pins $clock $port_registers] {get_property $pin arrival_max_rise}]
+    set arrivals [lmap pin [port_clock_pins $clock $port_registers] {nominal_arrival $pin}]
     puts [format "%s: %s port registers from %.1f to %.1f ps" $step $clock \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
   set arrivals [lmap tile [get_cells -filter "ref_name == rse_tile"] \
-    {get_property [get_pins [get_full_name $tile]/clk] arrival_max_rise}]
+    {nominal_arrival [get_pins [get_full_name $tile]/clk]}]
   puts [format "%s: tile clock pins from %.1f to %.1f ps" $step \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }

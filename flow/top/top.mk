@@ -16,12 +16,12 @@ TOP_MACRO_LIBS = $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x12
 # The scripts of later steps and reports do not touch the placement.
 TOP_LATER_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk \
   flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl \
-  flow/top/clock_sinks.tcl flow/top/global_route.tcl
+  flow/top/clock_sinks.tcl flow/top/global_route.tcl flow/top/extract.tcl flow/top/hold_eco.tcl
 TOP_FLOW_FILES = $(sort $(filter-out $(TOP_LATER_FILES),$(wildcard flow/top/* flow/common/*)) \
   constraints/rse_top_func.sdc tools/tools.mk)
 TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-final top-clock-check top-groute top-early top-check \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-final top-clock-check top-groute top-early top-check \
   top-picture top-equiv top-abstract
 
 # Synthesis with the tiles and SRAMs as macros
@@ -84,12 +84,35 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl t
 	grep -E 'GRT-0096' -A 12 $(TOP_BUILD)/grt.log | grep -E '^Total'
 
 # Detailed route
-top-droute: $(TOP_RESULTS)/5_2_route.odb
+# The routed database is kept as 5_2_droute.odb, and the hold ECO writes the
+# 5_2_route.odb that the final step reads.
+top-droute: $(TOP_RESULTS)/5_2_droute.odb
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_2_droute.odb: $(TOP_RESULTS)/5_1_grt.odb
 	@echo "top: detailed route"
 	$(TOP_LAYOUT) do-5_2_route > $(TOP_BUILD)/droute.log 2>&1 || { tail -30 $(TOP_BUILD)/droute.log; exit 1; }
 	grep -E 'Number of violations' $(TOP_BUILD)/droute.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+# Hold ECO on the routed database
+top-eco: $(TOP_RESULTS)/5_2_route.odb
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_droute.odb flow/top/extract.tcl flow/top/hold_eco.tcl
+	@echo "top: extraction of the routed database"
+	@EXTRACT_DB=$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(TOP_RESULTS)/5_2_droute.spef \
+	  $(call layout_session,flow/top/extract.tcl,$(TOP_BUILD)/eco_extract.log)
+	@echo "top: hold ECO"
+	@ECO_SLOW_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ECO_FAST_LIBS='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	  ECO_DB_IN=$< ECO_SPEF=$(TOP_RESULTS)/5_2_droute.spef ECO_DB_OUT=$@.tmp \
+	  ECO_DRC_REPORT=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  TOP_FUNC_SDC=constraints/rse_top_func.sdc TOP_SHIFT_SDC=constraints/rse_top_shift.sdc \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(call layout_session,flow/top/hold_eco.tcl,$(TOP_BUILD)/hold_eco.log)
+	grep -E '^hold eco: [0-9]+ ends' $(TOP_BUILD)/hold_eco.log
+	if grep -q 'Number of violations' $(TOP_BUILD)/hold_eco.log; then \
+	  grep -E 'Number of violations' $(TOP_BUILD)/hold_eco.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt; fi
+	mv $@.tmp $@
 
 # Final database, parasitics and routed timing
 top-final: $(TOP_RESULTS)/6_final.odb
