@@ -47,6 +47,7 @@ help:
 	@echo "  tile-image             picture of the routed tile"
 	@echo "  tile-signoff-timing    sign-off slack, electrical and clock checks of the routed tile"
 	@echo "  tile-signoff           whole sign-off run of the routed tile"
+	@echo "  top-image              picture of the routed top"
 	@echo "  top-synth top-floorplan top-place top-groute top-early top-check top-picture"
 	@echo "  tile-regfile           area and worst slack of each home register file port"
 	@echo "  tile-routed-check top-routed-check   routed nets, supply pins and placement of each level"
@@ -287,6 +288,16 @@ $(TILE_BUILD)/regfile.txt: $(TILE_FINAL) flow/tile/regfile_report.tcl
 	@$(TILE_SESSION_ENV) REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	  REGFILE_REPORT=$@.part $(call layout_session,flow/tile/regfile_report.tcl,$(TILE_BUILD)/regfile.log)
 	mv $@.part $@
+
+# Picture of the routed top
+.PHONY: top-image
+top-image: $(TOP_BUILD)/rse_top_routed.png
+
+$(TOP_BUILD)/rse_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/top/picture.tcl
+	@echo "top: picture"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef' \
+	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/image.log 2>&1
 
 # Routed connectivity of each level
 # Every signal net with two pins or more has wires, every supply pin is
