@@ -299,13 +299,14 @@ handshake and the last write handshake fall on the same edge, the read is
 held for one cycle so that the write goes first, and ``s_axi_rvalid`` rises
 one cycle later than usual.
 
-Byte strobes apply to every read-write register, and a W1C bit is cleared
+Every register is a 32-bit word, so the two lowest address bits are
+ignored. Byte strobes apply to every read-write register, and a W1C bit is cleared
 only when its byte strobe is set. Addresses outside the map read as zero and
 ignore writes, and writes to read-only registers are ignored, both with OKAY.
 A write of a configuration register (GRID, CUTOFF_SQ, ALPHA, EWALD_K or a
 COUNT register) while BUSY is set, or while a start is pending, is ignored and
 answered with SLVERR, so the running configuration never changes. Every other
-response is OKAY.
+write response and every read response is OKAY.
 
 ``irq`` is a level, high while ``CTRL.IRQ_EN`` is set and any of DONE, ERROR
 or ABORTED is set. It comes from the registers of those bits without a

@@ -47,11 +47,16 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters only the two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_en selects the scan input of each synchronizer's first stage, so the reset pins reach no register while shifting"
+# Outputs and inputs that the register block leaves fixed or unread
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp"]
+reason = "every read is answered with OKAY, as the interface description gives under AXI4-Lite"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits below the word are ignored and the byte strobes select bytes"
 
 # Modelled bump sites of each rail on the M9 straps, 43.2 um apart, as
 # flow/top/bump_sites.py writes them from the placed floorplan

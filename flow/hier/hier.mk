@@ -7,6 +7,7 @@ HIER_CORNERS := SS TT FF
 # The specification's limits
 HIER_LATENCY_LIMIT = 650
 HIER_SKEW_LIMIT = 120
+HIER_PORT_LATENCY_MIN = 600
 HIER_SLVT_LIMIT = 32
 
 # Routed levels as they stand
@@ -84,6 +85,10 @@ hier-clocks: $(HIER_BUILD)/clock_latency.txt
 	  --figure '^skew (\S+) ps' --max $(HIER_SKEW_LIMIT) --key hier_clock_skew
 	$(PYTHON) flow/common/check_pending.py --report $(HIER_BUILD)/clock_checks.txt \
 	  --figure '^crossing skew (\S+) ps' --max $(HIER_SKEW_LIMIT) --key hier_crossing_skew
+	$(PYTHON) flow/common/check_pending.py --report $(HIER_BUILD)/clock_checks.txt \
+	  --figure '^port latency min (\S+) ps' --min $(HIER_PORT_LATENCY_MIN) --key hier_port_latency_min
+	$(PYTHON) flow/common/check_pending.py --report $(HIER_BUILD)/clock_checks.txt \
+	  --figure '^port latency max (\S+) ps' --max $(HIER_LATENCY_LIMIT) --key hier_port_latency_max
 
 # SLVT share of each level and of the whole block
 $(HIER_BUILD)/slvt.txt: $(HIER_TOP_RESULTS)/6_final.def $(HIER_TILE_RESULTS)/6_final.def scripts/hier/slvt_share.py
