@@ -346,8 +346,8 @@ ci: check-tools ci-front ci-tile ci-top ci-checks
 
 ci-front:
 	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 
 ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-regfile tile-equiv tile-abstract
 
