@@ -26,8 +26,8 @@ sparse), ``sizes``, ``tail``, ``hotspot``, ``resets``, ``crossing``, ``axi``,
 ``collisions`` and ``workload``, and all 11 runs pass, every force record bit
 for bit with the model. In the status column, done means that every covering
 run or check has passed, partly means that some have passed and the rest
-wait for a layout stage that has not run, and planned means that nothing
-covering has run.
+wait for a layout stage that has not run or still miss, and planned means
+that nothing covering has run.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +98,10 @@ covering has run.
      - high
      - Placed delay trunk for ``axi_clk`` sized to the ``clk`` arrival, both
        sides of every crossing within 120 ps.
-     - clock latency check of the top, flat timing of both clocks. Open,
-       because the top's clock tree has not been built.
-     - planned
+     - flat timing of both clocks (``make hier-check``) on the routed top of
+       top-route-2, 5,646 paths between ``clk`` and ``axi_clk`` with at most
+       15.2 ps of skew at SS, and the ``axi_clk`` registers at 601 to 610 ps
+     - done
    * - DR-7
      - A home partial of 223 terms wraps after 65 terms of 2^17 - 1, and two
        atoms one LSB apart give an unbounded force. The model wraps the same
@@ -140,8 +141,9 @@ covering has run.
      - low
      - Shift SDC creates ``axi_clk`` on its port at 10 ns, limits give it
        40 ps.
-     - sign-off SDC check in shift mode
-     - planned
+     - sign-off SDC check in both modes, which passes in the top's whole
+       sign-off run (top-signoff-1)
+     - done
    * - DR-11
      - The plan's arithmetic needs about 38 products per pair, 2,928
        register-file flops and about 2,700 flops in flight, so a tile is
@@ -164,9 +166,10 @@ covering has run.
      - Two atom buses and two return buses, one of each per half of the array
        (about 800 wires), band at least 50 um high.
      - global route of top-place-1, 5 to 22 tracks of overflow once the bus
-       multiplexers are held in the band, no region above 100%. The top's
-       detailed route has not run.
-     - partly
+       multiplexers are held in the band. In top-route-2, 14 gcell edges are
+       one track over after the clock tree, each beside free tracks, and the
+       detailed router ends with no violation.
+     - done
    * - DR-13
      - Pair (j, 15) issues 30 cycles after atom j arrives and reaches the
        update stage at about 85 cycles, over the cap of 80.
@@ -182,8 +185,9 @@ covering has run.
      - low
      - Modelled bump sites no more than about 45 um apart as the top's
        sources.
-     - sign-off IR check of the top
-     - planned
+     - sign-off IR check of the top with bump sites 43.2 um apart: 1.11% on
+       VDD and 1.26% on VSS in top-route-2, against 1.5%
+     - done
    * - DR-15
      - The bench's run time was not known, and every run together must stay
        under 40 seconds in Verilator.
@@ -233,10 +237,11 @@ covering has run.
      - high
      - Port registers balanced between 600 and 650 ps at SS, with the lower
        limit held by the project's clock latency check.
-     - clock latency check of the top. Open, because the top's clock tree
-       has not been built. tile-route-1 sets the top's aim of about 430 to
-       450 ps at the tile's clock pin.
-     - planned
+     - clock latency checks of the top flow and of the flat timing. In
+       top-route-2 the top's own report puts the port registers at 610.0 to
+       635.1 ps, but the flat check, which reads the arrival as sign-off
+       does, puts the earliest at 589.3 ps. The miss is listed.
+     - partly
    * - DR-20
      - The plan shares each multiplier between the two cycles of a pair. A
        multiplier used in both cycles needs an operand multiplexer and a
@@ -287,9 +292,10 @@ covering has run.
      - One register for each chain beside its ``scan_in`` pin and one beside
        its ``scan_out`` pin, on the clock of the chain, with the stitched
        flops between them. Every chain is two flops longer.
-     - top-place-2 (WNS +47.8 ps). The scan shift simulation through every
-       chain is not written yet.
-     - partly
+     - top-place-2 (WNS +47.8 ps), the gate-level shift through all 106
+       chains of the routed top (``make scan-top``), each two flops longer
+       than its stitched flops
+     - done
    * - DR-24
      - top-place-1 fails on wires of 300 to 750 um: the load data to bank 7
        (-210 ps), far atom SRAMs to the bus (-156 ps), the configuration to
@@ -305,6 +311,6 @@ covering has run.
        specification gives under Register stages.
      - top-place-2 (WNS +47.8 ps against -199.6 ps before, same flow), every
        bench run, ``+test=workload`` (5.762 pairs per cycle),
-       ``seq_sustained`` (5.732). The top's clock tree and routing have not
-       run.
-     - partly
+       ``seq_sustained`` (5.732), the routed top of top-route-2 (setup
+       +16.3 ps and hold +4.7 ps at sign-off)
+     - done

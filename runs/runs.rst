@@ -109,6 +109,17 @@ stage does not give the figure.
      - 0
      - 0
      - 12,205
+   * - `top-route-2 <top-route-2.rst>`_
+     - d165d02
+     - top
+     - routed, ECO, GDS, sign-off subsets
+     - +16.3
+     - 0
+     - +4.7
+     - 14 edges after the tree
+     - 0
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
-(tile_routed.png) and the placed top (top_placed.png).
+(tile_routed.png), the placed top (top_placed.png) and the routed top
+(top_routed.png).
