@@ -10,7 +10,8 @@ interface description, and the design and its budgets in the specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and gathers them
+in ``build/handoff``, with the tile's views in ``build/handoff/rse_tile``.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,13 @@ The Makefile builds every view from a clean checkout.
      - ``constraints/rse_top_func.sdc`` for functional mode and
        ``constraints/rse_top_shift.sdc`` for scan shift
    * - Clock latency report
-     - insertion delay of each clock from its pin to the registers on port
-       paths, and the spread across all registers, at SS and FF
+     - ``clock_latency.txt``: insertion delay of each clock from its pin to
+       the top's flops, its SRAMs, each tile's flops and the port registers,
+       at SS, TT and FF, from flat timing of the routed top with the routed
+       tile in all twelve places
+
+Every Liberty model is written from the routed, extracted layout, one
+corner in a session of its own, from constraints without the driving cell.
 
 The memories have a typical timing view only. Figures on paths into and out
 of the SRAMs are therefore estimates, derated as the sign-off rules require
@@ -104,16 +110,14 @@ at 3 mW. Any drop in the chip's grid above the block adds to that.
 Sign-off state
 --------------
 
-The block is not signed off. The tile is routed and signed off in timing and
-layout (tile-route-1): setup +25.7 ps at SS and hold +1.4 ps at FF, with the
-layout, DRC and LVS checks passing. Its checks that rest on the testbench,
-and its power and IR drop, have not passed yet. ``make tile-abstract`` writes
-the tile's LEF, GDS and timing views at SS, FF and TT to
-``build/tile/abstract``, where the top's flow reads them.
-
-The top has been placed in trial runs on the placed tile's abstract
-(top-place-1 and top-place-2) but not routed, and its clock tree has not been
-built. The top's netlist, SPEF, Liberty models and clock latency report
-therefore do not exist yet, and every figure of the top is a trial figure. The
-README and ``signoff/pending`` carry the current state, with each open miss
-and its figure.
+The block is not signed off. The tile gives SIGNOFF PASS in its whole run
+(tile-signoff-2): setup +23.7 ps at SS, hold +5.7 ps at FF, static drop
+0.26% and 0.21% against its 0.5% share. The top is routed on the tile's
+views with the tiles merged into its GDS, and its whole run is recorded in
+runs/ (top-signoff-1). The flat timing of the whole block passes in both
+modes, and every flop and SRAM lies within 650 ps of its clock pin at SS.
+The earliest port register lies at 589.3 ps by the flat reading, 10.7 ps
+under the window that the neighbouring units assume, so a hold check at the
+chip level against a neighbour at 650 ps sees up to 60.7 ps of skew from
+that register. The README and ``signoff/pending`` carry each open miss and
+its figure.

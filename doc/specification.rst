@@ -1243,7 +1243,17 @@ therefore lie between 600 and 650 ps at SS, and the project's clock latency
 check holds the layout to that window. With the tile's tree as routed, the top
 must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
 that the tiles' flops and the top's port registers balanced to them land in
-that window. The top's clock tree has not been built yet.
+that window.
+
+As routed (top-route-2), ``clk`` reaches the tiles' clock pins at about 420
+to 450 ps, and the flat timing of the whole block puts every flop and SRAM
+561.1 to 625.1 ps from the pin at SS, with 64.0 ps of skew. The ``axi_clk``
+registers lie at 601 to 610 ps, and the registers on the two sides of every
+crossing lie within 15.2 ps of each other. The tree's repair reads the
+nominal arrival as the late arrival over 1.05, because with both corners
+loaded the early arrival is the fast corner's. By that reading the port
+registers lie at 610.0 to 635.1 ps, but the flat check puts the earliest at
+589.3 ps, so the window's floor is not yet met.
 
 Floorplan
 ---------
