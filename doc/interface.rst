@@ -609,14 +609,26 @@ than the flops stitched into it.
      - ``clk``
      - 2,038 or 2,039
      - 2,040 or 2,041
-   * - 96 to 103
+   * - 96 and 97
      - ``clk``
-     - about 1,929
-     - about 1,931
-   * - 104 and 105
+     - 1,933
+     - 1,935
+   * - 98 to 103
+     - ``clk``
+     - 1,932
+     - 1,934
+   * - 104
      - ``axi_clk``
-     - about 614
-     - about 616
+     - 614
+     - 616
+   * - 105
+     - ``axi_clk``
+     - 613
+     - 615
 
 The tile chains are fixed by the tile's layout. The top's chains are stitched
-after its placement, and their exact lengths come from the top's layout.
+after its placement, and the lengths above are those of the routed top of
+top-route-2, traced and shifted through by ``make scan-top``. A chain may
+invert from ``scan_in`` to ``scan_out``, because the scan flops give only an
+inverted output, and the trace written by ``make scan-top``
+(``build/scan/top/chains.txt``) gives each chain's polarity.
