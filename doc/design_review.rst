@@ -185,9 +185,12 @@ that nothing covering has run.
      - low
      - Modelled bump sites no more than about 45 um apart as the top's
        sources.
-     - sign-off IR check of the top with bump sites 43.2 um apart: 1.11% on
-       VDD and 1.26% on VSS in top-route-2, against 1.5%
-     - done
+     - sign-off IR check of the top with bump sites 43.2 um apart. The
+       check alone read 1.11% on VDD and 1.26% on VSS in top-route-2, but
+       the whole run, with each tile at its workload power, reads 1.77% and
+       1.79% inside the tiles against 1.5% (top-signoff-1), so the miss is
+       listed.
+     - partly
    * - DR-15
      - The bench's run time was not known, and every run together must stay
        under 40 seconds in Verilator.

@@ -75,7 +75,10 @@ Lines from the sign-off subsets::
 
 The slack and clocks checks passed every item and failed only on the pending
 rows that they had made obsolete, which then went. The IR run read a flow
-run with the same grid and placement and an earlier clock tree.
+run with the same grid and placement and an earlier clock tree, and it ran
+alone, without the workload power of the tiles that the whole run computes
+first. The whole run (top-signoff-1) reads 1.77% and 1.79%, with the worst
+points inside the tiles, so the grid change did not meet the limit.
 
 Two readings of the clock arrival remain. The top's report, on which the
 tree is built, puts the earliest port register at 610.0 ps. The flat check
