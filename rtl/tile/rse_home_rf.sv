@@ -160,11 +160,19 @@ module rse_home_rf (
   assign read_c_fz = partial_z[read_c_entry];
 
   // One write of the force group per entry and cycle
-  // Hold the checks until the reset has acted
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
