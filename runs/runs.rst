@@ -119,6 +119,16 @@ stage does not give the figure.
      - 14 edges after the tree
      - 0
      - \-
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - d165d02
+     - top
+     - whole sign-off, DRC unfinished
+     - +16.3
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
