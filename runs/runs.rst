@@ -122,7 +122,7 @@ stage does not give the figure.
    * - `top-signoff-1 <top-signoff-1.rst>`_
      - d165d02
      - top
-     - whole sign-off, DRC unfinished
+     - whole sign-off, 27 pass, gatesim and IR fail
      - +16.3
      - 0
      - +4.7

@@ -33,11 +33,10 @@ Lines from the report::
            fail drop/VDD: 1.768 % (at most 1.5), 12.4 mV at g_tile[5].u_tile (322.404, 431.844)
            fail drop/VSS: 1.7887 % (at most 1.5), 12.5 mV at g_tile[11].u_tile (701.556, 431.46)
 
-Mutants (2 of 2 items) and routing (6 of 6) passed later in the same run.
-Its DRC samples 812 windows of the die, and at 6 cores it had not ended when
-this record was written, so the run had given no verdict and had written no
-figures to runs/signoff.csv. The levels, goals and record checks come after
-it.
+Mutants (2 of 2 items), routing (6 of 6), DRC (3 of 3, 812 sampled windows,
+8,016 s), levels and goals passed later in the same run, which ended with
+``SIGNOFF FAIL rse_top (not signed off): 27 passed; failed: gatesim, ir``
+and wrote its figures to runs/signoff.csv.
 
 The gate-level runs on the synthesized top all pass, and every run on the
 routed top fails from the second random start. A tile's assertion fired two
