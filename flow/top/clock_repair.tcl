@@ -112,19 +112,19 @@ lengthen_trunk axi_clk axi_clk [expr {$core_mean + 16.0}]
 
 # Lift the early port registers
 # Port registers must lie from 600 ps on, and those of clk within 35.45 ps
-# of the mean of all its registers at every corner. Those under 608 ps by
-# the estimate, which leaves room for its error, get a buffer of their own
-# between their leaf and their clock pins, one group to a leaf, and again
-# until none is left under the aim or after four rounds. Every group gets a
-# BUFx4f amid its pins, whose step is 13 to 20 ps, because a BUFx2 on six
-# pins stepped them by 33 ps. Placed by the tool, one such buffer put its
+# of the mean of all its registers at every corner. Those under 612 ps by
+# the estimate, which leaves room for its error and for the midway reading,
+# get a buffer of their own between their leaf and their clock pins, one
+# group to a leaf, and again until none is left under the aim or after four
+# rounds. Every group gets a BUFx4f amid its pins, whose step is 13 to
+# 20 ps, because a BUFx2 on six pins stepped them by 33 ps. Placed by the tool, one such buffer put its
 # two registers 37 ps after the mean once extracted.
 set port_registers [find_port_registers]
 foreach clock {clk axi_clk} {
   for {set round 1} {$round <= 4} {incr round} {
     set groups [dict create]
     foreach pin [port_clock_pins $clock $port_registers] {
-      if {[nominal_arrival $pin] < 608.0} {
+      if {[nominal_arrival $pin] < 612.0} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
       }

@@ -9,6 +9,7 @@ read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
+set ::one_corner 1
 
 # Read the tile's own clock latency
 # The tile's view gives the rising latency from its clk pin to its earliest

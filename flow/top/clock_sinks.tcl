@@ -49,18 +49,44 @@ proc find_port_registers {} {
       dict set found [$driver getName] output
     }
   }
+
+  # Add the registers on timed port paths
+  # A register behind a gate (a valid bit through its reset logic) is a port
+  # register too, as flat timing counts them.
+  set block [ord::get_db_block]
+  set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000 \
+    -endpoint_path_count 1]
+  set starts [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  foreach {paths property side} [list $ends endpoint input $starts startpoint output] {
+    foreach path_end $paths {
+      set pin [get_property $path_end $property]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [string match "SDFH*" [[$inst getMaster] getName]]
+          && ![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] $side
+      }
+    }
+  }
   return $found
 }
 
 # Read a clock pin's nominal arrival
 # The latency budgets are read midway between the early and the late arrival
-# under the 5% derates, as the sign-off reads them. The late arrival is
-# scaled back instead, because with both corners loaded the early arrival is
-# the fast corner's.
+# under the 5% derates, as the sign-off reads them. With both corners loaded
+# the early arrival is the fast corner's, so the late arrival is scaled back
+# instead. That reads about 10 ps later than midway, because the early
+# arrival also takes the faster edges.
 proc nominal_arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   if {$late eq ""} {
     return ""
+  }
+  if {[info exists ::one_corner] && $::one_corner} {
+    return [expr {([get_property $pin arrival_min_rise] + $late) / 2.0}]
   }
   return [expr {$late / 1.05}]
 }

@@ -42,5 +42,11 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
 
 # Tiles: M7 straps onto their M6 pins
+# Each tile draws about 40 mW, so its M6 pins get M7 straps at the SRAMs'
+# pitch of 5.4 um. The drop analysis feeds a tile's current in at the middle
+# of its pins, and at the core's 10.8 um that current ran 5.4 um along the
+# 0.288 um pins to the nearest strap, which took the drop to 1.8%.
 define_pdn_grid -name tile -macro -cells rse_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M7 M8}
