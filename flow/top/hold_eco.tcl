@@ -15,9 +15,9 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # Collect the hold ends under the margin in both modes
-# The routed timing of the flow read hold up to 3.6 ps better than the
-# sign-off's own extraction, so every end under 5 ps at FF is taken.
-set margin 5.0
+# The routed timing of the flow read hold up to 4.5 ps better than the
+# sign-off's own extraction, so every end under 10 ps at FF is taken.
+set margin 10.0
 set ends [dict create]
 foreach sdc [list $::env(TOP_FUNC_SDC) $::env(TOP_SHIFT_SDC)] {
   read_sdc $sdc
