@@ -236,6 +236,11 @@ module rse_tb;
   longint measured_cycles = 0;
   longint bench_cycles = 0;
 
+  // CYCLES that the next run must give, or -1 for no check. The force sums do
+  // not depend on the order in which returns reach the banks, so a change in
+  // the arbitration or in the schedule of a run shows only here.
+  longint expected_cycles = -1;
+
   // Seed and watchdog
   int seed = 1;
   longint watchdog_cycles = 300_000;
@@ -787,6 +792,10 @@ module rse_tb;
       if (pairs !== case_pairs[31:0]) begin
         fail($sformatf("%s: PAIRS %0d, expected %0d", case_label, pairs, case_pairs));
       end
+      if (expected_cycles >= 0 && cycles !== expected_cycles[31:0]) begin
+        fail($sformatf("%s: CYCLES %0d, expected %0d", case_label, cycles, expected_cycles));
+      end
+      expected_cycles = -1;
       if (case_atoms > 0) begin
         bench_cycles = sink_first_edge - start_edge;
         if (cycles + CYCLES_LESS_MIN > bench_cycles || cycles + CYCLES_LESS_MAX < bench_cycles) begin
@@ -840,8 +849,10 @@ module rse_tb;
       sink_armed = 1'b0;
     endtask
 
-    static task automatic run_case(input string name, input int run, input bit load);
+    static task automatic run_case(input string name, input int run, input bit load,
+                                   input longint cycles = -1);
       start_case(name, run, load);
+      expected_cycles = cycles;
       finish_case();
     endtask
 

@@ -4,25 +4,34 @@
     static task automatic test_arith();
       traffic(10, 2, 10, 4);
       irq_enable = 1'b1;
-      run_case("arith", 0, 1'b1);
+      run_case("arith", 0, 1'b1, 2655);
       irq_enable = 1'b0;
-      run_case("arith", 1, 1'b0);
-      run_case("arith", 2, 1'b0);
-      run_case("arith", 3, 1'b0);
+      run_case("arith", 1, 1'b0, 2654);
+      run_case("arith", 2, 1'b0, 2651);
+      run_case("arith", 3, 1'b0, 2652);
 
       // Pairs at exact rounding ties and at the trailing-zero edges of the
       // sticky bits, where a rounding turned the wrong way shows in the forces
-      run_case("ties", 0, 1'b1);
-      run_case("ties", 1, 1'b0);
+      run_case("ties", 0, 1'b1, 7212);
+      run_case("ties", 1, 1'b0, 7216);
     endtask
 
     // Random gaps on the atom stream and long stalls on the force stream
     static task automatic test_stalls(input string name);
+      longint loaded_cycles = -1;
+      longint again_cycles = -1;
+      if (name == "random") begin
+        loaded_cycles = 3447;
+        again_cycles = 3539;
+      end else if (name == "sparse") begin
+        loaded_cycles = 5115;
+        again_cycles = 5120;
+      end
       irq_enable = 1'b1;
       traffic(50, 8, 10, 100);
-      run_case(name, 0, 1'b1);
+      run_case(name, 0, 1'b1, loaded_cycles);
       traffic(20, 3, 40, 4);
-      run_case(name, 0, 1'b0);
+      run_case(name, 0, 1'b0, again_cycles);
     endtask
 
     // Full subdomain with cells of 0 to 32 atoms
@@ -53,6 +62,7 @@
       if (source_taken != taken) begin
         fail("the waiting record was taken during the run");
       end
+      expected_cycles = 61755;
       finish_case(1);
       if (source_taken != taken + 1) begin
         fail("the waiting record was not taken after the unload");
@@ -64,18 +74,18 @@
     static task automatic test_tail();
       traffic(10, 2, 10, 2);
       irq_enable = 1'b1;
-      run_case("tail", 0, 1'b1);
-      run_case("generation", 0, 1'b1);
-      run_case("owner", 0, 1'b1);
+      run_case("tail", 0, 1'b1, 4196);
+      run_case("generation", 0, 1'b1, 6260);
+      run_case("owner", 0, 1'b1, 1224);
     endtask
 
     // Returns from many tiles to one slot
     static task automatic test_hotspot();
       traffic(0, 1, 0, 1);
       irq_enable = 1'b1;
-      run_case("hub_small", 0, 1'b1);
-      run_case("hub_star", 0, 1'b1);
-      run_case("hub_all", 0, 1'b1);
+      run_case("hub_small", 0, 1'b1, 1068);
+      run_case("hub_star", 0, 1'b1, 1097);
+      run_case("hub_all", 0, 1'b1, 4291);
     endtask
 
     // Sustained throughput
@@ -83,7 +93,7 @@
       real rate;
       traffic(0, 1, 0, 1);
       irq_enable = 1'b1;
-      run_case("workload", 0, 1'b1);
+      run_case("workload", 0, 1'b1, 57663);
       rate = real'(measured_pairs) / real'(measured_cycles);
       $display("FIGURE pairs_per_cycle %0.3f", rate);
       $display("FIGURE cycles %0d", measured_cycles);

@@ -13,6 +13,9 @@ module rse_tile_tb;
                                   "two_runs", "backpressure_single", "backpressure_full",
                                   "throughput"};
 
+  // Directed cases of tb/unit/cases, each run once with its own return schedule
+  localparam string DIRECTED [1] = '{"hold_full"};
+
   logic        clk;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
@@ -103,6 +106,9 @@ module rse_tile_tb;
   logic [39:0] got_sum [SLOTS][3];
   int          expected_pairs;
   int          expected_span;
+  int          hold_cycles;
+  int          hold_returns;
+  int          hold_within;
   bit          case_ended;
 
   function automatic int unsigned next_random();
@@ -166,6 +172,9 @@ module rse_tile_tb;
     end
     expected_span = -1;
     expected_pairs = -1;
+    hold_cycles = 0;
+    hold_returns = 0;
+    hold_within = 0;
     case_ended = 0;
     expected_return_count = 0;
     while (!$feof(fd)) begin
@@ -218,6 +227,11 @@ module rse_tile_tb;
         code = $sscanf(line, "pairs %d", expected_pairs);
       end else if (keyword == "span") begin
         code = $sscanf(line, "span %d", expected_span);
+      end else if (keyword == "hold") begin
+        code = $sscanf(line, "hold %d %d %d", hold_cycles, hold_returns, hold_within);
+        if (code != 3) begin
+          $fatal(1, "bad hold line: %s", line);
+        end
       end else if (keyword == "end") begin
         case_ended = 1;
       end else begin
@@ -287,7 +301,7 @@ module rse_tile_tb;
     cfg_ewald_k = case_ewald_k;
     present(0);
     presented = 1;
-    force_ready = 1'b1;
+    force_ready = hold_cycles == 0;
     ready_left = pick(1, ready_high_max);
 
     cycle = 0;
@@ -319,6 +333,18 @@ module rse_tile_tb;
           errors++;
         end
       end
+
+      // Returns due once the return path opens after the hold
+      if (hold_cycles > 0 && cycle == hold_cycles + hold_within) begin
+        $display("%0d returns within %0d cycles of the release, %0d required",
+                 returns_seen, hold_within, hold_returns);
+        if (returns_seen < hold_returns) begin
+          $error("cycle %0d: pairs that need no credit did not issue while the return FIFO was full",
+                 cycle);
+          errors++;
+        end
+      end
+
       if (taken == rec_kind.size() && idle) begin
         idle_cycles++;
         if (idle_cycles == 4) begin
@@ -383,9 +409,11 @@ module rse_tile_tb;
         end
       end
 
-      // Hold the return path off in random stretches
+      // Hold the return path off for the case's hold, or in random stretches
       ready_left--;
-      if (ready_left <= 0) begin
+      if (hold_cycles > 0) begin
+        force_ready = cycle >= hold_cycles;
+      end else if (ready_left <= 0) begin
         if (force_ready && ready_low_max > 0) begin
           force_ready = 1'b0;
           ready_left = pick(1, ready_low_max);
@@ -400,6 +428,10 @@ module rse_tile_tb;
     if (cycle >= TIMEOUT) begin
       $error("timeout after %0d cycles: %0d of %0d records taken, %0d returns, idle %b",
              cycle, taken, rec_kind.size(), returns_seen, idle);
+      errors++;
+    end
+    if (hold_cycles > 0 && cycle < hold_cycles + hold_within) begin
+      $error("case ended at cycle %0d, before the returns due after the hold were counted", cycle);
       errors++;
     end
     if (returns_seen != expected_return_count) begin
@@ -454,7 +486,11 @@ module rse_tile_tb;
           failed_cases += int'(errors != 0);
         end
       end
-      $display("%0d of %0d tile cases failed", failed_cases, 2 * $size(SUITE));
+      foreach (DIRECTED[k]) begin
+        run_case($sformatf("tb/unit/cases/%s.txt", DIRECTED[k]));
+        failed_cases += int'(errors != 0);
+      end
+      $display("%0d of %0d tile cases failed", failed_cases, 2 * $size(SUITE) + $size(DIRECTED));
       if (failed_cases == 0) begin
         $display("BENCH PASS");
       end else begin
