@@ -357,7 +357,10 @@ ci-top: ci-tile top-place top-check top-early top-groute top-clock-check top-rou
 ci-checks: ci-top scan-tile scan-top xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist hier-check
 
 # Sign-off of every level
-# The top's run needs the tile's whole run, so they go in that order.
+# The top's run needs the tile's whole run, so they go in that order. Give
+# SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: ci-tile ci-top ci-checks tile-clock-check handoff
-	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
