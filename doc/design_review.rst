@@ -99,8 +99,8 @@ that nothing covering has run.
      - Placed delay trunk for ``axi_clk`` sized to the ``clk`` arrival, both
        sides of every crossing within 120 ps.
      - flat timing of both clocks (``make hier-check``) on the routed top of
-       top-route-2, 5,646 paths between ``clk`` and ``axi_clk`` with at most
-       15.2 ps of skew at SS, and the ``axi_clk`` registers at 601 to 610 ps
+       top-route-3, 5,646 paths between ``clk`` and ``axi_clk`` with at most
+       19.2 ps of skew at SS, and the ``axi_clk`` registers at 601 to 616 ps
      - done
    * - DR-7
      - A home partial of 223 terms wraps after 65 terms of 2^17 - 1, and two
@@ -166,7 +166,7 @@ that nothing covering has run.
      - Two atom buses and two return buses, one of each per half of the array
        (about 800 wires), band at least 50 um high.
      - global route of top-place-1, 5 to 22 tracks of overflow once the bus
-       multiplexers are held in the band. In top-route-2, 14 gcell edges are
+       multiplexers are held in the band. In top-route-3, 10 gcell edges are
        one track over after the clock tree, each beside free tracks, and the
        detailed router ends with no violation.
      - done
@@ -185,12 +185,11 @@ that nothing covering has run.
      - low
      - Modelled bump sites no more than about 45 um apart as the top's
        sources.
-     - sign-off IR check of the top with bump sites 43.2 um apart. The
-       check alone read 1.11% on VDD and 1.26% on VSS in top-route-2, but
-       the whole run, with each tile at its workload power, reads 1.77% and
-       1.79% inside the tiles against 1.5% (top-signoff-1), so the miss is
-       listed.
-     - partly
+     - sign-off IR check of the top with bump sites 43.2 um apart and each
+       tile at its workload power. top-signoff-1 read 1.77% and 1.79%
+       inside the tiles. With M7 straps every 5.4 um over the tiles the
+       check reads 1.24% on VDD and 1.40% on VSS (top-route-3).
+     - done
    * - DR-15
      - The bench's run time was not known, and every run together must stay
        under 40 seconds in Verilator.
@@ -241,10 +240,10 @@ that nothing covering has run.
      - Port registers balanced between 600 and 650 ps at SS, with the lower
        limit held by the project's clock latency check.
      - clock latency checks of the top flow and of the flat timing. In
-       top-route-2 the top's own report puts the port registers at 610.0 to
-       635.1 ps, but the flat check, which reads the arrival as sign-off
-       does, puts the earliest at 589.3 ps. The miss is listed.
-     - partly
+       top-route-3 both put the port registers at 601.3 to 626.8 ps at SS,
+       read midway between the early and the late arrival, and sign-off's
+       port skew is 28.2 ps against 35.45 ps.
+     - done
    * - DR-20
      - The plan shares each multiplier between the two cycles of a pair. A
        multiplier used in both cycles needs an operand multiplexer and a
@@ -314,6 +313,6 @@ that nothing covering has run.
        specification gives under Register stages.
      - top-place-2 (WNS +47.8 ps against -199.6 ps before, same flow), every
        bench run, ``+test=workload`` (5.762 pairs per cycle),
-       ``seq_sustained`` (5.732), the routed top of top-route-2 (setup
-       +16.3 ps and hold +4.7 ps at sign-off)
+       ``seq_sustained`` (5.732), the routed top of top-route-3 (setup
+       +45.8 ps and hold +5.4 ps at sign-off)
      - done

@@ -628,7 +628,7 @@ than the flops stitched into it.
 
 The tile chains are fixed by the tile's layout. The top's chains are stitched
 after its placement, and the lengths above are those of the routed top of
-top-route-2, traced and shifted through by ``make scan-top``. A chain may
+top-route-3, traced and shifted through by ``make scan-top``. A chain may
 invert from ``scan_in`` to ``scan_out``, because the scan flops give only an
 inverted output, and the trace written by ``make scan-top``
 (``build/scan/top/chains.txt``) gives each chain's polarity.

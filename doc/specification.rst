@@ -1245,15 +1245,16 @@ must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
 that the tiles' flops and the top's port registers balanced to them land in
 that window.
 
-As routed (top-route-2), ``clk`` reaches the tiles' clock pins at about 420
-to 450 ps, and the flat timing of the whole block puts every flop and SRAM
-561.1 to 625.1 ps from the pin at SS, with 64.0 ps of skew. The ``axi_clk``
-registers lie at 601 to 610 ps, and the registers on the two sides of every
-crossing lie within 15.2 ps of each other. The tree's repair reads the
-nominal arrival as the late arrival over 1.05, because with both corners
-loaded the early arrival is the fast corner's. By that reading the port
-registers lie at 610.0 to 635.1 ps, but the flat check puts the earliest at
-589.3 ps, so the window's floor is not yet met.
+As routed (top-route-3), ``clk`` reaches the tiles' clock pins at about 420
+to 452 ps, and the flat timing of the whole block puts every flop and SRAM
+565.2 to 635.2 ps from the pin at SS, with 70.0 ps of skew. The ``axi_clk``
+registers lie at 601 to 616 ps, and the registers on the two sides of every
+crossing lie within 19.2 ps of each other. The port registers, every
+register on a path from an input or to an output, lie at 601.3 to 626.8 ps.
+Arrivals are read midway between the early and the late arrival. The tree's
+repair loads both corners, so it reads the late arrival over 1.05 instead,
+which runs about 10 ps later, and it lifts every port register under 612 ps
+by that reading.
 
 Floorplan
 ---------
@@ -1364,9 +1365,9 @@ commit 078957c). Its clock tree is given under `Clocking`_.
      - 8, of 2,038 or 2,039 flops
 
 The utilization grows from 68.7% at placement to 73.3% with the clock tree,
-timing repair and the hold buffers. The tile's sign-off checks that rest on
-its testbench (bench, coverage, mutants, gate-level simulation, power and IR)
-have not passed yet.
+timing repair and the hold buffers. A later grid and scan order
+(tile-route-2) brought the hold buffers down to 2,254, and the tile's whole
+sign-off runs are listed in runs/runs.rst.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -1413,3 +1414,53 @@ registers, the top's chains failed by up to 314 ps in functional mode
 Every clock gate is an ICG behind ``rse_clock_gate``, and its test enable is
 ``scan_en``, so the gates are open during shift. In shift mode ``scan_en`` is
 1 and both clock pins run at 10 ns.
+
+Verification
+------------
+
+The sign-off command draws 30 mutants of each level's RTL and runs every
+bench against each. The engine bench compares every force record with the
+model bit for bit, and it also checks the exact CYCLES of each dedicated run
+against the frozen RTL, because the force sums do not depend on the order in
+which returns reach the banks. A change of arbitration shows only there. The
+tile's own bench holds the return path off until the return FIFO is full and
+then wants 34 returns within 64 cycles.
+
+Six mutants survive. None of them changes an output in a run that keeps to
+the interface description, for the reasons below. A comparison of the real
+and the mutated tile side by side, with random legal records, random
+back-pressure and resets of 16 cycles or more, showed no output difference
+in 3.2 million cycles for each tile mutant, while a mutant that a test
+catches (an entry's fresh bit never cleared) differed within 300 cycles.
+No formal proof was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - tile 30
+     - ``pair_valid`` loses its reset
+     - ``issue`` needs ``pairs_left``, which is reset, so ``pair_valid`` is
+       0 from the third edge of any reset of two cycles or more. Resets
+       must last 16 cycles.
+   * - tile 93
+     - ``nbr_return`` loads without ``update_valid``
+     - It matters only in the cycle after a last-pair update, and the
+       pipeline's last flag in that cycle is always 0.
+   * - tile 97
+     - the return FIFO's ``empty`` drops the count term
+     - It differs only in the cycle after a push into an empty FIFO, when a
+       valid entry, a pending return or a record already holds ``idle`` low.
+   * - top 6
+     - a walker's last-step compare loses bit 5
+     - It differs only at 34 steps left. Segments hold at most 32, and the
+       core refuses a cell count above 32.
+   * - top 21
+     - atom SRAM 5's chip enable stuck at 1
+     - It adds reads only. The atom bus takes a bank's word only in the
+       stage of a read issued to that bank.
+   * - top 25
+     - tile 3's ``idle`` ignores ``update_busy``
+     - as tile 97

@@ -129,6 +129,16 @@ stage does not give the figure.
      - \-
      - 0
      - \-
+   * - `top-route-3 <top-route-3.rst>`_
+     - d6e7f52
+     - top
+     - routed, ECO, GDS, sign-off subsets
+     - +45.8
+     - 0
+     - +5.4
+     - 10 edges after the tree
+     - 0
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
