@@ -110,14 +110,13 @@ at 3 mW. Any drop in the chip's grid above the block adds to that.
 Sign-off state
 --------------
 
-The block is not signed off. The tile gives SIGNOFF PASS in its whole run
-(tile-signoff-2): setup +23.7 ps at SS, hold +5.7 ps at FF, static drop
-0.26% and 0.21% against its 0.5% share. The top is routed on the tile's
-views with the tiles merged into its GDS, and its whole run is recorded in
-runs/ (top-signoff-1). The flat timing of the whole block passes in both
-modes, and every flop and SRAM lies within 650 ps of its clock pin at SS.
-The earliest port register lies at 589.3 ps by the flat reading, 10.7 ps
-under the window that the neighbouring units assume, so a hold check at the
-chip level against a neighbour at 650 ps sees up to 60.7 ps of skew from
-that register. The README and ``signoff/pending`` carry each open miss and
-its figure.
+Both levels give SIGNOFF PASS in their whole runs, from ``make signoff`` at
+commit 8b1625b. The tile (tile-signoff-3) has setup +23.7 ps at SS, hold
++5.7 ps at FF and a static drop of 0.26% and 0.21% against its 0.5% share.
+The top (top-signoff-2) has setup +45.8 ps at SS and hold +5.4 ps at FF on
+the tile's views, a static drop of 1.24% on VDD and 1.40% on VSS against
+its 1.5% share, and 644.8 mW in the workload at TT. The flat timing of the
+whole block passes in both modes, every flop and SRAM lies within 635.2 ps
+of its clock pin at SS, and the port registers lie at 601.3 to 626.8 ps.
+The run records in runs/ give the checks that sign-off samples or leaves
+out, such as the DRC windows and the SRAMs, which have no layout.

@@ -139,6 +139,26 @@ stage does not give the figure.
      - 10 edges after the tree
      - 0
      - \-
+   * - `tile-signoff-3 <tile-signoff-3.rst>`_
+     - 8b1625b
+     - tile
+     - whole sign-off from make signoff, SIGNOFF PASS
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,205
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - 8b1625b
+     - top
+     - whole sign-off from make signoff, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +5.4
+     - \-
+     - 0
+     - 13,095
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
