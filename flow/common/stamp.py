@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -39,7 +40,12 @@ def main():
         if not path.is_file():
             print(f"stamp: missing input {name}", file=sys.stderr)
             return 1
-        digest.update(b"file\0" + name.encode() + b"\0")
+        # Name each file by its path in the project, so that a checkout
+        # elsewhere gets the same stamp for the same content.
+        label = os.path.relpath(os.path.abspath(name))
+        if label.startswith(".."):
+            label = os.path.abspath(name)
+        digest.update(b"file\0" + label.encode() + b"\0")
         digest.update(hashlib.sha256(path.read_bytes()).digest())
     value = digest.hexdigest() + "\n"
 

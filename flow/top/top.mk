@@ -13,6 +13,10 @@ TILE_VIEWS ?= build/tile/abstract
 TOP_TILE_VIEWS = $(abspath $(TILE_VIEWS))
 TOP_MACRO_VIEWS = $(TOP_TILE_VIEWS)/rse_tile.lef $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(TOP_TILE_VIEWS)/rse_tile_FF.lib
 TOP_MACRO_LIBS = $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
+# Stamps name the tile's views by their project path, so that a checkout
+# elsewhere finds the same content stamps.
+TOP_MACRO_STAMP_VIEWS = $(patsubst $(TOP_TILE_VIEWS)/%,$(TILE_VIEWS)/%,$(TOP_MACRO_VIEWS))
+TOP_MACRO_STAMP_LIBS = $(patsubst $(TOP_TILE_VIEWS)/%,$(TILE_VIEWS)/%,$(TOP_MACRO_LIBS))
 # The scripts of later steps and reports do not touch the placement.
 TOP_LATER_FILES = flow/top/trial_route.tcl flow/top/picture.tcl flow/top/bump_sites.py flow/top/top.mk \
   flow/top/clock_tree.tcl flow/top/clock_repair.tcl flow/top/clock_report.tcl flow/top/routed_timing.tcl \
@@ -29,7 +33,7 @@ top-synth: $(TOP_NETLIST)
 
 $(TOP_BUILD)/synth.hash: FORCE
 	@$(STAMP) $@ --filelist $(TOP_FILELIST) constraints/rse_top_func.sdc \
-	  tools/synth.tcl tools/tools.mk flow/common/kit.mk $(TOP_MACRO_LIBS) \
+	  tools/synth.tcl tools/tools.mk flow/common/kit.mk $(TOP_MACRO_STAMP_LIBS) \
 	  --text '$(TOP_KEEP_MODULES)' --text '$(SYNTH_FIGURES)'
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth.hash
@@ -40,7 +44,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.hash
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/floorplan.hash: $(TOP_NETLIST) FORCE
-	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_FLOW_FILES) $(TOP_MACRO_VIEWS)
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_FLOW_FILES) $(TOP_MACRO_STAMP_VIEWS)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	@echo "top: floorplan"
@@ -78,7 +82,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash
 # Global route with repair
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl tools/layout_settings.tcl
+$(TOP_BUILD)/groute.hash: $(TOP_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb flow/top/config.mk flow/top/global_route.tcl flow/top/clock_sinks.tcl \
+	  tools/layout_settings.tcl
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/groute.hash
 	@echo "top: global route"
 	$(TOP_LAYOUT) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
 	grep -E 'GRT-0096' -A 12 $(TOP_BUILD)/grt.log | grep -E '^Total'
@@ -88,7 +96,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl t
 # 5_2_route.odb that the final step reads.
 top-droute: $(TOP_RESULTS)/5_2_droute.odb
 
-$(TOP_RESULTS)/5_2_droute.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_BUILD)/droute.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb flow/top/config.mk
+
+$(TOP_RESULTS)/5_2_droute.odb: $(TOP_BUILD)/droute.hash
 	@echo "top: detailed route"
 	$(TOP_LAYOUT) do-5_2_route > $(TOP_BUILD)/droute.log 2>&1 || { tail -30 $(TOP_BUILD)/droute.log; exit 1; }
 	grep -E 'Number of violations' $(TOP_BUILD)/droute.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt
@@ -97,14 +108,18 @@ $(TOP_RESULTS)/5_2_droute.odb: $(TOP_RESULTS)/5_1_grt.odb
 # Hold ECO on the routed database
 top-eco: $(TOP_RESULTS)/5_2_route.odb
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_droute.odb flow/top/extract.tcl flow/top/hold_eco.tcl
+$(TOP_BUILD)/eco.hash: $(TOP_RESULTS)/5_2_droute.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_2_droute.odb flow/top/extract.tcl flow/top/hold_eco.tcl \
+	  constraints/rse_top_func.sdc constraints/rse_top_shift.sdc
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_BUILD)/eco.hash
 	@echo "top: extraction of the routed database"
-	@EXTRACT_DB=$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(TOP_RESULTS)/5_2_droute.spef \
+	@EXTRACT_DB=$(TOP_RESULTS)/5_2_droute.odb EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(TOP_RESULTS)/5_2_droute.spef \
 	  $(call layout_session,flow/top/extract.tcl,$(TOP_BUILD)/eco_extract.log)
 	@echo "top: hold ECO"
 	@ECO_SLOW_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
 	  ECO_FAST_LIBS='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
-	  ECO_DB_IN=$< ECO_SPEF=$(TOP_RESULTS)/5_2_droute.spef ECO_DB_OUT=$@.tmp \
+	  ECO_DB_IN=$(TOP_RESULTS)/5_2_droute.odb ECO_SPEF=$(TOP_RESULTS)/5_2_droute.spef ECO_DB_OUT=$@.tmp \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  TOP_FUNC_SDC=constraints/rse_top_func.sdc TOP_SHIFT_SDC=constraints/rse_top_shift.sdc \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -117,7 +132,11 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_droute.odb flow/top/extract.tcl
 # Final database, parasitics and routed timing
 top-final: $(TOP_RESULTS)/6_final.odb
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/top/routed_timing.tcl
+$(TOP_BUILD)/final.hash: $(TOP_RESULTS)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_2_route.odb flow/top/config.mk flow/top/routed_timing.tcl \
+	  constraints/rse_top_func.sdc constraints/rse_top_shift.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/final.hash
 	@echo "top: final database and parasitics"
 	$(TOP_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(TOP_BUILD)/final.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
@@ -231,8 +250,9 @@ $(TOP_REPORTS)/trial_route.txt: $(TOP_RESULTS)/3_place.def flow/top/trial_route.
 	rm -f $@
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/top/trial_route.tcl RUN_LOG_NAME_STEM=3_trial_route \
 	  > $(TOP_BUILD)/trial_route.log 2>&1 || { tail -20 $(TOP_BUILD)/trial_route.log; exit 1; }
-	tac $(TOP_BUILD)/trial_route.log | sed -n '/Tightest area/,/Final congestion report/{p;/Final congestion report/q}' \
-	  | tac > $(TOP_BUILD)/trial_route_congestion.txt
+	awk '/Final congestion report/ {block = ""; open = 1} open {block = block $$0 "\n"} \
+	  /Tightest area/ && open {last = block; open = 0} END {printf "%s", last}' \
+	  $(TOP_BUILD)/trial_route.log > $(TOP_BUILD)/trial_route_congestion.txt
 	cat $(TOP_BUILD)/trial_route_congestion.txt >> $@
 	awk '/^Total/ {print "overflow", $$NF}' $(TOP_BUILD)/trial_route_congestion.txt >> $@
 	grep -E '^(routed|setup|hold|overflow)' $@
