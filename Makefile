@@ -23,6 +23,7 @@ UNIT_TESTS :=
 -include $(wildcard tb/scan/*.mk)
 -include flow/top/top.mk
 -include flow/hier/hier.mk
+-include flow/handoff/handoff.mk
 UNIT_TESTS += $(foreach fragment,$(wildcard tb/unit/*.mk),test-$(subst _,-,$(basename $(notdir $(fragment)))))
 
 .PHONY: help units ci ci-front ci-tile ci-top signoff FORCE
@@ -55,6 +56,7 @@ help:
 	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
 	@echo "  hier-check             flat timing, clock latency and skew, SLVT share across the hierarchy"
 	@echo "  handoff                top GDS, netlist, SPEF, SDC, LEF and Liberty, tile abstract, clock latency report"
+	@echo "  handoff-sdc-check      port slacks under the hand-off constraints against the project's"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
 
@@ -325,20 +327,6 @@ $(TOP_BUILD)/routed_check.txt: $(TOP_RESULTS)/6_final.odb flow/common/check_rout
 	@ROUTED_DB=$(TOP_RESULTS)/6_final.odb ROUTED_REPORT=$@.part \
 	  $(call layout_session,flow/common/check_routed.tcl,$(TOP_BUILD)/routed_check.log)
 	mv $@.part $@
-
-# Hand-off to chip integration
-# The top's views with the tile abstract inside it and the clock latency
-# report of the flat timing.
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: top-abstract tile-abstract hier-clocks
-	mkdir -p $(HANDOFF)/rse_tile
-	cp $(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_*.lib $(TOP_HANDOFF)/rse_top.gds $(TOP_HANDOFF)/rse_top.v \
-	  $(TOP_HANDOFF)/rse_top.spef $(TOP_HANDOFF)/rse_top_func.sdc $(TOP_HANDOFF)/rse_top_shift.sdc $(HANDOFF)/
-	cp $(TILE_VIEWS)/rse_tile.lef $(TILE_VIEWS)/rse_tile_*.lib $(TILE_VIEWS)/rse_tile.gds $(HANDOFF)/rse_tile/
-	cp $(HIER_BUILD)/clock_latency.txt $(HANDOFF)/
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Continuous integration
 ci: check-tools ci-front ci-tile ci-top ci-checks

@@ -1,122 +1,508 @@
 Solvang-RSE integration notes
 =============================
 
-Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, with twelve
-``rse_tile`` partitions and sixteen ``fakeram_256x128`` memories inside. The
-chip holds eight instances, and each one serves its own subdomain of up to
-2,048 atoms. The ports and registers are described in the Solvang-RSE
+Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 771.12 by
+514.08 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
+a logic band below them and a row of sixteen ``fakeram_256x128`` memories.
+The chip holds eight instances, and each one serves its own subdomain of up
+to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
+
+These notes are written for you as the integrator, who works from the
+hand-off views alone. Figures marked handoff-1 come from ``make handoff`` on
+the routed top and tile whose checksums are listed in ``VIEWS.rst`` beside
+the views. Other figures name the run record under runs/ that made them.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and gathers them
-in ``build/handoff``, with the tile's views in ``build/handoff/rse_tile``.
+Run ``make handoff`` in a clean checkout. It builds or reuses both routed
+levels, writes every view and gathers them in ``build/handoff``, with the
+tile's views in ``build/handoff/rse_tile``. The generated ``VIEWS.rst`` in
+the same folder gives, for each file, the stage that wrote it, what it was
+built from, its corner and its checksum, together with the checksums of the
+routed DEF and GDS of both levels and the results of the checks below.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - merged layout of the top, the tiles and the memories
-   * - Netlist
-     - Verilog of the top after routing, with the tiles and memories as
-       instances
-   * - LEF
-     - abstract of the top, and the tile abstract used inside it
-   * - Liberty
-     - timing models of the macro at SS (0.63 V, 100 C) and at FF
-   * - SPEF
-     - parasitics of the routed top
-   * - SDC
-     - ``constraints/rse_top_func.sdc`` for functional mode and
-       ``constraints/rse_top_shift.sdc`` for scan shift
-   * - Clock latency report
-     - ``clock_latency.txt``: insertion delay of each clock from its pin to
-       the top's flops, its SRAMs, each tile's flops and the port registers,
-       at SS, TT and FF, from flat timing of the routed top with the routed
-       tile in all twelve places
+     - Corner
+   * - ``rse_top.gds``
+     - layout of the top with the tile's layout under all twelve
+       ``rse_tile`` placements. Each ``fakeram_256x128`` is an empty cell,
+       because the kit gives the memory as an abstract only.
+     - \-
+   * - ``rse_top.v``
+     - netlist of the routed top, with the tiles and memories as instances
+       and without tap, fill and decap cells
+     - \-
+   * - ``rse_top.spef``
+     - parasitics of the routed top, tiles and memories excluded
+     - \-
+   * - ``rse_top.lef``
+     - abstract of the top, with its pins, obstructions and supply straps
+     - \-
+   * - ``rse_top_SS.lib``, ``rse_top_TT.lib``, ``rse_top_FF.lib``
+     - timing models of the top
+     - SS (0.63 V, 100 C), TT, FF
+   * - ``rse_top_func_SS.sdc`` and the others of each mode and corner
+     - constraints of functional mode and scan shift mode, one file for
+       each corner, with every port delay as a plain number
+     - SS, TT, FF
+   * - ``rse_tile/rse_tile.lef``, ``rse_tile.gds``, ``rse_tile_SS.lib``,
+       ``rse_tile_TT.lib``, ``rse_tile_FF.lib``
+     - abstract, layout and timing models of the tile, as the top uses them
+     - SS, TT, FF
+   * - ``clock_latency.txt``
+     - insertion delay of each clock from its pin to every group of sinks,
+       with the skew of each clock at each corner
+     - SS, TT, FF
+   * - ``port_timing.rst``
+     - port timing of the top's Liberty models beside the timed layout
+     - SS, FF
 
-Every Liberty model is written from the routed, extracted layout, one
-corner in a session of its own, from constraints without the driving cell.
+Every timing model is written from the routed, extracted layout, one corner
+in a session of its own, from the functional constraints without the
+driving cell. The memories have a typical timing view only, which serves
+every corner, so figures on paths into and out of the SRAMs are estimates.
 
-The memories have a typical timing view only. Figures on paths into and out
-of the SRAMs are therefore estimates, derated as the sign-off rules require
-for a typical-only model.
+``make handoff`` checks its views as it builds them. The GDS check reads
+the top's GDS and the tile's own GDS with KLayout and requires 12 tile and
+16 memory placements and the same number of shapes on every layer under the
+top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
+every standard cell and via that both levels use twice over, because the
+merge adds the tile's copy to the top's cell of the same name. The hand-off
+GDS replaces each doubled cell with the tile's copy. The check fails on the
+final GDS as the layout flow writes it, and passes on the hand-off GDS
+(handoff-1).
 
 Pins
 ----
 
-The streams (``atom_in_*`` and ``force_out_*``) sit on the west edge, beside
-the logic band. AXI4-Lite, ``irq``, both clocks and both resets sit in the
-middle of the south edge, and the scan pins on the north edge. Place the
-unit that feeds the streams to the west of the block, and bring the register
-bus and the clock spine in from the south.
+Signal pins lie on three edges. The supply pins cover the whole outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pins
+     - Position
+   * - West
+     - M4
+     - ``atom_in_*`` and ``force_out_*``, 260 pins
+     - y = 86 to 139 um, beside the logic band
+   * - South
+     - M5
+     - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
+       ``axi_rst_n``, 111 pins
+     - x = 350 to 421 um, the central gap; ``clk`` at 385.4 um and
+       ``axi_clk`` at 385.7 um
+   * - North
+     - M5
+     - ``scan_en``, ``scan_in[105:0]`` and ``scan_out[105:0]``, 213 pins
+     - x = 49 to 736 um
+   * - Whole outline
+     - M9
+     - ``VDD`` and ``VSS``, 142 straps each, 1.6 um wide at a 5.4 um pitch
+       per rail
+     - \-
+
+Place the unit that feeds the streams to the west of the block, and bring
+the register bus and the clock spine in from the south.
 
 Clocks
 ------
 
-``clk`` runs at 709 ps. ``axi_clk`` must be ``clk`` divided by two, from the
+``clk`` runs at 709 ps. ``axi_clk`` must be ``clk`` divided by two in the
 chip's clock generator, with its rising edges on every other rising edge of
-``clk``. The block times every path between the two clocks as synchronous, so
-any phase error between them counts against the block's uncertainty of 20 ps
-on ``clk`` and 40 ps on ``axi_clk``.
+``clk``. The block times every path between the two clocks as synchronous,
+so any phase error between the two clock pins counts against the block's
+uncertainty. That is 20 ps for setup on ``clk``, 40 ps for setup on
+``axi_clk`` and 10 ps for hold on each. The uncertainty covers the jitter
+of your clock source and the phase error between the pins together, so
+their sum must stay within 10 ps on hold and within the setup figure of the
+capturing clock.
 
-Inside the block, the insertion delay from each clock pin to every flop and
-SRAM is at most 650 ps, and the registers on port paths lie between 600 and
-650 ps at SS. That window assumes that the network interface and the
-long-range unit beside the block are balanced to 650 ps on the chip's spine.
-The clock latency report gives the measured values, and the port timing of
-the Liberty models includes them.
+.. list-table:: Insertion delay from the clock pin, midway readings (handoff-1)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest sink
+     - Latest sink
+     - Skew
+     - Port registers
+   * - ``clk``
+     - SS
+     - 565.2 ps
+     - 635.2 ps
+     - 70.0 ps
+     - 605.7 to 626.8 ps
+   * - ``clk``
+     - TT
+     - 438.4 ps
+     - 497.2 ps
+     - 58.8 ps
+     - 468.0 to 485.6 ps
+   * - ``clk``
+     - FF
+     - 367.9 ps
+     - 421.9 ps
+     - 54.0 ps
+     - 386.8 to 409.5 ps
+   * - ``axi_clk``
+     - SS
+     - 601.3 ps
+     - 616.2 ps
+     - 14.9 ps
+     - 601.3 to 614.4 ps
+   * - ``axi_clk``
+     - TT
+     - 456.1 ps
+     - 471.0 ps
+     - 14.9 ps
+     - 456.1 to 469.1 ps
+   * - ``axi_clk``
+     - FF
+     - 372.7 ps
+     - 387.7 ps
+     - 15.0 ps
+     - 372.7 to 385.6 ps
+
+The readings lie midway between the early and the late arrival under the 5%
+OCV derates, from flat timing of the routed top with the routed tile in all
+twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
+each tile, port registers) with its minimum, mean and maximum, and the
+earliest early and latest late arrival.
+
+The registers on port paths are held between 600 and 650 ps at SS. That
+window assumes that the units beside the block, the network interface on the
+streams and the unit on the register bus, have their own registers balanced
+to 650 ps on the chip's clock spine. A neighbor on a much earlier tree
+launches too soon for the block's hold checks, and one on a much later tree
+eats into the setup budget of the port. Balance the neighbors' port
+registers to the block's window, and time the ports with the hand-off
+constraints or with the Liberty models, which both include the block's
+latency.
 
 In scan shift mode, drive both clock pins with the same 10 ns tester clock.
+
+Constraints
+-----------
+
+The project's own constraints place each port budget against the clock
+arrival at the port register nearest the mean, which they measure on the
+built tree with Tcl procedures of the sign-off command. You do not have
+those, so the hand-off constraints carry every port delay as a plain number
+from the clock edge at the block's pin. They are written for each corner,
+because the arrival differs between corners. The budgets are 284 ps outside
+the block for the streams and the scan ports, 710 ps for AXI4-Lite and
+``irq``, and 2.0 ns for every port in shift mode.
+
+.. list-table:: Clock arrival that the port delays assume (handoff-1)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Early
+     - Late
+   * - SS
+     - ``clk``
+     - ``u_interconnect.u_return_network.g_bus[0].u_bus.held_force[2][27]$_DFFE_PP_``
+     - 563.4 ps
+     - 644.7 ps
+   * - SS
+     - ``axi_clk``
+     - ``u_axi_regs.count_word[9][7]$_SDFFE_PP0P_``
+     - 564.8 ps
+     - 648.4 ps
+   * - TT
+     - ``clk``
+     - ``g_bank[7].u_force_bank.g_add[2].sum_low[9]$_DFFE_PP_``
+     - 434.1 ps
+     - 495.5 ps
+   * - TT
+     - ``axi_clk``
+     - ``u_axi_regs.aw_held$_SDFFE_PP0P_``
+     - 431.1 ps
+     - 493.2 ps
+   * - FF
+     - ``clk``
+     - ``u_interconnect.u_atom_network.g_bank[5].atom_q[53]$_DFF_P_``
+     - 362.8 ps
+     - 413.5 ps
+   * - FF
+     - ``axi_clk``
+     - ``u_axi_regs.count_word[6][17]$_SDFFE_PP0P_``
+     - 355.0 ps
+     - 404.7 ps
+
+An input's setup delay is its budget plus the late arrival, and its hold
+delay the budget plus the early arrival. An output's setup delay is its
+budget less the early arrival, and its hold delay the budget less the late
+arrival. The project's timing also gives an output the common clock path
+that its launching register shares with the reference register, so each
+output number carries that credit of its worst path (up to 83.2 ps at SS,
+61.7 ps at TT and 49.5 ps at FF), and the header of each file states it.
+Both modes use the same arrivals.
+
+``make handoff`` reads each hand-off file in a session that cannot reach the
+sign-off command's folder (an empty folder is mounted over it in a private
+mount namespace) and compares every port's worst setup and hold slack with
+the slack under the project's constraints, to 0.01 ps. In handoff-1 all 1,148
+timed port slacks of the 584 ports agree in both modes at SS, TT and FF, with
+a largest gap of 0.001 ps. The check fails when one number is wrong (a
+setup delay of ``force_out_data[5]`` moved by 2 ps gave a gap of 2.0 ps).
+Regenerate the files whenever the layout changes, because the arrivals come
+from it.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``axi_rst_n`` the register block. Both are
 active low and may be driven asynchronously, because each passes through a
-synchronizer inside. Every flop resets synchronously, so the clocks must run
-while a reset is low. Hold each reset low for at least 16 cycles of its own
-clock. The two resets can be released in any order.
+two-flop synchronizer in its own domain. Every flop resets synchronously,
+so the clocks must run while a reset is low.
 
-After ``rst_n`` is released, the core clears its force banks for 256 cycles.
-Wait for ``STATUS.READY`` before you load atoms or start a run. What a reset
-of one domain alone does is given in the interface description, section
-Resets.
+Hold each reset low for at least 16 cycles of its own clock. A reset takes
+hold at most 8 cycles of its own clock after its pin falls, and its logic
+leaves reset at most 8 cycles after the pin rises. The two resets can be
+asserted and released in any order. After ``rst_n`` is released, the core
+clears its force banks for 256 cycles. Wait for ``STATUS.READY`` before you
+load atoms or start a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_n``
+     - The core stops and the transfers in flight are lost. A run not yet
+       done shows as ABORTED. The atom banks keep their records, the load
+       restarts at slot 0, and the AXI registers keep their values.
+   * - ``axi_rst_n``
+     - Every register and W1C bit returns to its reset value and a pending
+       start is dropped. A run already taken goes on and unloads, and
+       reports neither DONE nor ABORTED.
+
+The interface description, sections Resets and Collisions, gives the full
+outcome of each reset and of requests that meet one.
 
 Scan
 ----
 
-The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``,
-numbered as in the interface description, section Scan, which also gives
-their lengths. Each chain is clocked by one clock only (96 tile chains and 8
-top chains on ``clk``, 2 top chains on ``axi_clk``) and has a register beside
-each of its two pins. The order of the top's chains comes from its layout.
-Hold ``scan_en`` low in functional mode. ``scan_en`` is also the test enable
-of every clock gate, so all gated clocks run during shift. It is buffered
-inside the block.
+The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``.
+Each chain is clocked by one clock only and has a register beside each of
+its two pins, so it is two flops longer than the flops stitched into it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops from ``scan_in`` to ``scan_out``
+   * - 0 to 95, chain ``c`` of tile ``t`` on bit ``8 t + c``
+     - ``clk``
+     - 2,040 or 2,041
+   * - 96 and 97
+     - ``clk``
+     - 1,935
+   * - 98 to 103
+     - ``clk``
+     - 1,934
+   * - 104
+     - ``axi_clk``
+     - 616
+   * - 105
+     - ``axi_clk``
+     - 615
+
+To shift, hold ``scan_en`` high and drive both clock pins with the same
+10 ns tester clock. Shift for the longest chain, 2,041 cycles, to load or
+unload every chain. ``scan_en`` is also the test enable of every clock gate,
+so all gated clocks run during shift, and it is buffered inside the block. A
+chain may invert from ``scan_in`` to ``scan_out``, because the scan flops give
+only an inverted output. The trace of ``make scan-top`` gives each chain's
+polarity. Hold ``scan_en`` low in functional mode, where ``scan_out`` has no
+meaning. Only the shift itself is timed in shift mode.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, on the M8 and M9 mesh of the top.
-Connect each rail at bump sites no more than about 45 um apart, as the
-block's IR analysis assumes. The block uses 2% static drop per rail (0.5%
-inside a tile and 1.5% in the top), counted from those sites, with each SRAM
-at 3 mW. Any drop in the chip's grid above the block adds to that.
+The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top, above
+its M8 mesh. Connect each rail at bump sites no more than 45 um apart. The
+block's IR analysis feeds each rail at modelled sites on the M9 straps, 43.2
+um apart in 18 columns and 12 rows, with the VSS sites offset from the VDD
+sites by 19.0 um in x and 21.6 um in y (flow/top/bump_sites.py writes them
+from the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Workload power at TT
+     - 644.8 mW for the block, with each SRAM counted at 3 mW, and 40.5 mW
+       in the tile's own run
+     - top-signoff-2, tile-signoff-3
+   * - Current per rail at TT, 0.70 V
+     - about 0.92 A, the workload power over the supply
+     - from top-signoff-2
+   * - Static drop share of the block
+     - 2% per rail, 0.5% inside a tile and 1.5% in the top
+     - specification
+   * - Static drop in the block
+     - VDD 1.24% and VSS 1.40% in the top, VDD 0.26% and VSS 0.21% in a
+       tile
+     - top-signoff-2, tile-signoff-3
+
+The drops are counted from the bump sites, so any drop in the chip's grid
+above the block adds to them. The top's analysis feeds each tile's current
+in at the middle of its pins.
+
+Timing model limits
+-------------------
+
+The Liberty models are extracted models of one corner each. They include
+the clock tree, so their setup and hold arcs and their clock-to-output arcs
+count from the clock edge at the block's pin. Their paths into and out of
+the SRAMs rest on the memory's typical view, which every corner uses with a
+derate of 0.90 and 1.10 in place of 0.95 and 1.05, and are estimates.
+
+The table compares the models with the timed layout of the same ports
+(handoff-1). The models are read at 10 ps clock and data transition and at
+5 fF. The top columns time the routed top with the tile's Liberty view, as
+sign-off does, and the flat columns time the routed tile linked flat under
+the top. Both come from each port's worst slack under the hand-off
+constraints, with the clock uncertainty taken out. Setup and hold are the
+worst over the ports of an interface, with negative setup meaning that data
+may arrive after the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure
+     - Liberty SS
+     - Top SS
+     - Flat SS
+     - Liberty FF
+     - Top FF
+     - Flat FF
+   * - Stream inputs (130 pins)
+     - setup
+     - -331.2 ps
+     - -315.7 ps
+     - -315.7 ps
+     - -217.8 ps
+     - -217.1 ps
+     - -217.1 ps
+   * - Stream inputs
+     - hold
+     - 547.1 ps
+     - 532.4 ps
+     - 532.4 ps
+     - 349.7 ps
+     - 343.0 ps
+     - 343.0 ps
+   * - Stream outputs (130 pins)
+     - clock to output, latest
+     - 880.1 ps
+     - 934.6 ps
+     - 934.6 ps
+     - 558.9 ps
+     - 591.6 ps
+     - 591.6 ps
+   * - Stream outputs
+     - clock to output, earliest
+     - 774.7 ps
+     - 758.0 ps
+     - 758.0 ps
+     - 481.5 ps
+     - 471.9 ps
+     - 471.9 ps
+   * - AXI inputs (61 pins)
+     - setup
+     - -179.1 ps
+     - -172.7 ps
+     - -172.7 ps
+     - -139.5 ps
+     - -136.8 ps
+     - -136.8 ps
+   * - AXI inputs
+     - hold
+     - 553.2 ps
+     - 535.3 ps
+     - 535.3 ps
+     - 342.6 ps
+     - 334.4 ps
+     - 334.4 ps
+   * - AXI outputs (40 pins)
+     - clock to output, latest
+     - 777.1 ps
+     - 845.4 ps
+     - 845.4 ps
+     - 475.1 ps
+     - 521.1 ps
+     - 521.1 ps
+   * - AXI outputs
+     - clock to output, earliest
+     - 686.0 ps
+     - 673.8 ps
+     - 673.8 ps
+     - 418.4 ps
+     - 416.8 ps
+     - 416.8 ps
+
+The top and flat columns agree to 0.1 ps, because every port path lies in
+the top. The models differ from the timed layout in two ways.
+
+* The clock-to-output arcs carry no OCV derate. A model written with the
+  derates set to 1.0 has the same output arcs, while its setup and hold
+  arcs move by about 40 ps. The timed arrivals take the late derate on the
+  launch clock and the data path for the latest output and the early derate
+  for the earliest, so the models give the latest output 54 to 68 ps early
+  at SS and 33 to 46 ps early at FF, and the earliest output 12 to 17 ps
+  late at SS and 2 to 10 ps late at FF. Both errors are optimistic for your
+  receiving registers. Add these margins to the output arcs, or time the
+  outputs with the netlist and SPEF.
+* The setup and hold arcs, which do carry the derates, lie within 18 ps of
+  the timed figures at SS and 9 ps at FF, with the models on the
+  pessimistic side for hold and on the optimistic side for setup. Part of
+  that comes from reading the tables at one transition. The rest was not
+  traced.
+
+For sign-off of your ports, use the netlist and SPEF with the hand-off
+constraints, or the models with the margins above.
+
+What sign-off did not check
+---------------------------
+
+* DRC runs on sampled windows, 39 of the tile's 192 (tile-signoff-3) and 812
+  of the top's 4,056 (top-signoff-2).
+* The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
+  their timing and power rest on a typical view.
+* The top's LVS traces the tiles to their pins, and leaves their insides to
+  the tile's own run.
+* The drop analysis feeds each tile's current in at the middle of its pins,
+  and the VSS figure lies 0.1 points under the top's 1.5%.
+* The hand-off GDS differs from the final GDS that sign-off reads by the
+  doubled standard cells and vias only, which it holds once. Sign-off did
+  not read the hand-off GDS.
+* The hand-off constraints and the port timing table were checked at the
+  ports only, as above. The clock latency report comes from the project's
+  flat timing, not from sign-off.
 
 Sign-off state
 --------------
 
 Both levels give SIGNOFF PASS in their whole runs, from ``make signoff`` at
-commit 8b1625b. The tile (tile-signoff-3) has setup +23.7 ps at SS, hold
-+5.7 ps at FF and a static drop of 0.26% and 0.21% against its 0.5% share.
-The top (top-signoff-2) has setup +45.8 ps at SS and hold +5.4 ps at FF on
-the tile's views, a static drop of 1.24% on VDD and 1.40% on VSS against
-its 1.5% share, and 644.8 mW in the workload at TT. The flat timing of the
-whole block passes in both modes, every flop and SRAM lies within 635.2 ps
-of its clock pin at SS, and the port registers lie at 601.3 to 626.8 ps.
-The run records in runs/ give the checks that sign-off samples or leaves
-out, such as the DRC windows and the SRAMs, which have no layout.
+commit 8b1625b. The release notes give their figures. Compare the checksum
+of the top's routed DEF in ``VIEWS.rst`` with the inputs of the sign-off run
+before you take the views, because the views are only as signed off as the
+layout that they were written from.

@@ -174,13 +174,21 @@ $(TOP_BUILD)/equiv/run.log: $(TOP_RESULTS)/5_route.odb
 # Each corner's timing model is written in a session of its own, from
 # constraints without the driving cell, which would else enter every arc.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_CORNERS := SS TT FF
+TOP_HANDOFF_MODES := func shift
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_LIBS_SS = $(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
+TOP_LIBS_TT = $(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rse_tile_TT.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
+TOP_LIBS_FF = $(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/rse_top_views.sdc flow/common/write_abstract.tcl
 TOP_VIEW_ENV = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
   ABSTRACT_SDC=$(TOP_HANDOFF)/rse_top_views.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl
+TOP_HANDOFF_SDCS = $(foreach mode,$(TOP_HANDOFF_MODES),$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+  $(TOP_HANDOFF)/rse_top_$(mode)_$(corner).sdc))
 
 top-abstract: $(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_SS.lib $(TOP_HANDOFF)/rse_top_FF.lib \
   $(TOP_HANDOFF)/rse_top_TT.lib $(TOP_HANDOFF)/rse_top.gds $(TOP_HANDOFF)/rse_top.v $(TOP_HANDOFF)/rse_top.spef \
-  $(TOP_HANDOFF)/rse_top_func.sdc $(TOP_HANDOFF)/rse_top_shift.sdc
+  $(TOP_HANDOFF_SDCS)
 
 $(TOP_HANDOFF)/rse_top_views.sdc: constraints/rse_top_func.sdc
 	mkdir -p $(TOP_HANDOFF)
@@ -188,23 +196,21 @@ $(TOP_HANDOFF)/rse_top_views.sdc: constraints/rse_top_func.sdc
 
 $(TOP_HANDOFF)/rse_top.lef $(TOP_HANDOFF)/rse_top_SS.lib &: $(TOP_VIEW_INPUTS)
 	@echo "top: views at SS"
-	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(TOP_LIBS_SS)' \
 	  ABSTRACT_NAME=rse_top_SS ABSTRACT_LIB_OUT=$(TOP_HANDOFF)/rse_top_SS.lib ABSTRACT_LEF_OUT=$(TOP_HANDOFF)/rse_top.lef \
 	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_SS.log)
 
 $(TOP_HANDOFF)/rse_top_FF.lib: $(TOP_VIEW_INPUTS)
 	@echo "top: views at FF"
-	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
-	  ABSTRACT_NAME=rse_top_FF ABSTRACT_LIB_OUT=$@ \
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(TOP_LIBS_FF)' ABSTRACT_NAME=rse_top_FF ABSTRACT_LIB_OUT=$@ \
 	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_FF.log)
 
 $(TOP_HANDOFF)/rse_top_TT.lib: $(TOP_VIEW_INPUTS)
 	@echo "top: views at TT"
-	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rse_tile_TT.lib $(KIT_LIB_DIR)/fakeram_256x128.lib' \
-	  ABSTRACT_NAME=rse_top_TT ABSTRACT_LIB_OUT=$@ \
+	@$(TOP_VIEW_ENV) ABSTRACT_LIBS='$(TOP_LIBS_TT)' ABSTRACT_NAME=rse_top_TT ABSTRACT_LIB_OUT=$@ \
 	  $(call layout_session,flow/common/write_abstract.tcl,$(TOP_HANDOFF)/views_TT.log)
 
-# Copy the routed netlist, parasitics, GDS and constraints
+# Copy the routed netlist and parasitics
 $(TOP_HANDOFF)/rse_top.v: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.v $@
@@ -213,13 +219,36 @@ $(TOP_HANDOFF)/rse_top.spef: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.spef $@
 
-$(TOP_HANDOFF)/rse_top.gds: $(TOP_RESULTS)/6_final.odb
+# GDS with the tile inside
+# The final GDS already holds the tile's layout under every rse_tile
+# instance and the SRAMs as empty cells, but each standard cell and via that
+# both levels use twice over. The tile's copy replaces the doubled one.
+$(TOP_HANDOFF)/rse_top.gds: $(TOP_RESULTS)/6_final.odb $(TILE_VIEWS)/rse_tile.gds scripts/handoff/clean_gds.py
+	@echo "top: GDS with one copy of each shared cell"
 	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(HANDOFF_PYTHON) scripts/handoff/clean_gds.py $(TOP_RESULTS)/6_final.gds --tile $(TILE_VIEWS)/rse_tile.gds --out $(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
 
-$(TOP_HANDOFF)/rse_top_%.sdc: constraints/rse_top_%.sdc
-	mkdir -p $(TOP_HANDOFF)
-	cp $< $@
+# Constraints of each mode and corner with plain port delays
+# The project's constraints measure the clock arrival at the port registers
+# with Tcl procedures of the sign-off command, which an integrator does not
+# have. Each is evaluated on the routed top, one corner a session as sign-off
+# times it, and written again with every port delay as a number.
+define top_plain_sdc
+$(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc: $(TOP_RESULTS)/6_final.odb constraints/rse_top_$(1).sdc \
+  scripts/handoff/write_sdc.tcl scripts/handoff/plain_sdc.py
+	@echo "top: $(1) constraints at $(2) with plain port delays"
+	mkdir -p $(TOP_HANDOFF)/sdc/$(1)_$(2)
+	@HANDOFF_LIBS='$(TOP_LIBS_$(2))' HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=constraints/rse_top_$(1).sdc HANDOFF_WORK=$(TOP_HANDOFF)/sdc/$(1)_$(2) \
+	  $(call layout_session,scripts/handoff/write_sdc.tcl,$(TOP_HANDOFF)/sdc/$(1)_$(2)/evaluate.log)
+	$(PYTHON) scripts/handoff/plain_sdc.py --effective $(TOP_HANDOFF)/sdc/$(1)_$(2)/effective.sdc \
+	  --arrivals $(TOP_HANDOFF)/sdc/$(1)_$(2)/arrivals.tsv --credits $(TOP_HANDOFF)/sdc/$(1)_$(2)/credits.tsv \
+	  --source constraints/rse_top_$(1).sdc --mode $(1) --corner $(2) \
+	  --layout $(TOP_BUILD)/flow/results/asap7/rse_top/base/6_final.odb --out $$@
+endef
+$(foreach mode,$(TOP_HANDOFF_MODES),$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+  $(eval $(call top_plain_sdc,$(mode),$(corner)))))
 
 # Trial global route of the placed design
 top-groute: $(TOP_REPORTS)/trial_route.txt

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Port slacks under two sets of constraints."""
+
+import argparse
+import csv
+import re
+import sys
+
+TOLERANCE_PS = 0.01
+
+
+def read(path):
+    rows = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != ["port", "direction", "setup_ps", "hold_ps"]:
+            sys.exit(f"compare slacks: {path} has columns {reader.fieldnames}")
+        for row in reader:
+            rows[row["port"]] = row
+    if not rows:
+        sys.exit(f"compare slacks: {path} holds no port")
+    return rows
+
+
+def value(text, path, port):
+    if text == "INF":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        sys.exit(f"compare slacks: unreadable slack {text!r} of {port} in {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference", help="slacks under the project's constraints")
+    parser.add_argument("candidate", help="slacks under the hand-off constraints")
+    parser.add_argument("--sdc", required=True, help="the hand-off SDC, which must stand alone")
+    parser.add_argument("--label", required=True)
+    args = parser.parse_args()
+
+    # Refuse a file that still leans on the sign-off procedures
+    text = open(args.sdc).read()
+    for word in ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "-reference_pin"):
+        if word in text:
+            sys.exit(f"compare slacks: {args.sdc} still holds '{word}'")
+    if re.search(r"^\s*source\s", text, re.MULTILINE):
+        sys.exit(f"compare slacks: {args.sdc} sources another file")
+
+    # Compare every port's setup and hold slack
+    reference = read(args.reference)
+    candidate = read(args.candidate)
+    if set(reference) != set(candidate):
+        missing = sorted(set(reference) ^ set(candidate))
+        sys.exit(f"compare slacks: {len(missing)} ports in one table only, such as {missing[0]}")
+    misses = []
+    worst = 0.0
+    timed = 0
+    for port, row in sorted(reference.items()):
+        for side in ("setup_ps", "hold_ps"):
+            first = value(row[side], args.reference, port)
+            second = value(candidate[port][side], args.candidate, port)
+            if first is None and second is None:
+                continue
+            if first is None or second is None:
+                misses.append((port, side, row[side], candidate[port][side]))
+                continue
+            timed += 1
+            gap = abs(first - second)
+            worst = max(worst, gap)
+            if gap > TOLERANCE_PS:
+                misses.append((port, side, row[side], candidate[port][side]))
+    for port, side, first, second in misses[:10]:
+        print(f"compare slacks {args.label}: {port} {side[:-3]} {first} ps against {second} ps")
+    if misses:
+        print(f"compare slacks {args.label}: FAIL, {len(misses)} of {timed} port slacks differ by more "
+              f"than {TOLERANCE_PS} ps")
+        return 1
+    if timed == 0:
+        print(f"compare slacks {args.label}: FAIL, no port is timed")
+        return 1
+    print(f"compare slacks {args.label}: {timed} port slacks of {len(reference)} ports agree, "
+          f"largest gap {worst:.4f} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
