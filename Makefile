@@ -341,20 +341,128 @@ handoff: top-abstract tile-abstract hier-clocks
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Continuous integration
-ci: check-tools ci-front ci-tile ci-top ci-checks
-	@echo "ci: done"
+# The parts of CI run side by side in one make, a job each, and each part is
+# a serial make of its own with one log in build/ci. A part starts when the
+# parts it reads from have passed. The layout flow is itself a make and
+# would start its stages together under an inherited job server, so every
+# part passes -j to its own make.
+CI_JOBS ?= 6
+CI_LOGS := build/ci
+CI_FRONT_CHECKS := lock,design,bench,coverage,mutants
+CI_FRONT_TILE_CORES ?= 3
+CI_FRONT_TOP_CORES ?= 6
+CI_HIER_JOBS ?= 3
+CI_SCAN_JOBS ?= 2
+CI_PARTS := ci-front-tile ci-front-top ci-tile-place ci-tile-early ci-tile-route ci-tile-checks \
+  ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks ci-xcheck ci-scan ci-hier
 
-ci-front:
-	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+.PHONY: ci-checks $(CI_PARTS)
 
-ci-tile: tile-place tile-early tile-final tile-check tile-routed-check tile-regfile tile-equiv tile-abstract
+# Each part records its wall and processor seconds, whose ratio is the
+# number of cores it kept busy on average.
+# $(call ci_part,NAME,COMMAND)
+define ci_part
+@echo "ci: $(1) started at $$(date -u +%H:%M:%S), load $$(cut -d ' ' -f 1 /proc/loadavg)"
+@mkdir -p $(CI_LOGS); status=0; TIMEFORMAT='%R %U %S'; \
+{ time $(2) > $(CI_LOGS)/$(1).log 2>&1; } 2> $(CI_LOGS)/$(1).time || status=$$?; \
+read -r seconds user system < $(CI_LOGS)/$(1).time; \
+cpu=$$(awk "BEGIN { printf \"%.0f\", $$user + $$system }"); seconds=$${seconds%.*}; \
+if [ $$status -ne 0 ]; then \
+  echo "FAIL $$seconds $$cpu" > $(CI_LOGS)/$(1).status; \
+  echo "ci: $(1) FAILED after $$seconds s, last lines of $(CI_LOGS)/$(1).log:"; \
+  tail -40 $(CI_LOGS)/$(1).log | sed 's/^/$(1): /'; exit 1; \
+fi; \
+echo "pass $$seconds $$cpu" > $(CI_LOGS)/$(1).status; \
+echo "ci: $(1) passed in $$seconds s"
+endef
 
-ci-top: ci-tile top-place top-check top-early top-groute top-clock-check top-routed-check top-equiv
+# Only the top make keeps going past a failed part. Within a part the first
+# failure stops it, so that no stage goes on from an older database.
+# $(call ci_make,JOBS,GOALS)
+ci_make = $(MAKE) --no-print-directory --no-keep-going -j$(1) $(2)
 
-# Scan shift, four-state runs and the checks across the hierarchy
-ci-checks: ci-top scan-tile scan-top xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist hier-check
+# Run every part, then list each part's result and print its log
+ci: check-tools
+	@rm -rf $(CI_LOGS)
+	@echo "ci: $(CI_JOBS) parts at a time, load $$(cut -d ' ' -f 1 /proc/loadavg)"
+	@start=$$EPOCHREALTIME; status=0; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=line -j$(CI_JOBS) ci-front ci-tile ci-top ci-checks \
+	  || status=$$?; \
+	for part in $(CI_PARTS); do \
+	  [ -f $(CI_LOGS)/$$part.log ] && { echo "ci: log of $$part"; cat $(CI_LOGS)/$$part.log; }; \
+	done; \
+	echo "ci: part             result  seconds  cpu seconds  cores"; \
+	for part in $(CI_PARTS); do \
+	  if [ -f $(CI_LOGS)/$$part.status ]; then read -r result seconds cpu < $(CI_LOGS)/$$part.status; \
+	    cores=$$(awk "BEGIN { printf \"%.1f\", $$cpu / ($$seconds > 0 ? $$seconds : 1) }"); \
+	  else result="not run"; seconds=-; cpu=-; cores=-; fi; \
+	  printf 'ci: %-16s %-7s %7s %12s %6s\n' $$part "$$result" $$seconds $$cpu $$cores; \
+	done; \
+	printf 'ci: all parts %.0f s, load %s\n' "$$(awk "BEGIN { print $$EPOCHREALTIME - $$start }")" \
+	  "$$(cut -d ' ' -f 1-3 /proc/loadavg)"; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: done"
+
+# Front checks of both levels
+# Each run has a folder of its own, because a run empties its folder first.
+ci-front: ci-front-tile ci-front-top
+
+ci-front-tile:
+	$(call ci_part,$@,$(SIGNOFF) run signoff/rse_tile.toml -j $(CI_FRONT_TILE_CORES) --only $(CI_FRONT_CHECKS) \
+	  --out build/signoff/rse_tile.front)
+
+ci-front-top:
+	$(call ci_part,$@,$(SIGNOFF) run signoff/rse_top.toml -j $(CI_FRONT_TOP_CORES) --only $(CI_FRONT_CHECKS) \
+	  --out build/signoff/rse_top.front)
+
+# Pair tile
+ci-tile: ci-tile-place ci-tile-early ci-tile-route ci-tile-checks
+
+ci-tile-place:
+	$(call ci_part,$@,$(call ci_make,1,tile-place))
+
+ci-tile-early: ci-tile-place
+	$(call ci_part,$@,$(call ci_make,1,tile-early))
+
+ci-tile-route: ci-tile-place
+	$(call ci_part,$@,$(call ci_make,1,tile-final tile-abstract))
+
+ci-tile-checks: ci-tile-route
+	$(call ci_part,$@,$(call ci_make,1,tile-check tile-routed-check tile-regfile tile-equiv))
+
+# Top
+# The trial global route runs the layout flow in the top's work folder, so
+# it waits until the routed top is written.
+ci-top: ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks
+
+ci-top-place: ci-tile-route
+	$(call ci_part,$@,$(call ci_make,1,top-place top-check))
+
+ci-top-early: ci-top-place
+	$(call ci_part,$@,$(call ci_make,1,top-early))
+
+ci-top-route: ci-top-place
+	$(call ci_part,$@,$(call ci_make,1,top-final))
+
+ci-top-trial: ci-top-route
+	$(call ci_part,$@,$(call ci_make,1,top-groute))
+
+ci-top-checks: ci-top-route
+	$(call ci_part,$@,$(call ci_make,1,top-clock-check top-routed-check top-equiv))
+
+# Four-state runs, scan shift and the checks across the hierarchy
+# The runs on the routed netlists share the cell models, so they go in one
+# make that writes those once.
+ci-checks: ci-xcheck ci-scan ci-hier
+
+ci-xcheck:
+	$(call ci_part,$@,$(call ci_make,1,xcheck-tile xcheck-top))
+
+ci-scan: ci-tile-route ci-top-route
+	$(call ci_part,$@,$(call ci_make,$(CI_SCAN_JOBS),scan-tile scan-top xcheck-tile-netlist xcheck-top-netlist))
+
+ci-hier: ci-tile-route ci-top-route
+	$(call ci_part,$@,$(call ci_make,$(CI_HIER_JOBS),hier-check))
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order. Give
