@@ -13,6 +13,12 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 40 [get_clocks axi_clk]
 set_clock_uncertainty -hold 10 [get_clocks axi_clk]
 
+# Clock slew
+# The kit's limit on clock pins is 60 ps at the typical corner. It is held at
+# every corner on both trees, as in the tile, so that the trunks to the tiles
+# and SRAMs meet it at SS as well.
+set_max_transition 60 -clock_path [get_clocks {clk axi_clk}]
+
 # Scan held off
 # scan_en is low in functional mode, so the scan multiplexers pass functional
 # data and every clock gate follows its enable. Shift is timed in its own mode.

@@ -9,6 +9,12 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -setup 40 [get_clocks axi_clk]
 set_clock_uncertainty -hold 10 [get_clocks {clk axi_clk}]
 
+# Clock slew
+# The kit's limit on clock pins is 60 ps at the typical corner. It is held at
+# every corner on both trees, as in the tile, so that the trunks to the tiles
+# and SRAMs meet it at SS as well.
+set_max_transition 60 -clock_path [get_clocks {clk axi_clk}]
+
 # Scan shift
 # scan_en is high for the whole shift, so every flop takes its scan input and
 # every clock gate passes the clock.

@@ -45,6 +45,13 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    lines = []
+    failures = []
+
+    def say(text):
+        print(f"clock tree: {text}")
+        lines.append(text)
+
     # Read the limits and the measured pins
     limits = {}
     for entry in args.sdc:
@@ -53,21 +60,16 @@ def main():
     groups = read_pins(args.pins)
     corners = args.corners.split(",")
 
-    lines = []
-    failures = []
-
-    def say(text):
-        print(f"clock tree: {text}")
-        lines.append(text)
-
-    say(f"rule: at the {args.budget_corner} corner, in every mode, every register's insertion delay from the "
-        f"clk pin is at most {args.insertion_budget:g} ps and the spread between the earliest and the latest "
+    say(f"rule: at the {args.budget_corner} corner, in every mode, every register's insertion delay from its "
+        f"clock port is at most {args.insertion_budget:g} ps and the spread between the earliest and the latest "
         f"register at most {args.skew_budget:g} ps; at every corner and mode, no pin of the tree has a slew "
         f"over the SDC's clock-path max_transition")
     for mode, limit in limits.items():
         say(f"{mode}: clock-path max_transition " + (f"{limit:g} ps" if limit is not None else "not set"))
+        if limit is None:
+            failures.append(f"{mode}: the SDC sets no clock-path max_transition, so slew cannot be checked")
 
-    say(f"{'mode':6} {'corner':8} {'sinks':>6} {'buffers':>7} {'gates':>5} {'min':>7} {'mean':>7} {'max':>7} "
+    say(f"{'mode':6} {'corner':8} {'sinks':>6} {'macros':>6} {'buffers':>7} {'gates':>5} {'min':>7} {'mean':>7} {'max':>7} "
         f"{'skew':>6} {'slew':>6}  worst slew pin")
     for mode in limits:
         for corner in corners:
@@ -83,13 +85,14 @@ def main():
                 failures.append(f"{mode}/{corner}: {len(untimed)} register clock pins have no clock arrival, "
                                 f"such as {untimed[0]}")
             arrivals = [float(row["arrival_ps"]) for row in sinks if row["arrival_ps"] != "none"]
-            cells = {row["pin"].rsplit("/", 1)[0] for row in rows if row["kind"] in ("buffer", "gate")}
+            cells = {row["pin"].rsplit("/", 1)[0] for row in rows if row["kind"] in ("buffer", "gate", "mux")}
+            macros = {row["pin"] for row in rows if row["kind"] == "macro"}
             buffers = {row["pin"].rsplit("/", 1)[0] for row in rows if row["kind"] == "buffer"}
             gates = cells - buffers
             others = [row["pin"] for row in rows if row["kind"] == "other"]
             if others:
                 failures.append(f"{mode}/{corner}: {len(others)} clock pins on cells that are neither "
-                                f"buffers, gates nor registers, such as {others[0]}")
+                                f"buffers, gates, muxes, registers nor macros, such as {others[0]}")
             if not arrivals or not buffers:
                 failures.append(f"{mode}/{corner}: no built tree ({len(arrivals)} timed registers, "
                                 f"{len(buffers)} buffers)")
@@ -101,15 +104,19 @@ def main():
             # Slew at every pin of the tree
             worst = max(rows, key=lambda row: float(row["slew_ps"]))
             worst_slew = float(worst["slew_ps"])
-            say(f"{mode:6} {corner:8} {len(arrivals):6d} {len(buffers):7d} {len(gates):5d} {earliest:7.1f} "
+            say(f"{mode:6} {corner:8} {len(arrivals):6d} {len(macros):6d} {len(buffers):7d} {len(gates):5d} {earliest:7.1f} "
                 f"{statistics.fmean(arrivals):7.1f} {latest:7.1f} {skew:6.1f} {worst_slew:6.1f}  {worst['pin']}")
 
             limit = limits[mode]
             if limit is not None:
-                over = [row for row in rows if float(row["slew_ps"]) > limit]
+                over = sorted((row for row in rows if float(row["slew_ps"]) > limit),
+                              key=lambda row: -float(row["slew_ps"]))
                 if over:
                     failures.append(f"{mode}/{corner}: {len(over)} clock pins over the slew limit of {limit:g} ps, "
                                     f"worst {worst_slew:.1f} ps at {worst['pin']}")
+                    for row in over[:5]:
+                        say(f"  over in {mode}/{corner}: {float(row['slew_ps']):.1f} ps at {row['pin']} "
+                            f"({row['cell']} {row['direction']})")
             if corner == args.budget_corner:
                 if latest > args.insertion_budget:
                     failures.append(f"{mode}/{corner}: latest insertion {latest:.1f} ps, over "

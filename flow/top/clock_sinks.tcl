@@ -140,3 +140,115 @@ proc report_clock_sinks {step port_registers} {
   puts [format "%s: tile clock pins from %.1f to %.1f ps" $step \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# Pins of both trees whose slew is over a limit
+# The walk runs from the clock ports through buffers and gates, and ends at
+# the clock pins of registers, tiles and SRAMs.
+proc clock_tree_pins_over {limit} {
+  set over {}
+  set nets {}
+  foreach port {clk axi_clk} {
+    lappend nets [get_nets -of_objects [get_ports $port]]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend over $pin
+      }
+      set inst [get_property $pin instance]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]
+          || ![regexp {^(BUF|INV|ICG)} [get_property $inst ref_name]]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $over
+}
+
+# Sharpen the slow edges of both trees
+# A buffer that drives a pin over the aim is changed to the strongest clock
+# buffer. Where it is already that cell, the slow pin gets a buffer of its
+# own halfway along the wire, because the trunks' long M6 and M7 wires, not
+# their drivers, set those edges.
+proc sharpen_clock_edges {step aim strongest} {
+  set block [ord::get_db_block]
+  set resized 0
+  set split 0
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    set far_pins {}
+    foreach pin [clock_tree_pins_over $aim] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^BUF} [get_property $cell ref_name]]} {
+        continue
+      }
+      if {[get_property $cell ref_name] ne $strongest} {
+        dict set drivers [get_full_name $cell] 1
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend far_pins [list $pin $driver]
+      }
+    }
+    if {![dict size $drivers] && ![llength $far_pins]} {
+      break
+    }
+    foreach name [dict keys $drivers] {
+      replace_cell $name $strongest
+      incr resized
+    }
+    if {[dict size $drivers]} {
+      continue
+    }
+    foreach entry $far_pins {
+      lassign $entry pin driver
+      set load [$block findITerm [get_full_name $pin]]
+      set source [$block findITerm [get_full_name $driver]]
+      lassign [$load getAvgXY] found load_x load_y
+      lassign [$source getAvgXY] found source_x source_y
+      set middle [list [ord::dbu_to_microns [expr {($load_x + $source_x) / 2}]] \
+        [ord::dbu_to_microns [expr {($load_y + $source_y) / 2}]]]
+      insert_buffer -buffer_cell $strongest -load_pins [list $pin] -location $middle \
+        -buffer_name clock_repeater -net_name clock_repeater
+      incr split
+    }
+  }
+  estimate_parasitics -placement
+  set over {}
+  set worst 0.0
+  foreach pin [clock_tree_pins_over 0.0] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $aim} {
+      lappend over $pin
+    }
+  }
+  puts [format "%s: %d clock buffers resized, %d repeaters, %d pins left over %.0f ps (worst %.1f ps)" \
+    $step $resized $split [llength $over] $aim $worst]
+}
+
+# Latency of a tile's own tree from its view
+# The midpoint of the view's min and max clock tree paths at a sharp edge.
+proc tile_tree_latency {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock sinks: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}

@@ -260,3 +260,41 @@ $(TOP_BUILD)/rse_top_placed.png: $(TOP_RESULTS)/3_place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# Slew, insertion delay and skew of the top's clock trees
+# Every corner and mode is read in a session of its own, so that no case
+# analysis of one mode stays in force in the other. The walk ends at the
+# clock pins of the tiles and SRAMs, whose own trees are checked at the tile
+# and by the flat latency check.
+TOP_CLOCK_TREE ?= $(TOP_BUILD)/clock_tree
+TOP_CLOCK_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_SPEF ?= $(patsubst %.odb,%.spef,$(TOP_CLOCK_DB))
+TOP_CLOCK_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+TOP_CLOCK_SRAM_LIB = $(KIT_LIB_DIR)/fakeram_256x128.lib
+TOP_CLOCK_ENV = STAGE_LIBS_SLOW='$(KIT_SLOW_LIBS) $(TOP_TILE_VIEWS)/rse_tile_SS.lib $(TOP_CLOCK_SRAM_LIB)' \
+  STAGE_LIBS_TYPICAL='$(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rse_tile_TT.lib $(TOP_CLOCK_SRAM_LIB)' \
+  STAGE_LIBS_FAST='$(KIT_FAST_LIBS) $(TOP_TILE_VIEWS)/rse_tile_FF.lib $(TOP_CLOCK_SRAM_LIB)' \
+  CLOCK_PORTS='clk axi_clk' CLOCK_MACROS='rse_tile fakeram_256x128' \
+  CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_SPEF=$(TOP_CLOCK_SPEF)
+
+.PHONY: top-clock-tree
+top-clock-tree: $(TOP_CLOCK_TREE)/report.txt
+
+$(TOP_CLOCK_TREE)/pins_%.tsv: $(TOP_CLOCK_DB) flow/common/clock_tree_pins.tcl constraints/rse_top_func.sdc \
+  constraints/rse_top_shift.sdc
+	@echo "top: clock tree pins in $(word 1,$(subst _, ,$*)) mode at the $(word 2,$(subst _, ,$*)) corner"
+	@mkdir -p $(TOP_CLOCK_TREE)
+	@$(TOP_CLOCK_ENV) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLOCK_SDC=constraints/rse_top_$(word 1,$(subst _, ,$*)).sdc CLOCK_PINS_OUT=$@.part \
+	  $(call layout_session,flow/common/clock_tree_pins.tcl,$(TOP_CLOCK_TREE)/pins_$*.log)
+	@mv $@.part $@
+
+$(TOP_CLOCK_TREE)/report.txt: $(foreach case,$(TOP_CLOCK_CASES),$(TOP_CLOCK_TREE)/pins_$(case).tsv) \
+  scripts/check_clock_tree.py
+	$(PYTHON) scripts/check_clock_tree.py $(filter %.tsv,$^) \
+	  --sdc func=constraints/rse_top_func.sdc --sdc shift=constraints/rse_top_shift.sdc \
+	  --insertion-budget $(HIER_LATENCY_LIMIT) --skew-budget $(HIER_SKEW_LIMIT) --report $@.part
+	mv $@.part $@
+
+# Run the check with the whole sign-off
+signoff: top-clock-tree
