@@ -1432,7 +1432,9 @@ and the mutated tile side by side, with random legal records, random
 back-pressure and resets of 16 cycles or more, showed no output difference
 in 3.2 million cycles for each tile mutant, while a mutant that a test
 catches (an entry's fresh bit never cleared) differed within 300 cycles.
-No formal proof was run.
+Tile 93 is also proved equivalent for every legal run from reset, and tile
+30 is proved at its issue stage (see `Proofs of surviving mutants`_). Tile
+97 and top 25 have no proof and stay counted as surviving.
 
 .. list-table::
    :header-rows: 1
@@ -1444,15 +1446,18 @@ No formal proof was run.
      - ``pair_valid`` loses its reset
      - ``issue`` needs ``pairs_left``, which is reset, so ``pair_valid`` is
        0 from the third edge of any reset of two cycles or more. Resets
-       must last 16 cycles.
+       must last 16 cycles. Proved at the issue stage in 4 s, with the
+       cycle after the first reset edge argued and not proved.
    * - tile 93
      - ``nbr_return`` loads without ``update_valid``
-     - It matters only in the cycle after a last-pair update, and the
-       pipeline's last flag in that cycle is always 0.
+     - It matters only while a neighbor return waits behind a home return,
+       and the last flag at the update stage is then always 0. Proved on
+       the tile in 7 s.
    * - tile 97
      - the return FIFO's ``empty`` drops the count term
      - It differs only in the cycle after a push into an empty FIFO, when a
        valid entry, a pending return or a record already holds ``idle`` low.
+       Not proved.
    * - top 6
      - a walker's last-step compare loses bit 5
      - It differs only at 34 steps left. Segments hold at most 32, and the
@@ -1463,4 +1468,157 @@ No formal proof was run.
        stage of a read issued to that bank.
    * - top 25
      - tile 3's ``idle`` ignores ``update_busy``
-     - as tile 97
+     - as tile 97, and not proved for the same reason
+
+Proofs of surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You run the proofs with ``make test-tile-formal``. It also runs a failing
+control for each proof and exits non-zero unless every job ends as
+expected. A job that times out or ends undecided is a failure, and each job
+is stopped after 600 s. The jobs read a copy of the tile RTL without its own
+concurrent assertions, which the formal front end cannot read, and the
+bench's model of the clock gate cell. Clock gates are turned into clock
+enables. The mutants of tile 30 and tile 93 are applied to further copies as
+one-line changes.
+
+Every input that the table below does not name is free in every cycle,
+``force_ready`` included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Source
+   * - ``rst_n`` is low for at least 16 cycles at power-up and at every
+       later reset
+     - `Resets`_
+   * - no record has kind 3
+     - ``atom_kind`` in `Tile`_
+   * - a NEIGHBOR record has at most 16 pairs
+     - ``atom_pairs`` in `Tile`_
+   * - ``scan_en`` and ``scan_in`` are 0
+     - functional mode
+
+The results below are those of one run of ``make test-tile-formal``, which
+took 55 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Engine
+     - Expected
+     - Result
+     - Time
+   * - tile 30, resets of 16 cycles
+     - abc pdr
+     - proof
+     - proved
+     - 4 s
+   * - tile 30, resets of 2 cycles
+     - abc pdr
+     - proof
+     - proved
+     - 3 s
+   * - tile 30, resets of 1 cycle
+     - abc pdr
+     - counterexample
+     - outputs differ at step 2
+     - 2 s
+   * - two unmutated copies, resets of 1 cycle
+     - abc pdr
+     - proof
+     - proved
+     - 6 s
+   * - tile 30, a pair issued after the reset
+     - abc pdr
+     - reached
+     - step 19
+     - 1 s
+   * - tile 30, a mutant ``pair_valid`` in the cycle left out
+     - abc pdr
+     - reached
+     - step 19
+     - 1 s
+   * - tile 93
+     - smtbmc z3, induction depth 4
+     - proof
+     - proved
+     - 7 s
+   * - tile 93 without the reset at power-up
+     - smtbmc z3
+     - counterexample
+     - invariants fail at step 0
+     - 3 s
+   * - a neighbor return waits behind a home return
+     - abc bmc3
+     - reached
+     - step 73
+     - 5 s
+   * - a last flag reaches the update stage without a valid pair
+     - abc bmc3
+     - reached
+     - step 71
+     - 3 s
+   * - tile 93 with a copy that loads in every cycle
+     - abc bmc3
+     - counterexample
+     - copy differs at step 74
+     - 13 s
+   * - tile 93 on the mutated RTL
+     - smtbmc z3, induction depth 4
+     - proof
+     - proved
+     - 7 s
+
+For tile 30 the miter holds the issue stage (``rse_pair_issue``) and its
+mutated copy. Both start from one arbitrary power-up state and take the same
+inputs, and every output is compared in every cycle except the one after the
+first edge of each reset pulse. In that cycle the mutant's ``pair_valid``,
+``busy``, drain outputs and ``rec_pop`` can differ. They reach registers that
+the same reset clears at the next edge, the home return register of the
+update stage, which is loaded again whenever a home return becomes pending,
+and the pair FIFO's storage, which is written again before it is read. That
+last step is argued here and not proved. Note that the stage's reset is the
+tile's registered ``reset_n``. Two bounded runs show that pairs issue after the
+reset and that the mutant's ``pair_valid`` is high in the cycle left out.
+
+For tile 93 the proof runs on the whole tile. A copy of the neighbor return
+register loads on the last flag alone, as the mutant does, and must equal
+the real register in every cycle in which a neighbor return is pending.
+Because the return FIFO takes ``return_data`` only with a push, the tile's
+outputs are then the same with the mutant. The pair pipeline's force outputs
+are left free, so the proof covers every force value and the multipliers
+fall out of the model. The induction proves these invariants together with
+the property:
+
+* ``last`` and ``pairs_left`` follow ``nbr_index`` and ``nbr_pairs``.
+* The pair FIFO's count equals the number of valid pipeline stages.
+* No two adjacent stages hold valid pairs, and neither do ``pair_valid`` and
+  the first stage.
+* The stage behind a valid last pair holds a last flag of 0.
+* A last flag in a stage without a valid pair has a younger last pair behind
+  it, in the pipeline or at issue. Flags that entered before the reset are
+  left out by a count of the cycles since the reset.
+* A pending neighbor return comes at least 50 cycles after the reset, and one
+  that waits behind a home return follows a last update or a drain in the
+  cycle before.
+
+The bounded runs show that both cases in which the mutant's extra load could
+matter occur in legal runs, and that the comparison fails for a copy that
+loads in every cycle. The same job on the mutated RTL, with the copy loading
+as the real design does, is also proved.
+
+Tile 97 and top 25 each change only a tile's ``idle`` register, which feeds nothing
+else, so the proof needed is that the dropped term is never the only one
+that holds ``idle`` low. That rests on two facts about the whole tile. The
+valid entries form one run from the drain position, which the drain walks
+without a gap, and the credits count every return held or promised, so a
+drain that waits for a credit leaves returns in the FIFO. Each needs
+invariants over every pair in flight (the order of entries, the fresh flags
+and the owner compare behind each emitted force), which have not been
+written. ``make tile-formal-idle`` states both properties and runs their
+induction with the invariants of tile 93. Both end undecided at depth 8
+(36 s for tile 97 and 23 s for top 25), so that target fails and stays out of
+``make test-tile-formal``. Both mutants therefore stay surviving.
