@@ -58,7 +58,9 @@ export SCAN_TAIL = g_scan_chain[%d].scan_port_out_q*
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# At 0.55 the sequencer packed to 60% beside the bus region, and the tree's
+# hold buffers then filled it to 65%, where the route ran over after the tree.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl

@@ -24,31 +24,51 @@ foreach inst [$block getInsts] {
 # Raise the bank channels 27 um into the band
 set channel_top [expr {$sram_top + $halo + [ord::microns_to_dbu 27.0]}]
 
+# Unload along the band's lowest rows
+# The unload gathers 120 bits from each of the eight force banks. Held with
+# the buses over the gap, its inputs from the four banks of each half met at
+# the region's lower corners, where the trial route ran one track over on
+# the gcell column beside the corner whatever the region's size. In a strip
+# over the bank channels' mouths, its selection spreads toward each bank.
+set unload_top [expr {$channel_top + [ord::microns_to_dbu 20.0]}]
+set region [odb::dbRegion_create $block unload]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [[$block getCoreArea] xMin] $channel_top [[$block getCoreArea] xMax] $unload_top
+set group [odb::dbGroup_create $region unload]
+set count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_unload[./]} $name]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts "regions: $count cells of the unload along the band"
+
 # Bus logic in the band over the central gap
-# The two atom buses and the unload each gather 128 bits from all eight banks.
-# Placed freely they sink into the SRAM row, where only M5 to M7 run across
-# the SRAMs, so they are held in the band above the gap. Each return bus sends
-# its registered return to all eight bank queues, so its output registers and
+# The two atom buses each gather 128 bits from all eight banks. Placed freely
+# they sink into the SRAM row, where only M5 to M7 run across the SRAMs, so
+# they are held in the band above the gap. Each return bus sends its
+# registered return to all eight bank queues, so its output registers and
 # arbiter stand there too, in reach of the banks at both ends. The region
-# starts where the bank channels end and is no wider than the gap, because
-# over the middle slices it crowded their channel mouths.
+# starts above the unload's strip and is no wider than the gap, because over
+# the middle slices it crowded their channel mouths.
 set width [expr {$gap_east - $gap_west}]
-set bottom $channel_top
 set region [odb::dbRegion_create $block buses]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] \
-  [expr {$bottom + [ord::microns_to_dbu 54.0]}]
+odb::dbBox_create $region [expr {$middle - $width / 2}] $unload_top [expr {$middle + $width / 2}] \
+  [expr {$channel_top + [ord::microns_to_dbu 54.0]}]
 set group [odb::dbGroup_create $region buses]
 set count 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_interconnect\.u_atom_network\.g_bus\[\d+\]\.u_bus[./]|^u_unload[./]} $name]
+  if {[regexp {^u_interconnect\.u_atom_network\.g_bus\[\d+\]\.u_bus[./]} $name]
       || [regexp {^u_interconnect\.u_return_network\.g_bus\[\d+\]\.u_bus\.(bus_|full_seen|sent_before|u_arbiter)} $name]} {
     $group addInst $inst
     incr count
   }
 }
-puts "regions: $count cells of the buses and the unload over the central gap"
+puts "regions: $count cells of the buses over the central gap"
 
 # Register block in the central gap
 # The AXI pins enter the gap from the south. Placed freely, the register
