@@ -42,6 +42,7 @@ help:
 	@echo "  tile-final             final DEF, parasitics, GDS and routed timing"
 	@echo "  tile-check             floorplan, slack, SLVT share and router DRC against the pending list"
 	@echo "  tile-clock-check       insertion delay, skew and slew of the routed clock tree"
+	@echo "  top-clock-tree         slew of every clock-tree pin of the routed top in each mode and corner"
 	@echo "  tile-early             early sign-off on the placed DEF"
 	@echo "  tile-equiv             equivalence of the routed netlist with the RTL"
 	@echo "  tile-abstract          tile LEF, GDS and SS, FF and TT timing views for the top"
@@ -436,7 +437,7 @@ ci-top-trial: ci-top-route
 	$(call ci_part,$@,$(call ci_make,1,top-groute))
 
 ci-top-checks: ci-top-route
-	$(call ci_part,$@,$(call ci_make,1,top-clock-check top-routed-check top-equiv))
+	$(call ci_part,$@,$(call ci_make,1,top-clock-check top-clock-tree top-routed-check top-equiv))
 
 # Four-state runs, scan shift and the checks across the hierarchy
 # The runs on the routed netlists share the cell models, so they go in one
@@ -457,6 +458,13 @@ ci-hier: ci-tile-route ci-top-route
 # SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: ci-tile ci-top ci-checks tile-clock-check handoff
-	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# The levels and the project's checks are built as CI builds them, the
+# clock trees and hand-off views after them, and the two whole runs last,
+# one at a time.
+SIGNOFF_RUN_CORES ?= 10
+
+signoff: check-tools
+	$(MAKE) --no-print-directory --output-sync=line -j$(CI_JOBS) ci-tile ci-top ci-checks
+	$(MAKE) --no-print-directory tile-clock-check top-clock-tree handoff
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)

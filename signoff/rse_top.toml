@@ -10,10 +10,12 @@ related_clocks = [["clk", "axi_clk"]]
 tile_views = "build/tile/abstract"
 layout = "build/top/flow/results/asap7/rse_top/base"
 
+# The GDS is the hand-off copy, which holds each cell that the top shares
+# with the tile once, so that sign-off reads what is delivered.
 [files]
 synth = "build/top/synth/rse_top.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "build/top/handoff/rse_top.gds"
 
 [[mode]]
 name = "func"

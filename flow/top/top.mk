@@ -344,6 +344,3 @@ $(TOP_CLOCK_TREE)/report.txt: $(foreach case,$(TOP_CLOCK_CASES),$(TOP_CLOCK_TREE
 	  --sdc func=constraints/rse_top_func.sdc --sdc shift=constraints/rse_top_shift.sdc \
 	  --insertion-budget $(HIER_LATENCY_LIMIT) --skew-budget $(HIER_SKEW_LIMIT) --report $@.part
 	mv $@.part $@
-
-# Run the check with the whole sign-off
-signoff: top-clock-tree
