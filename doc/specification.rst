@@ -1386,8 +1386,8 @@ Routing and power
      - M5 straps across the SRAMs' M4 supply pins, mesh on M8 and M9
 
 The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
-bump sites of each rail no more than about 45 um apart, about 13 by 9 sites
-per rail over the outline (DR-14). Static IR drop is at most 2% per rail,
+bump sites of each rail 43.2 um apart, 18 by 12 sites per rail over the
+outline, with the two rails offset by half a step (DR-14). Static IR drop is at most 2% per rail,
 split as 0.5% inside a tile and 1.5% in the top, because the drops of the
 two levels add. Each SRAM is counted at 3 mW. LVT is the main threshold
 flavor, and SLVT stays under 32% of cells at each level.
