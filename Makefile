@@ -302,6 +302,15 @@ $(TOP_BUILD)/rse_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/top/picture.tcl
 	  PICTURE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/image.log 2>&1
 
+# Pictures of the run records
+# The layout pictures are scaled to 900 pixels wide with a palette of 256
+# colours, so that they stay small in the repository.
+.PHONY: pictures
+pictures: $(TOP_BUILD)/rse_top_routed.png $(TOP_BUILD)/rse_top_placed.png
+	for stage in routed placed; do \
+	  convert $(TOP_BUILD)/rse_top_$$stage.png -resize 900x -colors 256 PNG8:runs/top_$$stage.png; \
+	done
+
 # Routed connectivity of each level
 # Every signal net with two pins or more has wires, every supply pin is
 # joined, and every instance is placed inside the die.
@@ -343,7 +352,7 @@ CI_FRONT_TOP_CORES ?= 6
 CI_HIER_JOBS ?= 3
 CI_SCAN_JOBS ?= 2
 CI_PARTS := ci-front-tile ci-front-top ci-tile-place ci-tile-early ci-tile-route ci-tile-checks \
-  ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks ci-xcheck ci-scan ci-hier
+  ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks ci-xcheck ci-scan ci-hier ci-units
 
 .PHONY: ci-checks $(CI_PARTS)
 
@@ -442,7 +451,7 @@ ci-top-checks: ci-top-route
 # Four-state runs, scan shift and the checks across the hierarchy
 # The runs on the routed netlists share the cell models, so they go in one
 # make that writes those once.
-ci-checks: ci-xcheck ci-scan ci-hier
+ci-checks: ci-xcheck ci-scan ci-hier ci-units
 
 ci-xcheck:
 	$(call ci_part,$@,$(call ci_make,1,xcheck-tile xcheck-top))
@@ -452,6 +461,10 @@ ci-scan: ci-tile-route ci-top-route
 
 ci-hier: ci-tile-route ci-top-route
 	$(call ci_part,$@,$(call ci_make,$(CI_HIER_JOBS),hier-check))
+
+# Unit tests and the proofs of the tile's mutants
+ci-units:
+	$(call ci_part,$@,$(call ci_make,1,units))
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order. Give

@@ -23,6 +23,7 @@ test-pair-pipe: $(PAIR_PIPE_BUILD)/rse_pair_pipe_tb
 	$(PAIR_PIPE_BUILD)/rse_pair_pipe_tb +groups=$(PAIR_PIPE_CASES)/groups.hex +pairs=$(PAIR_PIPE_CASES)/pairs.hex
 
 $(PAIR_PIPE_BUILD)/rse_pair_pipe_tb: $(PAIR_PIPE_SOURCES)
+	mkdir -p $(PAIR_PIPE_BUILD)
 	$(SIM) --binary -j 4 --top-module rse_pair_pipe_tb --Mdir $(PAIR_PIPE_BUILD) -o rse_pair_pipe_tb $(PAIR_PIPE_SOURCES)
 
 # Regenerate the vectors from the model
