@@ -159,6 +159,16 @@ stage does not give the figure.
      - \-
      - 0
      - 13,095
+   * - `top-route-4 <top-route-4.rst>`_
+     - 68c4d62
+     - top
+     - routed, ECO, GDS, flow and flat checks
+     - +30.2
+     - 0
+     - +10.5
+     - 1 edge after the tree
+     - 0
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
