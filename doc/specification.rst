@@ -1422,17 +1422,66 @@ The sign-off command draws 30 mutants of each level's RTL and runs every
 bench against each. The engine bench compares every force record with the
 model bit for bit, and it also checks the exact CYCLES of each dedicated run
 against the frozen RTL, because the force sums do not depend on the order in
-which returns reach the banks. A change of arbitration shows only there. The
-tile's own bench holds the return path off until the return FIFO is full and
-then wants 34 returns within 64 cycles.
+which returns reach the banks. A change of arbitration shows only there. A
+pinned figure one cycle off fails its run. The tile's own bench holds the
+return path off until the return FIFO is full and then wants 34 returns
+within 64 cycles.
 
-Six mutants survive. None of them changes an output in a run that keeps to
-the interface description, for the reasons below. A comparison of the real
-and the mutated tile side by side, with random legal records, random
-back-pressure and resets of 16 cycles or more, showed no output difference
-in 3.2 million cycles for each tile mutant, while a mutant that a test
-catches (an entry's fresh bit never cleared) differed within 300 cycles.
-No formal proof was run.
+The engine bench drives every input on the falling ``clk`` edge and reads the
+outputs after a zero delay in the same time step, once every process that the
+edge woke has driven. The read is exact because each output of the top comes
+from its registers. A read later in the low phase gave the simulator a third
+time step in every cycle. Sign-off allows 40 s for the 11 runs together, and
+a time-out fails the release, so you should compare its figure
+(``rtl_simulation_s`` in the bench check's report) against that limit after
+any change to the bench. The figure moves with the load on the machine. The
+table gives the tile's and the top's bench checks, each run on the bench
+with its read a quarter of the low phase after the edge and then with the
+zero-delay read, back to back. The same change cuts the instructions of the
+``collisions`` and ``hotspot`` runs by about 17% (callgrind). No pinned CYCLES
+figure moved, and every run prints what it printed before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench check
+     - Load average
+     - Late read
+     - Zero-delay read
+   * - tile
+     - 2.4
+     - 23.3 s (so-tile-bench-before)
+     - 22.2 s (so-tile-bench-after)
+   * - top
+     - 3.2
+     - 25.3 s (so-top-bench-before)
+     - 20.1 s (so-top-bench-after)
+   * - tile
+     - 20 to 24
+     - 27.2 s (so-tile-bench-base2)
+     - 22.2 s (so-tile-bench-new2)
+   * - top
+     - 18 to 24
+     - 28.2 s (so-top-bench-base)
+     - 24.3 s (so-top-bench-new)
+
+Six mutants survive, three at each level. The tile's check catches 29 of its
+30 mutants, after it proved one drawn mutant equivalent and replaced it, and
+18 of the 20 in control logic (so-tile-mutants-after). The top's catches 27 of
+30 and all 20 in control logic (so-top-mutants-after). Both checks caught and
+missed the same mutants before the zero-delay read (so-tile-mutants-before,
+so-top-mutants). None of the six changes an output in a run that keeps to the
+interface description, for the reasons below. A comparison of the real and the
+mutated tile side by side, with random legal records, random back-pressure and
+resets of 16 cycles or more, showed no output difference in 3.2 million cycles
+for each tile mutant, while a mutant that a test catches (an entry's fresh bit
+never cleared) differed within 300 cycles. The proofs in ``formal/top`` (SBY
+with ``abc pdr``, target ``formal-top``) cover top 21 and part of top 6. Each
+starts from zeros and a reset. Each ends in a counterexample once its
+assumption is dropped, or once a change that a run can see replaces the one
+under proof (target ``formal-top-fails``). Sign-off still counts both mutants
+as survivors, because its own search for differences that no output uses does
+not finish on the top.
 
 .. list-table::
    :header-rows: 1
@@ -1455,12 +1504,22 @@ No formal proof was run.
        valid entry, a pending return or a record already holds ``idle`` low.
    * - top 6
      - a walker's last-step compare loses bit 5
-     - It differs only at 34 steps left. Segments hold at most 32, and the
-       core refuses a cell count above 32.
+     - It differs only at 34 steps left. ``walker_last_step`` proves the
+       walker and its mutant equal in every output when each segment
+       written outside reset holds 1 to 32 records. That bound is not
+       proved. It rests on the core's refusal of a cell above 32 and on the
+       cell scan, which gives only cells of 1 to 32 atoms and a second home
+       batch only above 16. A planner proof with modelled scan items
+       (``formal-top-planner``) still ends in an own-cell segment of home
+       size 0, which the planner writes with length 63.
    * - top 21
      - atom SRAM 5's chip enable stuck at 1
-     - It adds reads only. The atom bus takes a bank's word only in the
-       stage of a read issued to that bank.
+     - It adds reads and changes no write. ``atom_bus_bank`` proves that an
+       atom bus's outputs depend on bank 5's word only where the bank slice
+       registered it two edges after a read of bank 5 left that bus outside
+       reset. ``atom_network_read`` proves that each such read drives the
+       bank's read enable in the next cycle, so the SRAM reads that word
+       with and without the mutant.
    * - top 25
      - tile 3's ``idle`` ignores ``update_busy``
      - as tile 97

@@ -65,7 +65,6 @@ module rse_tb;
   real period_ns = 0.709;
   real high_ns;
   real low_ns;
-  real settle_ns;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
   longint core_edge = 0;
@@ -272,16 +271,19 @@ module rse_tb;
     endtask
 
     // Drive and sample points
-    // Inputs change just after the falling clk edge and outputs are read a
-    // quarter of the low phase later, so every read sees the values that the
-    // next rising edge will act on, in any simulator. The class uses them
-    // only to wait.
+    // Inputs change on the falling clk edge and are read back, with the
+    // outputs, after a zero delay in the same time step, once every process
+    // that the edge woke has driven. Every read then sees the values that the
+    // next rising edge will act on. This holds because each output of the
+    // design comes from its registers alone. A sample time later in the low
+    // phase would give the simulator a third time step in every cycle, which
+    // cost about a sixth of the run time. The class uses them only to wait.
     static task automatic core_drive();
       @(negedge clk);
     endtask
 
     static task automatic core_sample();
-      #(settle_ns);
+      #0;
     endtask
 
     static task automatic axi_drive();
@@ -891,7 +893,7 @@ module rse_tb;
   endtask
 
   task automatic core_sample();
-    #(settle_ns);
+    #0;
   endtask
 
   task automatic axi_drive();
@@ -916,7 +918,6 @@ module rse_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
-    settle_ns = low_ns / 4.0;
     forever begin
       #(low_ns);
       clk = 1'b1;
@@ -1051,7 +1052,7 @@ module rse_tb;
     end
   end
 
-  // Core port checks
+  // Core port checks and the rise of irq
   initial begin : core_checks
     forever begin
       core_drive();
@@ -1075,14 +1076,8 @@ module rse_tb;
       if (atom_in_ready === 1'b1 && core_edge >= load_watch_edge && load_ready_edge == NEVER) begin
         load_ready_edge = core_edge;
       end
-    end
-  end
 
-  // Note the rise of irq
-  initial begin : irq_watch
-    forever begin
-      core_drive();
-      core_sample();
+      // Note the rise of irq
       if (irq === 1'b1 && !irq_seen) begin
         irq_seen = 1'b1;
         irq_rise_edge = core_edge;
