@@ -24,6 +24,7 @@ UNIT_TESTS :=
 -include flow/top/top.mk
 -include flow/hier/hier.mk
 -include flow/handoff/handoff.mk
+-include $(wildcard formal/top/*.mk)
 UNIT_TESTS += $(foreach fragment,$(wildcard tb/unit/*.mk),test-$(subst _,-,$(basename $(notdir $(fragment)))))
 
 .PHONY: help units ci ci-front ci-tile ci-top signoff FORCE
@@ -464,7 +465,7 @@ ci-hier: ci-tile-route ci-top-route
 
 # Unit tests and the proofs of the tile's mutants
 ci-units:
-	$(call ci_part,$@,$(call ci_make,1,units))
+	$(call ci_part,$@,$(call ci_make,1,units formal-top formal-top-fails))
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order. Give
