@@ -92,3 +92,14 @@ cases-check:
 	  diff -r -q $$folder tests/cases/$$(basename $$folder) || exit 1; \
 	done
 	@echo "cases match the model"
+
+# Unit benches of the tile, the register block, the run control and the
+# force banks, each script with the simulator's compile-and-run command
+UNIT_BENCH_SIM = $(POPPY) sim --timescale 1ns/1ps
+UNIT_TESTS += test-unit-benches
+
+.PHONY: test-unit-benches
+test-unit-benches:
+	@for script in run_tile run_topa run_topb; do \
+	  UNIT_SIM='$(UNIT_BENCH_SIM)' UNIT_LOG_DIR=build/unit/$$script bash tb/unit/$$script.sh || exit 1; \
+	done
