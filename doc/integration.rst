@@ -9,9 +9,12 @@ to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
 These notes are written for you as the integrator, who works from the
-hand-off views alone. Figures marked handoff-1 come from ``make handoff`` on
-the routed top and tile whose checksums are listed in ``VIEWS.rst`` beside
-the views. Other figures name the run record under runs/ that made them.
+hand-off views alone. Release 1.0 is commit 4e0f44c, and release-1.0 is its
+release run, ``make signoff SIGNOFF_FLAGS=--record`` as the first command in
+a clean clone with an empty build folder, recorded under runs/. That run
+built both levels, wrote the views with ``make handoff``, ran the project's
+checks and ran the whole sign-off of each level. Figures marked release-1.0
+come from it. Other figures name the run record under runs/ that made them.
 
 Hand-off views
 --------------
@@ -74,14 +77,17 @@ the top's GDS and the tile's own GDS with KLayout and requires 12 tile and
 top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
 every standard cell and via that both levels use twice over, because the
 merge adds the tile's copy to the top's cell of the same name. The hand-off
-GDS replaces each doubled cell with the tile's copy. The check fails on the
-final GDS as the layout flow writes it, and passes on the hand-off GDS
-(handoff-1).
+GDS replaces each doubled cell with the tile's copy. The check passes on the
+hand-off GDS of release-1.0, with 20,755,923 shapes on 35 layers under the
+top's ``rse_tile`` cell and in the tile's GDS. It was seen to fail on the
+final GDS as the layout flow writes it on an earlier build, and that was not
+repeated in release-1.0.
 
 Pins
 ----
 
 Signal pins lie on three edges. The supply pins cover the whole outline.
+The positions are those of the abstract of release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +99,7 @@ Signal pins lie on three edges. The supply pins cover the whole outline.
    * - West
      - M4
      - ``atom_in_*`` and ``force_out_*``, 260 pins
-     - y = 86 to 139 um, beside the logic band
+     - y = 86 to 148 um, beside the logic band
    * - South
      - M5
      - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
@@ -126,7 +132,7 @@ of your clock source and the phase error between the pins together, so
 their sum must stay within 10 ps on hold and within the setup figure of the
 capturing clock.
 
-.. list-table:: Insertion delay from the clock pin, midway readings (handoff-1)
+.. list-table:: Insertion delay from the clock pin, midway readings (release-1.0)
    :header-rows: 1
 
    * - Clock
@@ -137,46 +143,71 @@ capturing clock.
      - Port registers
    * - ``clk``
      - SS
-     - 565.2 ps
-     - 635.2 ps
-     - 70.0 ps
-     - 605.7 to 626.8 ps
+     - 592.8 ps
+     - 642.8 ps
+     - 50.0 ps
+     - 605.0 to 627.1 ps
    * - ``clk``
      - TT
-     - 438.4 ps
-     - 497.2 ps
-     - 58.8 ps
-     - 468.0 to 485.6 ps
+     - 457.2 ps
+     - 497.3 ps
+     - 40.1 ps
+     - 468.3 to 489.4 ps
    * - ``clk``
      - FF
-     - 367.9 ps
-     - 421.9 ps
-     - 54.0 ps
-     - 386.8 to 409.5 ps
+     - 383.1 ps
+     - 420.7 ps
+     - 37.6 ps
+     - 391.7 to 415.4 ps
    * - ``axi_clk``
      - SS
-     - 601.3 ps
-     - 616.2 ps
-     - 14.9 ps
-     - 601.3 to 614.4 ps
+     - 618.1 ps
+     - 623.2 ps
+     - 5.1 ps
+     - 618.7 to 622.3 ps
    * - ``axi_clk``
      - TT
-     - 456.1 ps
-     - 471.0 ps
-     - 14.9 ps
-     - 456.1 to 469.1 ps
+     - 462.3 ps
+     - 466.2 ps
+     - 3.9 ps
+     - 462.7 to 465.6 ps
    * - ``axi_clk``
      - FF
-     - 372.7 ps
-     - 387.7 ps
-     - 15.0 ps
-     - 372.7 to 385.6 ps
+     - 372.4 ps
+     - 376.5 ps
+     - 4.1 ps
+     - 373.4 to 376.0 ps
 
 The readings lie midway between the early and the late arrival under the 5%
 OCV derates, from flat timing of the routed top with the routed tile in all
 twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
 each tile, port registers) with its minimum, mean and maximum, and the
-earliest early and latest late arrival.
+earliest early and latest late arrival. It also gives the largest skew over
+the 5,646 paths between ``clk`` and ``axi_clk``, which is 18.5 ps at SS,
+14.1 ps at TT and 33.4 ps at FF in release-1.0.
+
+The top's constraints hold every clock-path transition to 60 ps in both
+modes, as the tile's constraints do. The top's clock tree check reads every
+pin of the tree at each corner.
+
+.. list-table:: Worst clock-path transition in the top, both modes (release-1.0)
+   :header-rows: 1
+
+   * - Corner
+     - Worst transition
+     - Pin
+   * - SS
+     - 42.1 ps
+     - ``clkbuf_leaf_552_clk/A``
+   * - TT
+     - 37.6 ps
+     - ``clkbuf_leaf_11_u_core_ctrl__1063_/A``
+   * - FF
+     - 37.2 ps
+     - ``clkbuf_leaf_15_u_core_ctrl__1063_/A``
+
+The tile's own sign-off in release-1.0 reads 37.8 ps as the worst transition
+on the tile's clock pins at TT, against the same 60 ps.
 
 The registers on port paths are held between 600 and 650 ps at SS. That
 window assumes that the units beside the block, the network interface on the
@@ -202,7 +233,7 @@ because the arrival differs between corners. The budgets are 284 ps outside
 the block for the streams and the scan ports, 710 ps for AXI4-Lite and
 ``irq``, and 2.0 ns for every port in shift mode.
 
-.. list-table:: Clock arrival that the port delays assume (handoff-1)
+.. list-table:: Clock arrival that the port delays assume (release-1.0)
    :header-rows: 1
 
    * - Corner
@@ -212,51 +243,53 @@ the block for the streams and the scan ports, 710 ps for AXI4-Lite and
      - Late
    * - SS
      - ``clk``
-     - ``u_interconnect.u_return_network.g_bus[0].u_bus.held_force[2][27]$_DFFE_PP_``
-     - 563.4 ps
-     - 644.7 ps
+     - ``g_bank[3].u_force_bank.g_add[0].sum_low[6]$_DFFE_PP_``
+     - 566.3 ps
+     - 646.9 ps
    * - SS
      - ``axi_clk``
-     - ``u_axi_regs.count_word[9][7]$_SDFFE_PP0P_``
-     - 564.8 ps
-     - 648.4 ps
+     - ``u_axi_regs.count_word[8][24]$_SDFFE_PP0P_``
+     - 578.8 ps
+     - 661.6 ps
    * - TT
      - ``clk``
-     - ``g_bank[7].u_force_bank.g_add[2].sum_low[9]$_DFFE_PP_``
-     - 434.1 ps
-     - 495.5 ps
+     - ``u_interconnect.u_atom_network.g_half[0].g_column[0].record[80]$_DFF_P_``
+     - 441.9 ps
+     - 503.7 ps
    * - TT
      - ``axi_clk``
-     - ``u_axi_regs.aw_held$_SDFFE_PP0P_``
-     - 431.1 ps
-     - 493.2 ps
+     - ``u_axi_regs.cfg_cutoff_sq[27]$_SDFFE_PP0P_``
+     - 433.6 ps
+     - 494.3 ps
    * - FF
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_bank[5].atom_q[53]$_DFF_P_``
-     - 362.8 ps
-     - 413.5 ps
+     - ``g_bank[5].u_force_bank.g_add[0].sum_high[7]$_DFFE_PP_``
+     - 374.9 ps
+     - 426.0 ps
    * - FF
      - ``axi_clk``
-     - ``u_axi_regs.count_word[6][17]$_SDFFE_PP0P_``
-     - 355.0 ps
-     - 404.7 ps
+     - ``u_axi_regs.count_word[14][24]$_SDFFE_PP0P_``
+     - 350.8 ps
+     - 398.4 ps
 
 An input's setup delay is its budget plus the late arrival, and its hold
 delay the budget plus the early arrival. An output's setup delay is its
 budget less the early arrival, and its hold delay the budget less the late
 arrival. The project's timing also gives an output the common clock path
 that its launching register shares with the reference register, so each
-output number carries that credit of its worst path (up to 83.2 ps at SS,
-61.7 ps at TT and 49.5 ps at FF), and the header of each file states it.
+output number carries that credit of its worst path (up to 73.4 ps at SS,
+60.4 ps at TT and 41.4 ps at FF in release-1.0), and the header of each file
+states it.
 Both modes use the same arrivals.
 
 ``make handoff`` reads each hand-off file in a session that cannot reach the
 sign-off command's folder (an empty folder is mounted over it in a private
 mount namespace) and compares every port's worst setup and hold slack with
-the slack under the project's constraints, to 0.01 ps. In handoff-1 all 1,148
-timed port slacks of the 584 ports agree in both modes at SS, TT and FF, with
-a largest gap of 0.001 ps. The check fails when one number is wrong (a
-setup delay of ``force_out_data[5]`` moved by 2 ps gave a gap of 2.0 ps).
+the slack under the project's constraints, to 0.01 ps. In release-1.0 all
+1,148 timed port slacks of the 584 ports agree in both modes at SS, TT and
+FF, with a largest gap of 0.001 ps. The check was seen to fail on an earlier
+build when one number was wrong (a setup delay of ``force_out_data[5]`` moved
+by 2 ps gave a gap of 2.0 ps). That test was not repeated in release-1.0.
 Regenerate the files whenever the layout changes, because the arrivals come
 from it.
 
@@ -347,19 +380,19 @@ from the floorplan).
      - Value
      - Run
    * - Workload power at TT
-     - 644.8 mW for the block, with each SRAM counted at 3 mW, and 40.5 mW
-       in the tile's own run
-     - top-signoff-2, tile-signoff-3
+     - 647.4 mW for the block, with each SRAM counted at 3 mW, and
+       40.5 mW in the tile's own run
+     - release-1.0
    * - Current per rail at TT, 0.70 V
      - about 0.92 A, the workload power over the supply
-     - from top-signoff-2
+     - release-1.0
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
    * - Static drop in the block
-     - VDD 1.24% and VSS 1.40% in the top, VDD 0.26% and VSS 0.21% in a
-       tile
-     - top-signoff-2, tile-signoff-3
+     - VDD 1.24% and VSS 1.40% in the top, VDD 0.26%
+       and VSS 0.21% in a tile
+     - release-1.0
 
 The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
@@ -374,14 +407,14 @@ count from the clock edge at the block's pin. Their paths into and out of
 the SRAMs rest on the memory's typical view, which every corner uses with a
 derate of 0.90 and 1.10 in place of 0.95 and 1.05, and are estimates.
 
-The table compares the models with the timed layout of the same ports
-(handoff-1). The models are read at 10 ps clock and data transition and at
-5 fF. The top columns time the routed top with the tile's Liberty view, as
-sign-off does, and the flat columns time the routed tile linked flat under
-the top. Both come from each port's worst slack under the hand-off
-constraints, with the clock uncertainty taken out. Setup and hold are the
-worst over the ports of an interface, with negative setup meaning that data
-may arrive after the clock edge at the pin.
+The table compares the models with the timed layout of the same ports, as
+``port_timing.rst`` gives them (release-1.0). The models are read at 10 ps
+clock and data transition and at 5 fF. The top columns time the routed top
+with the tile's Liberty view, as sign-off does, and the flat columns time the
+routed tile linked flat under the top. Both come from each port's worst
+slack under the hand-off constraints, with the clock uncertainty taken out.
+Setup and hold are the worst over the ports of an interface, with negative
+setup meaning that data may arrive after the clock edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -396,101 +429,150 @@ may arrive after the clock edge at the pin.
      - Flat FF
    * - Stream inputs (130 pins)
      - setup
-     - -331.2 ps
-     - -315.7 ps
-     - -315.7 ps
-     - -217.8 ps
-     - -217.1 ps
-     - -217.1 ps
+     - -325.6 ps
+     - -318.4 ps
+     - -318.4 ps
+     - -227.9 ps
+     - -224.1 ps
+     - -224.1 ps
    * - Stream inputs
      - hold
-     - 547.1 ps
-     - 532.4 ps
-     - 532.4 ps
-     - 349.7 ps
-     - 343.0 ps
-     - 343.0 ps
+     - 543.8 ps
+     - 525.7 ps
+     - 525.7 ps
+     - 361.2 ps
+     - 353.6 ps
+     - 353.6 ps
    * - Stream outputs (130 pins)
      - clock to output, latest
-     - 880.1 ps
-     - 934.6 ps
-     - 934.6 ps
-     - 558.9 ps
-     - 591.6 ps
-     - 591.6 ps
+     - 901.9 ps
+     - 951.3 ps
+     - 951.3 ps
+     - 563.5 ps
+     - 593.4 ps
+     - 593.4 ps
    * - Stream outputs
      - clock to output, earliest
-     - 774.7 ps
-     - 758.0 ps
-     - 758.0 ps
-     - 481.5 ps
-     - 471.9 ps
-     - 471.9 ps
+     - 740.7 ps
+     - 705.9 ps
+     - 705.9 ps
+     - 468.7 ps
+     - 445.8 ps
+     - 445.8 ps
    * - AXI inputs (61 pins)
      - setup
-     - -179.1 ps
-     - -172.7 ps
-     - -172.7 ps
-     - -139.5 ps
-     - -136.8 ps
-     - -136.8 ps
+     - -201.2 ps
+     - -193.2 ps
+     - -193.2 ps
+     - -134.2 ps
+     - -130.8 ps
+     - -130.8 ps
    * - AXI inputs
      - hold
-     - 553.2 ps
-     - 535.3 ps
-     - 535.3 ps
-     - 342.6 ps
-     - 334.4 ps
-     - 334.4 ps
+     - 551.0 ps
+     - 531.9 ps
+     - 531.9 ps
+     - 334.8 ps
+     - 328.4 ps
+     - 328.4 ps
    * - AXI outputs (40 pins)
      - clock to output, latest
-     - 777.1 ps
-     - 845.4 ps
-     - 845.4 ps
-     - 475.1 ps
-     - 521.1 ps
-     - 521.1 ps
+     - 875.5 ps
+     - 956.9 ps
+     - 956.9 ps
+     - 504.2 ps
+     - 548.6 ps
+     - 548.6 ps
    * - AXI outputs
      - clock to output, earliest
-     - 686.0 ps
-     - 673.8 ps
-     - 673.8 ps
-     - 418.4 ps
-     - 416.8 ps
-     - 416.8 ps
+     - 718.8 ps
+     - 724.0 ps
+     - 724.0 ps
+     - 423.2 ps
+     - 430.0 ps
+     - 430.0 ps
 
-The top and flat columns agree to 0.1 ps, because every port path lies in
-the top. The models differ from the timed layout in two ways.
+The top and flat columns are equal to the 0.1 ps shown, because every port
+path lies in the top. The worst port of a model is not always the worst port
+of the layout, so the table above understates the error at single ports. The
+next table compares each port's arc in the model with the same port in the
+top columns, from the same models and slack tables (release-1.0). It gives
+how far the model is optimistic for you, and a negative figure means that
+the model is pessimistic.
 
-* The clock-to-output arcs carry no OCV derate. A model written with the
-  derates set to 1.0 has the same output arcs, while its setup and hold
-  arcs move by about 40 ps. The timed arrivals take the late derate on the
-  launch clock and the data path for the latest output and the early derate
-  for the earliest, so the models give the latest output 54 to 68 ps early
-  at SS and 33 to 46 ps early at FF, and the earliest output 12 to 17 ps
-  late at SS and 2 to 10 ps late at FF. Both errors are optimistic for your
-  receiving registers. Add these margins to the output arcs, or time the
-  outputs with the netlist and SPEF.
-* The setup and hold arcs, which do carry the derates, lie within 18 ps of
-  the timed figures at SS and 9 ps at FF, with the models on the
-  pessimistic side for hold and on the optimistic side for setup. Part of
-  that comes from reading the tables at one transition. The rest was not
-  traced.
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - SS
+     - FF
+   * - Stream inputs
+     - setup
+     - 0.8 to 36.8 ps
+     - -0.2 to 14.1 ps
+   * - Stream inputs
+     - hold
+     - -29.4 to 0.1 ps
+     - -12.6 to 0.4 ps
+   * - Stream outputs
+     - clock to output, latest
+     - 41.0 to 61.6 ps
+     - 24.3 to 34.3 ps
+   * - Stream outputs
+     - clock to output, earliest
+     - 24.5 to 39.5 ps
+     - 16.4 to 25.6 ps
+   * - AXI inputs
+     - setup
+     - 4.6 to 31.0 ps
+     - 1.9 to 12.4 ps
+   * - AXI inputs
+     - hold
+     - -26.5 to -3.5 ps
+     - -11.1 to -1.5 ps
+   * - AXI outputs
+     - clock to output, latest
+     - 59.2 to 111.8 ps
+     - 31.5 to 67.5 ps
+   * - AXI outputs
+     - clock to output, earliest
+     - -14.9 to 24.4 ps
+     - -18.3 to 15.2 ps
+
+The models differ from the timed layout in two ways.
+
+* The clock-to-output arcs carry no OCV derate. The timed arrivals take the
+  late derate on the launch clock and the data path for the latest output,
+  and the early derate for the earliest. On the stream outputs the gaps have
+  the sign that the missing derate gives, and at SS they are 24.5 to 61.6
+  ps against the 35 to 48 ps that 5% of paths of 700 to 950 ps makes. On the
+  AXI outputs the latest output is 59 to 112 ps early at SS, more than the
+  derate accounts for, and the earliest output lies between 15 ps early and
+  24 ps late. The rest of the AXI gap was not traced. On an earlier layout a
+  model written with the derates set to 1.0 had the same output arcs, while
+  its setup and hold arcs moved by about 40 ps. That comparison was not
+  repeated in release-1.0.
+* The setup and hold arcs do carry the derates. Port by port they are
+  optimistic for setup by up to 37 ps at SS and 14 ps at FF, and pessimistic
+  for hold apart from 0.4 ps or less at some stream inputs. Between the worst
+  ports the setup gap is only 8 ps at SS and 4 ps at FF. Part of this comes
+  from reading the tables at one transition. The rest was not traced.
 
 For sign-off of your ports, use the netlist and SPEF with the hand-off
-constraints, or the models with the margins above.
+constraints. If you use the models, widen each arc by the largest optimistic
+figure of its interface and corner in the second table.
 
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 39 of the tile's 192 (tile-signoff-3) and 812
-  of the top's 4,056 (top-signoff-2).
+* DRC runs on sampled windows, 39 of the tile's 192 and 812
+  of the top's 4,056 (release-1.0).
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
   the tile's own run.
-* The drop analysis feeds each tile's current in at the middle of its pins,
-  and the VSS figure lies 0.1 points under the top's 1.5%.
+* The drop analysis feeds each tile's current in at the middle of its pins.
 * The hand-off GDS differs from the final GDS that sign-off reads by the
   doubled standard cells and vias only, which it holds once. Sign-off did
   not read the hand-off GDS.
@@ -501,8 +583,15 @@ What sign-off did not check
 Sign-off state
 --------------
 
-Both levels give SIGNOFF PASS in their whole runs, from ``make signoff`` at
-commit 8b1625b. The release notes give their figures. Compare the checksum
-of the top's routed DEF in ``VIEWS.rst`` with the inputs of the sign-off run
-before you take the views, because the views are only as signed off as the
+In release-1.0 the tile's whole sign-off gives SIGNOFF PASS, with 26 checks
+passed and the other 8 not applicable, and the top's gives SIGNOFF PASS,
+with 29 checks passed. Each run covers both modes. The
+release notes give their figures.
+
+The views of the release were written in the same run, from the routed
+layouts that sign-off read. The tile's sign-off report lists the routed DEF
+whose checksum ``VIEWS.rst`` gives (bb0379019572a532), and the top's report
+lists the same checksum as ``VIEWS.rst`` for the top's routed DEF
+(c29e31eeb6ab160a). If you rebuild the views, compare these checksums again
+before you take them, because the views are only as signed off as the
 layout that they were written from.

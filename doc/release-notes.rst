@@ -1,15 +1,19 @@
-Solvang-RSE release notes (draft)
-=================================
+Solvang-RSE release notes
+=========================
 
-This release delivers Solvang-RSE as one ASAP7 hard macro, ``rse_top``, for
-709 ps (1.41 GHz) at SS, 0.63 V, 100 C. It holds twelve pair tiles, a logic
-band and sixteen 256 x 128 SRAMs in 771.12 by 514.08 um. The integration
-notes describe how you place, clock, reset, test and power it, and the
-interface description gives its ports and registers.
+Release 1.0, at commit 4e0f44c, delivers Solvang-RSE as one ASAP7 hard
+macro, ``rse_top``, for 709 ps (1.41 GHz) at SS, 0.63 V, 100 C. It holds
+twelve pair tiles, a logic band and sixteen 256 x 128 SRAMs in 771.12 by
+514.08 um. The integration notes describe how you place, clock, reset, test
+and power the block, and the interface description gives its ports and
+registers.
 
-The figures below are those of the sign-off runs named in each row. They
-will be replaced by the figures of the final sign-off run, row by row, and
-the views must then be rebuilt from the layout of that run.
+Every figure below comes from release-1.0, the release run of this commit,
+unless its text names another source. That run was ``make signoff
+SIGNOFF_FLAGS=--record`` as the first command in a clean clone with an empty
+build folder, and it is recorded under runs/. It built both levels, wrote
+the views, ran the project's checks and ran the whole sign-off of the tile
+and then the top.
 
 Views
 -----
@@ -39,125 +43,157 @@ checksum, and the checksums of the routed layouts that it came from.
    * - Reports
      - ``clock_latency.txt``, ``port_timing.rst``
 
+The views of this release were written from these routed layouts.
+
+.. list-table:: Routed layouts of the release (release-1.0)
+   :header-rows: 1
+
+   * - Layout
+     - SHA-256, first 16 digits
+   * - Top, routed DEF
+     - c29e31eeb6ab160a
+   * - Top, routed GDS
+     - 707b0eec916edb8b
+   * - Tile, routed DEF
+     - bb0379019572a532
+
+Build time
+----------
+
+The CI run took 13 min 31 s in a clean clone at commit a506d1f, two commits
+before the release. The two later commits add the unit benches to ``make
+units`` and list commands in the README, and the CI time was not measured
+again at 4e0f44c.
+
 Sign-off figures
 ----------------
 
-.. list-table::
+Each level's whole sign-off covers both modes.
+
+.. list-table:: Whole sign-off of each level (release-1.0)
    :header-rows: 1
 
    * - Figure
      - Specification's limit
      - Tile
      - Top
-     - Run
    * - Verdict
      - SIGNOFF PASS
      - PASS, 26 checks
-     - PASS, 29 checks
-     - tile-signoff-3, top-signoff-2
+     - SIGNOFF PASS, 29 checks
    * - Setup slack at SS
      - at least 0
      - +23.7 ps
-     - +45.8 ps
-     - tile-signoff-3, top-signoff-2
+     - +44.7 ps
    * - Hold slack at FF
      - at least 0
      - +5.7 ps
-     - +5.4 ps
-     - tile-signoff-3, top-signoff-2
+     - +7.7 ps
    * - Static drop, VDD / VSS
      - 0.5% in the tile, 1.5% in the top
      - 0.26% / 0.21%
      - 1.24% / 1.40%
-     - tile-signoff-3, top-signoff-2
    * - Port skew of ``clk`` at SS
      - at most 35.45 ps
-     - \-
-     - 28.2 ps
-     - top-signoff-2
+     - 23.0 ps
+     - 19.3 ps
+   * - Worst clock-path transition
+     - 60 ps, set in the constraints
+     - 37.8 ps at TT
+     - 28.1 ps
    * - Workload power at TT
      - \-
      - 40.5 mW
-     - 644.8 mW
-     - tile-signoff-3, top-signoff-2
+     - 647.4 mW
    * - Die area
      - at most 396,500 um2 for the top
      - 17,791.9 um2
      - 396,417 um2
-     - tile-signoff-3, top-signoff-2
    * - Standard-cell area
      - \-
      - 12,204.9 um2
-     - 13,094.8 um2
-     - tile-signoff-3, top-signoff-2
+     - 13,147.0 um2
    * - Timed endpoints
      - \-
      - 65,574
      - 76,894
-     - tile-signoff-3, top-signoff-2
    * - Throughput of the workload
      - at least 5.4 pairs per cycle
      - 5.762
      - 5.762
-     - tile-signoff-3, top-signoff-2
+   * - RTL simulation of the bench
+     - at most 40 s
+     - 22.3 s
+     - 20.0 s
    * - Mutants caught, all / control
      - 85% / 70%
      - 29 of 30 / 18 of 20
      - 27 of 30 / 20 of 20
-     - tile-signoff-3, top-signoff-2
 
 Figures of the whole block come from the project's own checks across the
-hierarchy on the routed top of top-route-3, and are not part of sign-off.
+hierarchy and on the top's clock tree, which are not part of sign-off.
 
-.. list-table::
+.. list-table:: The project's checks of the whole block (release-1.0)
    :header-rows: 1
 
    * - Figure
      - Specification's limit
      - Measured
-     - Run
    * - Flat timing, setup at SS / hold at FF
      - at least 0 in both modes
-     - +19.5 ps / +5.7 ps
-     - top-route-3
+     - +19.5 ps / +5.7 ps in functional mode, +7,491.6 ps / +5.7 ps in
+       shift mode
    * - Clock insertion delay at SS
      - at most 650 ps to every flop and SRAM
-     - 565.2 to 635.2 ps
-     - top-route-3
+     - 592.8 to 642.8 ps
    * - Port registers at SS
      - 600 to 650 ps
-     - 601.3 to 626.8 ps
-     - top-route-3
+     - 605.0 to 627.1 ps
    * - Clock skew at SS, block / crossings
      - at most 120 ps
-     - 70.0 ps / 19.2 ps
-     - top-route-3
+     - 50.0 ps / 18.5 ps
+   * - Clock-path transition in the top, SS / TT / FF
+     - 60 ps, set in the constraints
+     - 42.1 ps / 37.6 ps / 37.2 ps in both modes
+   * - SLVT share of cells, tile / top / all
+     - at most 32%
+     - 30.0% / 9.0% / 28.0%
    * - Hand-off constraints against the project's, port slacks
      - equal to 0.01 ps
-     - 1,148 of 1,148 agree in both modes at SS, TT and FF
-     - handoff-1
-
-handoff-1 is ``make handoff`` on the routed top and tile whose checksums
-``VIEWS.rst`` lists.
+     - 1,148 of 1,148 agree in both modes at SS, TT and FF, largest gap
+       0.001 ps
+   * - Tile layout in the hand-off GDS
+     - under every ``rse_tile`` placement
+     - 12 placements, 20,755,923 shapes on 35 layers as in the tile's GDS
 
 Known limits
 ------------
 
-* Sign-off samples DRC windows, 39 of 192 in the tile and 812 of 4,056 in
-  the top.
-* The SRAMs have no layout. They enter DRC and LVS as their LEF pins, their
-  timing and power rest on a typical view, and the hand-off GDS holds them
-  as empty cells.
+* Sign-off samples DRC windows, 39 of 192 in the tile and
+  812 of 4,056 in the top.
+* The SRAMs have no layout and a typical timing view only. They enter DRC
+  and LVS as their LEF pins, every corner uses their typical view for timing
+  and power, and the hand-off GDS holds them as empty cells.
 * The top's drop analysis feeds each tile's current in at the middle of its
-  pins. The VSS drop lies 0.1 points under the top's 1.5%.
-* The trial global route of the placed top has 3 gcell edges one track
-  over, and 10 after the clock tree. The detailed router ends clean.
+  pins.
+* The trial global route of the placed top has 2 gcell edges one track over
+  the router's planning capacity, and 1 after the clock tree. None is short
+  of tracks, and the detailed router ends with no violation. The row
+  ``top_groute_overflow`` in signoff/pending holds these figures.
 * Start-up and the final flush take about 1.7% of the workload run against
   a budget of 1%. The throughput target is met.
-* Six mutants survive the benches, each with a reason in the
-  specification's verification section. No formal proof backs them.
-* The bench's RTL simulation took 37.6 s in the tile's whole run, against
-  the 40 s allowed.
-* The clock-to-output arcs of the top's timing models carry no OCV derate
-  and read optimistic by up to 68 ps at SS. The integration notes, section
-  Timing model limits, give the margins.
+* Six mutants survive the benches, three at each level. Tile 93 is proved
+  equivalent for every legal run from reset. Tile 30 and top 21 are proved
+  with one step argued and not proved. Top 6 is proved under a bound on the
+  segment length that is itself not proved. Tile 97 and top 25 have no
+  proof. The specification's verification section gives the reason for
+  each.
+* The bench's RTL simulation took 22.3 s in the tile's sign-off, against the
+  40 s allowed. The time rises with the load on the machine.
+* The clock-to-output arcs of the top's timing models carry no OCV derate.
+  At SS they give the latest output early by up to 81 ps between the worst
+  ports of ``port_timing.rst``, and by up to 112 ps port by port, on the AXI
+  outputs. The integration notes, section Timing model limits, give the
+  margin for each interface and corner.
+* The check of the hand-off constraints hides the sign-off command's folder
+  in a private mount namespace, so ``make handoff`` must run as root.

@@ -169,6 +169,26 @@ stage does not give the figure.
      - 1 edge after the tree
      - 0
      - \-
+   * - `release-1.0 <release-1.0.rst>`_
+     - 4e0f44c
+     - tile
+     - release run of make signoff, SIGNOFF PASS
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,205
+   * - `release-1.0 <release-1.0.rst>`_
+     - 4e0f44c
+     - top
+     - release run of make signoff, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.7
+     - 2 edges at the trial route
+     - 0
+     - 13,147
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top

@@ -15,16 +15,16 @@ rse_tile,timed_endpoints,65574
 rse_tile,wire_length_um,312956
 rse_top,bench_cycles,57663
 rse_top,bench_pairs_per_cycle,5.762
-rse_top,cell_area_um2,13094.8
+rse_top,cell_area_um2,13147
 rse_top,core_area_um2,393646
 rse_top,die_area_um2,396417
 rse_top,excepted_endpoints,8
 rse_top,exceptions,10
-rse_top,hold_slack_ns,0.005416
+rse_top,hold_slack_ns,0.007701
 rse_top,max_delays_ns,12.127
 rse_top,period_ns,0.709
-rse_top,power_mw,644.819
-rse_top,setup_slack_ns,0.045766
+rse_top,power_mw,647.393
+rse_top,setup_slack_ns,0.044701
 rse_top,synth_cells,61704
 rse_top,timed_endpoints,76894
-rse_top,wire_length_um,2.16329e+06
+rse_top,wire_length_um,2.18981e+06

@@ -1,5 +1,5 @@
 top-route-4: unload strip, placement density and clock slew at the top
-=====================================================================
+======================================================================
 
 The top was rebuilt from synthesis to the routed ECO database with the
 layout scripts and constraints of commit 68c4d62, at eight threads, and read by
