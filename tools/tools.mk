@@ -33,6 +33,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the layout tool: $(call layout_session,SCRIPT,LOG)
 layout_session = $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# The same session as a condition, for checks that must see it fail
+layout_session_status = $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+
 # Equivalence of a layout's netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Outputs that
