@@ -24,6 +24,7 @@ UNIT_TESTS :=
 -include flow/top/top.mk
 -include flow/hier/hier.mk
 -include flow/handoff/handoff.mk
+-include flow/handoff/models.mk
 -include $(wildcard formal/top/*.mk)
 UNIT_TESTS += $(foreach fragment,$(wildcard tb/unit/*.mk),test-$(subst _,-,$(basename $(notdir $(fragment)))))
 
@@ -411,7 +412,7 @@ ci-front-tile:
 	  --out build/signoff/rse_tile.front)
 
 ci-front-top:
-	$(call ci_part,$@,$(SIGNOFF) run signoff/rse_top.toml -j $(CI_FRONT_TOP_CORES) --only $(CI_FRONT_CHECKS) \
+	$(call ci_part,$@,$(SIGNOFF) run signoff/rse_top.toml -j $(CI_FRONT_TOP_CORES) -D tile_models=$(TILE_VIEWS) --only $(CI_FRONT_CHECKS) \
 	  --out build/signoff/rse_top.front)
 
 # Pair tile

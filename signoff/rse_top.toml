@@ -8,6 +8,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 tile_views = "build/tile/abstract"
+tile_models = "build/models"
 layout = "build/top/flow/results/asap7/rse_top/base"
 
 # The GDS is the hand-off copy, which holds each cell that the top shares
@@ -26,11 +27,14 @@ name = "shift"
 sdc = ["constraints/rse_top_shift.sdc"]
 
 # The pair tile, hardened at its own level
+# Its timing models are the hand-off ones, with every pin arc set from the
+# tile timed flat in this layout. Runs before routing take the extracted
+# models (-D tile_models=build/tile/abstract).
 [[macro]]
 name = "rse_tile"
 lef = "$tile_views/rse_tile.lef"
 gds = "$tile_views/rse_tile.gds"
-lib = { slow = "$tile_views/rse_tile_SS.lib", typical = "$tile_views/rse_tile_TT.lib", fast = "$tile_views/rse_tile_FF.lib" }
+lib = { slow = "$tile_models/rse_tile_SS.lib", typical = "$tile_models/rse_tile_TT.lib", fast = "$tile_models/rse_tile_FF.lib" }
 
 # The kit's SRAM, with the project's own simulation model
 [[macro]]

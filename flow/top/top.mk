@@ -289,7 +289,7 @@ $(TOP_REPORTS)/trial_route.txt: $(TOP_RESULTS)/3_place.def flow/top/trial_route.
 # Early sign-off on the placed design
 top-early: $(TOP_RESULTS)/3_place.def
 	@echo "top: early sign-off"
-	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) --early $(TOP_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) -D tile_models=$(TILE_VIEWS) --early $(TOP_RESULTS)/3_place.def
 
 # Floorplan targets of the placed design
 top-check: $(TOP_RESULTS)/3_place.def

@@ -44,9 +44,9 @@ def main():
         ("rse_top.v", "routed netlist of the top, tiles and SRAMs as instances", "top-final", "6_final.v", "-"),
         ("rse_top.spef", "parasitics of the routed top", "top-final (extraction)", "6_final.spef", "-"),
         ("rse_top.lef", "abstract of the top", "top-abstract (views at SS)", "6_final.odb", "-"),
-        ("rse_top_SS.lib", "timing model of the top", "top-abstract (views at SS)", "6_final.odb, 6_final.spef", "SS, 0.63 V, 100 C"),
-        ("rse_top_TT.lib", "timing model of the top", "top-abstract (views at TT)", "6_final.odb, 6_final.spef", "TT"),
-        ("rse_top_FF.lib", "timing model of the top", "top-abstract (views at FF)", "6_final.odb, 6_final.spef", "FF"),
+        ("rse_top_SS.lib", "timing model of the top, port arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "top-abstract's model at SS, flat timing of both layouts", "SS, 0.63 V, 100 C"),
+        ("rse_top_TT.lib", "timing model of the top, port arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "top-abstract's model at TT, flat timing of both layouts", "TT"),
+        ("rse_top_FF.lib", "timing model of the top, port arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "top-abstract's model at FF, flat timing of both layouts", "FF"),
     ]
     for mode in ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
@@ -56,13 +56,15 @@ def main():
     views += [
         ("rse_tile/rse_tile.lef", "abstract of the tile", "tile-abstract (views at SS)", "tile 6_final.odb", "-"),
         ("rse_tile/rse_tile.gds", "GDS of the tile", "tile-final (final GDS)", "tile 6_final.gds", "-"),
-        ("rse_tile/rse_tile_SS.lib", "timing model of the tile", "tile-abstract (views at SS)", "tile 6_final.odb, 6_final.spef", "SS, 0.63 V, 100 C"),
-        ("rse_tile/rse_tile_TT.lib", "timing model of the tile", "tile-abstract (views at TT)", "tile 6_final.odb, 6_final.spef", "TT"),
-        ("rse_tile/rse_tile_FF.lib", "timing model of the tile", "tile-abstract (views at FF)", "tile 6_final.odb, 6_final.spef", "FF"),
+        ("rse_tile/rse_tile_SS.lib", "timing model of the tile, pin arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "tile-abstract's model at SS, flat timing of both layouts", "SS, 0.63 V, 100 C"),
+        ("rse_tile/rse_tile_TT.lib", "timing model of the tile, pin arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "tile-abstract's model at TT, flat timing of both layouts", "TT"),
+        ("rse_tile/rse_tile_FF.lib", "timing model of the tile, pin arcs set from the timed layout", "models (scripts/handoff/bound_model.py)", "tile-abstract's model at FF, flat timing of both layouts", "FF"),
         ("clock_latency.txt", "clock insertion delay and skew", "hier-clocks (flat timing), then scripts/handoff/clock_report.py",
          "top and tile 6_final.v, 6_final.spef", "SS, TT, FF"),
-        ("port_timing.rst", "port timing of the Liberty model beside the timed layout", "scripts/handoff/port_timing.py",
-         "rse_top_SS.lib, rse_top_FF.lib, port slack sessions", "SS, FF"),
+        ("port_timing_top.rst", "the top's models against the timed layout, port by port", "models (scripts/handoff/port_timing.py)",
+         "port slack sessions of both modes", "SS, TT, FF"),
+        ("port_timing_tile.rst", "the tile's models against the tile timed flat in the top, pin by pin",
+         "models (scripts/handoff/port_timing.py)", "tile pin slack sessions of both modes", "SS, TT, FF"),
     ]
     missing = [name for name, *_ in views if not (folder / name).is_file()]
     if missing:
