@@ -62,14 +62,17 @@ routed DEF and GDS of both levels and the results of the checks below.
      - insertion delay of each clock from its pin to every group of sinks,
        with the skew of each clock at each corner
      - SS, TT, FF
-   * - ``port_timing.rst``
-     - port timing of the top's Liberty models beside the timed layout
-     - SS, FF
+   * - ``port_timing_top.rst``, ``port_timing_tile.rst``
+     - each model against the timed layout, interface by interface
+     - SS, TT, FF
+   * - ``rse_top_SS.offsets.tsv`` and the others
+     - the offset set into each arc of each model
+     - SS, TT, FF
 
-Every timing model is written from the routed, extracted layout, one corner
-in a session of its own, from the functional constraints without the
-driving cell. The memories have a typical timing view only, which serves
-every corner, so figures on paths into and out of the SRAMs are estimates.
+Every timing model is written from the routed, extracted layout and then
+set port by port to the timed layout, as the section Timing models
+describes. The memories have a typical timing view only, which serves every
+corner, so figures on paths into and out of the SRAMs are estimates.
 
 ``make handoff`` checks its views as it builds them. The GDS check reads
 the top's GDS and the tile's own GDS with KLayout and requires 12 tile and
@@ -282,14 +285,17 @@ output number carries that credit of its worst path (up to 73.4 ps at SS,
 states it.
 Both modes use the same arrivals.
 
-``make handoff`` reads each hand-off file in a session that cannot reach the
-sign-off command's folder (an empty folder is mounted over it in a private
-mount namespace) and compares every port's worst setup and hold slack with
-the slack under the project's constraints, to 0.01 ps. In release-1.0 all
-1,148 timed port slacks of the 584 ports agree in both modes at SS, TT and
-FF, with a largest gap of 0.001 ps. The check was seen to fail on an earlier
-build when one number was wrong (a setup delay of ``force_out_data[5]`` moved
-by 2 ps gave a gap of 2.0 ps). That test was not repeated in release-1.0.
+``make handoff`` holds each hand-off file to plain SDC. Every command must
+be one of the standard constraint commands, every bracket one of the object
+queries, and no line may substitute a variable or name a file. The file is
+then read in a timing session that refuses ``source`` and fails if the file
+defines a procedure, so no root access or private mount is needed. That
+session compares every port's worst setup and hold slack with the slack
+under the project's constraints, to 0.01 ps. In release-1.0.1 all 1,148
+timed port slacks of the 582 signal ports agree in both modes at SS, TT and
+FF, with a largest gap of 0.001 ps. On every run, ``make handoff`` also
+reads a copy of the SS file with one added line that sources a file, and
+fails unless both the plain SDC reading and the timing session refuse it.
 Regenerate the files whenever the layout changes, because the arrivals come
 from it.
 
@@ -398,170 +404,91 @@ The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
 in at the middle of its pins.
 
-Timing model limits
--------------------
+Timing models
+-------------
 
-The Liberty models are extracted models of one corner each. They include
-the clock tree, so their setup and hold arcs and their clock-to-output arcs
-count from the clock edge at the block's pin. Their paths into and out of
-the SRAMs rest on the memory's typical view, which every corner uses with a
-derate of 0.90 and 1.10 in place of 0.95 and 1.05, and are estimates.
+The Liberty models come in two steps. The layout tool extracts a model of
+each level from the routed, extracted layout, one corner in a session of its
+own, from the functional constraints without the driving cell. Each model is
+then timed as you will time it, under the hand-off constraints of each mode
+and corner, and compared port by port with the layout timed flat: the
+top's model in a shell netlist against the routed top with the routed tile
+linked under it, and the tile's model inside the routed top against the
+same flat session at each of the twelve instances. Each setup, hold and
+clock-to-output arc of the hand-off model is then offset by its gap, the
+worst over both modes and all instances, and the file's header says so.
+The offsets of every pin are listed beside each model
+(``rse_top_SS.offsets.tsv`` and the others).
 
-The table compares the models with the timed layout of the same ports, as
-``port_timing.rst`` gives them (release-1.0). The models are read at 10 ps
-clock and data transition and at 5 fF. The top columns time the routed top
-with the tile's Liberty view, as sign-off does, and the flat columns time the
-routed tile linked flat under the top. Both come from each port's worst
-slack under the hand-off constraints, with the clock uncertainty taken out.
-Setup and hold are the worst over the ports of an interface, with negative
-setup meaning that data may arrive after the clock edge at the pin.
+The extracted models cannot carry three things. An NLDM pin gives its wire
+as a lumped capacitance, so the driver outside sees more load than the
+routed wire's resistance lets it see. At ``s_axi_wdata[0]`` the hand-off
+driving cell takes 23.5 ps into the model's pin and 15.8 ps into the wire,
+so the extracted model's hold is optimistic by up to 9.0 ps at SS. The
+reset pins are bounded by a maximum delay that ignores the clock latency,
+which the model's setup arcs include. The tile's pins show the same
+shielding inside the top, up to 17.4 ps on the configuration inputs. Two
+effects that made release 1.0's comparison look worse are not model errors.
+Your STA applies the constraints' early and late derate to the model's
+clock-to-output arcs, and adds each output pin's own capacitance (14.6 fF
+and more) to your load, so the tables must be read with both. Together they
+account for the 41 to 112 ps of release 1.0's notes.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Figure
-     - Liberty SS
-     - Top SS
-     - Flat SS
-     - Liberty FF
-     - Top FF
-     - Flat FF
-   * - Stream inputs (130 pins)
-     - setup
-     - -325.6 ps
-     - -318.4 ps
-     - -318.4 ps
-     - -227.9 ps
-     - -224.1 ps
-     - -224.1 ps
-   * - Stream inputs
-     - hold
-     - 543.8 ps
-     - 525.7 ps
-     - 525.7 ps
-     - 361.2 ps
-     - 353.6 ps
-     - 353.6 ps
-   * - Stream outputs (130 pins)
-     - clock to output, latest
-     - 901.9 ps
-     - 951.3 ps
-     - 951.3 ps
-     - 563.5 ps
-     - 593.4 ps
-     - 593.4 ps
-   * - Stream outputs
-     - clock to output, earliest
-     - 740.7 ps
-     - 705.9 ps
-     - 705.9 ps
-     - 468.7 ps
-     - 445.8 ps
-     - 445.8 ps
-   * - AXI inputs (61 pins)
-     - setup
-     - -201.2 ps
-     - -193.2 ps
-     - -193.2 ps
-     - -134.2 ps
-     - -130.8 ps
-     - -130.8 ps
-   * - AXI inputs
-     - hold
-     - 551.0 ps
-     - 531.9 ps
-     - 531.9 ps
-     - 334.8 ps
-     - 328.4 ps
-     - 328.4 ps
-   * - AXI outputs (40 pins)
-     - clock to output, latest
-     - 875.5 ps
-     - 956.9 ps
-     - 956.9 ps
-     - 504.2 ps
-     - 548.6 ps
-     - 548.6 ps
-   * - AXI outputs
-     - clock to output, earliest
-     - 718.8 ps
-     - 724.0 ps
-     - 724.0 ps
-     - 423.2 ps
-     - 430.0 ps
-     - 430.0 ps
-
-The top and flat columns are equal to the 0.1 ps shown, because every port
-path lies in the top. The worst port of a model is not always the worst port
-of the layout, so the table above understates the error at single ports. The
-next table compares each port's arc in the model with the same port in the
-top columns, from the same models and slack tables (release-1.0). It gives
-how far the model is optimistic for you, and a negative figure means that
-the model is pessimistic.
+The bar is the specification's: at every port or pin, arc, corner and mode,
+a hand-off model may be optimistic against the timed layout by at most
+1 ps, and pessimistic by at most 5% of the arc or 20 ps, whichever is
+larger. ``make handoff`` fails where one arc misses, and it shows on every
+run that a copy of the SS top model with one arc shortened by 5 ps fails.
+``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
+each interface and corner. Their worst cases were these
+(handoff-models-1, on the release layout):
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Arc
+   * - Model
+     - Corner
+     - Extracted, worst optimism
+     - Hand-off, worst optimism
+     - Hand-off, worst pessimism
+   * - top
      - SS
+     - 581.1 ps (resets), 9.0 ps (AXI hold)
+     - 0.0 ps
+     - 0.0 ps
+   * - top
+     - TT
+     - 454.5 ps (resets), 7.1 ps (AXI hold)
+     - 0.0 ps
+     - 0.0 ps
+   * - top
      - FF
-   * - Stream inputs
-     - setup
-     - 0.8 to 36.8 ps
-     - -0.2 to 14.1 ps
-   * - Stream inputs
-     - hold
-     - -29.4 to 0.1 ps
-     - -12.6 to 0.4 ps
-   * - Stream outputs
-     - clock to output, latest
-     - 41.0 to 61.6 ps
-     - 24.3 to 34.3 ps
-   * - Stream outputs
-     - clock to output, earliest
-     - 24.5 to 39.5 ps
-     - 16.4 to 25.6 ps
-   * - AXI inputs
-     - setup
-     - 4.6 to 31.0 ps
-     - 1.9 to 12.4 ps
-   * - AXI inputs
-     - hold
-     - -26.5 to -3.5 ps
-     - -11.1 to -1.5 ps
-   * - AXI outputs
-     - clock to output, latest
-     - 59.2 to 111.8 ps
-     - 31.5 to 67.5 ps
-   * - AXI outputs
-     - clock to output, earliest
-     - -14.9 to 24.4 ps
-     - -18.3 to 15.2 ps
+     - 386.2 ps (resets), 5.8 ps (AXI hold)
+     - 0.0 ps
+     - 0.2 ps
+   * - tile
+     - SS
+     - 17.4 ps (configuration hold)
+     - 0.0 ps
+     - 17.4 ps (configuration setup)
+   * - tile
+     - TT
+     - 14.3 ps (configuration hold)
+     - 0.0 ps
+     - 16.6 ps
+   * - tile
+     - FF
+     - 11.5 ps (configuration hold)
+     - 0.0 ps
+     - 14.7 ps
 
-The models differ from the timed layout in two ways.
-
-* The clock-to-output arcs carry no OCV derate. The timed arrivals take the
-  late derate on the launch clock and the data path for the latest output,
-  and the early derate for the earliest. On the stream outputs the gaps have
-  the sign that the missing derate gives, and at SS they are 24.5 to 61.6
-  ps against the 35 to 48 ps that 5% of paths of 700 to 950 ps makes. On the
-  AXI outputs the latest output is 59 to 112 ps early at SS, more than the
-  derate accounts for, and the earliest output lies between 15 ps early and
-  24 ps late. The rest of the AXI gap was not traced. On an earlier layout a
-  model written with the derates set to 1.0 had the same output arcs, while
-  its setup and hold arcs moved by about 40 ps. That comparison was not
-  repeated in release-1.0.
-* The setup and hold arcs do carry the derates. Port by port they are
-  optimistic for setup by up to 37 ps at SS and 14 ps at FF, and pessimistic
-  for hold apart from 0.4 ps or less at some stream inputs. Between the worst
-  ports the setup gap is only 8 ps at SS and 4 ps at FF. Part of this comes
-  from reading the tables at one transition. The rest was not traced.
-
-For sign-off of your ports, use the netlist and SPEF with the hand-off
-constraints. If you use the models, widen each arc by the largest optimistic
-figure of its interface and corner in the second table.
+The offsets hold for the hand-off constraints' driving cell (BUFx4) and
+5 fF load. A driver that shields differently moves the input arcs by a few
+picoseconds, so keep your own margin there or time the block's netlist and
+SPEF. The reset pins' setup arcs suit the latency-free maximum delay of the
+hand-off constraints only. The paths into and out of the SRAMs rest on the
+memory's typical view, which every corner uses with a derate of 0.90 and
+1.10 in place of 0.95 and 1.05, and are estimates.
 
 What sign-off did not check
 ---------------------------
@@ -573,12 +500,12 @@ What sign-off did not check
 * The top's LVS traces the tiles to their pins, and leaves their insides to
   the tile's own run.
 * The drop analysis feeds each tile's current in at the middle of its pins.
-* The hand-off GDS differs from the final GDS that sign-off reads by the
-  doubled standard cells and vias only, which it holds once. Sign-off did
-  not read the hand-off GDS.
-* The hand-off constraints and the port timing table were checked at the
-  ports only, as above. The clock latency report comes from the project's
-  flat timing, not from sign-off.
+* Sign-off reads the hand-off GDS, in which each standard cell and via that
+  both levels use stands once. The final GDS of the layout flow, which holds
+  them twice, is not delivered.
+* The hand-off constraints and the timing models were checked at the ports
+  and tile pins only, as above, by the project's own scripts. The clock
+  latency report comes from the project's flat timing, not from sign-off.
 
 Sign-off state
 --------------

@@ -1416,6 +1416,25 @@ Every clock gate is an ICG behind ``rse_clock_gate``, and its test enable is
 ``scan_en``, so the gates are open during shift. In shift mode ``scan_en`` is
 1 and both clock pins run at 10 ns.
 
+Hand-off views
+--------------
+
+The timing models of both levels must bound the timed layout. Each model is
+timed under the hand-off constraints of each mode and corner, as the level
+above times it, and compared with the layout timed flat: the top's model at
+the top's ports, the tile's model at the pins of every tile instance inside
+the routed top. At every port or pin, arc (setup, hold, latest and earliest
+clock to output), corner and mode, the model may show at most 1 ps more
+slack than the layout, and at most 5% of the arc or 20 ps less, whichever is
+larger. Where the arc's size is not known from the constraints, as at the
+tile's pins, 20 ps applies. An extracted model that misses the bar has its
+arcs set from the timed figures, and says so in its header.
+
+The hand-off constraints hold plain SDC commands and object queries only.
+They source no file, define no procedure and use no variable, so that they
+read alike in any STA, and every port slack under them equals the slack
+under the project's constraints to 0.01 ps.
+
 Verification
 ------------
 
