@@ -58,8 +58,10 @@ help:
 	@echo "  scan-tile scan-top     scan shift through every chain of the routed netlists"
 	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
 	@echo "  hier-check             flat timing, clock latency and skew, SLVT share across the hierarchy"
-	@echo "  handoff                top GDS, netlist, SPEF, SDC, LEF and Liberty, tile abstract, clock latency report"
+	@echo "  handoff                top GDS, netlist, SPEF, SDC, LEF, bounded Liberty of both levels, tile abstract, reports"
 	@echo "  handoff-sdc-check      port slacks under the hand-off constraints against the project's"
+	@echo "  models                 timing models of both levels set to the timed layout and held to the bar"
+	@echo "  models-check-fails handoff-sdc-check-fails   the model and constraint checks on damaged copies"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
 

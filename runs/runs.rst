@@ -189,6 +189,16 @@ stage does not give the figure.
      - 2 edges at the trial route
      - 0
      - 13,147
+   * - `handoff-models-1 <handoff-models-1.rst>`_
+     - bc53d1c
+     - top and tile
+     - timing models against the timed layout, release 1.0 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
