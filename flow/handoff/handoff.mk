@@ -50,11 +50,6 @@ $(TOP_HANDOFF)/sdc/sourcing/check.txt: $(TOP_HANDOFF)/rse_top_func_SS.sdc $(HAND
 
 handoff-sdc-check-fails: $(TOP_HANDOFF)/sdc/sourcing/check.txt
 
-# Model accuracy tables
-$(HANDOFF)/port_timing_%.rst: $(MODEL_BUILD)/%_check.txt
-	mkdir -p $(HANDOFF)
-	cp $(MODEL_BUILD)/port_timing_$*.rst $@
-
 # Clock latency with the skew of each clock and corner
 $(HANDOFF)/clock_latency.txt: $(HIER_BUILD)/clock_latency.txt scripts/handoff/clock_report.py
 	mkdir -p $(HANDOFF)

@@ -131,3 +131,8 @@ $(MODEL_BUILD)/damaged/check.txt: $(MODEL_BUILD)/rse_top_SS.lib $(MODEL_BUILD)/r
 	mv $@.part $@
 
 models-check-fails: $(MODEL_BUILD)/damaged/check.txt
+
+# Tables for the hand-off folder
+$(HANDOFF)/port_timing_%.rst: $(MODEL_BUILD)/%_check.txt
+	mkdir -p $(HANDOFF)
+	cp $(MODEL_BUILD)/port_timing_$*.rst $@
