@@ -2,6 +2,9 @@
 
 module rse_distance (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic         [4:0] valid,
   input  logic        [23:0] home_x,
   input  logic        [23:0] home_y,
   input  logic        [23:0] home_z,
@@ -22,8 +25,8 @@ module rse_distance (
   logic        [23:0] nbr [3];
   logic signed [23:0] disp1 [3];
   logic signed [23:0] disp2 [3];
-  logic signed [23:0] disp3 [3];
   logic signed [23:0] disp4 [3];
+  logic               stage2_clk;
   logic signed [47:0] square2 [3];
   logic        [47:0] r2_3;
   logic               clamped;
@@ -48,14 +51,24 @@ module rse_distance (
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
       square2[axis] <= disp1[axis] * disp1[axis];
-      disp2[axis] <= disp1[axis];
     end
+  end
+
+  // Hold the displacement for stages 2 and 3
+  rse_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    disp2 <= disp1;
   end
 
   // Sum the squares
   always_ff @(posedge clk) begin
     r2_3 <= square2[0] + square2[1] + square2[2];
-    disp3 <= disp2;
   end
 
   // Find the exponent of the clamped r^2 in base 4
@@ -81,11 +94,32 @@ module rse_distance (
       mant_floor <= 18'(r2_3 >> shift);
       mant_up <= rse_pkg::round_up(64'(r2_3), shift);
     end
-    disp4 <= disp3;
+    disp4 <= disp2;
   end
 
   assign disp_x = disp4[0];
   assign disp_y = disp4[1];
   assign disp_z = disp4[2];
+
+  // Half-rate copy
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[1] && valid[2]));
 
 endmodule

@@ -2,9 +2,26 @@
 
 module rse_divide (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [14:0] valid,
   input  logic [17:0] x,
+  input  logic [17:0] y,
+  input  logic [17:0] x3,
+  input  logic [18:0] g3,
+  input  logic [35:0] t_product7,
+  input  logic [34:0] q_product9,
+  input  logic [34:0] t_product11,
+  output logic [36:0] z_product4,
+  output logic [17:0] d6,
+  output logic [17:0] h1_6,
+  output logic [17:0] d8,
+  output logic [16:0] t0_8,
+  output logic [16:0] t0_10,
+  output logic [17:0] r10,
   output logic [16:0] t_floor,
-  output logic        t_up
+  output logic        t_up,
+  output logic [17:0] yy
 );
 
   import rse_pkg::round_up;
@@ -20,28 +37,29 @@ module rse_divide (
   localparam logic [18:0] ONE = 19'h10000;
   localparam logic [18:0] TWO = 19'h40000;
 
+  // Copies of d and t0 are half-rate: each one holds its pair for two stages
+  // and is named after the first. The exponential runs beside the divide with
+  // the same stage numbers and takes three of its products: d h1, d t0 and t0 r
+  // on the multipliers that it shares. In return the divide forms the
+  // exponential's x g, and 1/r^2 from y, which comes in stage 12.
+  logic        stage3_clk;
+  logic        stage5_clk;
+  logic        stage7_clk;
+  logic        stage9_clk;
   logic [34:0] px_product1;
   logic [17:0] d2;
   logic [17:0] d3;
-  logic [17:0] d4;
   logic [17:0] d5;
-  logic [17:0] d6;
   logic [17:0] d7;
-  logic [17:0] d8;
   logic [17:0] d9;
-  logic [17:0] d10;
   logic [17:0] d11;
   logic [31:0] h2_product3;
   logic [16:0] h2_4;
+  logic [17:0] z_h1_a;
+  logic [18:0] z_h1_b;
+  logic [36:0] z_h1_product;
   logic [34:0] h1_product5;
-  logic [17:0] h1_6;
-  logic [35:0] t_product7;
-  logic [16:0] t0_8;
   logic [16:0] t0_9;
-  logic [16:0] t0_10;
-  logic [34:0] q_product9;
-  logic [17:0] r10;
-  logic [34:0] t_product11;
   logic        t_sticky11;
   logic [16:0] t1_floor;
   logic        t1_up;
@@ -49,8 +67,42 @@ module rse_divide (
   logic [16:0] t1_13;
   logic [34:0] q_product12;
   logic [17:0] r13;
+  logic [17:0] yy_t_a;
+  logic [17:0] yy_t_b;
+  logic [35:0] yy_t_product;
+  logic [35:0] yy_product13;
   logic [34:0] t_product14;
   logic        t_sticky14;
+  logic [17:0] yy14;
+
+  // Gated clocks of the half-rate copies
+  rse_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  rse_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  rse_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  rse_clock_gate u_stage9_gate (
+    .clk         (clk),
+    .enable      (valid[8]),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clk)
+  );
 
   // Scale x by p
   always_ff @(posedge clk) begin
@@ -65,54 +117,65 @@ module rse_divide (
   // Seed: h2 = D2 - d D3
   always_ff @(posedge clk) begin
     h2_product3 <= d2 * SEED_D3;
+  end
+
+  always_ff @(posedge stage3_clk) begin
     d3 <= d2;
   end
 
   always_ff @(posedge clk) begin
     h2_4 <= SEED_D2 - h2_product3[31:16] - round_up(64'(h2_product3), 16);
-    d4 <= d3;
+  end
+
+  // Share one multiplier between the exponential's x g in stage 4 and d h2 in stage 5
+  assign z_h1_a = valid[3] ? x3 : d3;
+  assign z_h1_b = valid[3] ? g3 : 19'(h2_4);
+
+  always_ff @(posedge clk) begin
+    z_h1_product <= z_h1_a * z_h1_b;
+  end
+
+  assign z_product4 = z_h1_product;
+  assign h1_product5 = z_h1_product[34:0];
+
+  always_ff @(posedge stage5_clk) begin
+    d5 <= d3;
   end
 
   // Seed: h1 = D1 - d h2
   always_ff @(posedge clk) begin
-    h1_product5 <= d4 * h2_4;
-    d5 <= d4;
+    h1_6 <= SEED_D1 - h1_product5[34:17] - round_up(64'(h1_product5), 17);
   end
 
-  always_ff @(posedge clk) begin
-    h1_6 <= SEED_D1 - h1_product5[34:17] - round_up(64'(h1_product5), 17);
-    d6 <= d5;
-  end
+  assign d6 = d5;
 
   // Seed: t0 = D0 - d h1
   always_ff @(posedge clk) begin
-    t_product7 <= d6 * h1_6;
-    d7 <= d6;
+    t0_8 <= 17'(SEED_D0 - t_product7[35:16] - round_up(64'(t_product7), 16));
   end
 
-  always_ff @(posedge clk) begin
-    t0_8 <= 17'(SEED_D0 - t_product7[35:16] - round_up(64'(t_product7), 16));
-    d8 <= d7;
+  always_ff @(posedge stage7_clk) begin
+    d7 <= d5;
   end
+
+  assign d8 = d7;
 
   // First step: r = 2 - d t
   always_ff @(posedge clk) begin
-    q_product9 <= d8 * t0_8;
-    t0_9 <= t0_8;
-    d9 <= d8;
+    r10 <= 18'(TWO - q_product9[34:16] - round_up(64'(q_product9), 16));
   end
 
-  always_ff @(posedge clk) begin
-    r10 <= 18'(TWO - q_product9[34:16] - round_up(64'(q_product9), 16));
-    t0_10 <= t0_9;
-    d10 <= d9;
+  always_ff @(posedge stage9_clk) begin
+    t0_9 <= t0_8;
+    d9 <= d7;
   end
+
+  assign t0_10 = t0_9;
 
   // First step: t r
   always_ff @(posedge clk) begin
-    t_product11 <= t0_10 * r10;
-    t_sticky11 <= product_sticky(64'(t0_10), 64'(r10), 16);
-    d11 <= d10;
+    t_sticky11 <= product_sticky(64'(t0_9), 64'(r10), 16);
+    d11 <= d9;
   end
 
   assign t1_floor = t_product11[33:17];
@@ -130,13 +193,58 @@ module rse_divide (
     t1_13 <= t1_12;
   end
 
+  // Share one multiplier between y y in stage 13 and t r in stage 14. The
+  // rounded y gives the same y y as the floor with its carry row.
+  assign yy_t_a = valid[12] ? y : 18'(t1_13);
+  assign yy_t_b = valid[12] ? y : r13;
+
+  always_ff @(posedge clk) begin
+    yy_t_product <= yy_t_a * yy_t_b;
+  end
+
+  assign yy_product13 = yy_t_product;
+  assign t_product14 = yy_t_product[34:0];
+
   // Second step: t r
   always_ff @(posedge clk) begin
-    t_product14 <= t1_13 * r13;
     t_sticky14 <= product_sticky(64'(t1_13), 64'(r13), 16);
+  end
+
+  // Round y y
+  always_ff @(posedge clk) begin
+    yy14 <= 18'(yy_product13[35:17] + round_up(64'(yy_product13), 17));
   end
 
   assign t_floor = t_product14[33:17];
   assign t_up = round_carry(64'(t_product14), 17, t_sticky14);
+  assign yy = yy14;
+
+  // Half-rate copies and shared multipliers
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[2] && valid[3]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[4] && valid[5]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[6] && valid[7]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[8] && valid[9]));
+
+  // Give each shared multiplier one pair at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[3] && valid[4]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[12] && valid[13]));
 
 endmodule

@@ -2,7 +2,22 @@
 
 module rse_exp (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [14:0] valid,
   input  logic [17:0] x,
+  input  logic [36:0] z_product4,
+  input  logic [17:0] d6,
+  input  logic [17:0] h1_6,
+  input  logic [17:0] d8,
+  input  logic [16:0] t0_8,
+  input  logic [16:0] t0_10,
+  input  logic [17:0] r10,
+  output logic [17:0] x3,
+  output logic [18:0] g3,
+  output logic [35:0] t_product7,
+  output logic [34:0] q_product9,
+  output logic [34:0] t_product11,
   output logic [18:0] value
 );
 
@@ -16,123 +31,223 @@ module rse_exp (
   localparam logic signed [19:0] POLY_C3 = -20'sd13961;
   localparam logic        [10:0] POLY_C4 = 11'd1796;
 
-  logic        [35:0] g_product1;
+  // The exponential starts a stage after the divide, which puts each of its
+  // general products on the stage after one of the divide's. Stage numbers are
+  // those of the divide. Copies of x, f and n are half-rate: each one holds its
+  // pair for two stages and is named after the first.
+  logic               stage1_clk;
+  logic               stage6_clk;
+  logic               stage8_clk;
+  logic               stage10_clk;
+  logic               stage12_clk;
   logic        [17:0] x1;
-  logic        [17:0] x2;
-  logic        [18:0] g2;
-  logic        [36:0] z_product3;
-  logic        [22:0] z4;
-  logic        [15:0] f4;
-  logic         [6:0] n4;
+  logic        [35:0] g_product2;
+  logic        [22:0] z5;
   logic        [15:0] f5;
-  logic        [15:0] f6;
-  logic        [15:0] f7;
-  logic        [15:0] f8;
-  logic        [15:0] f9;
-  logic        [15:0] f10;
   logic         [6:0] n5;
+  logic        [15:0] f6;
+  logic        [15:0] f8;
+  logic        [15:0] f10;
   logic         [6:0] n6;
-  logic         [6:0] n7;
   logic         [6:0] n8;
-  logic         [6:0] n9;
   logic         [6:0] n10;
-  logic         [6:0] n11;
   logic         [6:0] n12;
-  logic        [26:0] h3_product5;
-  logic signed [14:0] h3_6;
-  logic signed [31:0] h2_product7;
-  logic        [15:0] h2_8;
-  logic        [31:0] h1_product9;
-  logic signed [18:0] h1_10;
-  logic signed [35:0] h0_product11;
-  logic        [18:0] h0_12;
+  logic        [26:0] h3_product6;
+  logic signed [14:0] h3_7;
+  logic signed [18:0] t_h2_a;
+  logic signed [18:0] t_h2_b;
+  logic        [35:0] t_h2_product;
+  logic signed [31:0] h2_product8;
+  logic        [15:0] h2_9;
+  logic        [17:0] q_h1_a;
+  logic        [16:0] q_h1_b;
+  logic        [34:0] q_h1_product;
+  logic        [31:0] h1_product10;
+  logic signed [18:0] h1_11;
+  logic signed [17:0] t_h0_a;
+  logic signed [18:0] t_h0_b;
+  logic        [35:0] t_h0_product;
+  logic signed [35:0] h0_product12;
+  logic        [18:0] h0_13;
   int                 shift;
   logic        [18:0] quotient;
   logic               carry;
 
+  // Gated clocks of the half-rate copies
+  rse_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  rse_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  rse_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  rse_clock_gate u_stage10_gate (
+    .clk         (clk),
+    .enable      (valid[9]),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
+
+  rse_clock_gate u_stage12_gate (
+    .clk         (clk),
+    .enable      (valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (stage12_clk)
+  );
+
   // Form g = x log2(e)
-  always_ff @(posedge clk) begin
-    g_product1 <= x * LOG2_E;
+  always_ff @(posedge stage1_clk) begin
     x1 <= x;
   end
 
   always_ff @(posedge clk) begin
-    g2 <= g_product1[35:17] + 19'(round_up(64'(g_product1), 17));
-    x2 <= x1;
+    g_product2 <= x1 * LOG2_E;
   end
 
-  // Form z = x g
   always_ff @(posedge clk) begin
-    z_product3 <= x2 * g2;
+    g3 <= g_product2[35:17] + 19'(round_up(64'(g_product2), 17));
+    x3 <= x1;
   end
 
-  // Round z and split it into the integer n and the fraction f
+  // Round z = x g, formed by the divide, and split it into the integer n and the fraction f
   always_ff @(posedge clk) begin
-    z4 <= z_product3[36:14] + 23'(round_up(64'(z_product3), 14));
+    z5 <= z_product4[36:14] + 23'(round_up(64'(z_product4), 14));
   end
 
-  assign n4 = z4[22:16];
-  assign f4 = z4[15:0];
+  assign n5 = z5[22:16];
+  assign f5 = z5[15:0];
 
   // Horner step with C4
   always_ff @(posedge clk) begin
-    h3_product5 <= f4 * POLY_C4;
-    f5 <= f4;
-    n5 <= n4;
+    h3_product6 <= f5 * POLY_C4;
   end
 
-  always_ff @(posedge clk) begin
-    h3_6 <= 15'(POLY_C3 + 20'(h3_product5[26:16]) + 20'(round_up(64'(h3_product5), 16)));
+  always_ff @(posedge stage6_clk) begin
     f6 <= f5;
     n6 <= n5;
   end
 
-  // Horner step with C3, negative
   always_ff @(posedge clk) begin
-    h2_product7 <= $signed({1'b0, f6}) * h3_6;
-    f7 <= f6;
-    n7 <= n6;
+    h3_7 <= 15'(POLY_C3 + 20'(h3_product6[26:16]) + 20'(round_up(64'(h3_product6), 16)));
   end
 
+  // Share one multiplier between the divide's d h1 in stage 7 and f h3 in
+  // stage 8. f h3 is signed, so each operand has one bit more than d h1 needs.
+  assign t_h2_a = valid[6] ? 19'(d6) : 19'(f6);
+  assign t_h2_b = valid[6] ? 19'(h1_6) : 19'(h3_7);
+
   always_ff @(posedge clk) begin
-    h2_8 <= 16'(POLY_C2 + 20'(h2_product7 >>> 16) + 20'(round_up(64'(h2_product7), 16)));
-    f8 <= f7;
-    n8 <= n7;
+    t_h2_product <= t_h2_a * t_h2_b;
   end
+
+  assign t_product7 = t_h2_product;
+  assign h2_product8 = t_h2_product[31:0];
+
+  // Horner step with C3, negative
+  always_ff @(posedge clk) begin
+    h2_9 <= 16'(POLY_C2 + 20'(h2_product8 >>> 16) + 20'(round_up(64'(h2_product8), 16)));
+  end
+
+  always_ff @(posedge stage8_clk) begin
+    f8 <= f6;
+    n8 <= n6;
+  end
+
+  // Share one multiplier between the divide's d t0 in stage 9 and f h2 in stage 10
+  assign q_h1_a = valid[8] ? d8 : 18'(f8);
+  assign q_h1_b = valid[8] ? t0_8 : 17'(h2_9);
+
+  always_ff @(posedge clk) begin
+    q_h1_product <= q_h1_a * q_h1_b;
+  end
+
+  assign q_product9 = q_h1_product;
+  assign h1_product10 = q_h1_product[31:0];
 
   // Horner step with C2
   always_ff @(posedge clk) begin
-    h1_product9 <= f8 * h2_8;
-    f9 <= f8;
-    n9 <= n8;
+    h1_11 <= 19'(POLY_C1 + 20'(h1_product10[31:16]) + 20'(round_up(64'(h1_product10), 16)));
   end
 
-  always_ff @(posedge clk) begin
-    h1_10 <= 19'(POLY_C1 + 20'(h1_product9[31:16]) + 20'(round_up(64'(h1_product9), 16)));
-    f10 <= f9;
-    n10 <= n9;
+  always_ff @(posedge stage10_clk) begin
+    f10 <= f8;
+    n10 <= n8;
   end
+
+  // Share one multiplier between the divide's t0 r in stage 11 and f h1 in
+  // stage 12. f h1 is signed, so each operand has one bit more than t0 r needs.
+  assign t_h0_a = valid[10] ? 18'(t0_10) : 18'(f10);
+  assign t_h0_b = valid[10] ? 19'(r10) : h1_11;
+
+  always_ff @(posedge clk) begin
+    t_h0_product <= t_h0_a * t_h0_b;
+  end
+
+  assign t_product11 = t_h0_product[34:0];
+  assign h0_product12 = t_h0_product;
 
   // Horner step with C1, negative
   always_ff @(posedge clk) begin
-    h0_product11 <= $signed({1'b0, f10}) * h1_10;
-    n11 <= n10;
+    h0_13 <= 19'(POLY_C0 + 20'(h0_product12 >>> 16) + 20'(round_up(64'(h0_product12), 16)));
   end
 
-  always_ff @(posedge clk) begin
-    h0_12 <= 19'(POLY_C0 + 20'(h0_product11 >>> 16) + 20'(round_up(64'(h0_product11), 16)));
-    n12 <= n11;
+  always_ff @(posedge stage12_clk) begin
+    n12 <= n10;
   end
 
   // Shift by n, which gives zero from n = 19 on because h0 is at most 2^18
   always_comb begin
     shift = (n12 > 7'd19) ? 19 : int'(n12);
-    quotient = h0_12 >> shift;
-    carry = (shift != 0) && round_up(64'(h0_12), (shift == 0) ? 1 : shift);
+    quotient = h0_13 >> shift;
+    carry = (shift != 0) && round_up(64'(h0_13), (shift == 0) ? 1 : shift);
   end
 
   always_ff @(posedge clk) begin
     value <= quotient + 19'(carry);
   end
+
+  // Half-rate copies and shared multipliers
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[0] && valid[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[5] && valid[6]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[7] && valid[8]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[9] && valid[10]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[11] && valid[12]));
+
+  // Give each shared multiplier one pair at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[6] && valid[7]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[8] && valid[9]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[10] && valid[11]));
 
 endmodule

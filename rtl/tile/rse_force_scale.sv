@@ -2,15 +2,16 @@
 
 module rse_force_scale (
   input  logic               clk,
-  input  logic        [18:0] tp_floor,
-  input  logic               tp_up,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic        [7:-1] valid,
+  input  logic        [17:0] t8,
+  input  logic        [17:0] h0_8,
   input  logic        [17:0] inv_r,
-  input  logic        [17:0] inv_r2,
-  input  logic        [18:0] exp_term,
+  input  logic        [18:0] he,
+  input  logic signed [31:0] qq,
   input  logic         [2:0] exponent,
   input  logic        [15:0] ewald_k,
-  input  logic signed [15:0] home_q,
-  input  logic signed [15:0] nbr_q,
   input  logic signed [23:0] disp_x,
   input  logic signed [23:0] disp_y,
   input  logic signed [23:0] disp_z,
@@ -24,29 +25,41 @@ module rse_force_scale (
   import rse_pkg::round_carry;
   import rse_pkg::product_sticky;
 
+  // The erfc's last product t P(t) comes from its operands in the stage
+  // before the unit (-1), on the multiplier shared with tp y. Copies of he,
+  // qi qj, the displacement, the exponent and the cutoff flag are half-rate:
+  // each one holds its pair for two stages and is named after the first.
+  logic               stage1_clk;
+  logic               stage3_clk;
+  logic               stage5_clk;
   logic signed [23:0] disp [3];
   logic signed [23:0] disp1 [3];
-  logic signed [23:0] disp2 [3];
   logic signed [23:0] disp3 [3];
-  logic signed [23:0] disp4 [3];
+  logic signed [23:0] disp5 [3];
   logic         [2:0] exponent1;
-  logic         [2:0] exponent2;
   logic         [2:0] exponent3;
-  logic         [2:0] exponent4;
   logic         [2:0] exponent5;
   logic               in_cutoff1;
-  logic               in_cutoff2;
   logic               in_cutoff3;
-  logic               in_cutoff4;
   logic               in_cutoff5;
+  logic        [18:0] he1;
   logic signed [31:0] qq1;
-  logic signed [31:0] qq2;
   logic signed [31:0] qq3;
+  logic        [17:0] tp_b_a;
+  logic        [18:0] tp_b_b;
+  logic               tp_b_row;
+  logic        [36:0] tp_b_product;
+  logic        [35:0] tp_product0;
+  logic               tp_sticky0;
+  logic        [18:0] tp_floor;
+  logic               tp_up;
   logic        [36:0] b_product1;
-  logic        [36:0] he_product1;
   int                 b_shift;
   logic        [17:0] b2;
-  logic        [18:0] he2;
+  logic        [17:0] g_w_a;
+  logic        [20:0] g_w_b;
+  logic               g_w_row;
+  logic        [37:0] g_w_product;
   logic        [36:0] g_product3;
   logic               g_sticky3;
   logic        [20:0] g_floor;
@@ -56,9 +69,6 @@ module rse_force_scale (
   logic               w_sticky4;
   logic signed [53:0] w_sum;
   logic signed [23:0] w5;
-  logic signed [23:0] disp5 [3];
-  logic         [2:0] exponent6;
-  logic               in_cutoff6;
   int                 force_shift;
   logic signed [47:0] force_product6 [3];
   logic               force_sticky6 [3];
@@ -69,11 +79,52 @@ module rse_force_scale (
   assign disp[1] = disp_y;
   assign disp[2] = disp_z;
 
-  // Form tp y, E yy and qi qj, with the carry of tp as one more row
+  // Gated clocks of the half-rate copies
+  rse_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  rse_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  rse_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  // Share one multiplier between t P(t) in stage 0 and tp y in stage 1. The
+  // carry of tp enters tp y as one more row, which the select turns off for t P(t).
+  assign tp_floor = tp_product0[34:16];
+  assign tp_up = round_carry(64'(tp_product0), 16, tp_sticky0);
+  assign tp_b_a = valid[-1] ? t8 : inv_r;
+  assign tp_b_b = valid[-1] ? 19'(h0_8) : tp_floor;
+  assign tp_b_row = !valid[-1] && tp_up;
+
   always_ff @(posedge clk) begin
-    b_product1 <= inv_r * tp_floor + (tp_up ? 37'(inv_r) : 37'd0);
-    he_product1 <= exp_term * inv_r2;
-    qq1 <= home_q * nbr_q;
+    tp_b_product <= tp_b_a * tp_b_b + (tp_b_row ? 37'(inv_r) : 37'd0);
+  end
+
+  assign tp_product0 = tp_b_product[35:0];
+  assign b_product1 = tp_b_product;
+
+  // Form t P(t)
+  always_ff @(posedge clk) begin
+    tp_sticky0 <= product_sticky(64'(t8), 64'(h0_8), 15);
+  end
+
+  // Hold he, qi qj and the geometry for stages 1 and 2
+  always_ff @(posedge stage1_clk) begin
+    he1 <= he;
+    qq1 <= qq;
     exponent1 <= exponent;
     in_cutoff1 <= in_cutoff;
     disp1 <= disp;
@@ -85,34 +136,39 @@ module rse_force_scale (
 
   always_ff @(posedge clk) begin
     b2 <= 18'((b_product1 >> b_shift) + 37'({ewald_k, 1'b0}) + 37'(round_up(64'(b_product1), b_shift)));
-    he2 <= 19'(he_product1[36:17] + 20'(round_up(64'(he_product1), 17)));
-    qq2 <= qq1;
-    exponent2 <= exponent1;
-    in_cutoff2 <= in_cutoff1;
-    disp2 <= disp1;
   end
+
+  // Share one multiplier between b he in stage 3 and the low half of qi qj g in
+  // stage 4. The carry of g enters the low half as one more row.
+  assign g_floor = g_product3[35:15];
+  assign g_up = round_carry(64'(g_product3), 15, g_sticky3);
+  assign g_w_a = valid[2] ? b2 : 18'(qq3[15:0]);
+  assign g_w_b = valid[2] ? 21'(he1) : g_floor;
+  assign g_w_row = !valid[2] && g_up;
+
+  always_ff @(posedge clk) begin
+    g_w_product <= g_w_a * g_w_b + (g_w_row ? 38'(qq3[15:0]) : 38'd0);
+  end
+
+  assign g_product3 = g_w_product[36:0];
+  assign w_low4 = g_w_product;
 
   // Form b he
   always_ff @(posedge clk) begin
-    g_product3 <= b2 * he2;
-    g_sticky3 <= product_sticky(64'(b2), 64'(he2), 14);
-    qq3 <= qq2;
-    exponent3 <= exponent2;
-    in_cutoff3 <= in_cutoff2;
-    disp3 <= disp2;
+    g_sticky3 <= product_sticky(64'(b2), 64'(he1), 14);
+    qq3 <= qq1;
   end
 
-  assign g_floor = g_product3[35:15];
-  assign g_up = round_carry(64'(g_product3), 15, g_sticky3);
+  always_ff @(posedge stage3_clk) begin
+    exponent3 <= exponent1;
+    in_cutoff3 <= in_cutoff1;
+    disp3 <= disp1;
+  end
 
-  // Form qi qj g in two halves of qi qj, with the carry of g as one more row
+  // Form the high half of qi qj g, with the carry of g as one more row
   always_ff @(posedge clk) begin
-    w_low4 <= qq3[15:0] * g_floor + (g_up ? 38'(qq3[15:0]) : 38'd0);
     w_high4 <= $signed(qq3[31:16]) * $signed({1'b0, g_floor}) + (g_up ? 38'($signed(qq3[31:16])) : 38'sd0);
     w_sticky4 <= product_sticky(64'(qq3), 64'(g_floor) + 64'(g_up), 27);
-    exponent4 <= exponent3;
-    in_cutoff4 <= in_cutoff3;
-    disp4 <= disp3;
   end
 
   // Add the halves and round w
@@ -120,9 +176,12 @@ module rse_force_scale (
 
   always_ff @(posedge clk) begin
     w5 <= w_sum[51:28] + 24'(round_carry(64'(w_sum), 28, w_sticky4));
-    exponent5 <= exponent4;
-    in_cutoff5 <= in_cutoff4;
-    disp5 <= disp4;
+    disp5 <= disp3;
+  end
+
+  always_ff @(posedge stage5_clk) begin
+    exponent5 <= exponent3;
+    in_cutoff5 <= in_cutoff3;
   end
 
   // Scale each component
@@ -133,16 +192,14 @@ module rse_force_scale (
       force_product6[axis] <= disp5[axis] * w5;
       force_sticky6[axis] <= product_sticky(64'(disp5[axis]), 64'(w5), force_shift - 1);
     end
-    exponent6 <= exponent5;
-    in_cutoff6 <= in_cutoff5;
   end
 
   // Round by 2e - 9 and clear the force beyond the cutoff
-  assign round_shift = 27 + 2 * int'(exponent6);
+  assign round_shift = 27 + 2 * int'(exponent5);
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      if (in_cutoff6) begin
+      if (in_cutoff5) begin
         force7[axis] <= 24'(force_product6[axis] >>> round_shift) + 24'(round_carry(64'(force_product6[axis]), round_shift, force_sticky6[axis]));
       end else begin
         force7[axis] <= 24'sd0;
@@ -153,5 +210,32 @@ module rse_force_scale (
   assign force_x = force7[0];
   assign force_y = force7[1];
   assign force_z = force7[2];
+
+  // Half-rate copies and shared multipliers
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[0] && valid[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[2] && valid[3]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[4] && valid[5]));
+
+  // Give each shared multiplier one pair at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[-1] && valid[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[2] && valid[3]));
 
 endmodule

@@ -5,6 +5,7 @@ module rse_pair_pipe #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic   [TAG_W-1:0] in_tag,
   input  logic        [23:0] home_x,
@@ -30,7 +31,7 @@ module rse_pair_pipe #(
   localparam int RSQRT_LATENCY = 12;
   localparam int SCALED_LATENCY = 3;
   localparam int DIVIDE_LATENCY = 14;
-  localparam int EXP_LATENCY = 13;
+  localparam int EXP_LATENCY = 14;
   localparam int ERFC_LATENCY = 9;
   localparam int FORCE_LATENCY = 7;
 
@@ -47,7 +48,25 @@ module rse_pair_pipe #(
     $fatal(1, "rse_pair_pipe latency %0d differs from PAIR_PIPE_LATENCY", LATENCY);
   end
 
+  if (EXP_STAGE != DIVIDE_STAGE) begin : g_exp_check
+    $fatal(1, "rse_exp shares multipliers with rse_divide and must end with it");
+  end
+
+  // Stages of the values that leave a unit early or come in late
+  localparam int QQ_STAGE = DISTANCE_STAGE + 2;
+  localparam int EXPONENT_STAGE = RSQRT_STAGE + 2;
+  localparam int Y_STAGE = SCALED_STAGE + 12;
+
+  // Half-rate lines. Each copy loads when its pair arrives and holds it for
+  // two stages, so the copy that loads in stage s serves stages s and s + 1.
+  localparam int CHARGE_COPIES = DISTANCE_STAGE / 2;
+  localparam int GEOMETRY_COPIES = (ERFC_STAGE - DISTANCE_STAGE) / 2;
+  localparam int QQ_COPIES = (ERFC_STAGE - QQ_STAGE) / 2;
+  localparam int INVERSE_COPIES = (ERFC_STAGE - SCALED_STAGE - 1) / 2;
+
   logic         [LATENCY-1:0] valid_stage;
+  logic           [LATENCY:0] stage_valid;
+  logic                       stage_clk [ERFC_STAGE];
   logic                [31:0] cutoff_sq;
   logic                [15:0] alpha;
   logic                [15:0] ewald_k;
@@ -58,24 +77,37 @@ module rse_pair_pipe #(
   logic                 [2:0] exponent;
   logic                [17:0] mant_floor;
   logic                       mant_up;
+  logic signed         [31:0] qq;
   logic                [18:0] mant;
-  logic                [16:0] y_floor;
-  logic                       y_up;
-  logic                 [2:0] exponent_rsqrt;
+  logic                [16:0] y1;
+  logic                [18:0] z;
   logic                [17:0] x;
   logic                [17:0] inv_r;
-  logic                [17:0] inv_r2;
+  logic                [17:0] x3;
+  logic                [18:0] g3;
+  logic                [36:0] z_product4;
+  logic                [17:0] d6;
+  logic                [17:0] h1_6;
+  logic                [17:0] d8;
+  logic                [16:0] t0_8;
+  logic                [16:0] t0_10;
+  logic                [17:0] r10;
+  logic                [35:0] t_product7;
+  logic                [34:0] q_product9;
+  logic                [34:0] t_product11;
   logic                [16:0] t_floor;
   logic                       t_up;
+  logic                [17:0] yy;
   logic                [18:0] exp_term;
-  logic                [18:0] tp_floor;
-  logic                       tp_up;
+  logic                [17:0] t8;
+  logic                [17:0] h0_8;
+  logic                [18:0] he;
   logic                [17:0] inv_r_late;
-  logic                [17:0] inv_r2_late;
-  logic                [18:0] exp_term_late;
   logic                [75:0] geometry;
-  logic                [75:0] geometry_late;
-  logic                [31:0] charges_late;
+  logic                [75:0] geometry_line [GEOMETRY_COPIES + 1];
+  logic                [31:0] charge_line [CHARGE_COPIES + 1];
+  logic                [31:0] qq_line [QQ_COPIES + 1];
+  logic                [17:0] inverse_line [INVERSE_COPIES + 1];
   logic signed         [23:0] force_x;
   logic signed         [23:0] force_y;
   logic signed         [23:0] force_z;
@@ -98,7 +130,10 @@ module rse_pair_pipe #(
   end
 
   assign out_valid = valid_stage[LATENCY-1];
+  assign stage_valid = {valid_stage, in_valid};
 
+  // Keep the tag at full rate. A half-rate tag would hold the last flag of a
+  // pair that has left until the next pair reached the end of the line.
   rse_delay #(
     .WIDTH(TAG_W),
     .DEPTH(LATENCY)
@@ -108,9 +143,46 @@ module rse_pair_pipe #(
     .out(out_tag)
   );
 
+  // Gate each stage in which a line of the pipeline loads, from the valid
+  // bit of the stage before. The lines from the issue registers and from the
+  // distance load on odd stages, and the 1/r line on even ones.
+  for (genvar stage = 1; stage < ERFC_STAGE; stage += 2) begin : g_odd_gate
+    rse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  for (genvar stage = SCALED_STAGE + 1; stage < ERFC_STAGE; stage += 2) begin : g_even_gate
+    rse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  // Carry the charges to the reciprocal square root, which forms qi qj
+  assign charge_line[0] = {home_q, nbr_q};
+
+  for (genvar index = 0; index < CHARGE_COPIES; index++) begin : g_charge
+    logic [31:0] copy;
+
+    always_ff @(posedge stage_clk[1 + 2 * index]) begin
+      copy <= charge_line[index];
+    end
+
+    assign charge_line[index + 1] = copy;
+  end
+
   // Distance, cutoff test and mantissa of r^2
   rse_distance u_distance (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .valid     (stage_valid[DISTANCE_STAGE:0]),
     .home_x    (home_x),
     .home_y    (home_y),
     .home_z    (home_z),
@@ -127,116 +199,160 @@ module rse_pair_pipe #(
     .mant_up   (mant_up)
   );
 
-  // Reciprocal square root of the mantissa
+  // Reciprocal square root of the mantissa, and qi qj
   rse_rsqrt u_rsqrt (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .valid     (stage_valid[RSQRT_STAGE:DISTANCE_STAGE]),
     .mant_floor(mant_floor),
     .mant_up   (mant_up),
+    .home_q    (charge_line[CHARGE_COPIES][31:16]),
+    .nbr_q     (charge_line[CHARGE_COPIES][15:0]),
+    .qq        (qq),
     .mant      (mant),
-    .y_floor   (y_floor),
-    .y_up      (y_up)
+    .y1        (y1),
+    .z         (z)
   );
 
-  rse_delay #(
-    .WIDTH(3),
-    .DEPTH(RSQRT_LATENCY)
-  ) u_exponent_delay (
-    .clk(clk),
-    .in (exponent),
-    .out(exponent_rsqrt)
-  );
+  // Carry the geometry to the force scale, with the exponent taken on the way
+  assign geometry = {disp_x, disp_y, disp_z, exponent, in_cutoff};
+  assign geometry_line[0] = geometry;
 
-  // Scaled distance, 1/r and 1/r^2
+  for (genvar index = 0; index < GEOMETRY_COPIES; index++) begin : g_geometry
+    logic [75:0] copy;
+
+    always_ff @(posedge stage_clk[DISTANCE_STAGE + 1 + 2 * index]) begin
+      copy <= geometry_line[index];
+    end
+
+    assign geometry_line[index + 1] = copy;
+  end
+
+  // Carry qi qj to the force scale
+  assign qq_line[0] = qq;
+
+  for (genvar index = 0; index < QQ_COPIES; index++) begin : g_qq
+    logic [31:0] copy;
+
+    always_ff @(posedge stage_clk[QQ_STAGE + 1 + 2 * index]) begin
+      copy <= qq_line[index];
+    end
+
+    assign qq_line[index + 1] = copy;
+  end
+
+  // Scaled distance and 1/r
   rse_scaled_distance u_scaled_distance (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .valid   (stage_valid[SCALED_STAGE:RSQRT_STAGE - 1]),
+    .y1      (y1),
+    .z       (z),
     .mant    (mant),
-    .y_floor (y_floor),
-    .y_up    (y_up),
-    .exponent(exponent_rsqrt),
+    .exponent(geometry_line[(EXPONENT_STAGE - DISTANCE_STAGE + 1) / 2][3:1]),
     .alpha   (alpha),
     .x       (x),
-    .inv_r   (inv_r),
-    .inv_r2  (inv_r2)
+    .inv_r   (inv_r)
   );
 
-  // Divide and exponential side by side
+  // Carry 1/r to the divide, which squares it, and to the force scale. The
+  // line has an odd length and ends with a plain register.
+  assign inverse_line[0] = inv_r;
+
+  for (genvar index = 0; index < INVERSE_COPIES; index++) begin : g_inverse
+    logic [17:0] copy;
+
+    always_ff @(posedge stage_clk[SCALED_STAGE + 1 + 2 * index]) begin
+      copy <= inverse_line[index];
+    end
+
+    assign inverse_line[index + 1] = copy;
+  end
+
+  always_ff @(posedge clk) begin
+    inv_r_late <= inverse_line[INVERSE_COPIES];
+  end
+
+  // Divide and exponential side by side, on shared multipliers
   rse_divide u_divide (
-    .clk    (clk),
-    .x      (x),
-    .t_floor(t_floor),
-    .t_up   (t_up)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .valid      (stage_valid[DIVIDE_STAGE:SCALED_STAGE]),
+    .x          (x),
+    .y          (inverse_line[(Y_STAGE - SCALED_STAGE + 1) / 2]),
+    .x3         (x3),
+    .g3         (g3),
+    .t_product7 (t_product7),
+    .q_product9 (q_product9),
+    .t_product11(t_product11),
+    .z_product4 (z_product4),
+    .d6         (d6),
+    .h1_6       (h1_6),
+    .d8         (d8),
+    .t0_8       (t0_8),
+    .t0_10      (t0_10),
+    .r10        (r10),
+    .t_floor    (t_floor),
+    .t_up       (t_up),
+    .yy         (yy)
   );
 
   rse_exp u_exp (
-    .clk  (clk),
-    .x    (x),
-    .value(exp_term)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .valid      (stage_valid[EXP_STAGE:SCALED_STAGE]),
+    .x          (x),
+    .z_product4 (z_product4),
+    .d6         (d6),
+    .h1_6       (h1_6),
+    .d8         (d8),
+    .t0_8       (t0_8),
+    .t0_10      (t0_10),
+    .r10        (r10),
+    .x3         (x3),
+    .g3         (g3),
+    .t_product7 (t_product7),
+    .q_product9 (q_product9),
+    .t_product11(t_product11),
+    .value      (exp_term)
   );
 
-  // Erfc polynomial
+  // Erfc polynomial and he = E yy
   rse_erfc u_erfc (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .valid   (stage_valid[ERFC_STAGE:DIVIDE_STAGE]),
     .t_floor (t_floor),
     .t_up    (t_up),
-    .tp_floor(tp_floor),
-    .tp_up   (tp_up)
-  );
-
-  // Align the operands of the force scale
-  rse_delay #(
-    .WIDTH(36),
-    .DEPTH(ERFC_STAGE - SCALED_STAGE)
-  ) u_inverse_delay (
-    .clk(clk),
-    .in ({inv_r, inv_r2}),
-    .out({inv_r_late, inv_r2_late})
-  );
-
-  rse_delay #(
-    .WIDTH(19),
-    .DEPTH(ERFC_STAGE - EXP_STAGE)
-  ) u_exp_delay (
-    .clk(clk),
-    .in (exp_term),
-    .out(exp_term_late)
-  );
-
-  assign geometry = {disp_x, disp_y, disp_z, exponent, in_cutoff};
-
-  rse_delay #(
-    .WIDTH(76),
-    .DEPTH(ERFC_STAGE - DISTANCE_STAGE)
-  ) u_geometry_delay (
-    .clk(clk),
-    .in (geometry),
-    .out(geometry_late)
-  );
-
-  rse_delay #(
-    .WIDTH(32),
-    .DEPTH(ERFC_STAGE)
-  ) u_charge_delay (
-    .clk(clk),
-    .in ({home_q, nbr_q}),
-    .out(charges_late)
+    .yy      (yy),
+    .exp_term(exp_term),
+    .t8      (t8),
+    .h0_8    (h0_8),
+    .he      (he)
   );
 
   // Force scale and components
   rse_force_scale u_force_scale (
     .clk      (clk),
-    .tp_floor (tp_floor),
-    .tp_up    (tp_up),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .valid    (stage_valid[LATENCY:ERFC_STAGE - 1]),
+    .t8       (t8),
+    .h0_8     (h0_8),
     .inv_r    (inv_r_late),
-    .inv_r2   (inv_r2_late),
-    .exp_term (exp_term_late),
-    .exponent (geometry_late[3:1]),
+    .he       (he),
+    .qq       (qq_line[QQ_COPIES]),
+    .exponent (geometry_line[GEOMETRY_COPIES][3:1]),
     .ewald_k  (ewald_k),
-    .home_q   (charges_late[31:16]),
-    .nbr_q    (charges_late[15:0]),
-    .disp_x   (geometry_late[75:52]),
-    .disp_y   (geometry_late[51:28]),
-    .disp_z   (geometry_late[27:4]),
-    .in_cutoff(geometry_late[0]),
+    .disp_x   (geometry_line[GEOMETRY_COPIES][75:52]),
+    .disp_y   (geometry_line[GEOMETRY_COPIES][51:28]),
+    .disp_z   (geometry_line[GEOMETRY_COPIES][27:4]),
+    .in_cutoff(geometry_line[GEOMETRY_COPIES][0]),
     .force_x  (force_x),
     .force_y  (force_y),
     .force_z  (force_z)
@@ -245,5 +361,34 @@ module rse_pair_pipe #(
   assign out_fx = force_x;
   assign out_fy = force_y;
   assign out_fz = force_z;
+
+  // Issue spacing and the pipeline's own half-rate lines
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Every shared multiplier and half-rate copy relies on pairs at least two cycles apart
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && valid_stage[0]));
+
+  // Load no copy while it holds a pair that has still to read it
+  for (genvar stage = 1; stage < ERFC_STAGE; stage++) begin : g_copy_check
+    if (stage % 2 == 1 || stage > SCALED_STAGE) begin : g_gated
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+        !(stage_valid[stage - 1] && stage_valid[stage]));
+    end
+  end
 
 endmodule

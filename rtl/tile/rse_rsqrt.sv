@@ -1,12 +1,18 @@
 // Pair tile reciprocal square root
 
 module rse_rsqrt (
-  input  logic        clk,
-  input  logic [17:0] mant_floor,
-  input  logic        mant_up,
-  output logic [18:0] mant,
-  output logic [16:0] y_floor,
-  output logic        y_up
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic        [12:0] valid,
+  input  logic        [17:0] mant_floor,
+  input  logic               mant_up,
+  input  logic signed [15:0] home_q,
+  input  logic signed [15:0] nbr_q,
+  output logic signed [31:0] qq,
+  output logic        [18:0] mant,
+  output logic        [16:0] y1,
+  output logic        [18:0] z
 );
 
   import rse_pkg::round_up;
@@ -19,131 +25,252 @@ module rse_rsqrt (
   localparam logic [13:0] SEED_C2 = 14'd13867;
   localparam logic [18:0] THREE = 19'd393216;
 
-  logic [18:0] mant1;
-  logic [18:0] mant2;
-  logic [18:0] mant3;
-  logic [18:0] mant4;
-  logic [18:0] mant5;
-  logic [18:0] mant6;
-  logic [18:0] mant7;
-  logic [18:0] mant8;
-  logic [18:0] mant9;
-  logic [18:0] mant10;
-  logic [18:0] mant11;
-  logic [18:0] mant12;
-  logic [31:0] c2_product1;
-  logic [16:0] u2;
-  logic [35:0] mu_product3;
-  logic [16:0] y0_4;
-  logic [16:0] y0_5;
-  logic [16:0] y0_6;
-  logic [16:0] y0_7;
-  logic [33:0] yy_product5;
-  logic        yy_sticky5;
-  logic [35:0] mv_product6;
-  logic [18:0] z7;
-  logic [35:0] yz_product8;
-  logic        yz_sticky8;
-  logic [16:0] y1_floor;
-  logic        y1_up;
-  logic [16:0] y1_9;
-  logic [16:0] y1_10;
-  logic [16:0] y1_11;
-  logic [33:0] yy_product9;
-  logic        yy_sticky9;
-  logic [35:0] mv_product10;
-  logic [18:0] z11;
-  logic [35:0] yz_product12;
-  logic        yz_sticky12;
+  // Copies of m, y0 and y1 are half-rate: each one holds its pair for two
+  // stages and is named after the first.
+  logic               stage2_clk;
+  logic               stage4_clk;
+  logic               stage5_clk;
+  logic               stage6_clk;
+  logic               stage8_clk;
+  logic               stage10_clk;
+  logic signed [15:0] home_q1;
+  logic signed [15:0] nbr_q1;
+  logic        [18:0] mant1;
+  logic        [18:0] mant2;
+  logic        [18:0] mant4;
+  logic        [18:0] mant6;
+  logic        [18:0] mant8;
+  logic        [18:0] mant10;
+  logic        [18:0] mant12;
+  logic        [31:0] c2_product1;
+  logic        [16:0] u2;
+  logic signed [19:0] qq_mu_a;
+  logic signed [17:0] qq_mu_b;
+  logic        [35:0] qq_mu_product;
+  logic        [35:0] mu_product3;
+  logic        [16:0] y0_4;
+  logic        [16:0] y0_5;
+  logic        [16:0] y0_7;
+  logic        [18:0] yy_mv_a;
+  logic        [16:0] yy_mv_b;
+  logic               yy_mv_row;
+  logic        [35:0] yy_mv_product;
+  logic        [33:0] yy_product5;
+  logic               yy_sticky5;
+  logic        [35:0] mv_product6;
+  logic        [18:0] z7;
+  logic        [16:0] yz_yy_a;
+  logic        [18:0] yz_yy_b;
+  logic               yz_yy_row;
+  logic        [35:0] yz_yy_product;
+  logic        [35:0] yz_product8;
+  logic               yz_sticky8;
+  logic        [16:0] y1_floor;
+  logic               y1_up;
+  logic        [16:0] y1_9;
+  logic        [16:0] y1_10;
+  logic        [33:0] yy_product9;
+  logic               yy_sticky9;
+  logic        [35:0] mv_product10;
+  logic        [18:0] z11;
+
+  // Gated clocks of the half-rate copies
+  rse_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  rse_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  rse_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  rse_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  rse_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  rse_clock_gate u_stage10_gate (
+    .clk         (clk),
+    .enable      (valid[9]),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
 
   // Seed, stage 1: m and C2 m. The carry that rounds the mantissa enters the product as
   // one more partial-product row, which keeps the rounding out of the multiplier's path.
   always_ff @(posedge clk) begin
     mant1 <= mant_floor + mant_up;
     c2_product1 <= SEED_C2 * mant_floor + (mant_up ? 32'(SEED_C2) : 32'd0);
+    home_q1 <= home_q;
+    nbr_q1 <= nbr_q;
   end
 
   // Seed, stage 2: u = C1 - C2 m
   always_ff @(posedge clk) begin
     u2 <= SEED_C1 - c2_product1[31:16] - round_up(64'(c2_product1), 16);
+  end
+
+  always_ff @(posedge stage2_clk) begin
     mant2 <= mant1;
   end
 
-  // Seed, stage 3: m u
+  // Share one multiplier between qi qj in stage 2 and m u in stage 3. The
+  // charges are signed, so each operand has one bit more than m u needs.
+  assign qq_mu_a = valid[1] ? 20'(home_q1) : 20'(mant2);
+  assign qq_mu_b = valid[1] ? 18'(nbr_q1) : 18'(u2);
+
   always_ff @(posedge clk) begin
-    mu_product3 <= mant2 * u2;
-    mant3 <= mant2;
+    qq_mu_product <= qq_mu_a * qq_mu_b;
   end
+
+  assign qq = qq_mu_product[31:0];
+  assign mu_product3 = qq_mu_product;
 
   // Seed, stage 4: y0 = C0 - m u
   always_ff @(posedge clk) begin
     y0_4 <= 17'(SEED_C0 - mu_product3[35:17] - round_up(64'(mu_product3), 17));
-    mant4 <= mant3;
   end
+
+  always_ff @(posedge stage4_clk) begin
+    mant4 <= mant2;
+  end
+
+  // Share one multiplier between y y in stage 5 and m v in stage 6. Only m v
+  // takes the carry row, so the select also turns the row off.
+  assign yy_mv_a = valid[4] ? 19'(y0_4) : mant4;
+  assign yy_mv_b = valid[4] ? y0_4 : yy_product5[33:17];
+  assign yy_mv_row = !valid[4] && round_carry(64'(yy_product5), 17, yy_sticky5);
+
+  always_ff @(posedge clk) begin
+    yy_mv_product <= yy_mv_a * yy_mv_b + (yy_mv_row ? 36'(mant4) : 36'd0);
+  end
+
+  assign yy_product5 = yy_mv_product[33:0];
+  assign mv_product6 = yy_mv_product;
 
   // First step: y y
   always_ff @(posedge clk) begin
-    yy_product5 <= y0_4 * y0_4;
     yy_sticky5 <= product_sticky(64'(y0_4), 64'(y0_4), 16);
-    y0_5 <= y0_4;
-    mant5 <= mant4;
   end
 
-  // First step: m v
-  always_ff @(posedge clk) begin
-    mv_product6 <= mant5 * yy_product5[33:17] + (round_carry(64'(yy_product5), 17, yy_sticky5) ? 36'(mant5) : 36'd0);
-    y0_6 <= y0_5;
-    mant6 <= mant5;
+  always_ff @(posedge stage5_clk) begin
+    y0_5 <= y0_4;
   end
 
   // First step: z = 3 - m v
   always_ff @(posedge clk) begin
     z7 <= 19'(THREE - mv_product6[35:16] - round_up(64'(mv_product6), 16));
-    y0_7 <= y0_6;
-    mant7 <= mant6;
+    y0_7 <= y0_5;
   end
+
+  always_ff @(posedge stage6_clk) begin
+    mant6 <= mant4;
+  end
+
+  // Share one multiplier between y z in stage 8 and y1 y1 in stage 9. The
+  // carry of y1 enters y1 y1 as the row 2 y1 + 1.
+  assign y1_floor = yz_product8[34:18];
+  assign y1_up = round_carry(64'(yz_product8), 18, yz_sticky8);
+  assign yz_yy_a = valid[7] ? y0_7 : y1_floor;
+  assign yz_yy_b = valid[7] ? z7 : 19'(y1_floor);
+  assign yz_yy_row = !valid[7] && y1_up;
+
+  always_ff @(posedge clk) begin
+    yz_yy_product <= yz_yy_a * yz_yy_b + (yz_yy_row ? 36'({y1_floor, 1'b1}) : 36'd0);
+  end
+
+  assign yz_product8 = yz_yy_product;
+  assign yy_product9 = yz_yy_product[33:0];
 
   // First step: y z
   always_ff @(posedge clk) begin
-    yz_product8 <= y0_7 * z7;
     yz_sticky8 <= product_sticky(64'(y0_7), 64'(z7), 17);
-    mant8 <= mant7;
   end
 
-  assign y1_floor = yz_product8[34:18];
-  assign y1_up = round_carry(64'(yz_product8), 18, yz_sticky8);
+  always_ff @(posedge stage8_clk) begin
+    mant8 <= mant6;
+  end
 
-  // Second step: round y and square it, with the carry as one more row
+  // Second step: round y and square it
   always_ff @(posedge clk) begin
     y1_9 <= y1_floor + y1_up;
-    yy_product9 <= y1_floor * y1_floor + (y1_up ? 34'({y1_floor, 1'b1}) : 34'd0);
     yy_sticky9 <= product_sticky(64'(y1_floor) + 64'(y1_up), 64'(y1_floor) + 64'(y1_up), 16);
-    mant9 <= mant8;
   end
 
   // Second step: m v
   always_ff @(posedge clk) begin
-    mv_product10 <= mant9 * yy_product9[33:17] + (round_carry(64'(yy_product9), 17, yy_sticky9) ? 36'(mant9) : 36'd0);
+    mv_product10 <= mant8 * yy_product9[33:17] + (round_carry(64'(yy_product9), 17, yy_sticky9) ? 36'(mant8) : 36'd0);
+  end
+
+  always_ff @(posedge stage10_clk) begin
     y1_10 <= y1_9;
-    mant10 <= mant9;
+    mant10 <= mant8;
   end
 
   // Second step: z = 3 - m v
   always_ff @(posedge clk) begin
     z11 <= 19'(THREE - mv_product10[35:16] - round_up(64'(mv_product10), 16));
-    y1_11 <= y1_10;
-    mant11 <= mant10;
   end
 
-  // Second step: y z
+  // Second step: y z, formed by the scaled distance on the multiplier it shares with m y
   always_ff @(posedge clk) begin
-    yz_product12 <= y1_11 * z11;
-    yz_sticky12 <= product_sticky(64'(y1_11), 64'(z11), 17);
-    mant12 <= mant11;
+    mant12 <= mant10;
   end
 
   assign mant = mant12;
-  assign y_floor = yz_product12[34:18];
-  assign y_up = round_carry(64'(yz_product12), 18, yz_sticky12);
+  assign y1 = y1_10;
+  assign z = z11;
+
+  // Half-rate copies and shared multipliers
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[1] && valid[2]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[3] && valid[4]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[4] && valid[5]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[5] && valid[6]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[7] && valid[8]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[9] && valid[10]));
+
+  // Give each shared multiplier one pair at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[1] && valid[2]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[4] && valid[5]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[7] && valid[8]));
 
 endmodule

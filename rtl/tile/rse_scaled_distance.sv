@@ -2,14 +2,16 @@
 
 module rse_scaled_distance (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [3:-1] valid,
+  input  logic [16:0] y1,
+  input  logic [18:0] z,
   input  logic [18:0] mant,
-  input  logic [16:0] y_floor,
-  input  logic        y_up,
   input  logic  [2:0] exponent,
   input  logic [15:0] alpha,
   output logic [17:0] x,
-  output logic [17:0] inv_r,
-  output logic [17:0] inv_r2
+  output logic [17:0] inv_r
 );
 
   import rse_pkg::round_up;
@@ -18,55 +20,107 @@ module rse_scaled_distance (
 
   localparam logic [17:0] X_MAX = 18'h3ffff;
 
-  logic [17:0] y1;
-  logic [17:0] y2;
-  logic [17:0] y3;
-  logic [17:0] yy2;
-  logic [17:0] yy3;
-  logic  [2:0] exponent1;
-  logic  [2:0] exponent2;
+  // The last Newton product y1 z comes from the stage before the unit (-1),
+  // and the exponent is taken in stage 2 from the pipeline's geometry line.
+  logic        stage2_clk;
+  logic [18:0] yz_s_a;
+  logic [16:0] yz_s_b;
+  logic        yz_s_row;
+  logic [36:0] yz_s_product;
+  logic [35:0] yz_product0;
+  logic        yz_sticky0;
+  logic [16:0] y_floor;
+  logic        y_up;
+  logic [17:0] rounded_y1;
+  logic [17:0] rounded_y2;
   logic [36:0] s_product1;
   logic        s_sticky1;
-  logic [35:0] yy_product1;
   logic [17:0] s_floor;
   logic        s_up;
   logic [33:0] x_product2;
   int          shift;
   logic [21:0] x_rounded;
 
-  // Round y, form m y and y y, with the carry of y as one more row
+  // Share one multiplier between y1 z in stage 0 and m y in stage 1. The
+  // carry of y enters m y as one more row, which the select turns off for y1 z.
+  assign y_floor = yz_product0[34:18];
+  assign y_up = round_carry(64'(yz_product0), 18, yz_sticky0);
+  assign yz_s_a = valid[-1] ? z : mant;
+  assign yz_s_b = valid[-1] ? y1 : y_floor;
+  assign yz_s_row = !valid[-1] && y_up;
+
   always_ff @(posedge clk) begin
-    y1 <= y_floor + y_up;
-    s_product1 <= mant * y_floor + (y_up ? 37'(mant) : 37'd0);
+    yz_s_product <= yz_s_a * yz_s_b + (yz_s_row ? 37'(mant) : 37'd0);
+  end
+
+  assign yz_product0 = yz_s_product[35:0];
+  assign s_product1 = yz_s_product;
+
+  // Form y z
+  always_ff @(posedge clk) begin
+    yz_sticky0 <= product_sticky(64'(y1), 64'(z), 17);
+  end
+
+  // Round y and form m y
+  always_ff @(posedge clk) begin
+    rounded_y1 <= y_floor + y_up;
     s_sticky1 <= product_sticky(64'(mant), 64'(y_floor) + 64'(y_up), 16);
-    yy_product1 <= y_floor * y_floor + (y_up ? 36'({y_floor, 1'b1}) : 36'd0);
-    exponent1 <= exponent;
   end
 
   assign s_floor = s_product1[34:17];
   assign s_up = round_carry(64'(s_product1), 17, s_sticky1);
 
-  // Form alpha s and round y y
+  // Form alpha s
   always_ff @(posedge clk) begin
     x_product2 <= alpha * s_floor + (s_up ? 34'(alpha) : 34'd0);
-    yy2 <= 18'(yy_product1[35:17] + round_up(64'(yy_product1), 17));
-    y2 <= y1;
-    exponent2 <= exponent1;
+  end
+
+  // Hold 1/r for stages 2 and 3
+  rse_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    rounded_y2 <= rounded_y1;
   end
 
   // Round alpha s by 36 - e and saturate below 8
   always_comb begin
-    shift = 18 - int'(exponent2);
+    shift = 18 - int'(exponent);
     x_rounded = 22'(x_product2 >> shift) + 22'(round_up(64'(x_product2), shift));
   end
 
   always_ff @(posedge clk) begin
     x <= (x_rounded > 22'(X_MAX)) ? X_MAX : x_rounded[17:0];
-    y3 <= y2;
-    yy3 <= yy2;
   end
 
-  assign inv_r = y3;
-  assign inv_r2 = yy3;
+  assign inv_r = rounded_y2;
+
+  // Half-rate copy and shared multiplier
+  // Hold the checks until the reset has been low for eight cycles
+  // A random power-up state of the reset synchronizer and its register stage
+  // can pulse the reset low for a cycle or two, which clears too little.
+  logic [3:0] reset_cycles = 4'd0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Load no copy while it holds a pair that has still to read it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[1] && valid[2]));
+
+  // Give the shared multiplier one pair at a time
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid[-1] && valid[0]));
 
 endmodule

@@ -241,6 +241,7 @@ module rse_tile (
   ) u_pair_pipe (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .in_valid      (pair_valid),
     .in_tag        (pair_last),
     .home_x        (pair_home_x),

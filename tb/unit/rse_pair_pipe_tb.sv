@@ -11,6 +11,7 @@ module rse_pair_pipe_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             scan_en = 1'b0;
   logic             in_valid = 1'b0;
   logic [TAG_W-1:0] in_tag = '0;
   logic      [23:0] home_x = '0;
@@ -47,6 +48,7 @@ module rse_pair_pipe_tb;
   ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_tag       (in_tag),
     .home_x       (home_x),
@@ -111,7 +113,8 @@ module rse_pair_pipe_tb;
     end
   end
 
-  // Drive every input on the falling edge
+  // Drive every input on the falling edge, and leave at least one idle cycle
+  // after each pair, as the tile's issue does
   task automatic drive(input int index);
     in_valid = 1'b1;
     in_tag = TAG_W'(index);
@@ -121,6 +124,7 @@ module rse_pair_pipe_tb;
     issued++;
     @(negedge clk);
     in_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   // Wait for every pair in flight
@@ -149,12 +153,13 @@ module rse_pair_pipe_tb;
     $readmemh(groups_file, groups);
     $readmemh(pairs_file, pairs);
 
-    // Hold the reset
-    repeat (4) @(negedge clk);
+    // Hold the reset long enough for the pipeline's checks to start
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
 
-    // Run each group under its own configuration
+    // Run each group under its own configuration, with issue gaps of two,
+    // three and from two to five cycles
     group = 0;
     first = 0;
     while (groups[group][31:0] != 32'd0) begin
@@ -166,7 +171,7 @@ module rse_pair_pipe_tb;
       for (int index = first; index < first + count; index++) begin
         case (group % 3)
           1: @(negedge clk);
-          2: repeat ($urandom_range(0, 2) == 0 ? 1 : 0) @(negedge clk);
+          2: repeat ($urandom_range(0, 3)) @(negedge clk);
           default: ;
         endcase
         drive(index);
