@@ -103,3 +103,12 @@ test-unit-benches:
 	@for script in run_tile run_topa run_topb; do \
 	  UNIT_SIM='$(UNIT_BENCH_SIM)' UNIT_LOG_DIR=build/unit/$$script bash tb/unit/$$script.sh || exit 1; \
 	done
+
+# Two tiles side by side, compiled and run at once. The bench's own lines
+# are shown as they come, and the whole output goes to the log.
+COMPARE_SIM_THREADS ?= 2
+
+# $(call compare_run,TOP,FILES,LOG,PLUSARGS)
+compare_run = $(POPPY) sim --timescale 1ns/1ps --threads $(COMPARE_SIM_THREADS) \
+  --build-threads $(COMPARE_SIM_THREADS) --top $(1) $(2) $(4) 2>&1 | tee $(3) \
+  | grep --line-buffered -E '^(compare|mismatch)'
