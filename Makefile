@@ -21,6 +21,7 @@ UNIT_TESTS :=
 -include tools/scan_sim.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tb/scan/*.mk)
+-include $(wildcard tb/compare/*.mk)
 -include flow/top/top.mk
 -include flow/hier/hier.mk
 -include flow/handoff/handoff.mk
@@ -35,6 +36,8 @@ help:
 	@echo "Targets:"
 	@echo "  bench                  testbench runs"
 	@echo "  units                  unit tests: $(sort $(UNIT_TESTS))"
+	@echo "  compare-tile           release 1.0 tile and the current tile side by side on random legal traffic"
+	@echo "  compare-tile-fails     the same against a patched copy of the current tile, which must differ"
 	@echo "  tile-synth             pair tile synthesis and cell counts"
 	@echo "  tile-floorplan         outline, scan swap, home register file region, taps, power grid"
 	@echo "  tile-place             scan chains, pins, placement, placed DEF and timing report"
