@@ -6,7 +6,12 @@ working concrete cases through it and recomputing its budgets. Findings DR-1
 to DR-15 come from that review, and DR-16 to DR-20 from a second review of the
 corrected plan. DR-21 and DR-22 are changes that the RTL made to the
 architecture, reviewed in the same way. DR-23 and DR-24 record the register
-stages that the first placement of the top called for. The specification
+stages that the first placement of the top called for. The release 1.1 change
+was reviewed twice in the same way, by working concrete cases through it.
+DR-25 to DR-27 come from the review of its plan before design work, and
+DR-28 to DR-34 from the review of the specification's draft section Pair
+pipeline, release 1.1, with the arithmetic recomputed from the Arithmetic
+section and the delay lines modelled cycle by cycle. The specification
 includes every fix below.
 
 A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
@@ -247,14 +252,18 @@ that nothing covering has run.
    * - DR-20
      - The plan shares each multiplier between the two cycles of a pair. A
        multiplier used in both cycles needs an operand multiplexer and a
-       multiply with its rounding in one cycle, which does not fit 709 ps at
-       SS.
+       multiply with its rounding in one cycle, which was expected to miss
+       709 ps at SS. That expectation was never measured.
      - medium
-     - Every product gets its own pipelined multiplier (41 a pair), and the
-       area goes into the tile outline.
+     - Release 1.0 gives each of the 42 multiplies of a pair its own
+       pipelined multiplier, and the area goes into the tile outline.
+       Release 1.1 shares multipliers only between products in adjacent
+       stages (DR-25 to DR-27), 12 of them, and keeps 30.
      - first synthesis (pair pipeline 53,287 of the tile's 67,807 cells),
-       pair pipeline test, tile-route-1 (setup +25.7 ps at sign-off)
-     - done
+       pair pipeline test, tile-route-1 (setup +25.7 ps at sign-off), trial
+       synthesis of release 1.1 (55,211 cells and 8,374.9 um2, pair
+       pipeline 40,688 cells), timing trial pipe-trial-1
+     - partly
    * - DR-21
      - An update that emits an old home force and ends a neighbor atom makes
        two returns in one cycle. The plan writes both into the return FIFO,
@@ -315,4 +324,146 @@ that nothing covering has run.
        bench run, ``+test=workload`` (5.762 pairs per cycle),
        ``seq_sustained`` (5.732), the routed top of top-route-3 (setup
        +45.8 ps and hold +5.4 ps at sign-off)
+     - done
+   * - DR-25
+     - With pairs issued on a phase fixed at reset, one multiplier can serve
+       only one product on an odd stage and one on an even stage. In release
+       1.0, 11 of the 42 multiplies fall on odd stages and 31 on even ones,
+       because the multiplies of each chain come two stages apart. The
+       exponential's ``x g`` at stage 22 and the divide's ``d h2`` at 24 meet
+       in cycle t+24 for pairs issued at t and t+2. At most 11 multipliers
+       can go, fewer than the plan counted on, and its cell target is out of
+       reach.
+     - high
+     - No issue phase. Multipliers are shared only between products in
+       adjacent stages, and a unit with slack moves by a stage where that
+       makes products adjacent (the exponential beside the divide, and
+       ``qq``, ``yy`` and ``he``). The cell target is set from a trial
+       synthesis.
+     - the product count by stage (specification, Pair pipeline, release
+       1.1, Products by stage), trial synthesis of release 1.1 (55,211 cells
+       against 67,807, 18.6% fewer)
+     - done
+   * - DR-26
+     - Stage 13 squares the rounded product of stage 12, taken straight from
+       its product register. Sharing that multiplier puts the operand
+       multiplexer between the product register and the multiplier, and
+       selecting a stage earlier would put it behind stage 12's multiply. An
+       AO22 takes 28 to 37 ps at SS and the select drives about 40 loads,
+       more than the tile's setup slack. Five shared multipliers (M8 to M12)
+       are built this way.
+     - medium
+     - M8 to M12 stay shared only if a placement trial of stages 45 and 46
+       (M12) meets 709 ps at SS. Otherwise each of their products gets its
+       own multiplier again.
+     - trial synthesis of release 1.1 (worst estimated pipeline path
+       +1.0 ps, ideal clocks), timing trial pipe-trial-1
+     - partly
+   * - DR-27
+     - The engine bench pins the CYCLES figure of each dedicated run and
+       fails on any difference. Under an issue phase fixed at reset, a
+       NEIGHBOR record that fires in cycle A issues its first pair in A+2 in
+       place of A+1 on about half of the tiles, at the start of a run and
+       after each stall of odd length. A tile that makes the run's last bank
+       write then moves the end of compute by one cycle.
+     - medium
+     - No issue phase, as in DR-25. The half-rate delay-line registers load
+       on the valid bit of their stage, so the tile's ports behave cycle for
+       cycle as in release 1.0 and the locked bench runs unchanged.
+     - ``make bench`` at commit b38955e (11 of 11 runs pass with every
+       pinned cycle count, ``+test=workload`` in 57,663 cycles),
+       ``make compare-tile`` (3,000,000 cycles, and 100,000,000 cycles over
+       seeds 1 to 100, 0 mismatches), ``make compare-tile-fails`` (fails as
+       it must, at cycle 264)
+     - done
+   * - DR-28
+     - M1, M3, M5 and M7 each join a signed and an unsigned product, and the
+       draft gave them the larger unsigned width, which a signed multiplier
+       reads as negative once the top bit is set. At the clamp
+       (``m`` = 65536) ``u`` = 96,569 has bit 16 set, a signed 17-bit port
+       of M1 reads it as -34,503, and ``y0`` and every later value are
+       wrong. With ``ALPHA`` = 0, ``E`` = 262,144 reads as -262,144 on a
+       signed 19-bit port of M7, and ``he`` turns negative.
+     - high
+     - One more bit on each operand, sign- or zero-extended for each
+       product. M1 is 20 x 18, M3 19 x 19, M5 18 x 19 and M7 20 x 19.
+     - pair pipeline test (102,803 vectors), ``make compare-tile``
+       (``ALPHA`` = 0 in a fifth of the runs, pairs at ``r2`` = R2_MIN and
+       at the clamp)
+     - done
+   * - DR-29
+     - Release 1.1 keeps 12,574 flops in the tile in place of 16,310, so each
+       of its 8 scan chains holds about 1,572 flops in place of 2,038 or
+       2,039. A bit shifted in reaches ``scan_out`` about 467 cycles earlier
+       than the interface description gives, and the scan shift simulation,
+       which checks the length of every chain, fails.
+     - medium
+     - The specification says that the chain lengths change and are given
+       after layout, and that what stays cycle for cycle at the ports is the
+       functional behaviour.
+     - scan shift simulation of the tile after layout, with the new chain
+       lengths in the interface description, section Scan
+     - planned
+   * - DR-30
+     - A half-rate pair tag keeps the last pair's flag in its last register.
+       With a last pair issued in cycle 0 and the next pair in cycle 3,
+       stage 49 still holds a last flag of 1 in cycle 50 with no valid pair,
+       where release 1.0 holds 0. After the last pair before a FLUSH the
+       flag stays 1 through the drain. Both invariants of the tile 93 proof
+       then fail.
+     - medium
+     - The 1-bit pair tag stays a full-rate line of 49 flops, so the last
+       flag in every stage is the one that release 1.0 carries.
+     - pair tag at full rate in the RTL, rerun of the tile 93 proof in
+       ``make test-tile-formal``
+     - planned
+   * - DR-31
+     - The draft's stage rule (register suffix plus unit offset) contradicts
+       its own units for the moved products. ``qq`` under the force scale at
+       stage 6 needs a suffix of -36, ``yy`` under the scaled distance at
+       stage 32 needs 16, and ``he`` under the force scale at stage 37 needs
+       -5. Eight shared multipliers join products of two modules, and the
+       draft does not say which module holds each, although that sets the
+       number of clock gates.
+     - low
+     - ``qq`` moves into ``rse_rsqrt``, ``yy`` into ``rse_divide`` and
+       ``he`` into ``rse_erfc``, and each shared multiplier sits in the
+       module of its later product.
+     - the specification's tables (Pipeline, Latency, and Pair pipeline,
+       release 1.1, Products by stage, Shared multipliers and Clock gates)
+     - done
+   * - DR-32
+     - The draft calls ``yy`` ``y1 y1``, which is the first Newton square
+       at stage 13. At ``m`` = 65536, ``y1`` = 131,003 and ``y`` =
+       131,072, so ``rne(y1 y1, 17)`` = 130,934 where Force scale step 1
+       gives 131,072.
+     - low
+     - ``yy`` is ``rne(y y, 17)``, formed at stage 32 from the rounded ``y``
+       on the ``1/r`` line at stage 31, with no row.
+     - pair pipeline test (102,803 vectors), ``make compare-tile``
+     - done
+   * - DR-33
+     - The draft counted 6,880 delay-line flops in release 1.0, while the
+       specification gave about 5,400 for the first synthesis, and the
+       draft's size estimate rested on the larger figure. Counted by
+       instance name, the delay-line modules of release 1.0 hold 5,335 flops
+       and the units hold further copies beside them, so the two figures
+       count different things.
+     - low
+     - The estimate is replaced by a synthesis of release 1.1 with the same
+       tool and settings as release 1.0, and the specification gives the
+       delay-line modules' count.
+     - trial synthesis of release 1.1 (pair pipeline flops 5,340 against
+       9,076)
+     - done
+   * - DR-34
+     - The draft's estimate counted a removed multiplier as the whole fan-in
+       cone of its product register. Where the operand comes from the
+       previous product, that cone holds rounding and row logic that stays
+       (``y1`` and ``y`` into stages 13 and 17, the high half of ``w``), so
+       the estimate of about 53,600 cells overstated the saving of M8 to
+       M12.
+     - low
+     - The estimate is replaced by a synthesis of release 1.1.
+     - trial synthesis of release 1.1 (55,211 cells)
      - done

@@ -81,13 +81,18 @@ tile's area and the outline, not into fewer units.
      - 78,317
      - \-
      - \-
+   * - Trial synthesis of release 1.1, before scan
+     - 55,211
+     - \-
+     - \-
 
 The review estimate counts the products of one pair, 2,928 register-file
 flops, about 2,700 flops of pairs in flight and the return FIFO. It assumed
-that each multiplier serves both cycles of a pair. The tile as built gives
-each of its 41 products a multiplier of its own, and about 5,400 of its
-pipeline flops are delay lines (see `Pipeline`_), which is most of the
-difference.
+that each multiplier serves both cycles of a pair. Release 1.0 gives each of
+the 42 multiplies of a pair a multiplier of its own, and 5,335 of its
+pipeline flops sit in delay lines (see `Pipeline`_), which is most of the
+difference. Release 1.1 shares 12 of those multipliers and halves the delay
+lines (see `Pair pipeline, release 1.1`_).
 
 The first synthesis is a trial synthesis of ``rse_tile`` and of ``rse_top``
 with the tile as a black box, at SS and 709 ps, with LVT and SLVT cells,
@@ -522,12 +527,16 @@ bit for bit for any arbitration order.
 Pipeline
 --------
 
-Each tile holds one ``rse_pair_pipe``, which is fully pipelined and can take a
-pair every cycle, although the tile issues one every other cycle. A pair has
-41 products, of which 4 are by constants, and every product has a multiplier
-of its own. Sharing a multiplier between the two cycles of a pair would need
-an operand multiplexer and a multiply with its rounding in one cycle, which
-does not fit 709 ps at SS (DR-20).
+Each tile holds one ``rse_pair_pipe``, which is fully pipelined and takes a
+pair at most every other cycle, the rate at which the tile issues. A pair has
+41 products. ``w = qq g2`` is built in two halves, so a pair takes 42
+multiplies, and 6 of them have a constant operand (``C2 m``, ``P x``,
+``d D3``, ``x LOG2_E``, ``f c4`` and ``t A5``). Release 1.0 gave every
+multiply a multiplier of its own, because a multiplier shared between the two
+cycles of a pair was expected to miss 709 ps at SS. That expectation was
+never measured (DR-20). Release 1.1 shares 12 multipliers, each between two
+products in adjacent stages, and builds 30 (see `Pair pipeline, release
+1.1`_).
 
 Each multiply has its own stage, which registers the full-width product. The
 rounding and the addition that follows take the next stage. When a rounded
@@ -552,25 +561,26 @@ operands' trailing zeros.
      - ``rse_distance``
      - Distance, Normalize
      - 4
-   * - ``1/sqrt(m)``
+   * - ``1/sqrt(m)`` and ``qq``
      - ``rse_rsqrt``
-     - Reciprocal square root
+     - Reciprocal square root up to its last ``y z``, Force scale step 5
      - 12
-   * - ``s``, ``x`` and ``yy``
+   * - ``s`` and ``x``
      - ``rse_scaled_distance``
-     - Scaled distance, Force scale step 1
+     - last ``y z`` of Reciprocal square root, Scaled distance
      - 3
-   * - ``t`` beside ``exp(-x^2)``
+   * - ``t`` beside ``exp(-x^2)``, and ``yy``
      - ``rse_divide``, ``rse_exp``
-     - Divide (14), Exponential (13)
+     - Divide (14), Exponential (13, from the unit's second stage), Force
+       scale step 1
      - 14
-   * - ``erfc`` polynomial
+   * - ``erfc`` polynomial and ``he``
      - ``rse_erfc``
-     - erfc polynomial
+     - erfc polynomial steps 1 and 2, Force scale step 2
      - 9
    * - Force scale and components
      - ``rse_force_scale``
-     - Force scale steps 2 to 8
+     - erfc polynomial step 3, Force scale steps 3, 4 and 6 to 8
      - 7
    * - Total, issue to update
      -
@@ -589,9 +599,391 @@ starts at issue and not at the atom's arrival (DR-13).
 
 Operands that are needed late travel beside the units in delay lines (the
 displacement, both charges, ``y``, ``yy`` and the exponential). In the
-first synthesis about 5,400 of the pipeline's 9,076 flops are delay lines,
-of which 2,888 carry the displacement, 1,344 the charges and 828 ``y`` and
-``yy`` (``1/r`` and ``1/r^2`` in scaled form).
+synthesis of release 1.0 the delay-line modules hold 5,335 of the pipeline's
+9,076 flops, of which 2,888 carry the displacement, 1,344 the charges and 828
+``y`` and ``yy`` (``1/r`` and ``1/r^2`` in scaled form). The units hold
+further copies of their own operands beside these. In release 1.1 the
+delay lines other than the pair tag hold each operand for two cycles in one
+register (see `Half-rate delay lines`_).
+
+Pair pipeline, release 1.1
+--------------------------
+
+Release 1.1 computes the pair force of `Arithmetic`_ bit for bit as release
+1.0 does, with 30 multipliers in place of 42 and 3,736 fewer flops. The tile
+issues a pair at most every other cycle and the pipeline never stalls, so a
+multiplier or a register of the pipeline carries a pair in at most every
+other cycle. Release 1.1 uses that twice. Two products in adjacent stages
+share one multiplier, and each delay line holds a pair's operand in one
+register for two cycles, behind a clock gate. The latency of 49 cycles and
+the tile's ports do not change. In functional mode the tile behaves at its
+ports exactly as release 1.0 does, cycle for cycle. The scan chains get
+shorter (see `Reset, scan and the first pair`_).
+
+Stage numbering
+~~~~~~~~~~~~~~~
+
+A pair is in stage 0 in the cycle in which ``in_valid`` is asserted, and in
+stage ``s`` after ``s`` clock edges. The valid bit of stage ``s`` is
+``valid_stage[s - 1]``. A product of stage ``s`` is formed from stage
+``s - 1`` registers and loaded at full width into a stage ``s`` register, and
+its rounding takes stage ``s + 1``. Each unit counts its own stages from its
+offset, which is 0 for ``rse_distance``, 4 for ``rse_rsqrt``, 16 for
+``rse_scaled_distance``, 19 for ``rse_divide`` and ``rse_exp``, 33 for
+``rse_erfc`` and 42 for ``rse_force_scale``. The suffix of a register in the
+RTL plus its unit's offset gives its stage. The force leaves in stage 49.
+
+Two pairs are never in adjacent stages. A multiplier that serves one product
+in stage ``a`` and one in stage ``a + 1`` therefore never has two pairs at
+once, whatever the gaps between issues. Products two or more stages apart
+never share a multiplier, because an issue gap of that length would bring
+both products into one cycle.
+
+Products by stage
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 starts the exponential one stage later and moves three products
+within their slack, so that products of neighbouring units fall in adjacent
+stages. ``qq = qi qj`` moves to stage 6 in ``rse_rsqrt``, ``yy`` to stage 32
+in ``rse_divide`` and ``he = E yy`` to stage 37 in ``rse_erfc``. ``yy`` is
+``rne(y y, 17)``, which is Force scale step 1. It is formed from the rounded
+``y`` that the ``1/r`` line carries at stage 31, with no row.
+
+In the table, Module is the module that holds the product's multiplier and
+product register. Operands gives the widths as multiplied, with ``s`` for a
+signed multiply. A source "register" is an operand register, and "product"
+is an operand taken straight from the product register of the stage before.
+Such an operand enters as its floor, and its round-up carry adds the other
+operand once more as an extra partial-product row (Row). Multiplier names
+the shared multiplier, or "own" for a multiplier of the product's own.
+
+====  ====  =======================  =========================  ==========  ==================  ===  ==========
+1.0   1.1   Module                   Product                    Operands    Source              Row  Multiplier
+====  ====  =======================  =========================  ==========  ==================  ===  ==========
+2     2     ``rse_distance``         ``dk^2``, three axes       s24 x s24   register            no   own
+5     5     ``rse_rsqrt``            ``C2 m``                   u18 x u14   register, constant  yes  own
+43    6     ``rse_rsqrt``            ``qq = qi qj``             s16 x s16   register            no   M1
+7     7     ``rse_rsqrt``            ``m u``                    u19 x u17   register            no   M1
+9     9     ``rse_rsqrt``            ``y0 y0``                  u17 x u17   register            no   M8
+10    10    ``rse_rsqrt``            ``m v``                    u19 x u17   product             yes  M8
+12    12    ``rse_rsqrt``            ``y0 z``                   u17 x u19   register            no   M9
+13    13    ``rse_rsqrt``            ``y1 y1``                  u17 x u17   product             yes  M9
+14    14    ``rse_rsqrt``            ``m v``                    u19 x u17   product             yes  own
+16    16    ``rse_scaled_distance``  ``y1 z``                   u17 x u19   register            no   M10
+17    17    ``rse_scaled_distance``  ``s = m y``                u19 x u17   product             yes  M10
+18    18    ``rse_scaled_distance``  ``ALPHA s``                u16 x u18   product             yes  own
+20    20    ``rse_divide``           ``P x``                    u18 x u17   register, constant  no   own
+20    21    ``rse_exp``              ``x LOG2_E``               u18 x u18   register, constant  no   own
+22    22    ``rse_divide``           ``d D3``                   u18 x u14   register, constant  no   own
+22    23    ``rse_divide``           ``x g``                    u18 x u19   register            no   M2
+24    24    ``rse_divide``           ``d h2``                   u18 x u17   register            no   M2
+24    25    ``rse_exp``              ``f c4``                   u16 x u11   register, constant  no   own
+26    26    ``rse_exp``              ``d h1``                   u18 x u18   register            no   M3
+26    27    ``rse_exp``              ``f h3``                   s17 x s15   register            no   M3
+28    28    ``rse_exp``              ``d t0``                   u18 x u17   register            no   M4
+28    29    ``rse_exp``              ``f h2``                   u16 x u16   register            no   M4
+30    30    ``rse_exp``              ``t0 r``                   u17 x u18   register            no   M5
+30    31    ``rse_exp``              ``f h1``                   s17 x s19   register            no   M5
+31    31    ``rse_divide``           ``d t1``                   u18 x u17   product             yes  own
+17    32    ``rse_divide``           ``yy = y y``               u18 x u18   register            no   M6
+33    33    ``rse_divide``           ``t1 r``                   u17 x u18   register            no   M6
+34    34    ``rse_erfc``             ``t A5``                   u17 x u18   product, constant   yes  own
+36    36    ``rse_erfc``             ``t h``                    s19 x s19   register            no   M7
+43    37    ``rse_erfc``             ``he = E yy``              u19 x u18   register            no   M7
+38    38    ``rse_erfc``             ``t h``                    u18 x u18   register            no   own
+40    40    ``rse_erfc``             ``t h``                    u18 x u17   register            no   own
+42    42    ``rse_force_scale``      ``tp = t h``               u18 x u18   register            no   M11
+43    43    ``rse_force_scale``      ``tp y``                   u18 x u19   product             yes  M11
+45    45    ``rse_force_scale``      ``g2 = b he``              u18 x u19   register            no   M12
+46    46    ``rse_force_scale``      ``w``, low half            u16 x u21   product             yes  M12
+46    46    ``rse_force_scale``      ``w``, high half           s16 x s22   product             yes  own
+48    48    ``rse_force_scale``      ``Fk = w dk``, three axes  s24 x s24   register            no   own
+====  ====  =======================  =========================  ==========  ==================  ===  ==========
+
+The 42 multiplies take 12 shared multipliers and 18 of their own, so release
+1.1 builds 30 multipliers. In release 1.0, 11 of the 42 multiplies fall on
+odd stages and 31 on even stages.
+
+Shared multipliers
+~~~~~~~~~~~~~~~~~~
+
+A shared multiplier sits in the module of its later product, so the
+exponential's ``x g`` is formed in ``rse_divide`` and three products of the
+divide in ``rse_exp``. It has a 2:1 multiplexer on each operand. The select
+is the valid bit of the stage that holds the earlier product's operands, and
+while it is low the multiplier takes the later product's operands. Both
+products load one product register, because each product is read only in the
+cycle after its multiply. The register is named after both products, and
+each product keeps its own name as a slice of it. Each product keeps its own
+sticky bit and its own rounding in the next stage. The later product's row is
+switched off while the select is high.
+
+A signed and an unsigned product share a multiplier with one more bit on
+each operand, and each operand is sign- or zero-extended for its product.
+That applies to M1, M3, M5 and M7 (DR-28).
+
+====  =======================  ===================  ==================  ===================  ==============  ====================  ================
+Name  Module                   Product register     Earlier product     Later product        Operands        Select                Later operand
+====  =======================  ===================  ==================  ===================  ==============  ====================  ================
+M1    ``rse_rsqrt``            ``qq_mu_product``    6, ``qq``           7, ``m u``           20 x 18 signed  ``valid_stage[4]``    register
+M2    ``rse_divide``           ``z_h1_product``     23, ``x g``         24, ``d h2``         18 x 19         ``valid_stage[21]``   register
+M3    ``rse_exp``              ``t_h2_product``     26, ``d h1``        27, ``f h3``         19 x 19 signed  ``valid_stage[24]``   register
+M4    ``rse_exp``              ``q_h1_product``     28, ``d t0``        29, ``f h2``         18 x 17         ``valid_stage[26]``   register
+M5    ``rse_exp``              ``t_h0_product``     30, ``t0 r``        31, ``f h1``         18 x 19 signed  ``valid_stage[28]``   register
+M6    ``rse_divide``           ``yy_t_product``     32, ``yy``          33, ``t1 r``         18 x 18         ``valid_stage[30]``   register
+M7    ``rse_erfc``             ``h2_he_product``    36, ``t h``         37, ``he``           20 x 19 signed  ``valid_stage[34]``   register
+M8    ``rse_rsqrt``            ``yy_mv_product``    9, ``y0 y0``        10, ``m v``          19 x 17         ``valid_stage[7]``    previous product
+M9    ``rse_rsqrt``            ``yz_yy_product``    12, ``y0 z``        13, ``y1 y1``        17 x 19         ``valid_stage[10]``   previous product
+M10   ``rse_scaled_distance``  ``yz_s_product``     16, ``y1 z``        17, ``s = m y``      19 x 17         ``valid_stage[14]``   previous product
+M11   ``rse_force_scale``      ``tp_b_product``     42, ``tp``          43, ``tp y``         18 x 19         ``valid_stage[40]``   previous product
+M12   ``rse_force_scale``      ``g_w_product``      45, ``g2``          46, ``w`` low half   18 x 21         ``valid_stage[43]``   previous product
+====  =======================  ===================  ==================  ===================  ==============  ====================  ================
+
+M10 pairs ``m`` with ``z`` and ``y`` with ``y1``, which keeps it at 19 x 17.
+For M1 to M7 both products take their operands from registers. For M8 to M12
+the later product takes an operand straight from the earlier product's
+register, so the multiplexer sits between that register and the multiplier,
+in the same cycle as the multiply and its row.
+
+Half-rate delay lines
+~~~~~~~~~~~~~~~~~~~~~
+
+A delay line of ``L`` cycles that starts at a full-rate register of stage
+``s0`` has registers that load at edges ``s0 + 1``, ``s0 + 3`` and so on, and
+each one holds its operand for two cycles. The register that loads at edge
+``e`` is clocked through the clock gate wrapper with ``valid_stage[e - 2]``
+as its enable (``in_valid`` for ``e = 1``). A line of odd length ends with
+one plain register. A line therefore has ``L / 2`` registers, rounded up, and
+it delivers each operand in the same cycle as a full-rate line would. Every
+tap in the middle of a line falls inside the two-cycle window of one
+register. ``valid_stage`` itself stays at full rate and reset clears it, so
+the enables come straight from its flops.
+
+The pair tag stays a full-rate line. Its last flag must be 0 in every stage
+behind a valid last pair, as in release 1.0, and a half-rate tag would keep
+a stale flag in its last register (DR-30). The exponent has no line of its
+own. The scaled distance reads it at stage 18 from the geometry line's
+register that loads at stage 17.
+
+===============================  ========  ==  =====  =====  ==============================================
+Line                             Stages    L   Width  Flops  Enables
+===============================  ========  ==  =====  =====  ==============================================
+Pair tag, full rate              0 to 49   49  1      49     none
+Charges                          0 to 5    5   32     96     ``in_valid``, ``valid_stage[1]``
+``qq``                           6 to 45   39  32     640    ``valid_stage[5]`` to ``[41]``
+Displacement, exponent, inside   4 to 42   38  76     1,444  ``valid_stage[3]`` to ``[39]``
+Displacement in distance         1 to 4    3   72     144    ``valid_stage[0]``
+Displacement in force scale      42 to 47  5   72     216    ``valid_stage[41]``, ``[43]``
+Exponent, inside in force scale  42 to 48  6   4      12     ``valid_stage[41]`` to ``[45]``
+``m`` in rsqrt                   5 to 16   11  19     114    ``valid_stage[4]`` to ``[12]``
+``y0`` in rsqrt                  8 to 11   3   17     34     ``valid_stage[7]``
+``y1`` in rsqrt                  13 to 15  2   17     17     ``valid_stage[12]``
+``y`` (``1/r``)                  17 to 42  25  18     234    ``valid_stage[16]`` to ``[38]``
+``yy`` (``1/r^2``)               33 to 36  3   18     36     ``valid_stage[32]``
+``d`` in divide                  21 to 30  9   18     90     ``valid_stage[20]`` to ``[26]``
+``t0`` in divide                 27 to 29  2   17     17     ``valid_stage[26]``
+``t1`` in divide                 31 to 32  1   17     17     none
+``x`` in exponential             19 to 22  3   18     36     ``valid_stage[18]``
+``f`` in exponential             24 to 30  6   16     48     ``valid_stage[23]`` to ``[27]``
+``n`` in exponential             24 to 32  8   7      28     ``valid_stage[23]`` to ``[29]``
+``E``                            33 to 36  3   19     38     ``valid_stage[32]``
+``he``                           38 to 44  6   19     57     ``valid_stage[37]`` to ``[41]``
+``t`` in erfc                    34 to 41  7   18     72     ``valid_stage[33]`` to ``[37]``
+Total                                                 3,439
+===============================  ========  ==  =====  =====  ==============================================
+
+A range of enables takes every second bit. Flops counts the register bits of
+each line in the RTL.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.1 adds 57 clock gate wrappers, one for each module and loading
+stage, which brings the tile to 145. Each is an ICG behind
+``rse_clock_gate`` with ``scan_en`` as its test enable. Every unit that holds
+a gated register or a shared multiplier takes its valid bits, the reset and
+``scan_en`` as inputs, and each unit's ``valid`` port is indexed by its own
+stage. ``rse_scaled_distance`` and ``rse_force_scale`` take their valid bits
+from stage ``-1`` of their own count, because the earlier products of M10
+and M11 have their operands in the stage before the unit.
+
+.. list-table:: Clock gates added in release 1.1
+   :header-rows: 1
+
+   * - Module
+     - Gates
+     - Loading stages
+   * - ``rse_pair_pipe``
+     - 32
+     - odd stages 1 to 41 (charges, geometry, ``qq``), even stages 20 to 40
+       (``1/r``)
+   * - ``rse_distance``
+     - 1
+     - 2
+   * - ``rse_rsqrt``
+     - 6
+     - 6, 8, 9, 10, 12, 14
+   * - ``rse_scaled_distance``
+     - 1
+     - 18
+   * - ``rse_divide``
+     - 4
+     - 22, 24, 26, 28
+   * - ``rse_exp``
+     - 5
+     - 20, 25, 27, 29, 31
+   * - ``rse_erfc``
+     - 5
+     - 34, 35, 37, 39, 41
+   * - ``rse_force_scale``
+     - 3
+     - 43, 45, 47
+
+Reset, scan and the first pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset clears ``valid_stage`` but no data register. After a reset, in the
+middle of a run or at power-up, no gated register loads until a pair reaches
+it, and a shared product register may load data that no stage reads. Each
+register is first loaded by the first pair that reaches it, and
+``out_valid`` stays low until that pair leaves, so no stale value reaches the
+update. An issue gap of any length from two cycles up, odd or even, leaves
+the loads of two pairs at least two edges apart. A FLUSH record waits until
+no pair is in flight, so the pipeline is empty and every gate is closed
+while the entries are drained.
+
+In shift mode ``scan_en`` opens every gate, so every gated register stays on
+its chain. In capture the gated registers follow the valid bits shifted into
+``valid_stage``.
+
+The scan chains change length. The tile's trial synthesis keeps 12,574 flops
+in place of 16,310, so each of its 8 chains is shorter than the 2,038 or
+2,039 flops of release 1.0 (see `Tile as routed`_). The chain lengths are
+given after layout. What stays cycle for cycle at the tile's ports is its
+functional behaviour, with ``scan_en`` low.
+
+Checks
+~~~~~~
+
+Release 1.1 adds 70 concurrent assertions. Like the tile's other checks, each
+is off while the reset is low and until the reset has been low for eight
+cycles.
+
+.. list-table:: Assertions added in release 1.1
+   :header-rows: 1
+
+   * - Check
+     - Count
+     - Where
+   * - ``in_valid`` is never high in two cycles running
+     - 1
+     - ``rse_pair_pipe``
+   * - a half-rate register never loads while it holds a pair that has still
+       to read it
+     - 57
+     - beside each clock gate
+   * - the two stages of a shared multiplier are never valid together
+     - 12
+     - beside each shared multiplier
+
+Each of the 70 was seen to fail once, on a copy of the pair pipeline's
+testbench that issues pairs in consecutive cycles.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The tile of each release was synthesized with the same tool and settings at
+SS and 709 ps. These are synthesis figures before scan insertion and layout,
+with ideal clocks and wires estimated by fan-out, and scan insertion and
+timing repair add to them.
+
+.. list-table:: Trial synthesis, SS, 709 ps, before scan and layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Tile cells
+     - 67,807
+     - 55,211
+     - -18.6%
+   * - Tile standard-cell area (um2)
+     - 10,310.1
+     - 8,374.9
+     - -18.8%
+   * - Pair pipeline cells
+     - 53,287
+     - 40,688
+     - -23.6%
+   * - Pair pipeline area (um2)
+     - 7,339.4
+     - 5,398.0
+     - -26.5%
+   * - Tile flops
+     - 16,310
+     - 12,574
+     - -3,736
+   * - Pair pipeline flops
+     - 9,076
+     - 5,340
+     - -3,736
+   * - Clock gates
+     - 88
+     - 145
+     - +57
+
+The release targets are set from this trial synthesis. The tile must
+synthesize to at most 56,300 cells (55,211 plus 2%), with a standard-cell
+area of at most 8,542 um2 (8,374.9 plus 2%).
+
+Timing trials
+~~~~~~~~~~~~~
+
+Two trials decide whether the shared multipliers keep their multiplexers
+where they are. Stages 36 and 37 (M7) test a multiplexer on independent
+operands in the multiply cycle, on the widest such multiplier. Stages 45 and
+46 (M12) test a multiplexer behind a product register, with its row. Each
+trial is run at placement of the full tile at SS and 709 ps, with scan
+flops, clock gates, OCV and clock uncertainty, and its figures are given in
+the run record pipe-trial-1. If M7 misses, M1 to M7 take their multiplexers
+one stage earlier, in front of a shared operand register. If M12 misses, M8
+to M12 are not shared, and each of their products gets its own multiplier.
+
+Comparison with release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You compare the two releases with ``make compare-tile``. It builds release
+1.0's tile from the release commit beside the current tile, drives both with
+the same random legal records, back-pressure and resets, and compares all
+eight output ports in every cycle. ``make compare-tile-fails`` applies a
+change that drops the round-up row of ``g2`` from both halves of ``w`` and
+must end in a mismatch.
+
+.. list-table:: Results of release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make test-pair-pipe``
+     - 102,803 vectors pass, issue gaps of 2 to 5 cycles
+   * - ``make test-unit-benches``
+     - every tile, register block, force bank and run control case passes
+   * - ``make bench``
+     - 11 of 11 runs pass, every pinned cycle count met
+   * - ``make compare-tile``
+     - 3,000,000 cycles over seeds 1 to 3, 0 mismatches
+   * - ``make compare-tile``, seeds 1 to 100
+     - 100,000,000 cycles, 0 mismatches
+   * - ``make compare-tile-fails``
+     - fails as it must, first mismatch at cycle 264
+   * - ``make xcheck-tile``, ``make xcheck-top``
+     - pass
+
+The comparison covers functional mode only, with ``scan_en`` low. No layout,
+timing trial, sign-off, equivalence check or formal job has been run on
+release 1.1, so the scan shift simulation and the proof of tile 93 are still
+to be run on it.
 
 Tile
 ----
