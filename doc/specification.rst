@@ -945,10 +945,47 @@ where they are. Stages 36 and 37 (M7) test a multiplexer on independent
 operands in the multiply cycle, on the widest such multiplier. Stages 45 and
 46 (M12) test a multiplexer behind a product register, with its row. Each
 trial is run at placement of the full tile at SS and 709 ps, with scan
-flops, clock gates, OCV and clock uncertainty, and its figures are given in
-the run record pipe-trial-1. If M7 misses, M1 to M7 take their multiplexers
-one stage earlier, in front of a shared operand register. If M12 misses, M8
-to M12 are not shared, and each of their products gets its own multiplier.
+flops, clock gates, OCV and clock uncertainty. If M7 misses, M1 to M7 take
+their multiplexers one stage earlier, in front of a shared operand register.
+If M12 misses, M8 to M12 are not shared, and each of their products gets its
+own multiplier.
+
+Both trials pass (pipe-trial-1), so all twelve multipliers are shared. At
+placement the worst path into the product register is +31.5 ps for M7 and
++28.4 ps for M12, and no shared multiplier has less than the tile's worst
+slack of +19.3 ps (M8).
+
+.. list-table:: Worst setup slack into each shared product register at placement, SS (pipe-trial-1)
+   :header-rows: 1
+
+   * - Multiplier
+     - Slack
+     - Multiplier
+     - Slack
+   * - M1
+     - +34.6 ps
+     - M7
+     - +31.5 ps
+   * - M2
+     - +44.8 ps
+     - M8
+     - +19.3 ps
+   * - M3
+     - +33.3 ps
+     - M9
+     - +21.2 ps
+   * - M4
+     - +21.7 ps
+     - M10
+     - +22.0 ps
+   * - M5
+     - +20.9 ps
+     - M11
+     - +20.6 ps
+   * - M6
+     - +20.2 ps
+     - M12
+     - +28.4 ps
 
 Comparison with release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -199,6 +199,16 @@ stage does not give the figure.
      - \-
      - \-
      - \-
+   * - `pipe-trial-1 <pipe-trial-1.rst>`_
+     - b38955e
+     - tile
+     - synthesis and placement of the shared pair pipeline
+     - +19.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 9,606
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
