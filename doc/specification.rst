@@ -858,9 +858,10 @@ its chain. In capture the gated registers follow the valid bits shifted into
 
 The scan chains change length. The tile's trial synthesis keeps 12,574 flops
 in place of 16,310, so each of its 8 chains is shorter than the 2,038 or
-2,039 flops of release 1.0 (see `Tile as routed`_). The chain lengths are
-given after layout. What stays cycle for cycle at the tile's ports is its
-functional behaviour, with ``scan_en`` low.
+2,039 flops of release 1.0 (see `Tile as routed`_). The placement of
+pipe-trial-1 stitches them into chains of 1,571 or 1,572 flops, which the
+interface description gives. What stays cycle for cycle at the tile's ports
+is its functional behaviour, with ``scan_en`` low.
 
 Checks
 ~~~~~~
