@@ -414,9 +414,10 @@ that nothing covering has run.
      - medium
      - The 1-bit pair tag stays a full-rate line of 49 flops, so the last
        flag in every stage is the one that release 1.0 carries.
-     - pair tag at full rate in the RTL, rerun of the tile 93 proof in
-       ``make test-tile-formal``
-     - planned
+     - pair tag at full rate in the RTL, ``make test-tile-formal`` on the
+       shared pipeline (tile 93 proved in 10 s, each weakened twin fails as
+       it must)
+     - done
    * - DR-31
      - The draft's stage rule (register suffix plus unit offset) contradicts
        its own units for the moved products. ``qq`` under the force scale at
