@@ -26,11 +26,12 @@ export FAST_LIB_FILES = $(KIT_FAST_LIBS)
 override export DONT_USE_CELLS = $(KIT_DONT_USE)
 
 # Floorplan
-# The outline comes from the trial netlist: 10,511 um2 of cells and 16,241
-# flops, which the scan swap makes 11,695 um2. At 68% utilization and in the
-# plan's 85:112 proportion that is a core of 2,116 sites by 558 rows.
-export DIE_AREA = 0 0 116.424 152.82
-export CORE_AREA = 1.08 1.08 115.344 151.74
+# The outline comes from the shared pipeline's netlist: 8,375 um2 of cells
+# and 12,574 flops, which the scan swap makes 9,287 um2. At 68% utilization
+# and in the plan's 85:112 proportion that is a core of 1,885 sites by 497
+# rows.
+export DIE_AREA = 0 0 103.95 136.35
+export CORE_AREA = 1.08 1.08 102.87 135.27
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export HOME_RF_INSTANCE = u_home_rf
