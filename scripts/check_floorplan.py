@@ -34,9 +34,7 @@ TARGETS = {
             ("scan_*", "north"),
         ],
         "keep_out": 1.0,
-        "tile_chains": 8,
         "aspect": 1.5,
-        "tile_columns": 6,
         "tile_rows": 2,
         "channel_max": 10.0,
         "band_min": 50.0,
@@ -154,11 +152,20 @@ def read_def(path):
     return design.group(1), die, rows, components, pins, blockages, routed_layers, nets
 
 
+# Settings given on the command line, which stand for variables that the
+# flow's settings derive
+OVERRIDES = {}
+
+
 def read_words(config, name):
     """Return the words of a variable that the flow's settings export, or None."""
+    if name in OVERRIDES:
+        return OVERRIDES[name].split()
     for line in pathlib.Path(config).read_text().splitlines():
         match = re.match(rf"\s*export\s+{name}\s*[:?]?=(.*)$", line)
         if match:
+            if "$(" in match.group(1):
+                raise CheckError(f"{config} derives {name}, give it with --setting")
             return match.group(1).split()
     return None
 
@@ -333,6 +340,9 @@ def check_chains(report, target, config, components, nets):
     ports = sorted(int(match) for net in nets.values() for inst, pin in net if inst == "PIN"
                    for match in re.findall(r"^scan_in\[(\d+)\]$", pin))
     tiles_per_chain = target.get("tile_chains", 0)
+    if tiles_per_chain == 0 and "tiles" in target:
+        first = min((int(first) for clock, first, count in zip(plan[0::3], plan[1::3], plan[2::3])), default=0)
+        tiles_per_chain = first // target["tiles"]
 
     faults = []
     stitched = set()
@@ -386,8 +396,19 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], required=True)
+    parser.add_argument("--tiles", type=int, help="count of tiles that the RTL package gives")
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                        help="value of a variable that the flow's settings derive")
     args = parser.parse_args()
-    target = TARGETS[args.level]
+    target = dict(TARGETS[args.level])
+    for setting in args.setting:
+        name, _, value = setting.partition("=")
+        OVERRIDES[name] = value
+    if args.level == "top":
+        if args.tiles is None or args.tiles < 1:
+            raise CheckError("the top's check needs the count of tiles (--tiles)")
+        target["tiles"] = args.tiles
+        target["tile_columns"] = (args.tiles + 1) // 2
     report = Report()
 
     print(f"floorplan check: {args.level} from {args.def_file}", flush=True)
@@ -440,7 +461,9 @@ def main():
 
     regions = {}
     if args.level == "top":
-        regions = check_top(report, target, die, macros, blockages)
+        if "rse_tile" not in sizes:
+            raise CheckError("no LEF gives the size of rse_tile")
+        regions = check_top(report, target, die, macros, blockages, sizes)
     elif macros:
         report.check("macros", False, f"the tile holds no macro, found {len(macros)}")
 
@@ -452,7 +475,7 @@ def main():
     return 1 if report.failed else 0
 
 
-def check_top(report, target, die, macros, blockages):
+def check_top(report, target, die, macros, blockages, sizes):
     """Hold the top's outline, tile array, bank slices and channels to the plan."""
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -469,13 +492,17 @@ def check_top(report, target, die, macros, blockages):
             wrong.append(f"{name} is {orient}, wants {rule[2]}")
     report.check("macro orientation", not wrong, f"{len(macros)} macros" + ("; " + "; ".join(wrong[:8]) if wrong else ""))
 
-    # Tile array of six columns and two rows
+    # Tile array of two rows, from the RTL's count and the tile's LEF
     tiles = sorted((box for _, master, box, _ in macros if master == "rse_tile"), key=lambda box: (box[1], box[0]))
     columns = sorted({round(box[0], 2) for box in tiles})
     rows = sorted({round(box[1], 2) for box in tiles})
-    shape_ok = (len(tiles) == target["tile_columns"] * target["tile_rows"] and len(columns) == target["tile_columns"]
+    tile_width, tile_height, _ = sizes["rse_tile"]
+    shape_ok = (len(tiles) == target["tiles"] and len(columns) == target["tile_columns"]
                 and len(rows) == target["tile_rows"])
-    report.check("tile array", shape_ok, f"{len(tiles)} tiles in {len(columns)} columns and {len(rows)} rows")
+    report.check("tile array", shape_ok,
+                 f"{len(tiles)} tiles of {tile_width:.3f} x {tile_height:.3f} um (LEF) in {len(columns)} columns "
+                 f"and {len(rows)} rows, plan {target['tiles']} tiles (TILES) in {target['tile_columns']} columns "
+                 f"and {target['tile_rows']} rows")
     if not shape_ok:
         return {}
 

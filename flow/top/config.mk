@@ -45,12 +45,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl
 
+# Array size and scan plan
+include $(TOP_FLOW)/array.mk
+export TILES := $(TOP_TILES)
+
 # Scan
-# The top's own flops form eight clk chains and two axi_clk chains after the
-# tiles' 96. A chain must not end on a synchronizer's first stage. Every scan
-# port has one register beside its pin, which joins no chain, and each of the
-# top's chains runs between the two registers of its number.
-export SCAN_CHAINS = clk 96 8 axi_clk 104 2
+# A chain must not end on a synchronizer's first stage. Every scan port has
+# one register beside its pin, which joins no chain, and each of the top's
+# chains runs between the two registers of its number.
+export SCAN_CHAINS := $(TOP_SCAN_CHAINS)
 export SCAN_AVOID_LAST = *reset_sync.stage1_n*
 export SCAN_EXCLUDE = *scan_port_*
 export SCAN_HEAD = g_scan_chain[%d].scan_port_in_q*

@@ -20,10 +20,11 @@ foreach inst [$block getInsts] {
     error "floorplan: macro $name ($master) has no place in the plan"
   }
 }
-if {[dict size $tiles] != 12 || [dict size $atom_banks] != 8 || [dict size $force_banks] != 8} {
+if {[dict size $tiles] != $tile_count || [dict size $atom_banks] != 8 || [dict size $force_banks] != 8} {
   error "floorplan: found [dict size $tiles] tiles, [dict size $atom_banks] atom banks and\
-    [dict size $force_banks] force banks, expected 12, 8 and 8"
+    [dict size $force_banks] force banks, expected $tile_count, 8 and 8"
 }
+puts [format "floorplan: %d tiles of %.3f x %.3f um in %d columns" $tile_count $tile_width $tile_height $tile_columns]
 
 # Place the tile array
 dict for {index inst} $tiles {
@@ -51,14 +52,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
 proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
-for {set column 1} {$column < 6} {incr column} {
+for {set column 1} {$column < $tile_columns} {incr column} {
   set west [dict get $array [expr {$column - 1}] 0]
   set east [dict get $array $column 1]
   create_blockage -soft -region [list [microns [$west xMax]] [microns [$west yMin]] \
     [microns [$east xMin]] [microns [$east yMax]]]
 }
 set south_west [dict get $array 0 0]
-set north_east [dict get $array 5 1]
+set north_east [dict get $array [expr {$tile_columns - 1}] 1]
 create_blockage -soft -region [list [microns [$south_west xMin]] [microns [$south_west yMax]] \
   [microns [$north_east xMax]] [microns [[dict get $array 0 1] yMin]]]
 

@@ -28,8 +28,8 @@ set_io_pin_constraint -pin_names [port_names {s_axi_* irq rst_n axi_rst_n}] -reg
 # port registers reach the tile straight down on M7. The top's own chains are
 # spread over the width in chain order, because the stitcher cuts their strips
 # from west to east. Pins keep 20 M5 tracks (0.96 um) apart.
-set tile_chains 8
 set top_first [lindex $::env(SCAN_CHAINS) 1]
+set tile_chains [expr {$top_first / $tile_count}]
 set wanted {}
 for {set chain 0} {$chain < $top_first} {incr chain} {
   set index [expr {$chain / $tile_chains}]

@@ -24,12 +24,21 @@ set tile_height [ord::dbu_to_microns [$tile getHeight]]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
+# Count the tiles
+# The RTL splits the tiles into two halves, one on each atom and return bus,
+# so the count must be even.
+set tile_count $::env(TILES)
+if {![string is integer -strict $tile_count] || $tile_count < 6 || $tile_count > 16 || $tile_count % 2} {
+  error "floorplan: TILES is $tile_count, the plan takes an even count from 6 to 16"
+}
+set tile_columns [expr {$tile_count / 2}]
+
 # Size the array
 # Step the columns by a whole number of M5 tracks, so that every tile snaps to
 # its pin tracks alike and no channel grows past the plan.
 set column_step [expr {0.048 * floor(($tile_width + $channel) / 0.048)}]
 set row_step [expr {$tile_height + $channel}]
-set array_width [expr {5 * $column_step + $tile_width}]
+set array_width [expr {($tile_columns - 1) * $column_step + $tile_width}]
 set array_height [expr {2 * $tile_height + $channel}]
 
 # Size the die at 3:2
@@ -47,11 +56,11 @@ set core_lly $core_inset
 set core_urx [expr {$die_width - $core_inset}]
 set core_ury [expr {$die_height - $core_inset}]
 
-# Tiles 0 to 5 form the west half of the array and 6 to 11 the east half,
-# each half on its own atom and return bus. A half fills three columns,
-# south row first.
+# Tiles fill the columns from west to east in pairs, south row first. The
+# first half of the tiles, on one atom and return bus, then lies west of the
+# second half.
 proc tile_column {index} {
-  return [expr {3 * ($index / 6) + ($index % 6) / 2}]
+  return [expr {$index / 2}]
 }
 
 proc tile_row {index} {

@@ -1,5 +1,6 @@
 # Engine top flow
 
+include flow/top/array.mk
 TOP_FILELIST ?= rtl/top.f
 TOP_KEEP_MODULES ?= rse_*
 TOP_BUILD := build/top
@@ -52,7 +53,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/rse_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_LAYOUT) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
-	grep -E '^(Outline|scan swap|regions|supply check):' $(TOP_BUILD)/floorplan.log
+	grep -E '^(Outline|floorplan|scan swap|regions|supply check):' $(TOP_BUILD)/floorplan.log
 
 # Placement, timed at the slow corner
 top-place: $(TOP_RESULTS)/3_place.def
@@ -152,7 +153,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/final.hash
 # The clock figures count the tiles' own latency from their views.
 top-clock-check: $(TOP_REPORTS)/clock_latency.txt
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/6_final.def \
-	  --config flow/top/config.mk $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
+	  --config flow/top/config.mk --tiles $(TOP_TILES) --setting 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' \
+	  $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
 	  --figure '^setup wns (\S+) ps' --min 0 --key top_route_setup
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/route_summary.txt \
@@ -295,7 +297,8 @@ top-early: $(TOP_RESULTS)/3_place.def
 top-check: $(TOP_RESULTS)/3_place.def
 	@echo "top: floorplan, scan and placement slack"
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
-	  --config flow/top/config.mk $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
+	  --config flow/top/config.mk --tiles $(TOP_TILES) --setting 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' \
+	  $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/place_summary.txt \
 	  --figure '^setup wns (\S+) ps' --min 0 --key top_place_setup
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/place_summary.txt \
