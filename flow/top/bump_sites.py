@@ -52,23 +52,50 @@ def sites(centres, low, high, first_column, first_row):
     return [(x, y) for y in rows for x in columns]
 
 
+def listed_sites(path, net):
+    """Return the sites of one rail that a sign-off configuration lists."""
+    text = pathlib.Path(path).read_text()
+    match = re.search(rf"^sources\.{net} = \[\n(.*?)^\]", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"{path} lists no sources.{net}")
+    points = []
+    for line in match.group(1).splitlines():
+        site = re.fullmatch(r'\s*\["M9", (-?[\d.]+), (-?[\d.]+)\],', line)
+        if not site:
+            raise ValueError(f"{path}: unread line in sources.{net}: {line.strip()}")
+        points.append((site.group(1), site.group(2)))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--check", metavar="TOML", help="compare with the sites that a configuration lists")
     args = parser.parse_args()
     text = pathlib.Path(args.def_file).read_text()
     scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
 
-    print("[power]")
+    lines = ["[power]"]
+    differ = 0
     origin = strap_centres(text, "VDD", scale)[0][0]
     for net, first_column, first_row in (("VDD", origin, PITCH / 2), ("VSS", origin + PITCH / 2, PITCH)):
         centres, low, high = strap_centres(text, net, scale)
         points = sites(centres, low, high, first_column, first_row)
         print(f"# {net}: {len(points)} sites on M9, {PITCH} um apart", file=sys.stderr)
-        print(f"sources.{net} = [")
-        for x, y in points:
-            print(f'  ["M9", {x:.3f}, {y:.3f}],')
-        print("]")
+        lines.append(f"sources.{net} = [")
+        lines += [f'  ["M9", {x:.3f}, {y:.3f}],' for x, y in points]
+        lines.append("]")
+        if args.check:
+            wanted = [(f"{x:.3f}", f"{y:.3f}") for x, y in points]
+            listed = listed_sites(args.check, net)
+            if wanted != listed:
+                differ += 1
+                print(f"bump sites: {net} lists {len(listed)} sites in {args.check}, "
+                      f"the layout's straps give {len(wanted)} at other places", file=sys.stderr)
+    if args.check:
+        print(f"bump sites: {'FAIL' if differ else 'PASS'}, {args.check} against {args.def_file}")
+        return 1 if differ else 0
+    print("\n".join(lines))
     return 0
 
 

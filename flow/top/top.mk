@@ -303,6 +303,8 @@ top-check: $(TOP_RESULTS)/3_place.def
 	  --figure '^setup wns (\S+) ps' --min 0 --key top_place_setup
 	$(PYTHON) flow/common/check_pending.py --report $(TOP_REPORTS)/place_summary.txt \
 	  --figure '^cells .*SLVT \d+ \((\S+)%\)' --max 32 --key top_place_slvt
+	$(PYTHON) flow/top/bump_sites.py $(TOP_RESULTS)/3_place.def --check signoff/rse_top.toml 2> $(TOP_BUILD)/bump_sites.log \
+	  || { cat $(TOP_BUILD)/bump_sites.log; exit 1; }
 
 # Picture of the placed design
 top-picture: $(TOP_BUILD)/rse_top_placed.png
