@@ -9,12 +9,15 @@ to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
 These notes are written for you as the integrator, who works from the
-hand-off views alone. Release 1.0 is commit 4e0f44c, and release-1.0 is its
-release run, ``make signoff SIGNOFF_FLAGS=--record`` as the first command in
-a clean clone with an empty build folder, recorded under runs/. That run
-built both levels, wrote the views with ``make handoff``, ran the project's
-checks and ran the whole sign-off of each level. Figures marked release-1.0
-come from it. Other figures name the run record under runs/ that made them.
+hand-off views alone. Release 1.0.1 is commit 3580769, and release-1.0.1 is
+its release run, ``make signoff SIGNOFF_FLAGS=--release`` as the first
+command in a clean clone with an empty build folder, recorded under runs/.
+That run built both levels, wrote the views with ``make handoff``, ran the
+project's checks and ran the whole sign-off of each level under the release
+bars. Release 1.0.1 keeps the layouts of release 1.0 (commit 4e0f44c), so
+figures marked release-1.0 still describe the delivered layout. Figures
+marked release-1.0.1 come from the newer run, and other figures name the run
+record under runs/ that made them.
 
 Hand-off views
 --------------
@@ -441,7 +444,7 @@ larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
 each interface and corner. Their worst cases were these
-(handoff-models-1, on the release layout):
+(release-1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +513,11 @@ What sign-off did not check
 Sign-off state
 --------------
 
-In release-1.0 the tile's whole sign-off gives SIGNOFF PASS, with 26 checks
-passed and the other 8 not applicable, and the top's gives SIGNOFF PASS,
-with 29 checks passed. Each run covers both modes. The
-release notes give their figures.
+In release-1.0.1 the tile's whole sign-off under the release bars gives
+SIGNOFF PASS, with 27 checks passed and the other 7 not applicable, and the
+top's gives SIGNOFF PASS, with 30 checks passed. Each run covers both modes,
+and the top's run times each tile by the hand-off tile model. The release
+notes give their figures.
 
 The views of the release were written in the same run, from the routed
 layouts that sign-off read. The tile's sign-off report lists the routed DEF

@@ -1,6 +1,101 @@
 Solvang-RSE release notes
 =========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1, at commit 3580769, keeps the layouts, the RTL and the
+constraints of release 1.0 and changes the hand-off views and their checks.
+Every figure in this section comes from release-1.0.1, the release run of
+this commit, unless its text names another record. That run was ``make
+signoff SIGNOFF_FLAGS=--release`` as the first command in a clean clone with
+an empty build folder, and it is recorded under runs/.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The timing models of the top and of the tile are set to the timed layout.
+  Each model is timed under the hand-off constraints of both modes at SS, TT
+  and FF as the level above times it, each arc is offset by its gap against
+  the layout timed flat, and ``make handoff`` fails where any arc is more
+  than 1 ps optimistic or more than 5% of the arc or 20 ps pessimistic. The
+  extracted models were up to 9.0 ps optimistic for hold at the top's
+  inputs, 581.1 ps for the reset pins' latency-free bound and 17.4 ps for
+  hold at the tile's configuration inputs. The hand-off models are 0.0 ps
+  optimistic and at most 17.4 ps pessimistic (tile, SS). The integration
+  notes, section Timing models, give the causes and the figures of each
+  corner.
+* The top's sign-off reads the hand-off tile models. Its worst setup and
+  hold slacks are those of release 1.0, because no worst path crosses a tile
+  pin.
+* Release 1.0's comparison of models and layout read the tables at 5 fF
+  and without the derate. It gave the latest output up to 112 ps early,
+  which the pin capacitance and the derate explain. ``port_timing.rst`` is
+  replaced by ``port_timing_top.rst`` and ``port_timing_tile.rst``, and
+  each model's offsets are listed beside it.
+* The hand-off constraint check needs no root access. It holds each file to
+  plain SDC commands and reads it in a timing session that refuses
+  ``source`` and new procedures. ``make handoff`` shows on every run that a
+  file that sources another fails both, and that a model with one arc
+  shortened by 5 ps fails the model check.
+* Both levels are signed off under the release bars (``--release``). At the
+  tile those bars count only the engine bench for mutants, which catches 27
+  of 30 (90%, bar 85%) and 17 of 20 control mutants (85%, bar 70%).
+* A second draw of DRC windows (``--seed 7``) passes at each level.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Whole sign-off of each level under the release bars (release-1.0.1)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at SS / hold slack at FF
+     - +23.7 ps / +5.7 ps
+     - +44.7 ps / +7.7 ps
+   * - Static drop, VDD / VSS
+     - 0.26% / 0.21%
+     - 1.24% / 1.40%
+   * - Workload power at TT
+     - 40.5 mW
+     - 647.4 mW
+   * - Mutants caught by the engine bench, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 20 of 20
+   * - RTL simulation of the bench
+     - 26.1 s
+     - 23.6 s
+   * - Time
+     - 15:13:01 to 15:42:34 UTC
+     - 15:42:34 to 16:42:10 UTC
+
+The whole run took 100 min 37 s. Every figure of the project's own checks
+equals release-1.0's, and so do the routed layouts' checksums. The section
+Release 1.0 below gives the figures that this release keeps.
+
+Still open
+~~~~~~~~~~
+
+* The trial global route of the placed top has 2 gcell edges one track over
+  the router's planning capacity, and 1 after the clock tree
+  (``top_groute_overflow``).
+* Tile 97 and top 25 have no proof, and top 6 is proved under a bound that
+  is not proved.
+* DRC samples windows, the SRAMs have no layout and a typical view only, the
+  top's drop analysis feeds each tile's current in at the middle of its
+  pins, and start-up takes 1.7% of the workload against 1%, as in release
+  1.0.
+* The model offsets hold for the hand-off constraints' driving cell and
+  load, and the reset pins' setup arcs suit only the latency-free bound.
+
+Release 1.0
+-----------
+
 Release 1.0, at commit 4e0f44c, delivers Solvang-RSE as one ASAP7 hard
 macro, ``rse_top``, for 709 ps (1.41 GHz) at SS, 0.63 V, 100 C. It holds
 twelve pair tiles, a logic band and sixteen 256 x 128 SRAMs in 771.12 by
@@ -16,7 +111,7 @@ the views, ran the project's checks and ran the whole sign-off of the tile
 and then the top.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff``. ``VIEWS.rst`` in
 that folder lists each file with the stage that wrote it, its corner and its
@@ -58,7 +153,7 @@ The views of this release were written from these routed layouts.
      - bb0379019572a532
 
 Build time
-----------
+~~~~~~~~~~
 
 The CI run took 13 min 31 s in a clean clone at commit a506d1f, two commits
 before the release. The two later commits add the unit benches to ``make
@@ -66,7 +161,7 @@ units`` and list commands in the README, and the CI time was not measured
 again at 4e0f44c.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 Each level's whole sign-off covers both modes.
 
@@ -167,7 +262,7 @@ hierarchy and on the top's clock tree, which are not part of sign-off.
      - 12 placements, 20,755,923 shapes on 35 layers as in the tile's GDS
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Sign-off samples DRC windows, 39 of 192 in the tile and
   812 of 4,056 in the top.
@@ -190,10 +285,8 @@ Known limits
   each.
 * The bench's RTL simulation took 22.3 s in the tile's sign-off, against the
   40 s allowed. The time rises with the load on the machine.
-* The clock-to-output arcs of the top's timing models carry no OCV derate.
-  At SS they give the latest output early by up to 81 ps between the worst
-  ports of ``port_timing.rst``, and by up to 112 ps port by port, on the AXI
-  outputs. The integration notes, section Timing model limits, give the
-  margin for each interface and corner.
-* The check of the hand-off constraints hides the sign-off command's folder
-  in a private mount namespace, so ``make handoff`` must run as root.
+* The clock-to-output arcs of the top's timing models were compared with the
+  timed layout at 5 fF and without the derate, and read up to 112 ps early.
+  Release 1.0.1 traced and closed this.
+* The check of the hand-off constraints needed root for a private mount
+  namespace. Release 1.0.1 removed that need.

@@ -199,6 +199,36 @@ stage does not give the figure.
      - \-
      - \-
      - \-
+   * - `release-bars-1 <release-bars-1.rst>`_
+     - 6bdc7c3, 3580769
+     - tile and top
+     - release bars on the release 1.0 layouts, second DRC draw
+     - +23.7 / +44.7
+     - 0
+     - +5.7 / +7.7
+     - \-
+     - 0
+     - \-
+   * - `release-1.0.1 <release-1.0.1.rst>`_
+     - 3580769
+     - tile
+     - release run of make signoff under the release bars, SIGNOFF PASS
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,205
+   * - `release-1.0.1 <release-1.0.1.rst>`_
+     - 3580769
+     - top
+     - release run of make signoff under the release bars, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.7
+     - 2 edges at the trial route
+     - 0
+     - 13,147
 
 Pictures: the placed tile (tile_placed.png), the routed tile
 (tile_routed.png), the placed top (top_placed.png) and the routed top
