@@ -485,6 +485,270 @@ each interface and corner. Their worst cases were these
      - 0.0 ps
      - 14.7 ps
 
+Interface by interface, the gaps are these. Each cell gives the worst
+optimism and the worst pessimism over the ports or pins of the interface
+and both modes, in ps, and 0.0 means that no arc of that side was found.
+The extracted columns show the models before their arcs were set. The
+tables come from the slack tables of release-1.0.1, read by
+``scripts/handoff/port_timing.py`` with the pessimism of the extracted
+models added after that run.
+
+.. list-table:: The top (release-1.0.1), worst optimism / pessimism in ps
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - SS, extracted
+     - SS, hand-off
+     - TT, extracted
+     - TT, hand-off
+     - FF, extracted
+     - FF, hand-off
+   * - Stream inputs
+     - hold
+     - 8.7 / 0.0
+     - 0.0 / 0.0
+     - 6.8 / 0.0
+     - 0.0 / 0.0
+     - 5.5 / 0.0
+     - 0.0 / 0.2
+   * - Stream inputs
+     - setup
+     - 0.0 / 9.7
+     - 0.0 / 0.0
+     - 0.0 / 7.6
+     - 0.0 / 0.0
+     - 0.0 / 6.1
+     - 0.0 / 0.0
+   * - Stream outputs
+     - earliest clock to output
+     - 0.0 / 1.3
+     - 0.0 / 0.0
+     - 0.0 / 0.7
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+   * - Stream outputs
+     - latest clock to output
+     - 0.0 / 0.9
+     - 0.0 / 0.0
+     - 0.0 / 1.1
+     - 0.0 / 0.0
+     - 0.0 / 0.8
+     - 0.0 / 0.0
+   * - AXI inputs
+     - hold
+     - 9.0 / 0.0
+     - 0.0 / 0.0
+     - 7.1 / 0.0
+     - 0.0 / 0.0
+     - 5.8 / 0.0
+     - 0.0 / 0.0
+   * - AXI inputs
+     - setup
+     - 0.0 / 10.5
+     - 0.0 / 0.0
+     - 0.0 / 7.9
+     - 0.0 / 0.0
+     - 0.0 / 6.5
+     - 0.0 / 0.1
+   * - AXI outputs
+     - earliest clock to output
+     - 0.0 / 1.0
+     - 0.0 / 0.0
+     - 0.0 / 0.7
+     - 0.0 / 0.0
+     - 0.0 / 0.5
+     - 0.0 / 0.0
+   * - AXI outputs
+     - latest clock to output
+     - 0.3 / 0.3
+     - 0.0 / 0.0
+     - 0.3 / 0.2
+     - 0.0 / 0.0
+     - 0.1 / 0.2
+     - 0.0 / 0.0
+   * - Scan inputs
+     - hold
+     - 4.2 / 0.0
+     - 0.0 / 0.0
+     - 4.2 / 0.0
+     - 0.0 / 0.0
+     - 3.6 / 0.0
+     - 0.0 / 0.0
+   * - Scan inputs
+     - setup
+     - 0.0 / 3.6
+     - 0.0 / 0.0
+     - 0.0 / 4.1
+     - 0.0 / 0.0
+     - 0.0 / 4.0
+     - 0.0 / 0.0
+   * - Scan outputs
+     - earliest clock to output
+     - 0.0 / 1.3
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+     - 0.0 / 0.5
+     - 0.0 / 0.0
+   * - Scan outputs
+     - latest clock to output
+     - 0.0 / 1.2
+     - 0.0 / 0.0
+     - 0.0 / 0.8
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+   * - Reset inputs
+     - setup
+     - 581.1 / 0.0
+     - 0.0 / 0.0
+     - 454.5 / 0.0
+     - 0.0 / 0.0
+     - 386.2 / 0.0
+     - 0.0 / -0.0
+
+.. list-table:: The tile, at its pins in all twelve instances (release-1.0.1), worst optimism / pessimism in ps
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - SS, extracted
+     - SS, hand-off
+     - TT, extracted
+     - TT, hand-off
+     - FF, extracted
+     - FF, hand-off
+   * - Atom record inputs
+     - hold
+     - 1.4 / 1.5
+     - 0.0 / 2.7
+     - 1.5 / 1.6
+     - 0.0 / 3.1
+     - 1.5 / 1.7
+     - 0.0 / 3.2
+   * - Atom record inputs
+     - setup
+     - 1.4 / 1.5
+     - 0.0 / 2.4
+     - 1.4 / 2.1
+     - 0.0 / 3.4
+     - 1.4 / 1.9
+     - 0.0 / 3.3
+   * - Configuration inputs
+     - hold
+     - 17.4 / 1.6
+     - 0.0 / 15.7
+     - 14.3 / 2.0
+     - 0.0 / 14.9
+     - 11.5 / 2.1
+     - 0.0 / 13.1
+   * - Configuration inputs
+     - setup
+     - 1.4 / 20.3
+     - 0.0 / 17.4
+     - 1.7 / 16.3
+     - 0.0 / 16.6
+     - 1.9 / 13.3
+     - 0.0 / 14.7
+   * - Force return inputs
+     - hold
+     - 0.0 / 1.4
+     - 0.0 / 0.3
+     - 0.0 / 1.5
+     - 0.0 / 0.3
+     - 0.0 / 1.4
+     - 0.0 / 0.3
+   * - Force return inputs
+     - setup
+     - 1.1 / 0.0
+     - 0.0 / 0.4
+     - 1.2 / 0.0
+     - 0.0 / 0.4
+     - 1.2 / 0.0
+     - 0.0 / 0.4
+   * - Force return outputs
+     - earliest clock to output
+     - 2.6 / 0.3
+     - 0.0 / 1.8
+     - 2.1 / 0.9
+     - 0.0 / 2.5
+     - 2.1 / 2.1
+     - 0.0 / 3.3
+   * - Force return outputs
+     - latest clock to output
+     - 0.0 / 4.2
+     - 0.0 / 2.5
+     - 0.3 / 3.5
+     - 0.0 / 2.6
+     - 2.0 / 2.4
+     - 0.0 / 3.8
+   * - Handshake outputs
+     - earliest clock to output
+     - 2.0 / 0.0
+     - 0.0 / 0.9
+     - 2.1 / 0.0
+     - 0.0 / 1.5
+     - 1.6 / 0.6
+     - 0.0 / 2.2
+   * - Handshake outputs
+     - latest clock to output
+     - 0.0 / 3.7
+     - 0.0 / 1.9
+     - 0.0 / 2.4
+     - 0.0 / 0.9
+     - 0.5 / 1.7
+     - 0.0 / 2.2
+   * - Scan inputs
+     - hold
+     - 0.5 / 1.2
+     - 0.0 / 1.4
+     - 0.1 / 1.5
+     - 0.0 / 1.4
+     - 0.0 / 1.6
+     - 0.0 / 1.1
+   * - Scan inputs
+     - setup
+     - 1.1 / 0.6
+     - 0.0 / 1.2
+     - 1.2 / 0.6
+     - 0.0 / 1.5
+     - 1.3 / 0.2
+     - 0.0 / 1.2
+   * - Scan outputs
+     - earliest clock to output
+     - 2.0 / 0.0
+     - 0.0 / 0.9
+     - 1.8 / 0.0
+     - 0.0 / 1.1
+     - 1.7 / 0.0
+     - 0.0 / 1.2
+   * - Scan outputs
+     - latest clock to output
+     - 0.0 / 3.4
+     - 0.0 / 1.4
+     - 0.0 / 2.7
+     - 0.0 / 1.2
+     - 0.0 / 1.8
+     - 0.0 / 0.9
+   * - Reset inputs
+     - hold
+     - 0.1 / 1.0
+     - 0.0 / 1.1
+     - 0.0 / 1.3
+     - 0.0 / 1.2
+     - 0.0 / 1.4
+     - 0.0 / 1.4
+   * - Reset inputs
+     - setup
+     - 0.8 / 0.0
+     - 0.0 / 0.6
+     - 1.0 / 0.0
+     - 0.0 / 0.8
+     - 1.2 / 0.0
+     - 0.0 / 1.0
+
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
 picoseconds, so keep your own margin there or time the block's netlist and

@@ -184,19 +184,24 @@ def main():
         "     - Arc",
     ]
     for corner in corners:
-        lines += [f"     - {corner} extracted, optimism", f"     - {corner} hand-off, optimism",
-                  f"     - {corner} hand-off, pessimism"]
+        lines += [f"     - {corner} extracted, optimism", f"     - {corner} extracted, pessimism",
+                  f"     - {corner} hand-off, optimism", f"     - {corner} hand-off, pessimism"]
     rows = sorted({(interface, arc) for interface, arc, _, _ in worst},
                   key=lambda row: ([label for label, _, _ in INTERFACES[args.level]].index(row[0]), row[1]))
     for interface, arc in rows:
         lines += [f"   * - {interface}", f"     - {arc}"]
         for corner in corners:
-            extracted = worst.get((interface, arc, corner, "extracted"), (None, None))[0]
+            extracted, extracted_pessimism = worst.get((interface, arc, corner, "extracted"), (None, None))
             optimism, pessimism = worst.get((interface, arc, corner, "hand-off"), (None, None))
-            for value in (extracted, optimism, pessimism):
+            # A model with no optimistic arc shows 0.0, and likewise for pessimism.
+            extracted, extracted_pessimism, optimism, pessimism = (
+                None if value is None else max(value, 0.0)
+                for value in (extracted, extracted_pessimism, optimism, pessimism))
+            for value in (extracted, extracted_pessimism, optimism, pessimism):
                 lines.append("     - -" if value is None else f"     - {value:.1f}")
-            print(f"port timing {args.level} {corner}: {interface}, {arc}: extracted "
-                  f"{extracted:+.1f}, hand-off optimism {optimism:+.1f}, pessimism {pessimism:+.1f} ps")
+            print(f"port timing {args.level} {corner}: {interface}, {arc}: extracted optimism "
+                  f"{extracted:+.1f}, pessimism {extracted_pessimism:+.1f}, hand-off optimism {optimism:+.1f}, "
+                  f"pessimism {pessimism:+.1f} ps")
     lines.append("")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
