@@ -760,8 +760,9 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 39 of the tile's 192 and 812
-  of the top's 4,056 (release-1.0).
+* DRC runs on sampled windows, 39 of the tile's 192 and 812 of the top's
+  4,056 in each run. Two draws passed at each level, covering 70 of the
+  tile's windows and about 1,160 of the top's (release-bars-1).
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to

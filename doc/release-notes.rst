@@ -41,7 +41,9 @@ Changes from release 1.0
 * Both levels are signed off under the release bars (``--release``). At the
   tile those bars count only the engine bench for mutants, which catches 27
   of 30 (90%, bar 85%) and 17 of 20 control mutants (85%, bar 70%).
-* A second draw of DRC windows (``--seed 7``) passes at each level.
+* A second draw of DRC windows (``--seed 7``) passes at each level. The two
+  draws cover 70 of the tile's 192 windows and about 1,160 of the top's
+  4,056 (release-bars-1).
 
 Release run
 ~~~~~~~~~~~
