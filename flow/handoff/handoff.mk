@@ -7,7 +7,7 @@ HANDOFF_TILE := $(HANDOFF)/rse_tile
 # Port slacks under the project's and the plain constraints
 define handoff_sdc_check
 $(TOP_HANDOFF)/sdc/$(1)_$(2)/check.txt: $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc constraints/rse_top_$(1).sdc \
-  scripts/handoff/port_slacks.tcl scripts/handoff/compare_slacks.py scripts/handoff/standalone_sdc.py
+  scripts/handoff/port_slacks.tcl scripts/handoff/port_table.tcl scripts/handoff/compare_slacks.py scripts/handoff/slack_table.py scripts/handoff/standalone_sdc.py
 	@echo "handoff: port slacks of the $(1) constraints at $(2)"
 	$(PYTHON) scripts/handoff/standalone_sdc.py $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc
 	@PORT_LIBS='$(TOP_LIBS_$(2))' PORT_DB=$(TOP_RESULTS)/6_final.odb PORT_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -32,7 +32,7 @@ handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
 HANDOFF_SOURCED = tests/cases/handoff/sourced.tcl
 
 $(TOP_HANDOFF)/sdc/sourcing/check.txt: $(TOP_HANDOFF)/rse_top_func_SS.sdc $(HANDOFF_SOURCED) \
-  scripts/handoff/port_slacks.tcl scripts/handoff/standalone_sdc.py
+  scripts/handoff/port_slacks.tcl scripts/handoff/port_table.tcl scripts/handoff/standalone_sdc.py
 	@echo "handoff: the constraint check on a file that sources another"
 	mkdir -p $(@D)
 	{ cat $<; echo "source $(HANDOFF_SOURCED)"; } > $(@D)/sourcing.sdc

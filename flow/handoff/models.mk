@@ -26,7 +26,7 @@ models: $(MODEL_BUILD)/top_check.txt $(MODEL_BUILD)/tile_check.txt
 define model_flat
 # The layout timed flat, at the top's ports and at every tile pin
 $(MODEL_BUILD)/flat/$(1)_$(2)/pins.tsv $(MODEL_BUILD)/flat/$(1)_$(2)/ports.tsv &: $(HIER_INPUTS) \
-  $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc scripts/handoff/tile_pin_slacks.tcl
+  $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc scripts/handoff/tile_pin_slacks.tcl scripts/handoff/port_table.tcl
 	@echo "models: flat timing, $(1) mode at $(2)"
 	mkdir -p $(MODEL_BUILD)/flat/$(1)_$(2)
 	@PIN_VIEW=flat PIN_LIBS='$(MODEL_KIT_LIBS_$(2)) $(MODEL_SRAM_LIB)' \
@@ -41,7 +41,7 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call mo
 define model_sessions
 # The routed top with each of the tile's models
 $(MODEL_BUILD)/tile_$(3)/$(1)_$(2).tsv: $(TOP_RESULTS)/6_final.odb $(4) $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc \
-  scripts/handoff/tile_pin_slacks.tcl
+  scripts/handoff/tile_pin_slacks.tcl scripts/handoff/port_table.tcl
 	@echo "models: tile pins with the $(3) tile model, $(1) mode at $(2)"
 	mkdir -p $(MODEL_BUILD)/tile_$(3)
 	@PIN_VIEW=model PIN_LIBS='$(MODEL_KIT_LIBS_$(2)) $(4) $(MODEL_SRAM_LIB)' \
@@ -52,7 +52,7 @@ $(MODEL_BUILD)/tile_$(3)/$(1)_$(2).tsv: $(TOP_RESULTS)/6_final.odb $(4) $(TOP_HA
 
 # Each of the top's models in a shell
 $(MODEL_BUILD)/top_$(3)/$(1)_$(2).tsv: $(MODEL_BUILD)/rse_top_shell.v $(5) $(TOP_HANDOFF)/rse_top_$(1)_$(2).sdc \
-  scripts/handoff/port_slacks.tcl
+  scripts/handoff/port_slacks.tcl scripts/handoff/port_table.tcl
 	@echo "models: top ports with the $(3) top model, $(1) mode at $(2)"
 	mkdir -p $(MODEL_BUILD)/top_$(3)
 	@PORT_LIBS='$(MODEL_KIT_LIBS_$(2)) $(5)' PORT_SHELL=$(MODEL_BUILD)/rse_top_shell.v PORT_SHELL_TOP=rse_top_shell \
@@ -70,14 +70,14 @@ $(MODEL_BUILD)/rse_top_shell.v: $(TOP_RESULTS)/6_final.odb scripts/handoff/model
 
 # Hand-off models, each arc set from the flat session of every mode
 define model_bound
-$(MODEL_BUILD)/rse_tile_$(1).lib: $(TILE_VIEWS)/rse_tile_$(1).lib scripts/handoff/bound_model.py \
+$(MODEL_BUILD)/rse_tile_$(1).lib: $(TILE_VIEWS)/rse_tile_$(1).lib scripts/handoff/bound_model.py scripts/handoff/slack_table.py \
   $(foreach mode,$(MODEL_MODES),$(MODEL_BUILD)/tile_extracted/$(mode)_$(1).tsv $(MODEL_BUILD)/flat/$(mode)_$(1)/pins.tsv)
 	@echo "models: tile model at $(1)"
 	$(PYTHON) scripts/handoff/bound_model.py $$< --instance-pins --sdc $(TOP_HANDOFF)/rse_top_func_$(1).sdc \
 	  $(foreach mode,$(MODEL_MODES),--pair $(MODEL_BUILD)/tile_extracted/$(mode)_$(1).tsv $(MODEL_BUILD)/flat/$(mode)_$(1)/pins.tsv) \
 	  --timed-by '$(MODEL_TIMED_BY_TILE)' --offsets $(MODEL_BUILD)/rse_tile_$(1).offsets.tsv --out $$@
 
-$(MODEL_BUILD)/rse_top_$(1).lib: $(TOP_HANDOFF)/rse_top_$(1).lib scripts/handoff/bound_model.py \
+$(MODEL_BUILD)/rse_top_$(1).lib: $(TOP_HANDOFF)/rse_top_$(1).lib scripts/handoff/bound_model.py scripts/handoff/slack_table.py \
   $(foreach mode,$(MODEL_MODES),$(MODEL_BUILD)/top_extracted/$(mode)_$(1).tsv $(MODEL_BUILD)/flat/$(mode)_$(1)/ports.tsv)
 	@echo "models: top model at $(1)"
 	$(PYTHON) scripts/handoff/bound_model.py $$< --sdc $(TOP_HANDOFF)/rse_top_func_$(1).sdc \
@@ -91,7 +91,7 @@ MODEL_CASES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(
 model_case = $(word 1,$(subst _, ,$(2))) $(word 2,$(subst _, ,$(2))) $(MODEL_BUILD)/$(1)_extracted/$(2).tsv \
   $(MODEL_BUILD)/$(1)_handoff/$(2).tsv
 
-$(MODEL_BUILD)/top_check.txt: scripts/handoff/port_timing.py \
+$(MODEL_BUILD)/top_check.txt: scripts/handoff/port_timing.py scripts/handoff/slack_table.py \
   $(foreach case,$(MODEL_CASES),$(MODEL_BUILD)/top_extracted/$(case).tsv $(MODEL_BUILD)/top_handoff/$(case).tsv)
 	@echo "models: top model against the timed layout"
 	$(PYTHON) scripts/handoff/port_timing.py --level top --out $(MODEL_BUILD)/port_timing_top.rst \
@@ -100,7 +100,7 @@ $(MODEL_BUILD)/top_check.txt: scripts/handoff/port_timing.py \
 	    $(TOP_HANDOFF)/rse_top_$(case).sdc) | tee $@.part
 	mv $@.part $@
 
-$(MODEL_BUILD)/tile_check.txt: scripts/handoff/port_timing.py \
+$(MODEL_BUILD)/tile_check.txt: scripts/handoff/port_timing.py scripts/handoff/slack_table.py \
   $(foreach case,$(MODEL_CASES),$(MODEL_BUILD)/tile_extracted/$(case).tsv $(MODEL_BUILD)/tile_handoff/$(case).tsv)
 	@echo "models: tile model against the timed layout"
 	$(PYTHON) scripts/handoff/port_timing.py --level tile --out $(MODEL_BUILD)/port_timing_tile.rst \

@@ -2,10 +2,11 @@
 """Set a block's extracted timing model to the timed layout, port by port."""
 
 import argparse
-import csv
 import os
 import re
 import sys
+
+from slack_table import block_end, read_slacks, slack_value
 
 SETUP_TYPES = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
 HOLD_TYPES = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
@@ -13,26 +14,6 @@ EDGE_TYPES = ("rising_edge", "falling_edge")
 
 
 # Slack tables
-def read_slacks(path):
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        if not reader.fieldnames or reader.fieldnames[1:] != ["direction", "setup_ps", "hold_ps"]:
-            sys.exit(f"bound model: {path} has columns {reader.fieldnames}")
-        rows = {row[reader.fieldnames[0]]: row for row in reader}
-    if not rows:
-        sys.exit(f"bound model: {path} holds no pin")
-    return rows
-
-
-def slack(text, path, name):
-    if text == "INF":
-        return None
-    try:
-        return float(text)
-    except ValueError:
-        sys.exit(f"bound model: unreadable slack {text!r} of {name} in {path}")
-
-
 def read_derates(path):
     text = open(path).read()
     late = re.search(r"^set_timing_derate -late (\S+)\s*$", text, re.M)
@@ -47,8 +28,8 @@ def gaps(pairs, strip):
     """{lib pin: {arc: worst gap}}, with a gap in ps of slack and positive where the model is optimistic."""
     found = {}
     for model_path, timed_path in pairs:
-        model = read_slacks(model_path)
-        timed = read_slacks(timed_path)
+        model = read_slacks(model_path, "bound model")
+        timed = read_slacks(timed_path, "bound model")
         if set(model) != set(timed):
             odd = sorted(set(model) ^ set(timed))
             sys.exit(f"bound model: {len(odd)} pins in one of {model_path} and {timed_path} only, such as {odd[0]}")
@@ -56,8 +37,8 @@ def gaps(pairs, strip):
             pin = name.split("/", 1)[1] if strip else name
             kinds = ("setup", "hold") if row["direction"] == "input" else ("late", "early")
             for kind, column in zip(kinds, ("setup_ps", "hold_ps")):
-                first = slack(row[column], model_path, name)
-                second = slack(timed[name][column], timed_path, name)
+                first = slack_value(row[column], model_path, name, "bound model")
+                second = slack_value(timed[name][column], timed_path, name, "bound model")
                 if first is None and second is None:
                     continue
                 if first is None or second is None:
@@ -69,18 +50,6 @@ def gaps(pairs, strip):
 
 
 # Liberty editing
-def block_end(text, start):
-    depth = 0
-    for at in range(start, len(text)):
-        if text[at] == "{":
-            depth += 1
-        elif text[at] == "}":
-            depth -= 1
-            if depth == 0:
-                return at
-    sys.exit("bound model: unbalanced braces in the Liberty file")
-
-
 def shift_tables(group, names, offset):
     """Add offset to every value of the named tables in one timing group."""
     def shift_values(match):
@@ -97,7 +66,7 @@ def shift_tables(group, names, offset):
 
 
 def edit_pin(body, arcs, early_derate, late_derate, counts):
-    groups = [(match.start(), block_end(body, match.end() - 1) + 1) for match in re.finditer(r"timing\(\)\s*\{", body)]
+    groups = [(match.start(), block_end(body, match.end() - 1, "bound model") + 1) for match in re.finditer(r"timing\(\)\s*\{", body)]
     edges = []
     parts = []
     last = 0
@@ -168,7 +137,7 @@ def main():
         name = match.group(1)
         if name not in found:
             continue
-        end = block_end(text, match.end() - 1)
+        end = block_end(text, match.end() - 1, "bound model")
         pieces.append(text[last:match.end()])
         pieces.append(edit_pin(text[match.end():end], found[name], early_derate, late_derate, counts))
         last = end

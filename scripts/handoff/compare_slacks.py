@@ -2,32 +2,11 @@
 """Port slacks under two sets of constraints."""
 
 import argparse
-import csv
 import sys
 
+from slack_table import read_slacks, slack_value
+
 TOLERANCE_PS = 0.01
-
-
-def read(path):
-    rows = {}
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames != ["port", "direction", "setup_ps", "hold_ps"]:
-            sys.exit(f"compare slacks: {path} has columns {reader.fieldnames}")
-        for row in reader:
-            rows[row["port"]] = row
-    if not rows:
-        sys.exit(f"compare slacks: {path} holds no port")
-    return rows
-
-
-def value(text, path, port):
-    if text == "INF":
-        return None
-    try:
-        return float(text)
-    except ValueError:
-        sys.exit(f"compare slacks: unreadable slack {text!r} of {port} in {path}")
 
 
 def main():
@@ -38,8 +17,8 @@ def main():
     args = parser.parse_args()
 
     # Compare every port's setup and hold slack
-    reference = read(args.reference)
-    candidate = read(args.candidate)
+    reference = read_slacks(args.reference, "compare slacks")
+    candidate = read_slacks(args.candidate, "compare slacks")
     if set(reference) != set(candidate):
         missing = sorted(set(reference) ^ set(candidate))
         sys.exit(f"compare slacks: {len(missing)} ports in one table only, such as {missing[0]}")
@@ -48,8 +27,8 @@ def main():
     timed = 0
     for port, row in sorted(reference.items()):
         for side in ("setup_ps", "hold_ps"):
-            first = value(row[side], args.reference, port)
-            second = value(candidate[port][side], args.candidate, port)
+            first = slack_value(row[side], args.reference, port, "compare slacks")
+            second = slack_value(candidate[port][side], args.candidate, port, "compare slacks")
             if first is None and second is None:
                 continue
             if first is None or second is None:

@@ -5,17 +5,7 @@ import argparse
 import re
 import sys
 
-
-def block_end(text, start):
-    depth = 0
-    for at in range(start, len(text)):
-        if text[at] == "{":
-            depth += 1
-        elif text[at] == "}":
-            depth -= 1
-            if depth == 0:
-                return at
-    sys.exit("damage model: unbalanced braces in the Liberty file")
+from slack_table import block_end
 
 
 def main():
@@ -30,7 +20,7 @@ def main():
     match = re.search(r'pin\("%s"\)\s*\{' % re.escape(args.pin), text)
     if not match:
         sys.exit(f"damage model: no pin {args.pin} in {args.liberty}")
-    end = block_end(text, match.end() - 1)
+    end = block_end(text, match.end() - 1, "damage model")
     body = text[match.end():end]
 
     # Shorten the latest arc, the edge group without an sdf_cond
@@ -38,7 +28,7 @@ def main():
     pieces = []
     last = 0
     for group in re.finditer(r"timing\(\)\s*\{", body):
-        group_end = block_end(body, group.end() - 1) + 1
+        group_end = block_end(body, group.end() - 1, "damage model") + 1
         content = body[group.start():group_end]
         if re.search(r"timing_type\s*:\s*rising_edge", content) and "sdf_cond" not in content:
             content = re.sub(r"(\b(?:cell_rise|cell_fall)\(\w+\)\s*\{.*?values\()(.*?)(\);)", lambda table: table.group(1)

@@ -56,24 +56,5 @@ set_propagated_clock [all_clocks]
 puts "port slacks: read $::env(PORT_SDC)"
 
 # Write the worst setup and hold slack of every port but the clocks
-proc slack_text {value} {
-  if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e20} {
-    return INF
-  }
-  return [format %.4f $value]
-}
-
-set clock_ports [get_ports {clk axi_clk}]
-set table [open $::env(PORT_OUT) w]
-puts $table "port\tdirection\tsetup_ps\thold_ps"
-set count 0
-foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
-  if {$port in $clock_ports || [get_property $port direction] ni {input output}} {
-    continue
-  }
-  puts $table [join [list [get_full_name $port] [get_property $port direction] \
-    [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]] "\t"]
-  incr count
-}
-close $table
-puts "port slacks: $count ports written to $::env(PORT_OUT)"
+source [file join [file dirname [info script]] port_table.tcl]
+write_port_slacks $::env(PORT_OUT) "port slacks"

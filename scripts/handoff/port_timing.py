@@ -2,9 +2,10 @@
 """Timing models against the timed layout, port by port, under the hand-off constraints."""
 
 import argparse
-import csv
 import re
 import sys
+
+from slack_table import read_slacks, slack_value
 
 OPTIMISM_LIMIT_PS = 1.0
 PESSIMISM_FLOOR_PS = 20.0
@@ -33,26 +34,6 @@ INTERFACES = {
         ("Reset inputs", "input", r"^rst_n$"),
     ],
 }
-
-
-def read_slacks(path):
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        if not reader.fieldnames or reader.fieldnames[1:] != ["direction", "setup_ps", "hold_ps"]:
-            sys.exit(f"port timing: {path} has columns {reader.fieldnames}")
-        rows = {row[reader.fieldnames[0]]: row for row in reader if row["direction"] in ("input", "output")}
-    if not rows:
-        sys.exit(f"port timing: {path} holds no port")
-    return rows
-
-
-def number(text, path, name):
-    if text == "INF":
-        return None
-    try:
-        return float(text)
-    except ValueError:
-        sys.exit(f"port timing: unreadable slack {text!r} of {name} in {path}")
 
 
 def read_sdc(path):
@@ -101,8 +82,8 @@ def interface_of(level, name, direction):
 
 def compare(level, model_path, timed_path, sdc):
     """[(interface, arc, name, gap, allowed pessimism)] with gap > 0 where the model is optimistic."""
-    model = read_slacks(model_path)
-    timed = read_slacks(timed_path)
+    model = read_slacks(model_path, "port timing", inputs_and_outputs=True)
+    timed = read_slacks(timed_path, "port timing", inputs_and_outputs=True)
     if set(model) != set(timed):
         odd = sorted(set(model) ^ set(timed))
         sys.exit(f"port timing: {len(odd)} names in one of {model_path} and {timed_path} only, such as {odd[0]}")
@@ -110,8 +91,8 @@ def compare(level, model_path, timed_path, sdc):
     for name, row in sorted(model.items()):
         direction = row["direction"]
         for kind, column in enumerate(("setup_ps", "hold_ps")):
-            first = number(row[column], model_path, name)
-            second = number(timed[name][column], timed_path, name)
+            first = slack_value(row[column], model_path, name, "port timing")
+            second = slack_value(timed[name][column], timed_path, name, "port timing")
             if first is None and second is None:
                 continue
             if first is None or second is None:

@@ -31,12 +31,7 @@ read_sdc $::env(PIN_SDC)
 set_propagated_clock [all_clocks]
 puts "tile pin slacks: read $::env(PIN_SDC)"
 
-proc slack_text {value} {
-  if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e20} {
-    return INF
-  }
-  return [format %.4f $value]
-}
+source [file join [file dirname [info script]] port_table.tcl]
 
 # Worst slack over a list of pins or ports
 proc worst_slack {objects property} {
@@ -108,18 +103,5 @@ puts "tile pin slacks: $count pins written to $::env(PIN_OUT)"
 
 # Write the top's ports too, from the same session
 if {[info exists ::env(PIN_PORTS_OUT)]} {
-  set clock_ports [get_ports {clk axi_clk}]
-  set table [open $::env(PIN_PORTS_OUT) w]
-  puts $table "port\tdirection\tsetup_ps\thold_ps"
-  set count 0
-  foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
-    if {$port in $clock_ports || [get_property $port direction] ni {input output}} {
-      continue
-    }
-    puts $table [join [list [get_full_name $port] [get_property $port direction] \
-      [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]] "\t"]
-    incr count
-  }
-  close $table
-  puts "tile pin slacks: $count ports written to $::env(PIN_PORTS_OUT)"
+  write_port_slacks $::env(PIN_PORTS_OUT) "tile pin slacks"
 }
