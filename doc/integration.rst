@@ -9,12 +9,15 @@ to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
 These notes are written for you as the integrator, who works from the
-hand-off views alone. Release 1.0 is commit 4e0f44c, and release-1.0 is its
-release run, ``make signoff SIGNOFF_FLAGS=--record`` as the first command in
-a clean clone with an empty build folder, recorded under runs/. That run
-built both levels, wrote the views with ``make handoff``, ran the project's
-checks and ran the whole sign-off of each level. Figures marked release-1.0
-come from it. Other figures name the run record under runs/ that made them.
+hand-off views alone. Release 1.0.1 is commit 3580769, and release-1.0.1 is
+its release run, ``make signoff SIGNOFF_FLAGS=--release`` as the first
+command in a clean clone with an empty build folder, recorded under runs/.
+That run built both levels, wrote the views with ``make handoff``, ran the
+project's checks and ran the whole sign-off of each level under the release
+bars. Release 1.0.1 keeps the layouts of release 1.0 (commit 4e0f44c), so
+figures marked release-1.0 still describe the delivered layout. Figures
+marked release-1.0.1 come from the newer run, and other figures name the run
+record under runs/ that made them.
 
 Hand-off views
 --------------
@@ -441,7 +444,7 @@ larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
 each interface and corner. Their worst cases were these
-(handoff-models-1, on the release layout):
+(release-1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +485,270 @@ each interface and corner. Their worst cases were these
      - 0.0 ps
      - 14.7 ps
 
+Interface by interface, the gaps are these. Each cell gives the worst
+optimism and the worst pessimism over the ports or pins of the interface
+and both modes, in ps, and 0.0 means that no arc of that side was found.
+The extracted columns show the models before their arcs were set. The
+tables come from the slack tables of release-1.0.1, read by
+``scripts/handoff/port_timing.py`` with the pessimism of the extracted
+models added after that run.
+
+.. list-table:: The top (release-1.0.1), worst optimism / pessimism in ps
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - SS, extracted
+     - SS, hand-off
+     - TT, extracted
+     - TT, hand-off
+     - FF, extracted
+     - FF, hand-off
+   * - Stream inputs
+     - hold
+     - 8.7 / 0.0
+     - 0.0 / 0.0
+     - 6.8 / 0.0
+     - 0.0 / 0.0
+     - 5.5 / 0.0
+     - 0.0 / 0.2
+   * - Stream inputs
+     - setup
+     - 0.0 / 9.7
+     - 0.0 / 0.0
+     - 0.0 / 7.6
+     - 0.0 / 0.0
+     - 0.0 / 6.1
+     - 0.0 / 0.0
+   * - Stream outputs
+     - earliest clock to output
+     - 0.0 / 1.3
+     - 0.0 / 0.0
+     - 0.0 / 0.7
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+   * - Stream outputs
+     - latest clock to output
+     - 0.0 / 0.9
+     - 0.0 / 0.0
+     - 0.0 / 1.1
+     - 0.0 / 0.0
+     - 0.0 / 0.8
+     - 0.0 / 0.0
+   * - AXI inputs
+     - hold
+     - 9.0 / 0.0
+     - 0.0 / 0.0
+     - 7.1 / 0.0
+     - 0.0 / 0.0
+     - 5.8 / 0.0
+     - 0.0 / 0.0
+   * - AXI inputs
+     - setup
+     - 0.0 / 10.5
+     - 0.0 / 0.0
+     - 0.0 / 7.9
+     - 0.0 / 0.0
+     - 0.0 / 6.5
+     - 0.0 / 0.1
+   * - AXI outputs
+     - earliest clock to output
+     - 0.0 / 1.0
+     - 0.0 / 0.0
+     - 0.0 / 0.7
+     - 0.0 / 0.0
+     - 0.0 / 0.5
+     - 0.0 / 0.0
+   * - AXI outputs
+     - latest clock to output
+     - 0.3 / 0.3
+     - 0.0 / 0.0
+     - 0.3 / 0.2
+     - 0.0 / 0.0
+     - 0.1 / 0.2
+     - 0.0 / 0.0
+   * - Scan inputs
+     - hold
+     - 4.2 / 0.0
+     - 0.0 / 0.0
+     - 4.2 / 0.0
+     - 0.0 / 0.0
+     - 3.6 / 0.0
+     - 0.0 / 0.0
+   * - Scan inputs
+     - setup
+     - 0.0 / 3.6
+     - 0.0 / 0.0
+     - 0.0 / 4.1
+     - 0.0 / 0.0
+     - 0.0 / 4.0
+     - 0.0 / 0.0
+   * - Scan outputs
+     - earliest clock to output
+     - 0.0 / 1.3
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+     - 0.0 / 0.5
+     - 0.0 / 0.0
+   * - Scan outputs
+     - latest clock to output
+     - 0.0 / 1.2
+     - 0.0 / 0.0
+     - 0.0 / 0.8
+     - 0.0 / 0.0
+     - 0.0 / 0.6
+     - 0.0 / 0.0
+   * - Reset inputs
+     - setup
+     - 581.1 / 0.0
+     - 0.0 / 0.0
+     - 454.5 / 0.0
+     - 0.0 / 0.0
+     - 386.2 / 0.0
+     - 0.0 / -0.0
+
+.. list-table:: The tile, at its pins in all twelve instances (release-1.0.1), worst optimism / pessimism in ps
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - SS, extracted
+     - SS, hand-off
+     - TT, extracted
+     - TT, hand-off
+     - FF, extracted
+     - FF, hand-off
+   * - Atom record inputs
+     - hold
+     - 1.4 / 1.5
+     - 0.0 / 2.7
+     - 1.5 / 1.6
+     - 0.0 / 3.1
+     - 1.5 / 1.7
+     - 0.0 / 3.2
+   * - Atom record inputs
+     - setup
+     - 1.4 / 1.5
+     - 0.0 / 2.4
+     - 1.4 / 2.1
+     - 0.0 / 3.4
+     - 1.4 / 1.9
+     - 0.0 / 3.3
+   * - Configuration inputs
+     - hold
+     - 17.4 / 1.6
+     - 0.0 / 15.7
+     - 14.3 / 2.0
+     - 0.0 / 14.9
+     - 11.5 / 2.1
+     - 0.0 / 13.1
+   * - Configuration inputs
+     - setup
+     - 1.4 / 20.3
+     - 0.0 / 17.4
+     - 1.7 / 16.3
+     - 0.0 / 16.6
+     - 1.9 / 13.3
+     - 0.0 / 14.7
+   * - Force return inputs
+     - hold
+     - 0.0 / 1.4
+     - 0.0 / 0.3
+     - 0.0 / 1.5
+     - 0.0 / 0.3
+     - 0.0 / 1.4
+     - 0.0 / 0.3
+   * - Force return inputs
+     - setup
+     - 1.1 / 0.0
+     - 0.0 / 0.4
+     - 1.2 / 0.0
+     - 0.0 / 0.4
+     - 1.2 / 0.0
+     - 0.0 / 0.4
+   * - Force return outputs
+     - earliest clock to output
+     - 2.6 / 0.3
+     - 0.0 / 1.8
+     - 2.1 / 0.9
+     - 0.0 / 2.5
+     - 2.1 / 2.1
+     - 0.0 / 3.3
+   * - Force return outputs
+     - latest clock to output
+     - 0.0 / 4.2
+     - 0.0 / 2.5
+     - 0.3 / 3.5
+     - 0.0 / 2.6
+     - 2.0 / 2.4
+     - 0.0 / 3.8
+   * - Handshake outputs
+     - earliest clock to output
+     - 2.0 / 0.0
+     - 0.0 / 0.9
+     - 2.1 / 0.0
+     - 0.0 / 1.5
+     - 1.6 / 0.6
+     - 0.0 / 2.2
+   * - Handshake outputs
+     - latest clock to output
+     - 0.0 / 3.7
+     - 0.0 / 1.9
+     - 0.0 / 2.4
+     - 0.0 / 0.9
+     - 0.5 / 1.7
+     - 0.0 / 2.2
+   * - Scan inputs
+     - hold
+     - 0.5 / 1.2
+     - 0.0 / 1.4
+     - 0.1 / 1.5
+     - 0.0 / 1.4
+     - 0.0 / 1.6
+     - 0.0 / 1.1
+   * - Scan inputs
+     - setup
+     - 1.1 / 0.6
+     - 0.0 / 1.2
+     - 1.2 / 0.6
+     - 0.0 / 1.5
+     - 1.3 / 0.2
+     - 0.0 / 1.2
+   * - Scan outputs
+     - earliest clock to output
+     - 2.0 / 0.0
+     - 0.0 / 0.9
+     - 1.8 / 0.0
+     - 0.0 / 1.1
+     - 1.7 / 0.0
+     - 0.0 / 1.2
+   * - Scan outputs
+     - latest clock to output
+     - 0.0 / 3.4
+     - 0.0 / 1.4
+     - 0.0 / 2.7
+     - 0.0 / 1.2
+     - 0.0 / 1.8
+     - 0.0 / 0.9
+   * - Reset inputs
+     - hold
+     - 0.1 / 1.0
+     - 0.0 / 1.1
+     - 0.0 / 1.3
+     - 0.0 / 1.2
+     - 0.0 / 1.4
+     - 0.0 / 1.4
+   * - Reset inputs
+     - setup
+     - 0.8 / 0.0
+     - 0.0 / 0.6
+     - 1.0 / 0.0
+     - 0.0 / 0.8
+     - 1.2 / 0.0
+     - 0.0 / 1.0
+
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
 picoseconds, so keep your own margin there or time the block's netlist and
@@ -493,8 +760,9 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 39 of the tile's 192 and 812
-  of the top's 4,056 (release-1.0).
+* DRC runs on sampled windows, 39 of the tile's 192 and 812 of the top's
+  4,056 in each run. Two draws passed at each level, covering 70 of the
+  tile's windows and about 1,160 of the top's (release-bars-1).
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
@@ -510,10 +778,11 @@ What sign-off did not check
 Sign-off state
 --------------
 
-In release-1.0 the tile's whole sign-off gives SIGNOFF PASS, with 26 checks
-passed and the other 8 not applicable, and the top's gives SIGNOFF PASS,
-with 29 checks passed. Each run covers both modes. The
-release notes give their figures.
+In release-1.0.1 the tile's whole sign-off under the release bars gives
+SIGNOFF PASS, with 27 checks passed and the other 7 not applicable, and the
+top's gives SIGNOFF PASS, with 30 checks passed. Each run covers both modes,
+and the top's run times each tile by the hand-off tile model. The release
+notes give their figures.
 
 The views of the release were written in the same run, from the routed
 layouts that sign-off read. The tile's sign-off report lists the routed DEF
