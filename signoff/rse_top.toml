@@ -84,8 +84,7 @@ sources.VDD = [
   ["M9", 569.280, 22.671],
   ["M9", 612.480, 22.671],
   ["M9", 655.680, 22.671],
-  ["M9", 698.880, 22.671],
-  ["M9", 742.080, 22.671],
+  ["M9", 693.480, 22.671],
   ["M9", 7.680, 65.871],
   ["M9", 50.880, 65.871],
   ["M9", 94.080, 65.871],
@@ -102,8 +101,7 @@ sources.VDD = [
   ["M9", 569.280, 65.871],
   ["M9", 612.480, 65.871],
   ["M9", 655.680, 65.871],
-  ["M9", 698.880, 65.871],
-  ["M9", 742.080, 65.871],
+  ["M9", 693.480, 65.871],
   ["M9", 7.680, 109.071],
   ["M9", 50.880, 109.071],
   ["M9", 94.080, 109.071],
@@ -120,8 +118,7 @@ sources.VDD = [
   ["M9", 569.280, 109.071],
   ["M9", 612.480, 109.071],
   ["M9", 655.680, 109.071],
-  ["M9", 698.880, 109.071],
-  ["M9", 742.080, 109.071],
+  ["M9", 693.480, 109.071],
   ["M9", 7.680, 152.271],
   ["M9", 50.880, 152.271],
   ["M9", 94.080, 152.271],
@@ -138,8 +135,7 @@ sources.VDD = [
   ["M9", 569.280, 152.271],
   ["M9", 612.480, 152.271],
   ["M9", 655.680, 152.271],
-  ["M9", 698.880, 152.271],
-  ["M9", 742.080, 152.271],
+  ["M9", 693.480, 152.271],
   ["M9", 7.680, 195.471],
   ["M9", 50.880, 195.471],
   ["M9", 94.080, 195.471],
@@ -156,8 +152,7 @@ sources.VDD = [
   ["M9", 569.280, 195.471],
   ["M9", 612.480, 195.471],
   ["M9", 655.680, 195.471],
-  ["M9", 698.880, 195.471],
-  ["M9", 742.080, 195.471],
+  ["M9", 693.480, 195.471],
   ["M9", 7.680, 238.671],
   ["M9", 50.880, 238.671],
   ["M9", 94.080, 238.671],
@@ -174,8 +169,7 @@ sources.VDD = [
   ["M9", 569.280, 238.671],
   ["M9", 612.480, 238.671],
   ["M9", 655.680, 238.671],
-  ["M9", 698.880, 238.671],
-  ["M9", 742.080, 238.671],
+  ["M9", 693.480, 238.671],
   ["M9", 7.680, 281.871],
   ["M9", 50.880, 281.871],
   ["M9", 94.080, 281.871],
@@ -192,8 +186,7 @@ sources.VDD = [
   ["M9", 569.280, 281.871],
   ["M9", 612.480, 281.871],
   ["M9", 655.680, 281.871],
-  ["M9", 698.880, 281.871],
-  ["M9", 742.080, 281.871],
+  ["M9", 693.480, 281.871],
   ["M9", 7.680, 325.071],
   ["M9", 50.880, 325.071],
   ["M9", 94.080, 325.071],
@@ -210,8 +203,7 @@ sources.VDD = [
   ["M9", 569.280, 325.071],
   ["M9", 612.480, 325.071],
   ["M9", 655.680, 325.071],
-  ["M9", 698.880, 325.071],
-  ["M9", 742.080, 325.071],
+  ["M9", 693.480, 325.071],
   ["M9", 7.680, 368.271],
   ["M9", 50.880, 368.271],
   ["M9", 94.080, 368.271],
@@ -228,8 +220,7 @@ sources.VDD = [
   ["M9", 569.280, 368.271],
   ["M9", 612.480, 368.271],
   ["M9", 655.680, 368.271],
-  ["M9", 698.880, 368.271],
-  ["M9", 742.080, 368.271],
+  ["M9", 693.480, 368.271],
   ["M9", 7.680, 411.471],
   ["M9", 50.880, 411.471],
   ["M9", 94.080, 411.471],
@@ -246,8 +237,7 @@ sources.VDD = [
   ["M9", 569.280, 411.471],
   ["M9", 612.480, 411.471],
   ["M9", 655.680, 411.471],
-  ["M9", 698.880, 411.471],
-  ["M9", 742.080, 411.471],
+  ["M9", 693.480, 411.471],
   ["M9", 7.680, 454.671],
   ["M9", 50.880, 454.671],
   ["M9", 94.080, 454.671],
@@ -264,26 +254,7 @@ sources.VDD = [
   ["M9", 569.280, 454.671],
   ["M9", 612.480, 454.671],
   ["M9", 655.680, 454.671],
-  ["M9", 698.880, 454.671],
-  ["M9", 742.080, 454.671],
-  ["M9", 7.680, 497.871],
-  ["M9", 50.880, 497.871],
-  ["M9", 94.080, 497.871],
-  ["M9", 137.280, 497.871],
-  ["M9", 180.480, 497.871],
-  ["M9", 223.680, 497.871],
-  ["M9", 266.880, 497.871],
-  ["M9", 310.080, 497.871],
-  ["M9", 353.280, 497.871],
-  ["M9", 396.480, 497.871],
-  ["M9", 439.680, 497.871],
-  ["M9", 482.880, 497.871],
-  ["M9", 526.080, 497.871],
-  ["M9", 569.280, 497.871],
-  ["M9", 612.480, 497.871],
-  ["M9", 655.680, 497.871],
-  ["M9", 698.880, 497.871],
-  ["M9", 742.080, 497.871],
+  ["M9", 693.480, 454.671],
 ]
 sources.VSS = [
   ["M9", 26.680, 44.271],
@@ -302,8 +273,6 @@ sources.VSS = [
   ["M9", 588.280, 44.271],
   ["M9", 631.480, 44.271],
   ["M9", 674.680, 44.271],
-  ["M9", 717.880, 44.271],
-  ["M9", 761.080, 44.271],
   ["M9", 26.680, 87.471],
   ["M9", 69.880, 87.471],
   ["M9", 113.080, 87.471],
@@ -320,8 +289,6 @@ sources.VSS = [
   ["M9", 588.280, 87.471],
   ["M9", 631.480, 87.471],
   ["M9", 674.680, 87.471],
-  ["M9", 717.880, 87.471],
-  ["M9", 761.080, 87.471],
   ["M9", 26.680, 130.671],
   ["M9", 69.880, 130.671],
   ["M9", 113.080, 130.671],
@@ -338,8 +305,6 @@ sources.VSS = [
   ["M9", 588.280, 130.671],
   ["M9", 631.480, 130.671],
   ["M9", 674.680, 130.671],
-  ["M9", 717.880, 130.671],
-  ["M9", 761.080, 130.671],
   ["M9", 26.680, 173.871],
   ["M9", 69.880, 173.871],
   ["M9", 113.080, 173.871],
@@ -356,8 +321,6 @@ sources.VSS = [
   ["M9", 588.280, 173.871],
   ["M9", 631.480, 173.871],
   ["M9", 674.680, 173.871],
-  ["M9", 717.880, 173.871],
-  ["M9", 761.080, 173.871],
   ["M9", 26.680, 217.071],
   ["M9", 69.880, 217.071],
   ["M9", 113.080, 217.071],
@@ -374,8 +337,6 @@ sources.VSS = [
   ["M9", 588.280, 217.071],
   ["M9", 631.480, 217.071],
   ["M9", 674.680, 217.071],
-  ["M9", 717.880, 217.071],
-  ["M9", 761.080, 217.071],
   ["M9", 26.680, 260.271],
   ["M9", 69.880, 260.271],
   ["M9", 113.080, 260.271],
@@ -392,8 +353,6 @@ sources.VSS = [
   ["M9", 588.280, 260.271],
   ["M9", 631.480, 260.271],
   ["M9", 674.680, 260.271],
-  ["M9", 717.880, 260.271],
-  ["M9", 761.080, 260.271],
   ["M9", 26.680, 303.471],
   ["M9", 69.880, 303.471],
   ["M9", 113.080, 303.471],
@@ -410,8 +369,6 @@ sources.VSS = [
   ["M9", 588.280, 303.471],
   ["M9", 631.480, 303.471],
   ["M9", 674.680, 303.471],
-  ["M9", 717.880, 303.471],
-  ["M9", 761.080, 303.471],
   ["M9", 26.680, 346.671],
   ["M9", 69.880, 346.671],
   ["M9", 113.080, 346.671],
@@ -428,8 +385,6 @@ sources.VSS = [
   ["M9", 588.280, 346.671],
   ["M9", 631.480, 346.671],
   ["M9", 674.680, 346.671],
-  ["M9", 717.880, 346.671],
-  ["M9", 761.080, 346.671],
   ["M9", 26.680, 389.871],
   ["M9", 69.880, 389.871],
   ["M9", 113.080, 389.871],
@@ -446,8 +401,6 @@ sources.VSS = [
   ["M9", 588.280, 389.871],
   ["M9", 631.480, 389.871],
   ["M9", 674.680, 389.871],
-  ["M9", 717.880, 389.871],
-  ["M9", 761.080, 389.871],
   ["M9", 26.680, 433.071],
   ["M9", 69.880, 433.071],
   ["M9", 113.080, 433.071],
@@ -464,26 +417,6 @@ sources.VSS = [
   ["M9", 588.280, 433.071],
   ["M9", 631.480, 433.071],
   ["M9", 674.680, 433.071],
-  ["M9", 717.880, 433.071],
-  ["M9", 761.080, 433.071],
-  ["M9", 26.680, 476.271],
-  ["M9", 69.880, 476.271],
-  ["M9", 113.080, 476.271],
-  ["M9", 156.280, 476.271],
-  ["M9", 199.480, 476.271],
-  ["M9", 242.680, 476.271],
-  ["M9", 285.880, 476.271],
-  ["M9", 329.080, 476.271],
-  ["M9", 372.280, 476.271],
-  ["M9", 415.480, 476.271],
-  ["M9", 458.680, 476.271],
-  ["M9", 501.880, 476.271],
-  ["M9", 545.080, 476.271],
-  ["M9", 588.280, 476.271],
-  ["M9", 631.480, 476.271],
-  ["M9", 674.680, 476.271],
-  ["M9", 717.880, 476.271],
-  ["M9", 761.080, 476.271],
 ]
 
 [[coverage.exclude]]

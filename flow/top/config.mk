@@ -63,7 +63,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 # Placement
 # At 0.55 the sequencer packed to 60% beside the bus region, and the tree's
 # hold buffers then filled it to 65%, where the route ran over after the tree.
-export PLACE_DENSITY = 0.50
+# The smaller tiles of release 1.1 shorten the band by a fifth, and at 0.50
+# the trial route ran 10 gcell edges over beside the sequencer, against 3 at
+# 0.45 and 10 again at 0.40, where the logic spread under the tile row.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
