@@ -35,6 +35,8 @@ TARGETS = {
         ],
         "keep_out": 1.0,
         "aspect": 1.5,
+        # outline goal from release 1.1 on, the die of its frozen RTL
+        "die_area_max": 322750.0,
         "tile_rows": 2,
         "channel_max": 10.0,
         "band_min": 50.0,
@@ -481,6 +483,8 @@ def check_top(report, target, die, macros, blockages, sizes):
     height = die[3] - die[1]
     report.check("outline", abs(width / height - target["aspect"]) < 0.005,
                  f"{width:.2f} x {height:.2f} um, ratio {width / height:.4f}, plan 3:2")
+    report.check("die area", width * height <= target["die_area_max"] + TOLERANCE,
+                 f"{width * height:,.0f} um2, goal at most {target['die_area_max']:,.0f}")
 
     # Orientation of every macro
     wrong = []
