@@ -313,10 +313,11 @@ $(TOP_BUILD)/rse_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/top/picture.tcl
 # The layout pictures are scaled to 900 pixels wide with a palette of 256
 # colours, so that they stay small in the repository.
 .PHONY: pictures
-pictures: $(TOP_BUILD)/rse_top_routed.png $(TOP_BUILD)/rse_top_placed.png
+pictures: $(TOP_BUILD)/rse_top_routed.png $(TOP_BUILD)/rse_top_placed.png $(TILE_BUILD)/rse_tile_routed.png
 	for stage in routed placed; do \
 	  convert $(TOP_BUILD)/rse_top_$$stage.png -resize 900x -colors 256 PNG8:runs/top_$$stage.png; \
 	done
+	convert $(TILE_BUILD)/rse_tile_routed.png -resize 600x -colors 256 PNG8:runs/tile_routed.png
 
 # Routed connectivity of each level
 # Every signal net with two pins or more has wires, every supply pin is

@@ -1658,10 +1658,11 @@ and skew at most 120 ps across the hierarchy. Both are read on the nominal
 arrival, midway between the early and the late arrival under the 5% OCV
 derates, which is how the sign-off command reads clock latency. The late
 arrival lies about 35 to 40 ps above it at SS. The tile's own tree is held to
-at most 250 ps. As routed (tile-route-2), it reaches the tile's flops 160 to
-197 ps after the tile's clock pin at SS, 172 ps on average, with 37 ps of
-skew. Its worst clock slew is 52.1 ps, against the 60 ps that the tile's SDC
-sets on clock paths. The SRAM clock pins and the top's own flops are balanced
+at most 250 ps. As routed in release 1.1 (layout-r11-1), it reaches the
+tile's flops 164.0 to 200.9 ps after the tile's clock pin at SS, 182.8 ps on
+average, with 36.9 ps of skew, through 145 clock gates. Release 1.0's tree
+took 159.8 to 197.2 ps through 88 gates. Its worst clock slew is 57.6 ps,
+against the 60 ps that the tile's SDC sets on clock paths. The SRAM clock pins and the top's own flops are balanced
 to the tiles' flops. The ``axi_clk`` tree gets a placed delay trunk sized to
 the measured ``clk`` arrival, so that the registers on both sides of every
 crossing lie within 120 ps of each other (DR-6).
@@ -1676,12 +1677,15 @@ must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
 that the tiles' flops and the top's port registers balanced to them land in
 that window.
 
-As routed (top-route-3), ``clk`` reaches the tiles' clock pins at about 420
-to 452 ps, and the flat timing of the whole block puts every flop and SRAM
-565.2 to 635.2 ps from the pin at SS, with 70.0 ps of skew. The ``axi_clk``
-registers lie at 601 to 616 ps, and the registers on the two sides of every
-crossing lie within 19.2 ps of each other. The port registers, every
-register on a path from an input or to an output, lie at 601.3 to 626.8 ps.
+As routed in release 1.1 (layout-r11-1), ``clk`` reaches the tiles' clock
+pins at 436.6 to 445.6 ps by the tree repair's estimate, and the flat timing
+of the whole block puts every flop and SRAM 571.8 to 628.7 ps from the pin
+at SS, with 56.9 ps of skew. The tiles' flops lie at 580.2 to 623.9 ps, so
+the latest flop of release 1.0 (642.8 ps) moved 18.9 ps earlier although
+the new clock gates add about 4 ps inside the tile. The ``axi_clk`` registers
+lie at 601.5 to 628.7 ps, and the registers on the two sides of every
+crossing lie within 33.3 ps of each other. The port registers, every
+register on a path from an input or to an output, lie at 600.5 to 628.7 ps.
 Arrivals are read midway between the early and the late arrival. The tree's
 repair loads both corners, so it reads the late arrival over 1.05 instead,
 which runs about 10 ps later, and it lifts every port register under 612 ps
@@ -1690,10 +1694,13 @@ by that reading.
 Floorplan
 ---------
 
-The outline is set by the tile's measured size. The tile was floorplanned at
-68% utilization, which gives a core of 17,215 um2 in a die of 116.424 x 152.82
-um (tile-place-1). The top's sizes below follow from the tile and the SRAM
-(top-place-1).
+The outline is set by the tile's measured size and by ``TILES`` in the RTL
+package. The tile is floorplanned at 68% utilization of its scan-swapped
+netlist (9,287 um2 in release 1.1), which gives a core of 13,659 um2 in a die
+of 103.95 x 136.35 um (layout-r11-1). The top's floorplan reads the tile's
+size from its LEF and the count of tiles from ``TILES``, stops unless the
+netlist holds that many tiles, and derives the sizes below, which its
+floorplan check compares with the placed and routed top.
 
 .. list-table::
    :header-rows: 1
@@ -1702,12 +1709,13 @@ um (tile-place-1). The top's sizes below follow from the tile and the SRAM
      - Size
      - Derivation
    * - Tile
-     - 116.424 x 152.82 um
-     - 68% utilization at placement, 68.7% in tile-place-1
+     - 103.95 x 136.35 um
+     - 68.0% utilization at the floorplan, 70.5% at placement
    * - Tile array
-     - 748.34 x 315.64 um
-     - six columns 126.384 um apart (the tile and a channel of 9.96 um, a
-       whole number of M5 tracks), two rows with a 10 um channel
+     - 673.47 x 282.70 um
+     - ``TILES`` / 2 columns 113.904 um apart (the tile and a channel of
+       9.954 um, a whole number of M5 tracks), two rows with a 10 um
+       channel
    * - SRAM
      - 16.72 x 84.0 um
      - ``fakeram_256x128``, pins on its left edge on M4
@@ -1715,25 +1723,29 @@ um (tile-place-1). The top's sizes below follow from the tile and the SRAM
      - 48.44 x 84.0 um
      - atom bank (MY), channel of 15 um, force bank (R0)
    * - Slice rows
-     - four slices about 100 um apart in each half
-     - each half spans 348.5 um west or east of a central gap of 72 um
+     - four slices 87.46 um apart in each half
+     - each half spans 310.8 um west or east of a central gap of 72 um
    * - Outline
-     - 771.12 x 514.08 um
+     - 695.79 x 463.86 um (322,749 um2)
      - the array's width with 10 um side margins and the 1.08 um core inset,
        rounded up to the 0.81 um grid, height at 3:2
    * - Logic band
-     - 106.9 um high
-     - 514.08 less the core inset (2 x 1.08), the north margin (5.4), the
-       array (315.64) and the SRAM row (84.0), at least 50 um
+     - 89.58 um between the SRAMs and the array
+     - 463.86 less the core inset (2 x 1.08), the north margin (5.4), the
+       array (282.70) and the SRAM row (84.0), at least 50 um
 
-The band keeps 104.7 um of rows between the halos of the SRAMs and the tiles.
-The plan's estimate of a 560 x 373 um outline with 85 x 112 um tiles rested
-on about 6,500 um2 of tile cells, where the first synthesis gives 10,310 um2.
+The band keeps 87.44 um of rows between the halos of the SRAMs and the
+tiles. Release 1.0's tile of 116.424 x 152.82 um gave an outline of 771.12 x
+514.08 um (396,417 um2). The outline of release 1.1, 322,749 um2, is the
+outline goal from this release on, and the top's floorplan check fails a
+larger die. ``TILES`` must be even, from 6 to 16, because the RTL splits the
+tiles into two halves on their own buses. Tiles fill the columns in pairs
+from west to east, south row first, so the first half lies west of the
+second.
 
-The tiles form one array of six columns and two rows at the north, all in
-R0, with their signal pins on the south edge. A tile has about 282 signal
-pins, which take about 54 um of its south edge on M5 at four tracks (192 nm)
-apart. The home register file lies near the tile's south edge beside the
+The tiles form one array of two rows at the north, all in R0, with their
+signal pins on the south edge. A tile has 282 signal pins, which take about
+54 um of its south edge on M5 at four tracks (192 nm) apart. The home register file lies near the tile's south edge beside the
 distance and first multiply stages, so its wide read ports travel a short
 way.
 
@@ -1766,39 +1778,51 @@ The 260 stream pins take about 25 um of the west edge on M4 at two tracks
 Tile as routed
 ~~~~~~~~~~~~~~
 
-The tile has been taken through clock tree, routing and GDS (tile-route-1,
-commit 078957c). Its clock tree is given under `Clocking`_.
+The release 1.1 tile was taken through clock tree, routing and GDS in
+layout-r11-1. Its clock tree is given under `Clocking`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Setup slack at sign-off, SS
-     - +25.7 ps
-   * - Hold slack at sign-off, FF
-     - +1.4 ps
+     - Release 1.0 (release-1.0.1)
+     - Release 1.1 (layout-r11-1)
+   * - Setup slack after routing, SS
+     - +19.5 ps
+     - +18.4 ps
+   * - Hold slack after routing, FF
+     - +5.7 ps
+     - +5.7 ps
    * - Cells
-     - 78,317
+     - 73,391
+     - 61,133
    * - Flops
      - 16,310
+     - 12,574
+   * - Clock gates
+     - 88
+     - 145
    * - Cell area
-     - 12,549 um2 in the 17,215 um2 core (73.3%)
+     - 12,204 um2 in the 17,215 um2 core (71.3%)
+     - 9,982 um2 in the 13,659 um2 core (73.5%)
    * - SLVT cells
      - 30.0%
-   * - Hold buffers
-     - 7,162, of which 6,256 sit on scan links
+     - 30.0%
+   * - Clock and hold buffers
+     - 1,180 and 2,254
+     - 859 and 2,546
    * - Global route overflow
+     - 0
      - 0
    * - Router violations
      - 0
+     - 0
    * - Scan chains
      - 8, of 2,038 or 2,039 flops
+     - 8, of 1,571 or 1,572 flops
 
-The utilization grows from 68.7% at placement to 73.3% with the clock tree,
-timing repair and the hold buffers. A later grid and scan order
-(tile-route-2) brought the hold buffers down to 2,254, and the tile's whole
-sign-off runs are listed in runs/runs.rst.
+The utilization grows from 70.5% at placement to 73.5% with the clock tree,
+timing repair and the hold buffers. Release 1.0's tile routed at 71.3%.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -1817,9 +1841,11 @@ Routing and power
      - M5 straps across the SRAMs' M4 supply pins, mesh on M8 and M9
 
 The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
-bump sites of each rail 43.2 um apart, 18 by 12 sites per rail over the
-outline, with the two rails offset by half a step (DR-14). Static IR drop is at most 2% per rail,
-split as 0.5% inside a tile and 1.5% in the top, because the drops of the
+bump sites of each rail 43.2 um apart, with the two rails offset by half a
+step (DR-14). The top's placement check writes the sites from the placed M9
+straps and fails unless the sign-off configuration lists the same ones (187
+VDD and 160 VSS sites on the release 1.1 outline). Static IR drop is at most
+2% per rail, split as 0.5% inside a tile and 1.5% in the top, because the drops of the
 two levels add. Each SRAM is counted at 3 mW. LVT is the main threshold
 flavor, and SLVT stays under 32% of cells at each level.
 

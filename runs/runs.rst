@@ -240,6 +240,17 @@ stage does not give the figure.
      - \-
      - 9,606
 
-Pictures: the placed tile (tile_placed.png), the routed tile
-(tile_routed.png), the placed top (top_placed.png) and the routed top
-(top_routed.png).
+   * - `layout-r11-1 <layout-r11-1.rst>`_
+     - 0a0a0ec, 3ae52ee
+     - tile and top
+     - release 1.1 floorplans, routed, with the project's checks
+     - +18.4 / +42.6
+     - 0
+     - +5.7 / +10.2
+     - 0 / 3 edges at the trial route
+     - 0
+     - 9,982 / \-
+
+Pictures, from layout-r11-1: the routed tile (tile_routed.png), the placed
+top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
+writes them from the build.
