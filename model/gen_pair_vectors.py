@@ -344,6 +344,106 @@ def tie_cases(writer, rng):
         raise SystemExit("no tie found in the rounding of b he")
 
 
+def erfc_last_h(t):
+    """The last Horner value h of the erfc polynomial, so that t P(t) = rne(t h, 16)."""
+    h = rse_arith.ERFC_COEF[4]
+    for coef in reversed(rse_arith.ERFC_COEF[:4]):
+        h = coef + rse_arith.rne(t * h, 17)
+    return h
+
+
+def erfc_tie_runs():
+    """Runs of x whose t h is an exact tie at the rounding of t P(t) by 16."""
+    runs = {}
+    for x in range(rse_arith.X_MAX + 1):
+        t = rse_arith.divide(x)
+        if t * erfc_last_h(t) & 0xFFFF == 0x8000:
+            runs.setdefault(t, []).append(x)
+    return runs
+
+
+def tp_reaches_force(home, neighbor, cfg):
+    """Whether the force changes when t P(t) is rounded the other way."""
+    plain_poly = rse_arith.erfc_poly
+
+    def other_way(t):
+        floor = t * erfc_last_h(t) >> 16
+        return floor if plain_poly(t) > floor else floor + 1
+
+    force, _ = rse_arith.pair_force(home, neighbor, cfg)
+    rse_arith.erfc_poly = other_way
+    try:
+        changed, _ = rse_arith.pair_force(home, neighbor, cfg)
+    except rse_arith.BoundError:
+        return True
+    finally:
+        rse_arith.erfc_poly = plain_poly
+    return changed != force
+
+
+def erfc_tie_cases(writer, rng):
+    """Pairs at every tie of t P(t) and at the x on either side of each."""
+    per_x = 2
+    tries = 4000
+    runs = erfc_tie_runs()
+    for t, xs in sorted(runs.items()):
+        if rse_arith.rne(t * erfc_last_h(t), 16) != rse_arith.erfc_poly(t):
+            raise SystemExit("erfc_last_h does not match the model at t = {}".format(t))
+        first, last = xs[0], xs[-1]
+
+        # Take the smallest exponent whose alpha range holds the run, as x is
+        # close to alpha sqrt(m) 2^(e - 20) with m from 1 to 4
+        for exponent in range(18, 24):
+            alpha_low = max(1, ((last + 1) << 2) >> (exponent - 17))
+            alpha_high = min(0xFFFF, ((first - 1) << 2) >> (exponent - 18))
+            if alpha_high - alpha_low >= 8:
+                break
+        else:
+            raise SystemExit("no alpha reaches x = {}-{}".format(first, last))
+        margin = (alpha_high - alpha_low) // 8
+        alpha = rng.randrange(alpha_low + margin, alpha_high - margin)
+        cfg = {"cutoff_sq": CUTOFF_MAX, "alpha": alpha, "ewald_k": rng.randrange(1 << 16)}
+        writer.group("erfc tie t {:#x}".format(t), cfg["cutoff_sq"], alpha, cfg["ewald_k"])
+        count = 0
+        reaching = 0
+
+        # exp(-x^2) is zero from x = 3.63 on, so no force there depends on t P(t)
+        # and those pairs only exercise the rounding. Such a large x moves in
+        # steps of about two there, and the x it skips are left out.
+        for x in range(first - 1, last + 2):
+            visible = rse_arith.exp_neg_square(x) != 0
+            start = first_r2(alpha, x)
+            end = first_r2(alpha, x + 1)
+            if end <= start and visible:
+                raise SystemExit("alpha {:#x} does not reach x = {}".format(alpha, x))
+            if end <= start:
+                continue
+            kept = []
+            spare = []
+            for _ in range(tries):
+                radius = math.sqrt(rng.randrange(start, end))
+                direction = [rng.gauss(0, 1) for _ in range(3)]
+                norm = math.sqrt(sum(c * c for c in direction))
+                disp = [round(c * radius / norm) for c in direction]
+                if raw_x(sum(d * d for d in disp), alpha) != x:
+                    continue
+                home = random_home(rng) + [rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15)]
+                neighbor = [(h - d) & COORD_MASK for h, d in zip(home, disp)]
+                neighbor.append(rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15))
+                if not visible or tp_reaches_force(home, neighbor, cfg):
+                    kept.append((home, neighbor))
+                elif len(spare) < per_x:
+                    spare.append((home, neighbor))
+                if len(kept) == per_x:
+                    break
+            reaching += len(kept) if visible else 0
+            for home, neighbor in (kept + spare)[:per_x]:
+                writer.pair(home, neighbor)
+                count += 1
+        print("tie of t P(t) at t {:#x}, x {} to {}: {} pairs, {} of them reach the force".format(
+            t, first, last, count, reaching))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
@@ -353,7 +453,8 @@ def main():
     writer = Writer()
 
     steps = [cutoff_edge, clamp_cases, wrap_cases, charge_cases, config_extremes,
-             exponent_cases, saturation_cases, tie_cases, random_groups]
+             exponent_cases, saturation_cases, tie_cases, random_groups,
+             erfc_tie_cases]
     for step in steps:
         step(writer, rng)
         print("{}: {} groups, {} pairs, {} inside the cutoff".format(
