@@ -55,3 +55,12 @@ files = ["tb/unit/rse_tile_tb.sv"]
 defines = ["PORTS_ONLY"]
 timescale = "1ns/1ps"
 plusargs = ["+suite"]
+
+# A home and a neighbor whose force sits on an exact tie of the t P(t)
+# rounding, three times over, once with the return path open and once under
+# random back-pressure. Only a tie shows the sticky bit of that rounding.
+[[extra_bench]]
+top = "rse_tile_tie_tb"
+files = ["tb/unit/rse_tile_tie_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
