@@ -357,8 +357,10 @@ that nothing covering has run.
        (M12) meets 709 ps at SS. Otherwise each of their products gets its
        own multiplier again.
      - trial synthesis of release 1.1 (worst estimated pipeline path
-       +1.0 ps, ideal clocks), timing trial pipe-trial-1
-     - partly
+       +1.0 ps, ideal clocks), timing trial pipe-trial-1 (M12 +28.4 ps, M8
+       to M11 at least +19.3 ps), routed tile of layout-r11-1 (+18.4 ps at
+       SS)
+     - done
    * - DR-27
      - The engine bench pins the CYCLES figure of each dedicated run and
        fails on any difference. Under an issue phase fixed at reset, a
@@ -401,9 +403,10 @@ that nothing covering has run.
      - The specification says that the chain lengths change and are given
        after layout, and that what stays cycle for cycle at the ports is the
        functional behaviour.
-     - scan shift simulation of the tile after layout, with the new chain
-       lengths in the interface description, section Scan
-     - planned
+     - ``make scan-tile`` and ``make scan-top`` on the routed netlists of
+       layout-r11-1 (8 tile chains of 1,571 or 1,572 flops, 106 top chains),
+       with the new chain lengths in the interface description, section Scan
+     - done
    * - DR-30
      - A half-rate pair tag keeps the last pair's flag in its last register.
        With a last pair issued in cycle 0 and the next pair in cycle 3,
