@@ -246,20 +246,261 @@ module tile_checks (
 `endif
 
 `ifdef IDLE_TERMS
-  // Hold idle low by some other term whenever the dropped one would
+  localparam int PAIR_DEPTH = (LATENCY + 1) / 2;
+  localparam int STORE = PAIR_DEPTH - 1;
+  localparam int FLIGHT = PAIR_DEPTH + 1;
+  localparam int ENTRIES = 16;
+
+  // Name the register file, the pair info store and the return FIFO
+  logic [ENTRIES-1:0] entry_valid;
+  logic [10:0]        owner [ENTRIES];
+  logic [10:0]        home_slot [ENTRIES];
+  logic [26:0]        store_word [STORE];
+
+  assign entry_valid = dut.u_home_rf.valid;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign owner[e] = dut.u_home_rf.owner[e];
+    assign home_slot[e] = dut.u_home_rf.atom_slot[e];
+  end
+
+  for (genvar k = 0; k < STORE; k++) begin : g_pair_store
+    assign store_word[k] = dut.u_pair_fifo.store[k];
+  end
+
+  logic [4:0] pair_count;
+  logic [4:0] pair_read;
+  logic [4:0] pair_write;
+  logic [5:0] stored;
+  logic       out_valid;
+  logic       home_pending_now;
+  logic       nbr_pending_now;
+  logic [1:0] credit_release;
+  logic [5:0] credits;
+  logic [3:0] drain_index;
+  logic [4:0] nbr_index;
+
+  assign pair_count = dut.u_pair_fifo.count;
+  assign pair_read = dut.u_pair_fifo.read_index;
+  assign pair_write = dut.u_pair_fifo.write_index;
+  assign stored = dut.u_return_fifo.stored;
+  assign out_valid = dut.u_return_fifo.out_valid;
+  assign home_pending_now = dut.u_force_update.home_pending;
+  assign nbr_pending_now = dut.u_force_update.nbr_pending;
+  assign credit_release = dut.u_force_update.credit_release;
+  assign credits = dut.u_pair_issue.credits;
+  assign drain_index = dut.u_pair_issue.drain_index;
+  assign nbr_index = dut.u_pair_issue.nbr_index;
+
+  // List the pairs in flight, oldest first, the issue register last
+  logic [FLIGHT-1:0] flight_valid;
+  logic [3:0]        flight_entry [FLIGHT];
+  logic [10:0]       flight_slot [FLIGHT];
+  logic [FLIGHT-1:0] flight_fresh;
+
+  always_comb begin
+    for (int j = 0; j < FLIGHT; j++) begin
+      logic [26:0] word;
+      int position;
+      word = '0;
+      position = int'(pair_read) + j - 1;
+      if (position >= STORE) begin
+        position -= STORE;
+      end
+      if (j == 0) begin
+        word = dut.u_pair_fifo.head_data;
+      end else begin
+        for (int k = 0; k < STORE; k++) begin
+          if (position == k) begin
+            word = store_word[k];
+          end
+        end
+      end
+      flight_valid[j] = j < int'(pair_count);
+      if (j == int'(pair_count) && pair_valid) begin
+        word = {dut.pair_entry, dut.pair_home_slot, dut.pair_nbr_slot, dut.pair_fresh};
+        flight_valid[j] = 1'b1;
+      end
+      flight_entry[j] = word[26:23];
+      flight_slot[j] = word[22:12];
+      flight_fresh[j] = word[0];
+    end
+  end
+
+  // Find for each pair the next older one of its entry
+  logic [FLIGHT-1:0] has_older;
+  logic [10:0]       older_slot [FLIGHT];
+
+  always_comb begin
+    for (int j = 0; j < FLIGHT; j++) begin
+      has_older[j] = 1'b0;
+      older_slot[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        if (flight_valid[i] && flight_entry[i] == flight_entry[j]) begin
+          has_older[j] = 1'b1;
+          older_slot[j] = flight_slot[i];
+        end
+      end
+    end
+  end
+
+  // Find the newest pair of each entry and the newest of all
+  logic [ENTRIES-1:0] has_newest;
+  logic [10:0]        newest_slot [ENTRIES];
+  logic               any_flight;
+  logic [3:0]         newest_entry;
+
+  always_comb begin
+    any_flight = 1'b0;
+    newest_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      has_newest[e] = 1'b0;
+      newest_slot[e] = '0;
+    end
+    for (int j = 0; j < FLIGHT; j++) begin
+      if (flight_valid[j]) begin
+        any_flight = 1'b1;
+        newest_entry = flight_entry[j];
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (flight_entry[j] == 4'(e)) begin
+            has_newest[e] = 1'b1;
+            newest_slot[e] = flight_slot[j];
+          end
+        end
+      end
+    end
+  end
+
+  // Add up the returns that the credits promise
+  logic [6:0] promised;
+
+  always_comb begin
+    promised = 7'(stored) + 7'(out_valid) + 7'(home_pending_now) + 7'(nbr_pending_now)
+             + 7'(credit_release) + 7'(pair_valid && pair_last);
+    for (int j = 0; j < FLIGHT; j++) begin
+      promised += 7'(flight_valid[j] && flight_fresh[j]);
+    end
+    for (int k = 0; k < LATENCY; k++) begin
+      promised += 7'(stage_valid[k] && stage_last[k]);
+    end
+  end
+
+  logic [3:0] head_entry;
+
+  assign head_entry = dut.u_pair_fifo.head_data[26:23];
+
+  // Invariants of the pairs in flight, the credits and the drain
+  always_comb begin
+    if (armed) begin
+      assert (pair_count <= 5'(PAIR_DEPTH));
+      assert (pair_read < 5'(STORE));
+      assert (pair_write < 5'(STORE));
+      if (pair_count == '0) begin
+        assert (pair_write == pair_read);
+      end else if (int'(pair_read) + int'(pair_count) - 1 >= STORE) begin
+        assert (int'(pair_write) == int'(pair_read) + int'(pair_count) - 1 - STORE);
+      end else begin
+        assert (int'(pair_write) == int'(pair_read) + int'(pair_count) - 1);
+      end
+
+      for (int j = 0; j < FLIGHT; j++) begin
+        if (flight_valid[j] && !flight_fresh[j]) begin
+          if (has_older[j]) begin
+            assert (flight_slot[j] == older_slot[j]);
+          end else if (entry_valid[flight_entry[j]]) begin
+            assert (owner[flight_entry[j]] == flight_slot[j]);
+          end
+        end
+        if (flight_valid[j] && flight_entry[j] != '0) begin
+          if (j == 0) begin
+            assert (entry_valid[flight_entry[j] - 4'd1]);
+          end else begin
+            assert (flight_entry[j - 1] == flight_entry[j] - 4'd1);
+          end
+        end
+      end
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (!dut.u_pair_issue.fresh[e]) begin
+          if (has_newest[e]) begin
+            assert (newest_slot[e] == home_slot[e]);
+          end else if (entry_valid[e]) begin
+            assert (owner[e] == home_slot[e]);
+          end
+        end
+      end
+
+      if (pairs_left && nbr_index[3:0] != '0) begin
+        if (any_flight) begin
+          assert (newest_entry == nbr_index[3:0] - 4'd1);
+        end else begin
+          assert (entry_valid[nbr_index[3:0] - 4'd1]);
+        end
+      end
+
+      if (dut.out_valid) begin
+        assert (dut.read_b_valid == entry_valid[head_entry]);
+        if (dut.read_b_valid) begin
+          assert (dut.read_b_owner == owner[head_entry]);
+        end
+        assert (!(dut.u_force_update.emit && !dut.update_fresh));
+      end
+
+      assert (dut.u_record_queue.count != 2'd3);
+      if (since_reset != '0) begin
+        assert (dut.u_record_queue.in_ready == (dut.u_record_queue.count != 2'd2));
+      end
+      assert ((dut.u_record_queue.write_index != dut.u_record_queue.read_index)
+              == (dut.u_record_queue.count == 2'd1));
+
+      assert (credits <= 6'd33);
+      assert (7'(credits) == promised);
+
+      if (drain_index != '0) begin
+        assert (flush_ready);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (4'(e) < drain_index) begin
+          assert (!entry_valid[e]);
+        end else if (e < ENTRIES - 1 && entry_valid[e + 1]) begin
+          assert (entry_valid[e]);
+        end
+      end
+    end
+  end
+
+  // Keep the mutant's idle beside the real one
   logic idle_others;
+  logic idle_rtl_next;
+  logic idle_next;
+  logic idle_mutant = 1'b0;
 
   assign idle_others = !(atom_valid && atom_ready) && !dut.issue_busy && !dut.pair_info_valid
                     && !dut.any_valid;
+  assign idle_rtl_next = idle_others && !dut.update_busy && dut.return_empty;
 
-  always_comb begin
-    if (armed && reset_n) begin
 `ifdef TILE97
-      assert (!(idle_others && !dut.update_busy && !dut.u_return_fifo.out_valid
-                && dut.u_return_fifo.stored != '0));
+  assign idle_next = idle_others && !dut.update_busy && !out_valid;
 `endif
 `ifdef TOP25
-      assert (!(idle_others && dut.return_empty && dut.update_busy));
+  assign idle_next = idle_others && dut.return_empty;
+`endif
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idle_mutant <= 1'b0;
+    end else begin
+      idle_mutant <= idle_next;
+    end
+  end
+
+  always_comb begin
+    if (armed) begin
+      assert (idle == idle_mutant);
+`ifndef BOUNDED
+      if (reset_n) begin
+        assert (idle_next == idle_rtl_next);
+      end
 `endif
     end
   end
