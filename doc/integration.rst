@@ -1,23 +1,30 @@
 Solvang-RSE integration notes
 =============================
 
-Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 771.12 by
-514.08 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
+Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 695.79 by
+463.86 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
 a logic band below them and a row of sixteen ``fakeram_256x128`` memories.
 The chip holds eight instances, and each one serves its own subdomain of up
 to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
+These notes describe release 1.1. Its tiles share the pair pipeline's
+multipliers, so the tile shrank to 103.95 by 136.35 um and the block to
+695.79 by 463.86 um (322,749 um2, was 771.12 by 514.08 um). The ports, the
+registers, the timing budgets and the behaviour at the ports are those of
+release 1.0.1, and every pin stays on its edge and layer. The pins
+moved with the smaller outline, the clock arrivals and so the hand-off port
+delays changed, and the scan chains through the tiles are shorter. Every
+view was written again from the new layouts, so take all of them from
+release 1.1 together. Release 1.0.1 stays buildable from commit 3580769.
+
 These notes are written for you as the integrator, who works from the
-hand-off views alone. Release 1.0.1 is commit 3580769, and release-1.0.1 is
-its release run, ``make signoff SIGNOFF_FLAGS=--release`` as the first
+hand-off views alone. Figures marked release-1.1 come from the release run
+of release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` as the first
 command in a clean clone with an empty build folder, recorded under runs/.
-That run built both levels, wrote the views with ``make handoff``, ran the
-project's checks and ran the whole sign-off of each level under the release
-bars. Release 1.0.1 keeps the layouts of release 1.0 (commit 4e0f44c), so
-figures marked release-1.0 still describe the delivered layout. Figures
-marked release-1.0.1 come from the newer run, and other figures name the run
-record under runs/ that made them.
+That run builds both levels, writes the views with ``make handoff``, runs
+the project's checks and runs the whole sign-off of each level under the
+release bars. Other figures name the run record under runs/ that made them.
 
 Hand-off views
 --------------
@@ -84,16 +91,17 @@ top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
 every standard cell and via that both levels use twice over, because the
 merge adds the tile's copy to the top's cell of the same name. The hand-off
 GDS replaces each doubled cell with the tile's copy. The check passes on the
-hand-off GDS of release-1.0, with 20,755,923 shapes on 35 layers under the
+hand-off GDS of release-1.1, with 16,630,325 shapes on 35 layers under the
 top's ``rse_tile`` cell and in the tile's GDS. It was seen to fail on the
-final GDS as the layout flow writes it on an earlier build, and that was not
-repeated in release-1.0.
+final GDS as the layout flow writes it on an earlier build, and a release
+run does not repeat that.
 
 Pins
 ----
 
 Signal pins lie on three edges. The supply pins cover the whole outline.
-The positions are those of the abstract of release-1.0.
+The positions are those of the abstract of release-1.1, and every pin
+keeps the edge and layer that it had in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +113,20 @@ The positions are those of the abstract of release-1.0.
    * - West
      - M4
      - ``atom_in_*`` and ``force_out_*``, 260 pins
-     - y = 86 to 148 um, beside the logic band
+     - y = 86 to 139 um, beside the logic band
    * - South
      - M5
      - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
        ``axi_rst_n``, 111 pins
-     - x = 350 to 421 um, the central gap; ``clk`` at 385.4 um and
-       ``axi_clk`` at 385.7 um
+     - x = 312 to 384 um in the central gap, with ``clk`` at 347.7 um
+       and ``axi_clk`` at 348.1 um
    * - North
      - M5
      - ``scan_en``, ``scan_in[105:0]`` and ``scan_out[105:0]``, 213 pins
-     - x = 49 to 736 um
+     - x = 44 to 667 um
    * - Whole outline
      - M9
-     - ``VDD`` and ``VSS``, 142 straps each, 1.6 um wide at a 5.4 um pitch
+     - ``VDD`` and ``VSS``, 128 straps each, 1.6 um wide at a 5.4 um pitch
        per rail
      - \-
 
@@ -138,7 +146,7 @@ of your clock source and the phase error between the pins together, so
 their sum must stay within 10 ps on hold and within the setup figure of the
 capturing clock.
 
-.. list-table:: Insertion delay from the clock pin, midway readings (release-1.0)
+.. list-table:: Insertion delay from the clock pin, midway readings (release-1.1)
    :header-rows: 1
 
    * - Clock
@@ -149,70 +157,70 @@ capturing clock.
      - Port registers
    * - ``clk``
      - SS
-     - 592.8 ps
-     - 642.8 ps
-     - 50.0 ps
-     - 605.0 to 627.1 ps
+     - 571.8 ps
+     - 623.9 ps
+     - 52.1 ps
+     - 600.5 to 617.9 ps
    * - ``clk``
      - TT
-     - 457.2 ps
-     - 497.3 ps
-     - 40.1 ps
-     - 468.3 to 489.4 ps
+     - 436.7 ps
+     - 476.7 ps
+     - 40.0 ps
+     - 458.7 to 472.5 ps
    * - ``clk``
      - FF
-     - 383.1 ps
-     - 420.7 ps
-     - 37.6 ps
-     - 391.7 to 415.4 ps
+     - 361.0 ps
+     - 398.0 ps
+     - 37.0 ps
+     - 378.3 to 392.3 ps
    * - ``axi_clk``
      - SS
-     - 618.1 ps
-     - 623.2 ps
-     - 5.1 ps
-     - 618.7 to 622.3 ps
+     - 601.5 ps
+     - 628.7 ps
+     - 27.2 ps
+     - 619.4 to 628.7 ps
    * - ``axi_clk``
      - TT
-     - 462.3 ps
-     - 466.2 ps
-     - 3.9 ps
-     - 462.7 to 465.6 ps
+     - 450.1 ps
+     - 469.9 ps
+     - 19.8 ps
+     - 463.9 to 469.9 ps
    * - ``axi_clk``
      - FF
-     - 372.4 ps
-     - 376.5 ps
-     - 4.1 ps
-     - 373.4 to 376.0 ps
+     - 363.5 ps
+     - 379.1 ps
+     - 15.6 ps
+     - 375.1 to 379.1 ps
 
 The readings lie midway between the early and the late arrival under the 5%
 OCV derates, from flat timing of the routed top with the routed tile in all
 twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
 each tile, port registers) with its minimum, mean and maximum, and the
 earliest early and latest late arrival. It also gives the largest skew over
-the 5,646 paths between ``clk`` and ``axi_clk``, which is 18.5 ps at SS,
-14.1 ps at TT and 33.4 ps at FF in release-1.0.
+the 4,799 paths between ``clk`` and ``axi_clk``, which is 33.3 ps at SS,
+17.4 ps at TT and 13.8 ps at FF in release-1.1.
 
 The top's constraints hold every clock-path transition to 60 ps in both
 modes, as the tile's constraints do. The top's clock tree check reads every
 pin of the tree at each corner.
 
-.. list-table:: Worst clock-path transition in the top, both modes (release-1.0)
+.. list-table:: Worst clock-path transition in the top, both modes (release-1.1)
    :header-rows: 1
 
    * - Corner
      - Worst transition
      - Pin
    * - SS
-     - 42.1 ps
-     - ``clkbuf_leaf_552_clk/A``
+     - 45.8 ps
+     - ``u_force_port.out_data[107]$_DFFE_PP_/CLK``
    * - TT
-     - 37.6 ps
-     - ``clkbuf_leaf_11_u_core_ctrl__1063_/A``
+     - 38.7 ps
+     - ``clkbuf_8_12__f_axi_clk/A``
    * - FF
-     - 37.2 ps
-     - ``clkbuf_leaf_15_u_core_ctrl__1063_/A``
+     - 38.1 ps
+     - ``clkbuf_8_12__f_axi_clk/A``
 
-The tile's own sign-off in release-1.0 reads 37.8 ps as the worst transition
+The tile's own sign-off in release-1.1 reads 50.8 ps as the worst transition
 on the tile's clock pins at TT, against the same 60 ps.
 
 The registers on port paths are held between 600 and 650 ps at SS. That
@@ -239,7 +247,7 @@ because the arrival differs between corners. The budgets are 284 ps outside
 the block for the streams and the scan ports, 710 ps for AXI4-Lite and
 ``irq``, and 2.0 ns for every port in shift mode.
 
-.. list-table:: Clock arrival that the port delays assume (release-1.0)
+.. list-table:: Clock arrival that the port delays assume (release-1.1)
    :header-rows: 1
 
    * - Corner
@@ -249,42 +257,42 @@ the block for the streams and the scan ports, 710 ps for AXI4-Lite and
      - Late
    * - SS
      - ``clk``
-     - ``g_bank[3].u_force_bank.g_add[0].sum_low[6]$_DFFE_PP_``
-     - 566.3 ps
-     - 646.9 ps
+     - ``u_interconnect.u_return_network.g_bus[1].u_bus.held_force[3][2]$_DFFE_PP_``
+     - 552.5 ps
+     - 632.6 ps
    * - SS
      - ``axi_clk``
-     - ``u_axi_regs.count_word[8][24]$_SDFFE_PP0P_``
-     - 578.8 ps
-     - 661.6 ps
+     - ``u_axi_regs.count_word[12][6]$_SDFFE_PP0P_``
+     - 565.4 ps
+     - 648.6 ps
    * - TT
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_half[0].g_column[0].record[80]$_DFF_P_``
-     - 441.9 ps
-     - 503.7 ps
+     - ``u_interconnect.u_atom_network.g_tile[6].u_queue.storage[0][36]$_DFFE_PP_``
+     - 421.4 ps
+     - 480.4 ps
    * - TT
      - ``axi_clk``
-     - ``u_axi_regs.cfg_cutoff_sq[27]$_SDFFE_PP0P_``
-     - 433.6 ps
-     - 494.3 ps
+     - ``u_axi_regs.count_word[27][13]$_SDFFE_PP0P_``
+     - 424.4 ps
+     - 484.3 ps
    * - FF
      - ``clk``
-     - ``g_bank[5].u_force_bank.g_add[0].sum_high[7]$_DFFE_PP_``
-     - 374.9 ps
-     - 426.0 ps
+     - ``g_bank[2].u_force_bank.data_word[73]$_DFFE_PP_``
+     - 348.7 ps
+     - 396.3 ps
    * - FF
      - ``axi_clk``
-     - ``u_axi_regs.count_word[14][24]$_SDFFE_PP0P_``
-     - 350.8 ps
-     - 398.4 ps
+     - ``u_axi_regs.count_word[6][24]$_SDFFE_PP0P_``
+     - 343.3 ps
+     - 391.0 ps
 
 An input's setup delay is its budget plus the late arrival, and its hold
 delay the budget plus the early arrival. An output's setup delay is its
 budget less the early arrival, and its hold delay the budget less the late
 arrival. The project's timing also gives an output the common clock path
 that its launching register shares with the reference register, so each
-output number carries that credit of its worst path (up to 73.4 ps at SS,
-60.4 ps at TT and 41.4 ps at FF in release-1.0), and the header of each file
+output number carries that credit of its worst path (up to 77.5 ps at SS,
+49.9 ps at TT and 39.9 ps at FF in release-1.1), and the header of each file
 states it.
 Both modes use the same arrivals.
 
@@ -294,13 +302,13 @@ queries, and no line may substitute a variable or name a file. The file is
 then read in a timing session that refuses ``source`` and fails if the file
 defines a procedure, so no root access or private mount is needed. That
 session compares every port's worst setup and hold slack with the slack
-under the project's constraints, to 0.01 ps. In release-1.0.1 all 1,148
+under the project's constraints, to 0.01 ps. In release-1.1 all 1,148
 timed port slacks of the 582 signal ports agree in both modes at SS, TT and
 FF, with a largest gap of 0.001 ps. On every run, ``make handoff`` also
 reads a copy of the SS file with one added line that sources a file, and
 fails unless both the plain SDC reading and the timing session refuse it.
 Regenerate the files whenever the layout changes, because the arrivals come
-from it.
+from it. The files of release 1.0.1 do not suit the release 1.1 layout.
 
 Resets
 ------
@@ -340,8 +348,10 @@ Scan
 The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``.
 Each chain is clocked by one clock only and has a register beside each of
 its two pins, so it is two flops longer than the flops stitched into it.
+The chains through the tiles are shorter than in release 1.0, because the
+release 1.1 tile holds fewer flops.
 
-.. list-table::
+.. list-table:: Scan chains (release-1.1)
    :header-rows: 1
 
    * - Chains
@@ -349,7 +359,7 @@ its two pins, so it is two flops longer than the flops stitched into it.
      - Flops from ``scan_in`` to ``scan_out``
    * - 0 to 95, chain ``c`` of tile ``t`` on bit ``8 t + c``
      - ``clk``
-     - 2,040 or 2,041
+     - 1,573 or 1,574
    * - 96 and 97
      - ``clk``
      - 1,935
@@ -364,7 +374,7 @@ its two pins, so it is two flops longer than the flops stitched into it.
      - 615
 
 To shift, hold ``scan_en`` high and drive both clock pins with the same
-10 ns tester clock. Shift for the longest chain, 2,041 cycles, to load or
+10 ns tester clock. Shift for the longest chain, 1,935 cycles, to load or
 unload every chain. ``scan_en`` is also the test enable of every clock gate,
 so all gated clocks run during shift, and it is buffered inside the block. A
 chain may invert from ``scan_in`` to ``scan_out``, because the scan flops give
@@ -377,10 +387,12 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top, above
 its M8 mesh. Connect each rail at bump sites no more than 45 um apart. The
-block's IR analysis feeds each rail at modelled sites on the M9 straps, 43.2
-um apart in 18 columns and 12 rows, with the VSS sites offset from the VDD
-sites by 19.0 um in x and 21.6 um in y (flow/top/bump_sites.py writes them
-from the floorplan).
+block's IR analysis feeds each rail at modelled sites on the M9 straps,
+43.2 um apart (flow/top/bump_sites.py writes them from the placed
+floorplan). The 187 VDD sites stand in 17 columns and 11 rows from
+(7.68, 22.67) um, and the last column stands at the east edge, 37.8 um
+east of the one before it. The 160 VSS sites stand in 16 columns and
+10 rows, offset from the VDD sites by 19.0 um in x and 21.6 um in y.
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +401,19 @@ from the floorplan).
      - Value
      - Run
    * - Workload power at TT
-     - 647.4 mW for the block, with each SRAM counted at 3 mW, and
-       40.5 mW in the tile's own run
-     - release-1.0
+     - 566.1 mW for the block, with each SRAM counted at
+       3 mW, and 33.85 mW in the tile's own run
+     - release-1.1
    * - Current per rail at TT, 0.70 V
-     - about 0.92 A, the workload power over the supply
-     - release-1.0
+     - 0.81 A, the workload power over the supply
+     - release-1.1
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
    * - Static drop in the block
-     - VDD 1.24% and VSS 1.40% in the top, VDD 0.26%
-       and VSS 0.21% in a tile
-     - release-1.0
+     - VDD 1.19% and VSS 1.28% in the
+       top, VDD 0.29% and VSS 0.30% in a tile
+     - release-1.1
 
 The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
@@ -425,17 +437,18 @@ The offsets of every pin are listed beside each model
 
 The extracted models cannot carry three things. An NLDM pin gives its wire
 as a lumped capacitance, so the driver outside sees more load than the
-routed wire's resistance lets it see. At ``s_axi_wdata[0]`` the hand-off
-driving cell takes 23.5 ps into the model's pin and 15.8 ps into the wire,
-so the extracted model's hold is optimistic by up to 9.0 ps at SS. The
-reset pins are bounded by a maximum delay that ignores the clock latency,
-which the model's setup arcs include. The tile's pins show the same
-shielding inside the top, up to 17.4 ps on the configuration inputs. Two
-effects that made release 1.0's comparison look worse are not model errors.
-Your STA applies the constraints' early and late derate to the model's
-clock-to-output arcs, and adds each output pin's own capacitance (14.6 fF
-and more) to your load, so the tables must be read with both. Together they
-account for the 41 to 112 ps of release 1.0's notes.
+routed wire's resistance lets it see. On release 1.0's layout, the hand-off
+driving cell took 23.5 ps into the model's pin at ``s_axi_wdata[0]`` and
+15.8 ps into the wire. In release-1.1 this makes the extracted model's hold
+optimistic by up to 10.4 ps at SS, on the stream inputs. The reset pins are
+bounded by a maximum delay that ignores the clock latency, which the model's
+setup arcs include. The tile's pins show the same shielding inside the top,
+up to 15.9 ps on the configuration inputs. Two effects that made release
+1.0's comparison look worse are not model errors. Your STA applies the
+constraints' early and late derate to the model's clock-to-output arcs, and
+adds each output pin's own capacitance (up to 20.4 fF in release-1.1) to
+your load, so the tables must be read with both. Together they account for
+the 41 to 112 ps of release 1.0's notes.
 
 The bar is the specification's: at every port or pin, arc, corner and mode,
 a hand-off model may be optimistic against the timed layout by at most
@@ -444,7 +457,7 @@ larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
 each interface and corner. Their worst cases were these
-(release-1.0.1):
+(release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -456,44 +469,43 @@ each interface and corner. Their worst cases were these
      - Hand-off, worst pessimism
    * - top
      - SS
-     - 581.1 ps (resets), 9.0 ps (AXI hold)
+     - 580.2 ps (resets), 10.4 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - TT
-     - 454.5 ps (resets), 7.1 ps (AXI hold)
+     - 435.5 ps (resets), 8.0 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - FF
-     - 386.2 ps (resets), 5.8 ps (AXI hold)
+     - 353.8 ps (resets), 6.3 ps (stream hold)
      - 0.0 ps
-     - 0.2 ps
+     - 0.1 ps
    * - tile
      - SS
-     - 17.4 ps (configuration hold)
+     - 15.9 ps (configuration hold)
      - 0.0 ps
-     - 17.4 ps (configuration setup)
+     - 16.5 ps (configuration setup)
    * - tile
      - TT
-     - 14.3 ps (configuration hold)
+     - 12.3 ps (configuration hold)
      - 0.0 ps
-     - 16.6 ps
+     - 12.7 ps
    * - tile
      - FF
-     - 11.5 ps (configuration hold)
+     - 9.3 ps (configuration hold)
      - 0.0 ps
-     - 14.7 ps
+     - 10.7 ps
 
 Interface by interface, the gaps are these. Each cell gives the worst
 optimism and the worst pessimism over the ports or pins of the interface
 and both modes, in ps, and 0.0 means that no arc of that side was found.
 The extracted columns show the models before their arcs were set. The
-tables come from the slack tables of release-1.0.1, read by
-``scripts/handoff/port_timing.py`` with the pessimism of the extracted
-models added after that run.
+tables come from the slack tables of release-1.1, read by
+``scripts/handoff/port_timing.py``.
 
-.. list-table:: The top (release-1.0.1), worst optimism / pessimism in ps
+.. list-table:: The top (release-1.1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -506,87 +518,87 @@ models added after that run.
      - FF, hand-off
    * - Stream inputs
      - hold
-     - 8.7 / 0.0
+     - 10.4 / 0.0
      - 0.0 / 0.0
-     - 6.8 / 0.0
+     - 8.0 / 0.0
      - 0.0 / 0.0
-     - 5.5 / 0.0
-     - 0.0 / 0.2
+     - 6.3 / 0.0
+     - 0.0 / 0.1
    * - Stream inputs
      - setup
-     - 0.0 / 9.7
+     - 0.0 / 12.2
      - 0.0 / 0.0
-     - 0.0 / 7.6
+     - 0.0 / 8.8
      - 0.0 / 0.0
-     - 0.0 / 6.1
-     - 0.0 / 0.0
+     - 0.0 / 7.1
+     - 0.0 / 0.1
    * - Stream outputs
      - earliest clock to output
-     - 0.0 / 1.3
+     - 0.0 / 1.0
      - 0.0 / 0.0
      - 0.0 / 0.7
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.7
      - 0.0 / 0.0
    * - Stream outputs
      - latest clock to output
-     - 0.0 / 0.9
+     - 0.0 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 1.1
+     - 0.0 / 0.6
      - 0.0 / 0.0
-     - 0.0 / 0.8
+     - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI inputs
      - hold
-     - 9.0 / 0.0
-     - 0.0 / 0.0
-     - 7.1 / 0.0
+     - 6.9 / 0.0
      - 0.0 / 0.0
      - 5.8 / 0.0
      - 0.0 / 0.0
+     - 4.9 / 0.0
+     - 0.0 / 0.0
    * - AXI inputs
      - setup
-     - 0.0 / 10.5
-     - 0.0 / 0.0
-     - 0.0 / 7.9
+     - 0.0 / 7.8
      - 0.0 / 0.0
      - 0.0 / 6.5
-     - 0.0 / 0.1
+     - 0.0 / 0.0
+     - 0.0 / 5.5
+     - 0.0 / 0.0
    * - AXI outputs
      - earliest clock to output
      - 0.0 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 0.7
+     - 0.0 / 0.6
      - 0.0 / 0.0
-     - 0.0 / 0.5
+     - 0.0 / 0.6
      - 0.0 / 0.0
    * - AXI outputs
      - latest clock to output
+     - 0.4 / 0.5
+     - 0.0 / 0.0
      - 0.3 / 0.3
      - 0.0 / 0.0
-     - 0.3 / 0.2
-     - 0.0 / 0.0
-     - 0.1 / 0.2
+     - 0.1 / 0.3
      - 0.0 / 0.0
    * - Scan inputs
      - hold
-     - 4.2 / 0.0
+     - 1.8 / 0.0
      - 0.0 / 0.0
-     - 4.2 / 0.0
+     - 1.9 / 0.0
      - 0.0 / 0.0
-     - 3.6 / 0.0
+     - 1.6 / 0.0
      - 0.0 / 0.0
    * - Scan inputs
      - setup
-     - 0.0 / 3.6
+     - 0.0 / 2.1
      - 0.0 / 0.0
-     - 0.0 / 4.1
+     - 0.0 / 1.9
      - 0.0 / 0.0
-     - 0.0 / 4.0
+     - 0.0 / 1.6
      - 0.0 / 0.0
    * - Scan outputs
      - earliest clock to output
-     - 0.0 / 1.3
+     - 0.0 / 0.9
      - 0.0 / 0.0
      - 0.0 / 0.6
      - 0.0 / 0.0
@@ -594,22 +606,22 @@ models added after that run.
      - 0.0 / 0.0
    * - Scan outputs
      - latest clock to output
-     - 0.0 / 1.2
-     - 0.0 / 0.0
      - 0.0 / 0.8
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.4
+     - 0.0 / 0.0
+     - 0.0 / 0.4
      - 0.0 / 0.0
    * - Reset inputs
      - setup
-     - 581.1 / 0.0
+     - 580.2 / 0.0
      - 0.0 / 0.0
-     - 454.5 / 0.0
+     - 435.5 / 0.0
      - 0.0 / 0.0
-     - 386.2 / 0.0
-     - 0.0 / -0.0
+     - 353.8 / 0.0
+     - 0.0 / 0.0
 
-.. list-table:: The tile, at its pins in all twelve instances (release-1.0.1), worst optimism / pessimism in ps
+.. list-table:: The tile, at its pins in all twelve instances (release-1.1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -622,132 +634,132 @@ models added after that run.
      - FF, hand-off
    * - Atom record inputs
      - hold
-     - 1.4 / 1.5
-     - 0.0 / 2.7
-     - 1.5 / 1.6
-     - 0.0 / 3.1
-     - 1.5 / 1.7
-     - 0.0 / 3.2
+     - 0.4 / 1.9
+     - 0.0 / 2.0
+     - 0.3 / 2.1
+     - 0.0 / 2.0
+     - 0.6 / 1.9
+     - 0.0 / 2.1
    * - Atom record inputs
      - setup
-     - 1.4 / 1.5
-     - 0.0 / 2.4
-     - 1.4 / 2.1
-     - 0.0 / 3.4
-     - 1.4 / 1.9
-     - 0.0 / 3.3
+     - 1.7 / 0.7
+     - 0.0 / 2.1
+     - 1.8 / 0.8
+     - 0.0 / 2.2
+     - 1.7 / 0.9
+     - 0.0 / 2.3
    * - Configuration inputs
      - hold
-     - 17.4 / 1.6
-     - 0.0 / 15.7
-     - 14.3 / 2.0
-     - 0.0 / 14.9
-     - 11.5 / 2.1
-     - 0.0 / 13.1
+     - 15.9 / 1.8
+     - 0.0 / 13.6
+     - 12.3 / 2.1
+     - 0.0 / 11.4
+     - 9.3 / 2.0
+     - 0.0 / 10.0
    * - Configuration inputs
      - setup
-     - 1.4 / 20.3
-     - 0.0 / 17.4
-     - 1.7 / 16.3
-     - 0.0 / 16.6
-     - 1.9 / 13.3
-     - 0.0 / 14.7
+     - 1.5 / 19.6
+     - 0.0 / 16.5
+     - 2.0 / 14.2
+     - 0.0 / 12.7
+     - 1.9 / 10.8
+     - 0.0 / 10.7
    * - Force return inputs
      - hold
-     - 0.0 / 1.4
+     - 0.0 / 1.6
+     - 0.0 / 0.5
+     - 0.0 / 1.7
      - 0.0 / 0.3
-     - 0.0 / 1.5
-     - 0.0 / 0.3
-     - 0.0 / 1.4
-     - 0.0 / 0.3
+     - 0.0 / 1.6
+     - 0.0 / 0.4
    * - Force return inputs
      - setup
-     - 1.1 / 0.0
-     - 0.0 / 0.4
-     - 1.2 / 0.0
-     - 0.0 / 0.4
-     - 1.2 / 0.0
-     - 0.0 / 0.4
+     - 1.3 / 0.0
+     - 0.0 / 0.3
+     - 1.3 / 0.0
+     - 0.0 / 0.5
+     - 1.3 / 0.0
+     - 0.0 / 0.6
    * - Force return outputs
      - earliest clock to output
-     - 2.6 / 0.3
-     - 0.0 / 1.8
-     - 2.1 / 0.9
-     - 0.0 / 2.5
-     - 2.1 / 2.1
-     - 0.0 / 3.3
+     - 2.8 / 0.8
+     - 0.0 / 2.6
+     - 2.8 / 2.0
+     - 0.0 / 3.8
+     - 2.3 / 2.3
+     - 0.0 / 3.9
    * - Force return outputs
      - latest clock to output
+     - 0.0 / 4.5
+     - 0.0 / 2.7
+     - 0.8 / 3.8
+     - 0.0 / 2.9
+     - 2.3 / 2.9
      - 0.0 / 4.2
-     - 0.0 / 2.5
-     - 0.3 / 3.5
-     - 0.0 / 2.6
-     - 2.0 / 2.4
-     - 0.0 / 3.8
    * - Handshake outputs
      - earliest clock to output
-     - 2.0 / 0.0
-     - 0.0 / 0.9
-     - 2.1 / 0.0
-     - 0.0 / 1.5
-     - 1.6 / 0.6
-     - 0.0 / 2.2
+     - 2.9 / 0.0
+     - 0.0 / 1.7
+     - 2.2 / 0.0
+     - 0.0 / 1.2
+     - 1.5 / 0.0
+     - 0.0 / 1.2
    * - Handshake outputs
      - latest clock to output
      - 0.0 / 3.7
+     - 0.0 / 1.8
+     - 0.0 / 3.1
+     - 0.0 / 1.7
      - 0.0 / 1.9
-     - 0.0 / 2.4
-     - 0.0 / 0.9
-     - 0.5 / 1.7
-     - 0.0 / 2.2
+     - 0.0 / 1.8
    * - Scan inputs
      - hold
-     - 0.5 / 1.2
-     - 0.0 / 1.4
-     - 0.1 / 1.5
-     - 0.0 / 1.4
-     - 0.0 / 1.6
-     - 0.0 / 1.1
+     - 0.0 / 1.5
+     - 0.0 / 0.9
+     - 0.0 / 1.8
+     - 0.0 / 1.3
+     - 0.0 / 1.7
+     - 0.0 / 1.2
    * - Scan inputs
      - setup
-     - 1.1 / 0.6
-     - 0.0 / 1.2
-     - 1.2 / 0.6
-     - 0.0 / 1.5
-     - 1.3 / 0.2
-     - 0.0 / 1.2
+     - 1.3 / 0.0
+     - 0.0 / 0.7
+     - 1.5 / 0.0
+     - 0.0 / 1.1
+     - 1.5 / 0.1
+     - 0.0 / 1.4
    * - Scan outputs
      - earliest clock to output
-     - 2.0 / 0.0
-     - 0.0 / 0.9
-     - 1.8 / 0.0
-     - 0.0 / 1.1
-     - 1.7 / 0.0
-     - 0.0 / 1.2
+     - 2.2 / 0.0
+     - 0.0 / 0.7
+     - 1.9 / 0.0
+     - 0.0 / 0.5
+     - 2.1 / 0.0
+     - 0.0 / 1.0
    * - Scan outputs
      - latest clock to output
-     - 0.0 / 3.4
-     - 0.0 / 1.4
-     - 0.0 / 2.7
-     - 0.0 / 1.2
-     - 0.0 / 1.8
-     - 0.0 / 0.9
+     - 0.0 / 2.9
+     - 0.0 / 0.8
+     - 0.0 / 3.1
+     - 0.0 / 1.0
+     - 0.0 / 2.2
+     - 0.0 / 0.7
    * - Reset inputs
      - hold
-     - 0.1 / 1.0
+     - 0.0 / 1.0
+     - 0.0 / 0.7
+     - 0.0 / 1.5
      - 0.0 / 1.1
-     - 0.0 / 1.3
+     - 0.0 / 1.6
      - 0.0 / 1.2
-     - 0.0 / 1.4
-     - 0.0 / 1.4
    * - Reset inputs
      - setup
-     - 0.8 / 0.0
-     - 0.0 / 0.6
-     - 1.0 / 0.0
+     - 0.8 / 0.1
+     - 0.0 / 0.9
+     - 1.1 / 0.0
      - 0.0 / 0.8
-     - 1.2 / 0.0
-     - 0.0 / 1.0
+     - 1.4 / 0.0
+     - 0.0 / 1.2
 
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
@@ -760,9 +772,10 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 39 of the tile's 192 and 812 of the top's
-  4,056 in each run. Two draws passed at each level, covering 70 of the
-  tile's windows and about 1,160 of the top's (release-bars-1).
+* DRC runs on sampled windows, 36 of the tile's 154 and
+  658 of the top's 3,290 in each run (release-1.1). Release
+  1.0's layouts passed a second draw at each level (release-bars-1), and
+  no second draw has been run on the release 1.1 layouts.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
@@ -778,16 +791,17 @@ What sign-off did not check
 Sign-off state
 --------------
 
-In release-1.0.1 the tile's whole sign-off under the release bars gives
-SIGNOFF PASS, with 27 checks passed and the other 7 not applicable, and the
-top's gives SIGNOFF PASS, with 30 checks passed. Each run covers both modes,
-and the top's run times each tile by the hand-off tile model. The release
-notes give their figures.
+The whole sign-off of the release 1.1 layouts gives SIGNOFF PASS at the
+tile, with 26 checks passed and the other 8 not applicable, and at the
+top, with 29 checks passed and the other 5 not applicable. Each run covers both modes, and the
+top's run times each tile by the hand-off tile model. Under the release
+bars, release-1.1 also compares every main figure with the record, and the
+release notes give its figures.
 
-The views of the release were written in the same run, from the routed
-layouts that sign-off read. The tile's sign-off report lists the routed DEF
-whose checksum ``VIEWS.rst`` gives (bb0379019572a532), and the top's report
-lists the same checksum as ``VIEWS.rst`` for the top's routed DEF
-(c29e31eeb6ab160a). If you rebuild the views, compare these checksums again
-before you take them, because the views are only as signed off as the
-layout that they were written from.
+The views of the release are written in the same run, from the routed
+layouts that sign-off reads. The tile's sign-off report lists the routed
+DEF whose checksum ``VIEWS.rst`` gives (a3395d1b9493f51a), and the top's
+report lists the same checksum for the top's routed DEF, whose
+checksum in ``VIEWS.rst`` is b3736d2c2a34aea2. If you rebuild the views,
+compare these checksums again before you take them, because the views are
+only as signed off as the layout that they were written from.

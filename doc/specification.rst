@@ -1772,8 +1772,9 @@ the clock and reset entry.
    * - ``scan_*``
      - north
 
-The 260 stream pins take about 25 um of the west edge on M4 at two tracks
-(96 nm) apart, inside the band's height.
+The 260 stream pins lie on the west edge on M4 at two tracks (96 nm) apart
+or more, between y = 86 and 139 um in layout-r11-1, inside the band's
+height.
 
 Tile as routed
 ~~~~~~~~~~~~~~
@@ -1854,7 +1855,8 @@ Test
 
 Every flop other than the scan port registers sits on a chain. The tile
 stitches its own 8 chains, and the top stitches its own flops into 8 ``clk``
-chains of about 1,929 flops and 2 ``axi_clk`` chains of about 614 (top-place-2)
+chains of 1,932 or 1,933 flops and 2 ``axi_clk`` chains of 613 or 614
+(layout-r11-1)
 and links every tile chain to its own ``scan_in`` and ``scan_out`` bit. That
 makes ``8 TILES + 10`` chains, numbered as in the interface description,
 section Scan, which also gives their lengths. No chain mixes clocks, no chain
