@@ -251,6 +251,17 @@ stage does not give the figure.
      - 0
      - 9,982 / \-
 
+   * - `signoff-r11-1 <signoff-r11-1.rst>`_
+     - 1b2fc11, a9401d7
+     - tile and top
+     - whole sign-off of the release 1.1 layouts with the record, SIGNOFF PASS
+     - +24.3 / +42.4
+     - 0
+     - +5.6 / +9.1
+     - \-
+     - 0
+     - 9,983 / 12,967
+
 Pictures, from layout-r11-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
