@@ -1943,13 +1943,31 @@ figure moved, and every run prints what it printed before.
      - 28.2 s (so-top-bench-base)
      - 24.3 s (so-top-bench-new)
 
-Six mutants survive, three at each level. The tile's check catches 29 of its
-30 mutants, after it proved one drawn mutant equivalent and replaced it, and
-18 of the 20 in control logic (so-tile-mutants-after). The top's catches 27 of
+The draw follows the RTL, so release 1.1 draws other mutants than release
+1.0. On the release 1.1 RTL the tile's check catches 29 of its 30 mutants
+and 18 of the 20 in control logic, and the top's catches 28 of 30 and all 20
+in control logic, after setting 24 aside by rule (signoff-r11-1). Five
+mutants survive. Four of them are release 1.0's survivors under new numbers
+(tile 94 was tile 93, tile 98 was tile 97, top 7 was top 6, top 26 was top
+25), and release 1.0's top 21 is now set aside by rule. Tile 23 is new. It
+changes a force only on an exact tie of the t P(t) rounding, which the
+engine bench never meets. The pair pipeline vectors and the tile bench
+``rse_tile_tie_tb``, which sign-off counts as a second bench of the tile,
+hold pairs on that tie, and both fail on a copy with the mutant's change
+(``make test-pair-pipe-fails test-tile-tie-fails``). Of the others, tile 94
+is proved equivalent for every legal run from reset, top 6's proof covers
+top 7 under a bound that is not proved, and tile 98 and top 26 have no
+proof. A k-induction of both on the whole tile (``make tile-formal-idle``),
+with invariants on the pairs in flight, the credits and the drain, passes
+its base case at depth 4 and does not finish its induction step in 600 s.
+For release 1.0 the tile's check caught 29 of its 30 mutants, after it
+proved one drawn mutant equivalent and replaced it, and
+18 of the 20 in control logic (so-tile-mutants-after). The top's caught 27 of
 30 and all 20 in control logic (so-top-mutants-after). Both checks caught and
 missed the same mutants before the zero-delay read (so-tile-mutants-before,
-so-top-mutants). None of the six changes an output in a run that keeps to the
-interface description, for the reasons below. A comparison of the real and the
+so-top-mutants). None of release 1.0's six survivors changes an output in a
+run that keeps to the interface description, for the reasons below. A
+comparison of the real and the
 mutated tile side by side, with random legal records, random back-pressure and
 resets of 16 cycles or more, showed no output difference in 3.2 million cycles
 for each tile mutant, while a mutant that a test catches (an entry's fresh bit
@@ -1962,7 +1980,7 @@ starts from zeros and a reset. Each ends in a counterexample once its
 assumption is dropped, or once a change that a run can see replaces the one
 under proof (target ``formal-top-fails``). Sign-off still counts both mutants
 as survivors, because its own search for differences that no output uses does
-not finish on the top.
+not finish on the top. The table keeps release 1.0's numbers.
 
 .. list-table::
    :header-rows: 1
@@ -1983,9 +2001,15 @@ not finish on the top.
        the tile in 7 s.
    * - tile 97
      - the return FIFO's ``empty`` drops the count term
-     - It differs only in the cycle after a push into an empty FIFO, when a
-       valid entry, a pending return or a record already holds ``idle`` low.
-       Not proved.
+     - It differs only in the cycle after a return is pushed into an empty
+       FIFO with nothing pushed the cycle before. A return from an update
+       writes a valid entry, which only a drain clears, and the drain keeps
+       its flush record at the queue head until entry 15 is passed. A
+       return from a drain can leave the tile otherwise idle only when
+       entry 14 or 15 is drained last. Because valid entries always run
+       from entry 0, the entry before it was drained in the previous cycle,
+       or the drain waited for credits, which needs at least 28 returns in
+       the FIFO. Not proved.
    * - top 6
      - a walker's last-step compare loses bit 5
      - It differs only at 34 steps left. ``walker_last_step`` proves the
