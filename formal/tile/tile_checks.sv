@@ -17,6 +17,14 @@ module tile_checks (
   input logic [23:0] atom_z,
   input logic [15:0] atom_q,
   input logic        force_ready
+`ifdef PAIR_ORDER
+  ,
+  input logic        track_pick
+`elsif EMIT_TRACK
+  ,
+  input logic        track_pick,
+  input logic [3:0]  track_entry
+`endif
 );
 
   localparam int LATENCY = rse_pkg::PAIR_PIPE_LATENCY;
@@ -245,229 +253,418 @@ module tile_checks (
 `endif
 `endif
 
-`ifdef IDLE_TERMS
-  localparam int PAIR_DEPTH = (LATENCY + 1) / 2;
-  localparam int STORE = PAIR_DEPTH - 1;
-  localparam int FLIGHT = PAIR_DEPTH + 1;
-  localparam int ENTRIES = 16;
+`ifdef PAIR_ORDER
+  // Follow one pair, picked at its push, through the pair FIFO. The pick is
+  // free, so the check at the last two stages holds for every pair, and the
+  // idle jobs assume it for the head of the FIFO.
+  localparam int ORDER_STORE = (LATENCY + 1) / 2 - 1;
 
-  // Name the register file, the pair info store and the return FIFO
-  logic [ENTRIES-1:0] entry_valid;
-  logic [10:0]        owner [ENTRIES];
-  logic [10:0]        home_slot [ENTRIES];
-  logic [26:0]        store_word [STORE];
+  logic        tracked = 1'b0;
+  logic [5:0]  track_stage;
+  logic [4:0]  track_ahead;
+  logic [26:0] track_data;
 
-  assign entry_valid = dut.u_home_rf.valid;
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    assign owner[e] = dut.u_home_rf.owner[e];
-    assign home_slot[e] = dut.u_home_rf.atom_slot[e];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tracked <= 1'b0;
+    end else if (tracked) begin
+      if (track_stage == 6'(LATENCY - 1)) begin
+        tracked <= 1'b0;
+      end
+      track_stage <= track_stage + 6'd1;
+      if (dut.out_valid && track_ahead != '0) begin
+        track_ahead <= track_ahead - 5'd1;
+      end
+    end else if (pair_valid && track_pick) begin
+      tracked <= 1'b1;
+      track_stage <= '0;
+      track_ahead <= dut.u_pair_fifo.count - 5'(dut.out_valid);
+      track_data <= dut.u_pair_fifo.push_data;
+    end
   end
 
-  for (genvar k = 0; k < STORE; k++) begin : g_pair_store
-    assign store_word[k] = dut.u_pair_fifo.store[k];
-  end
-
-  logic [4:0] pair_count;
-  logic [4:0] pair_read;
-  logic [4:0] pair_write;
-  logic [5:0] stored;
-  logic       out_valid;
-  logic       home_pending_now;
-  logic       nbr_pending_now;
-  logic [1:0] credit_release;
-  logic [5:0] credits;
-  logic [3:0] drain_index;
-  logic [4:0] nbr_index;
-
-  assign pair_count = dut.u_pair_fifo.count;
-  assign pair_read = dut.u_pair_fifo.read_index;
-  assign pair_write = dut.u_pair_fifo.write_index;
-  assign stored = dut.u_return_fifo.stored;
-  assign out_valid = dut.u_return_fifo.out_valid;
-  assign home_pending_now = dut.u_force_update.home_pending;
-  assign nbr_pending_now = dut.u_force_update.nbr_pending;
-  assign credit_release = dut.u_force_update.credit_release;
-  assign credits = dut.u_pair_issue.credits;
-  assign drain_index = dut.u_pair_issue.drain_index;
-  assign nbr_index = dut.u_pair_issue.nbr_index;
-
-  // List the pairs in flight, oldest first, the issue register last
-  logic [FLIGHT-1:0] flight_valid;
-  logic [3:0]        flight_entry [FLIGHT];
-  logic [10:0]       flight_slot [FLIGHT];
-  logic [FLIGHT-1:0] flight_fresh;
+  // Count the pairs older than each stage
+  logic [5:0] older_count [LATENCY+1];
 
   always_comb begin
-    for (int j = 0; j < FLIGHT; j++) begin
-      logic [26:0] word;
-      int position;
-      word = '0;
-      position = int'(pair_read) + j - 1;
-      if (position >= STORE) begin
-        position -= STORE;
-      end
-      if (j == 0) begin
-        word = dut.u_pair_fifo.head_data;
-      end else begin
-        for (int k = 0; k < STORE; k++) begin
-          if (position == k) begin
-            word = store_word[k];
-          end
-        end
-      end
-      flight_valid[j] = j < int'(pair_count);
-      if (j == int'(pair_count) && pair_valid) begin
-        word = {dut.pair_entry, dut.pair_home_slot, dut.pair_nbr_slot, dut.pair_fresh};
-        flight_valid[j] = 1'b1;
-      end
-      flight_entry[j] = word[26:23];
-      flight_slot[j] = word[22:12];
-      flight_fresh[j] = word[0];
+    older_count[LATENCY] = '0;
+    for (int k = LATENCY - 1; k >= 0; k--) begin
+      older_count[k] = older_count[k+1] + 6'(stage_valid[k]);
     end
   end
 
-  // Find for each pair the next older one of its entry
-  logic [FLIGHT-1:0] has_older;
-  logic [10:0]       older_slot [FLIGHT];
+  // Find the stored word of the followed pair
+  logic [4:0]  order_count;
+  logic [4:0]  order_read;
+  logic [4:0]  order_write;
+  logic [26:0] order_word;
+  int          order_position;
+
+  assign order_count = dut.u_pair_fifo.count;
+  assign order_read = dut.u_pair_fifo.read_index;
+  assign order_write = dut.u_pair_fifo.write_index;
 
   always_comb begin
-    for (int j = 0; j < FLIGHT; j++) begin
-      has_older[j] = 1'b0;
-      older_slot[j] = '0;
-      for (int i = 0; i < j; i++) begin
-        if (flight_valid[i] && flight_entry[i] == flight_entry[j]) begin
-          has_older[j] = 1'b1;
-          older_slot[j] = flight_slot[i];
-        end
+    order_position = int'(order_read) + int'(track_ahead) - 1;
+    if (order_position >= ORDER_STORE) begin
+      order_position -= ORDER_STORE;
+    end
+    order_word = '0;
+    for (int k = 0; k < ORDER_STORE; k++) begin
+      if (order_position == k) begin
+        order_word = dut.u_pair_fifo.store[k];
       end
     end
   end
 
-  // Find the newest pair of each entry and the newest of all
-  logic [ENTRIES-1:0] has_newest;
-  logic [10:0]        newest_slot [ENTRIES];
-  logic               any_flight;
-  logic [3:0]         newest_entry;
-
-  always_comb begin
-    any_flight = 1'b0;
-    newest_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      has_newest[e] = 1'b0;
-      newest_slot[e] = '0;
-    end
-    for (int j = 0; j < FLIGHT; j++) begin
-      if (flight_valid[j]) begin
-        any_flight = 1'b1;
-        newest_entry = flight_entry[j];
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (flight_entry[j] == 4'(e)) begin
-            has_newest[e] = 1'b1;
-            newest_slot[e] = flight_slot[j];
-          end
-        end
-      end
-    end
-  end
-
-  // Add up the returns that the credits promise
-  logic [6:0] promised;
-
-  always_comb begin
-    promised = 7'(stored) + 7'(out_valid) + 7'(home_pending_now) + 7'(nbr_pending_now)
-             + 7'(credit_release) + 7'(pair_valid && pair_last);
-    for (int j = 0; j < FLIGHT; j++) begin
-      promised += 7'(flight_valid[j] && flight_fresh[j]);
-    end
-    for (int k = 0; k < LATENCY; k++) begin
-      promised += 7'(stage_valid[k] && stage_last[k]);
-    end
-  end
-
-  logic [3:0] head_entry;
-
-  assign head_entry = dut.u_pair_fifo.head_data[26:23];
-
-  // Invariants of the pairs in flight, the credits and the drain
   always_comb begin
     if (armed) begin
-      assert (pair_count <= 5'(PAIR_DEPTH));
-      assert (pair_read < 5'(STORE));
-      assert (pair_write < 5'(STORE));
-      if (pair_count == '0) begin
-        assert (pair_write == pair_read);
-      end else if (int'(pair_read) + int'(pair_count) - 1 >= STORE) begin
-        assert (int'(pair_write) == int'(pair_read) + int'(pair_count) - 1 - STORE);
+`ifndef CONTROL
+      // Check pipeline and FIFO occupancy
+      assert (!(pair_valid && stage_valid[0]));
+      for (int k = 0; k < LATENCY - 1; k++) begin
+        assert (!(stage_valid[k] && stage_valid[k+1]));
+      end
+      assert (6'(order_count) == older_count[0]);
+      assert (order_read < 5'(ORDER_STORE));
+      assert (order_write < 5'(ORDER_STORE));
+      if (order_count == '0) begin
+        assert (order_write == order_read);
+      end else if (int'(order_read) + int'(order_count) - 1 >= ORDER_STORE) begin
+        assert (int'(order_write) == int'(order_read) + int'(order_count) - 1 - ORDER_STORE);
       end else begin
-        assert (int'(pair_write) == int'(pair_read) + int'(pair_count) - 1);
+        assert (int'(order_write) == int'(order_read) + int'(order_count) - 1);
       end
 
-      for (int j = 0; j < FLIGHT; j++) begin
-        if (flight_valid[j] && !flight_fresh[j]) begin
-          if (has_older[j]) begin
-            assert (flight_slot[j] == older_slot[j]);
-          end else if (entry_valid[flight_entry[j]]) begin
-            assert (owner[flight_entry[j]] == flight_slot[j]);
-          end
-        end
-        if (flight_valid[j] && flight_entry[j] != '0) begin
-          if (j == 0) begin
-            assert (entry_valid[flight_entry[j] - 4'd1]);
-          end else begin
-            assert (flight_entry[j - 1] == flight_entry[j] - 4'd1);
-          end
-        end
-      end
-
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (!dut.u_pair_issue.fresh[e]) begin
-          if (has_newest[e]) begin
-            assert (newest_slot[e] == home_slot[e]);
-          end else if (entry_valid[e]) begin
-            assert (owner[e] == home_slot[e]);
-          end
-        end
-      end
-
-      if (pairs_left && nbr_index[3:0] != '0) begin
-        if (any_flight) begin
-          assert (newest_entry == nbr_index[3:0] - 4'd1);
+      // Check the followed pair's place
+      if (tracked) begin
+        assert (track_stage < 6'(LATENCY));
+        assert (stage_valid[track_stage]);
+        assert (6'(track_ahead) == older_count[track_stage + 6'd1]);
+        if (track_ahead == '0) begin
+          assert (dut.u_pair_fifo.head_data == track_data);
         end else begin
-          assert (entry_valid[nbr_index[3:0] - 4'd1]);
+          assert (order_word == track_data);
         end
       end
+`endif
 
-      if (dut.out_valid) begin
-        assert (dut.read_b_valid == entry_valid[head_entry]);
-        if (dut.read_b_valid) begin
-          assert (dut.read_b_owner == owner[head_entry]);
-        end
-        assert (!(dut.u_force_update.emit && !dut.update_fresh));
+      // Check the head at the last two stages
+`ifdef ORDER_EARLY
+      if (tracked && track_stage >= 6'(LATENCY - 4)) begin
+`else
+      if (tracked && track_stage >= 6'(LATENCY - 2)) begin
+`endif
+        assert (dut.u_pair_fifo.head_data == track_data);
       end
+    end
+  end
+`endif
 
+`ifdef IDLE_GHOST
+  // Carry each pair's entry, home slot and fresh flag beside the pipeline
+  logic [3:0]  ghost_entry [LATENCY];
+  logic [10:0] ghost_slot [LATENCY];
+  logic        ghost_fresh [LATENCY];
+
+  always_ff @(posedge clk) begin
+    ghost_entry[0] <= dut.pair_entry;
+    ghost_slot[0] <= dut.pair_home_slot;
+    ghost_fresh[0] <= dut.pair_fresh;
+    for (int k = 1; k < LATENCY; k++) begin
+      ghost_entry[k] <= ghost_entry[k-1];
+      ghost_slot[k] <= ghost_slot[k-1];
+      ghost_fresh[k] <= ghost_fresh[k-1];
+    end
+  end
+
+  // Take the head of the pair FIFO from the pair order job
+  always_comb begin
+    if (armed) begin
+      for (int k = LATENCY - 2; k < LATENCY; k++) begin
+        if (stage_valid[k]) begin
+          assume (dut.pair_info[26:23] == ghost_entry[k]);
+          assume (dut.pair_info[22:12] == ghost_slot[k]);
+          assume (dut.pair_info[0] == ghost_fresh[k]);
+        end
+      end
+    end
+  end
+
+  logic [15:0] rf_valid;
+
+  assign rf_valid = dut.u_home_rf.valid;
+
+  // Check the record queue, and that no drain runs while pairs are in flight
+  always_comb begin
+    if (armed) begin
+`ifndef CONTROL
       assert (dut.u_record_queue.count != 2'd3);
       if (since_reset != '0) begin
         assert (dut.u_record_queue.in_ready == (dut.u_record_queue.count != 2'd2));
       end
       assert ((dut.u_record_queue.write_index != dut.u_record_queue.read_index)
               == (dut.u_record_queue.count == 2'd1));
-
-      assert (credits <= 6'd33);
-      assert (7'(credits) == promised);
-
-      if (drain_index != '0) begin
+      if (dut.u_pair_issue.drain_index != '0) begin
         assert (flush_ready);
       end
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (4'(e) < drain_index) begin
-          assert (!entry_valid[e]);
-        end else if (e < ENTRIES - 1 && entry_valid[e + 1]) begin
-          assert (entry_valid[e]);
+`endif
+    end
+  end
+`endif
+
+`ifdef EMIT_TRACK
+  // Follow one pair and the next pair of its entry. After a reset the first
+  // may also be a blank that wrote nothing, so that the first pair of an entry
+  // is followed too. The picks are free, so the check at the second pair's
+  // update holds at every update, and the idle jobs assume it.
+  logic        first_tracked = 1'b0;
+  logic        first_blank;
+  logic        first_done;
+  logic [3:0]  first_entry;
+  logic [10:0] first_slot;
+  logic [5:0]  first_stage;
+  logic        next_tracked;
+  logic        next_fresh;
+  logic [10:0] next_slot;
+  logic [5:0]  next_stage;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_tracked <= track_pick;
+      first_blank <= 1'b1;
+      first_done <= 1'b1;
+      first_entry <= track_entry;
+      next_tracked <= 1'b0;
+    end else if (!first_tracked) begin
+      if (pair_valid && track_pick) begin
+        first_tracked <= 1'b1;
+        first_blank <= 1'b0;
+        first_done <= 1'b0;
+        first_entry <= dut.pair_entry;
+        first_slot <= dut.pair_home_slot;
+        first_stage <= '0;
+        next_tracked <= 1'b0;
+      end
+    end else begin
+      if (!first_done) begin
+        first_stage <= first_stage + 6'd1;
+        if (first_stage == 6'(LATENCY - 1)) begin
+          first_done <= 1'b1;
+        end
+      end
+      if (next_tracked) begin
+        next_stage <= next_stage + 6'd1;
+        if (next_stage == 6'(LATENCY - 1)) begin
+          first_tracked <= 1'b0;
+        end
+      end else if (pair_valid && dut.pair_entry == first_entry) begin
+        next_tracked <= 1'b1;
+        next_fresh <= dut.pair_fresh;
+        next_slot <= dut.pair_home_slot;
+        next_stage <= '0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (armed) begin
+`ifndef CONTROL
+      // Check the issue register against the entry it was read from
+      if (pair_valid && !dut.u_pair_issue.fresh[dut.pair_entry]) begin
+        assert (dut.u_home_rf.atom_slot[dut.pair_entry] == dut.pair_home_slot);
+      end
+
+      // Check Read B against the entry of the pair at the update
+      if (stage_valid[LATENCY-1]) begin
+        assert (dut.read_b_valid == rf_valid[ghost_entry[LATENCY-1]]);
+        if (dut.read_b_valid) begin
+          assert (dut.read_b_owner == dut.u_home_rf.owner[ghost_entry[LATENCY-1]]);
+        end
+      end
+
+      if (first_tracked) begin
+        // Check the first pair in the pipeline
+        if (!first_done) begin
+          assert (!first_blank);
+          assert (first_stage < 6'(LATENCY));
+          assert (stage_valid[first_stage]);
+          assert (ghost_entry[first_stage] == first_entry);
+          assert (ghost_slot[first_stage] == first_slot);
+        end
+
+        // Check that no pair of the entry lies between the two
+        for (int k = 0; k < LATENCY; k++) begin
+          if (stage_valid[k] && ghost_entry[k] == first_entry
+              && (first_done || 6'(k) < first_stage)
+              && (!next_tracked || 6'(k) > next_stage)) begin
+            assert (1'b0);
+          end
+        end
+        if (!next_tracked && pair_valid && dut.pair_entry == first_entry && !first_blank
+            && !dut.pair_fresh) begin
+          assert (dut.pair_home_slot == first_slot);
+        end
+
+        // Check the entry after the first pair's update
+        if (first_done && !first_blank && rf_valid[first_entry]) begin
+          assert (dut.u_home_rf.owner[first_entry] == first_slot);
+        end
+        if (first_blank) begin
+          assert (!rf_valid[first_entry]);
+        end
+        if (!next_tracked && !first_blank && !dut.u_pair_issue.fresh[first_entry]
+            && !(pair_valid && dut.pair_entry == first_entry)) begin
+          assert (dut.u_home_rf.atom_slot[first_entry] == first_slot);
+        end
+
+        // Check the second pair in the pipeline
+        if (next_tracked) begin
+          assert (next_stage < 6'(LATENCY));
+          assert (stage_valid[next_stage]);
+          assert (first_done || first_stage > next_stage);
+          assert (ghost_entry[next_stage] == first_entry);
+          assert (ghost_slot[next_stage] == next_slot);
+          assert (ghost_fresh[next_stage] == next_fresh);
+          if (!next_fresh && !first_blank) begin
+            assert (next_slot == first_slot);
+          end
+        end
+      end
+`endif
+
+      // Check the second pair's update
+      if (first_tracked && next_tracked && next_stage == 6'(LATENCY - 1)) begin
+`ifdef EMIT_STALE
+        assert (!dut.u_force_update.emit);
+`else
+        assert (!(dut.u_force_update.emit && !dut.update_fresh));
+`endif
+      end
+    end
+  end
+`endif
+
+`ifdef IDLE_PROOF
+  // Take from the emit job that an emitted force has a fresh pair's credit
+  always_comb begin
+    if (armed) begin
+      assume (!(dut.u_force_update.emit && !dut.update_fresh));
+    end
+  end
+
+  // Count the returns owed by the pairs at and beyond each stage. The counts
+  // shift with the pipeline, so each step of the proof adds only locally.
+  logic [1:0] pair_owed;
+  logic [1:0] stage_owed [LATENCY];
+  logic [5:0] owed [LATENCY];
+  logic [6:0] promised;
+
+  assign pair_owed = pair_valid ? 2'(dut.pair_fresh) + 2'(pair_last) : 2'd0;
+
+  for (genvar k = 0; k < LATENCY; k++) begin : g_owed
+    assign stage_owed[k] = stage_valid[k] ? 2'(ghost_fresh[k]) + 2'(stage_last[k]) : 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int k = 0; k < LATENCY; k++) begin
+        owed[k] <= '0;
+      end
+    end else begin
+      owed[0] <= owed[0] - 6'(stage_owed[LATENCY-1]) + 6'(pair_owed);
+      for (int k = 1; k < LATENCY; k++) begin
+        owed[k] <= owed[k-1] - 6'(stage_owed[LATENCY-1]);
+      end
+    end
+  end
+
+  assign promised = 7'(dut.u_return_fifo.stored) + 7'(dut.force_valid)
+                  + 7'(dut.u_force_update.home_pending) + 7'(dut.u_force_update.nbr_pending)
+                  + 7'(dut.credit_release) + 7'(pair_owed) + 7'(owed[0]);
+
+  // Find, for each stage and entry, whether an older pair of the entry is in flight
+  logic [15:0] older_entry [LATENCY+1];
+
+  always_comb begin
+    older_entry[LATENCY] = '0;
+    for (int k = LATENCY - 1; k >= 0; k--) begin
+      older_entry[k] = older_entry[k+1];
+      if (stage_valid[k]) begin
+        older_entry[k][ghost_entry[k]] = 1'b1;
+      end
+    end
+  end
+
+  // Remember whether the last two drain steps found a valid entry
+  logic drained_last;
+  logic drained_before;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drained_last <= 1'b0;
+      drained_before <= 1'b0;
+    end else if (dut.u_pair_issue.drain_step) begin
+      drained_last <= dut.u_pair_issue.read_c_valid;
+      drained_before <= drained_last;
+    end
+  end
+
+`ifndef CONTROL
+  always_comb begin
+    if (armed) begin
+      // Check the credits
+      for (int k = 0; k < LATENCY - 1; k++) begin
+        assert (owed[k] == owed[k+1] + 6'(stage_owed[k]));
+      end
+      assert (owed[LATENCY-1] == 6'(stage_owed[LATENCY-1]));
+      assert (dut.u_pair_issue.credits <= 6'd33);
+      assert (7'(dut.u_pair_issue.credits) == promised);
+      assert (dut.credit_release <= 2'd1);
+      assert (dut.u_return_fifo.stored <= 6'd32);
+
+      // Check that each pair's entry follows an entry written or in flight
+      for (int k = 0; k < LATENCY; k++) begin
+        if (stage_valid[k] && ghost_entry[k] != '0) begin
+          assert (rf_valid[ghost_entry[k] - 4'd1] || older_entry[k+1][ghost_entry[k] - 4'd1]);
+        end
+      end
+      if (pair_valid && dut.pair_entry != '0) begin
+        assert (rf_valid[dut.pair_entry - 4'd1] || older_entry[0][dut.pair_entry - 4'd1]);
+      end
+      if (pairs_left && dut.u_pair_issue.nbr_index[3:0] != '0) begin
+        assert (rf_valid[dut.u_pair_issue.nbr_index[3:0] - 4'd1]
+                || older_entry[0][dut.u_pair_issue.nbr_index[3:0] - 4'd1]
+                || (pair_valid && dut.pair_entry == dut.u_pair_issue.nbr_index[3:0] - 4'd1));
+      end
+
+      // Check that the drain keeps two returns ahead of the idle term
+      if (dut.u_pair_issue.drain_index != '0) begin
+        if (rf_valid[dut.u_pair_issue.drain_index] || dut.u_force_update.home_pending) begin
+          assert (drained_last);
+        end
+      end
+      if (dut.u_pair_issue.drain_index != '0 && drained_last
+          && !dut.u_force_update.home_pending) begin
+        assert (dut.u_return_fifo.stored + 6'(dut.force_valid) >= 6'd28);
+      end
+      if (dut.u_pair_issue.drain_index >= 4'd2 && drained_last) begin
+        assert (drained_before);
+        assert (7'(dut.u_return_fifo.stored) + 7'(dut.force_valid)
+                + 7'(dut.u_force_update.home_pending) >= 7'd2);
+      end
+
+      // Check that valid entries run from the drain position without a gap
+      for (int e = 0; e < 16; e++) begin
+        if (4'(e) < dut.u_pair_issue.drain_index) begin
+          assert (!rf_valid[e]);
+        end else if (e < 15 && rf_valid[e + 1]) begin
+          assert (rf_valid[e]);
         end
       end
     end
   end
+`endif
 
   // Keep the mutant's idle beside the real one
   logic idle_others;
@@ -480,10 +677,13 @@ module tile_checks (
   assign idle_rtl_next = idle_others && !dut.update_busy && dut.return_empty;
 
 `ifdef TILE97
-  assign idle_next = idle_others && !dut.update_busy && !out_valid;
-`endif
-`ifdef TOP25
+  assign idle_next = idle_others && !dut.update_busy && !dut.force_valid;
+`elsif TOP25
   assign idle_next = idle_others && dut.return_empty;
+`elsif VISIBLE_EMPTY
+  assign idle_next = idle_others && !dut.update_busy && dut.u_return_fifo.stored == '0;
+`elsif VISIBLE_RETURN
+  assign idle_next = idle_others && !dut.update_busy;
 `endif
 
   always_ff @(posedge clk) begin

@@ -7,9 +7,9 @@ TILE_FORMAL_FILES := $(wildcard formal/tile/*.sv formal/tile/*.sby) formal/tile/
 TILE_FORMAL_RUN := formal/tile/run_sby.sh $(TILE_FORMAL_BUILD)
 
 .PHONY: test-tile-formal tile-formal-stage tile-formal-30 tile-formal-93 tile-formal-idle \
-	tile-formal-97 tile-formal-top25
+	tile-formal-lemmas tile-formal-97 tile-formal-top25
 
-test-tile-formal: tile-formal-30 tile-formal-93
+test-tile-formal: tile-formal-30 tile-formal-93 tile-formal-idle
 
 tile-formal-stage: $(TILE_FORMAL_BUILD)/staged
 
@@ -45,11 +45,19 @@ tile-formal-93: $(TILE_FORMAL_BUILD)/staged
 	$(TILE_FORMAL_RUN) tile93.sby ghost_every_cycle FAIL
 	$(TILE_FORMAL_RUN) tile93.sby mutant_rtl PASS
 
-# Tile 97 and top 25: the idle terms, which end undecided and stay out of test-tile-formal
+# Tile 97 and top 25: the idle terms, with the pair order and emit lemmas they assume
 tile-formal-idle: tile-formal-97 tile-formal-top25
 
-tile-formal-97: $(TILE_FORMAL_BUILD)/staged
-	$(TILE_FORMAL_RUN) tile_idle.sby tile97 PASS
+tile-formal-lemmas: $(TILE_FORMAL_BUILD)/staged
+	$(TILE_FORMAL_RUN) tile_idle.sby order PASS
+	$(TILE_FORMAL_RUN) tile_idle.sby order_early FAIL
+	$(TILE_FORMAL_RUN) tile_idle.sby emit PASS
+	$(TILE_FORMAL_RUN) tile_idle.sby emit_stale FAIL
 
-tile-formal-top25: $(TILE_FORMAL_BUILD)/staged
+tile-formal-97: tile-formal-lemmas
+	$(TILE_FORMAL_RUN) tile_idle.sby tile97 PASS
+	$(TILE_FORMAL_RUN) tile_idle.sby tile97_visible FAIL
+
+tile-formal-top25: tile-formal-lemmas
 	$(TILE_FORMAL_RUN) tile_idle.sby top25 PASS
+	$(TILE_FORMAL_RUN) tile_idle.sby top25_visible FAIL
