@@ -16,6 +16,12 @@ MUTANTS = {
     # A bus that takes bank 5's word in every cycle, which the bank proof must reject
     "bus_bank5": ("rtl/top/rse_atom_bus.sv", "if (data_bank_used && (data_slot[2:0] == 3'(b))) begin",
                   "if ((data_bank_used || b == 5) && (data_slot[2:0] == 3'(b))) begin"),
+    # A scan that splits a cell of 16 into two home batches, the second one empty
+    "scan_batch16": ("rtl/top/rse_cell_scan.sv", "assign last_batch = pair_batch || (size <= 6'd16);",
+                     "assign last_batch = pair_batch || (size <= 6'd15);"),
+    # A scan that also emits even cells below the pass size, empty ones included
+    "scan_empty": ("rtl/top/rse_cell_scan.sv", "fetched_inside[0] && (fetched_even_count == size);",
+                   "fetched_inside[0] && (fetched_even_count <= size);"),
 }
 
 
