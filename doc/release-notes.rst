@@ -1,6 +1,115 @@
 Solvang-RSE release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 shares the pair pipeline's multipliers and halves its delay
+lines, with the same ports, registers and behaviour at the ports, cycle for
+cycle, and moves the outline with the smaller tile. Figures in this section
+come from release-1.1, the release run of this release, ``make signoff
+SIGNOFF_FLAGS=--release`` as the first command in a clean clone with an
+empty build folder, unless the text names another record under runs/.
+
+Changes from release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Twelve multipliers (M1 to M12) each serve two products at adjacent
+  stages of the pair pipeline. Pairs issue at least two cycles apart, so the
+  two stages are never valid together, and the RTL asserts that in every
+  bench run. The exponential starts a stage later beside the divide, and
+  ``qq``, ``yy`` and ``he`` move to stages where their products are
+  adjacent. The pair latency stays at 50 cycles from issue.
+* Each delay-line register loads only when its stage holds a pair, through
+  57 added clock gates, and the RTL asserts that no register is loaded
+  while it holds an operand still to be read. The pair tag stays at full
+  rate (DR-30).
+* The tile has 55,211 synthesized cells (67,807 before) and 12,574 flops
+  (16,310), so each of its 8 scan chains holds 1,571 or 1,572 flops (2,038
+  or 2,039 before). The interface description, section Scan, gives the new
+  lengths.
+* The tile is floorplanned at 68% of its new area, 103.95 x 136.35 um. The
+  top's floorplan takes the tile's size from its LEF and the count of tiles
+  from ``TILES``, and the block is now 695.79 x 463.86 um (322,749 um2).
+  The pins keep their edges and layers and move with the outline. The
+  sign-off bump sites follow the new straps (187 VDD and 160 VSS sites),
+  and a placement check holds them to the layout.
+* The top is placed at a density of 0.45 (0.50 before), because the band is
+  a fifth shorter.
+* Workload power at TT falls from 40.51 to 33.85 mW a tile and from 647.4
+  to 566.1 mW for the block.
+* Release 1.0's tile and the new tile were run side by side with random
+  legal records, back-pressure and resets, comparing every port in every
+  cycle, for 3,000,000 cycles (``make compare-tile``) and 100,000,000 in a
+  longer soak, with no difference. A copy with one product's rounding moved
+  differs within 300 cycles (``make compare-tile-fails``).
+* New tests: pairs on the exact ties of the erfc's t P(t) rounding in the
+  pair pipeline vectors, and a tile bench on those ties that sign-off
+  counts for mutants. Both fail on a copy with the surviving mutant's
+  change.
+* New proofs, committed after the release run: the idle mutants of the
+  tile (tile 97 and top 25 before) under two proved lemmas on the pairs in
+  flight, and the planner's segment bound from the cell scan, which
+  completes the proof of top 6. ``make test-tile-formal`` and
+  ``make formal-top`` run them, each with controls that must fail.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Whole sign-off of each level under the release bars (release-1.1)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at SS / hold slack at FF
+     - +24.3 ps / +5.6 ps
+     - +42.4 ps / +9.1 ps
+   * - Static drop, VDD / VSS
+     - 0.29% / 0.30%
+     - 1.19% / 1.28%
+   * - Workload power at TT
+     - 33.85 mW (40.51 mW in release 1.0.1)
+     - 566.1 mW (647.4 mW)
+   * - Die
+     - 103.95 x 136.35 um
+     - 695.79 x 463.86 um, 322,749 um2
+   * - Mutants caught by the engine bench, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 20 of 20
+   * - RTL simulation of the bench
+     - 39.8 s
+     - 41.4 s
+   * - Time
+     - 20:18:12 to 20:40:05 UTC
+     - 20:40:05 to 21:25:26 UTC
+
+The whole run took 76 min 35 s from a clean clone of commit bff8de4. The
+routed layouts equal those of layout-r11-1, and every main figure equals
+the record that signoff-r11-1 wrote. The README compares the two releases
+figure by figure.
+
+Still open
+~~~~~~~~~~
+
+* The trial global route of the placed top has 3 gcell edges one track over
+  the router's planning capacity, and 10 after the clock tree
+  (``top_groute_overflow``). The detailed router ends clean.
+* Sign-off counts tile 94 and 98 and top 7 and 26 as survivors. Each is
+  proved under the interface's assumptions: tile 98 and top 26 (release
+  1.0's tile 97 and top 25) since this release on the whole tile, and top 7
+  (top 6) with the planner's bound now proved from the cell scan. The proof
+  of top 7 holds the grid and counts constant over a run.
+* DRC samples windows, and no second draw was run on the release 1.1
+  layouts. The SRAMs have no layout and a typical view only, the top's drop
+  analysis feeds each tile's current in at the middle of its pins, and
+  start-up takes 1.7% of the workload against 1%.
+* The model offsets hold for the hand-off constraints' driving cell and
+  load, and the reset pins' setup arcs suit only the latency-free bound.
+
 Release 1.0.1
 -------------
 

@@ -1955,11 +1955,12 @@ engine bench never meets. The pair pipeline vectors and the tile bench
 ``rse_tile_tie_tb``, which sign-off counts as a second bench of the tile,
 hold pairs on that tie, and both fail on a copy with the mutant's change
 (``make test-pair-pipe-fails test-tile-tie-fails``). Of the others, tile 94
-is proved equivalent for every legal run from reset, top 6's proof covers
-top 7 under a bound that is not proved, and tile 98 and top 26 have no
-proof. A k-induction of both on the whole tile (``make tile-formal-idle``),
-with invariants on the pairs in flight, the credits and the drain, passes
-its base case at depth 4 and does not finish its induction step in 600 s.
+is proved equivalent for every legal run from reset, tile 98 and top 26 are
+proved on the whole tile under two lemmas on the pairs in flight, which are
+proved too (``make tile-formal-idle``), and top 7 is proved with the
+planner's segment bound, which ``formal-top`` now proves from the cell
+scan. Sign-off still counts the four as survivors, because its own search
+for differences that no output uses does not finish on these designs.
 For release 1.0 the tile's check caught 29 of its 30 mutants, after it
 proved one drawn mutant equivalent and replaced it, and
 18 of the 20 in control logic (so-tile-mutants-after). The top's caught 27 of
@@ -1973,9 +1974,10 @@ resets of 16 cycles or more, showed no output difference in 3.2 million cycles
 for each tile mutant, while a mutant that a test catches (an entry's fresh bit
 never cleared) differed within 300 cycles. Tile 93 is also proved
 equivalent for every legal run from reset, and tile 30 is proved at its
-issue stage (see `Proofs of surviving mutants`_). Tile 97 and top 25 have no
-proof. The proofs in ``formal/top`` (SBY with ``abc pdr``, target
-``formal-top``) cover top 21 and part of top 6. Each
+issue stage (see `Proofs of surviving mutants`_). Tile 97 and top 25 are
+proved on the tile since release 1.1. The proofs in ``formal/top`` (SBY,
+target ``formal-top``) cover top 21 and top 6, with the planner's bound and
+the cell scan's items proved by k-induction. Each
 starts from zeros and a reset. Each ends in a counterexample once its
 assumption is dropped, or once a change that a run can see replaces the one
 under proof (target ``formal-top-fails``). Sign-off still counts both mutants
@@ -2003,23 +2005,22 @@ not finish on the top. The table keeps release 1.0's numbers.
      - the return FIFO's ``empty`` drops the count term
      - It differs only in the cycle after a return is pushed into an empty
        FIFO with nothing pushed the cycle before. A return from an update
-       writes a valid entry, which only a drain clears, and the drain keeps
-       its flush record at the queue head until entry 15 is passed. A
-       return from a drain can leave the tile otherwise idle only when
-       entry 14 or 15 is drained last. Because valid entries always run
-       from entry 0, the entry before it was drained in the previous cycle,
-       or the drain waited for credits, which needs at least 28 returns in
-       the FIFO. Not proved.
+       writes a valid entry, which only a drain clears, and a return from a
+       drain can leave the tile otherwise idle only when entry 14 or 15 is
+       drained last, right after the entry before it. Proved on the tile
+       under two lemmas, which are proved too (``make tile-formal-idle``).
    * - top 6
      - a walker's last-step compare loses bit 5
      - It differs only at 34 steps left. ``walker_last_step`` proves the
        walker and its mutant equal in every output when each segment
-       written outside reset holds 1 to 32 records. That bound is not
-       proved. It rests on the core's refusal of a cell above 32 and on the
-       cell scan, which gives only cells of 1 to 32 atoms and a second home
-       batch only above 16. A planner proof with modelled scan items
-       (``formal-top-planner``) still ends in an own-cell segment of home
-       size 0, which the planner writes with length 63.
+       written outside reset holds 1 to 32 records. ``planner_length``
+       proves that bound under three properties of the cell scan's items
+       (inside the grid, at least one atom, a second batch only above 16
+       atoms), and ``scan_items`` proves those properties on the real scan.
+       The grid and the counts are held constant over the run, with the
+       limits that the core's configuration check enforces (sides 3 to 8,
+       at most 128 cells, counts at most 32 and zero outside the grid), a
+       step that rests on reading the core control.
    * - top 21
      - atom SRAM 5's chip enable stuck at 1
      - It adds reads and changes no write. ``atom_bus_bank`` proves that an
@@ -2030,7 +2031,7 @@ not finish on the top. The table keeps release 1.0's numbers.
        with and without the mutant.
    * - top 25
      - tile 3's ``idle`` ignores ``update_busy``
-     - as tile 97, and not proved for the same reason
+     - as tile 97, and proved on the tile under the same two lemmas
 
 Proofs of surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2063,7 +2064,7 @@ Every input that the table below does not name is free in every cycle,
      - functional mode
 
 The results below are those of one run of ``make test-tile-formal``, which
-took 55 s in all.
+took about 6.5 minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -2133,6 +2134,46 @@ took 55 s in all.
      - proof
      - proved
      - 7 s
+   * - lemma A, pair order
+     - smtbmc yices, induction depth 4
+     - proof
+     - proved
+     - 23 s
+   * - lemma A checked two stages early
+     - abc bmc3
+     - counterexample
+     - fails at step 69
+     - 6 s
+   * - lemma E, emit only for a fresh pair
+     - smtbmc yices, induction depth 4
+     - proof
+     - proved
+     - 13 s
+   * - lemma E forbidding every emit
+     - abc bmc3
+     - counterexample
+     - fails at step 72
+     - 6 s
+   * - tile 97 (tile 98), ``idle``
+     - smtbmc yices, induction depth 2
+     - proof
+     - proved
+     - 34 s
+   * - ``empty`` without its ``out_valid`` term
+     - abc bmc3
+     - counterexample
+     - ``idle`` differs at step 88
+     - 119 s
+   * - top 25 (top 26), ``idle``
+     - smtbmc yices, induction depth 2
+     - proof
+     - proved
+     - 26 s
+   * - ``idle`` that ignores the return FIFO
+     - abc bmc3
+     - counterexample
+     - ``idle`` differs at step 88
+     - 109 s
 
 For tile 30 the miter holds the issue stage (``rse_pair_issue``) and its
 mutated copy. Both start from one arbitrary power-up state and take the same
@@ -2172,15 +2213,31 @@ matter occur in legal runs, and that the comparison fails for a copy that
 loads in every cycle. The same job on the mutated RTL, with the copy loading
 as the real design does, is also proved.
 
-Tile 97 and top 25 each change only a tile's ``idle`` register, which feeds nothing
-else, so the proof needed is that the dropped term is never the only one
-that holds ``idle`` low. That rests on two facts about the whole tile. The
-valid entries form one run from the drain position, which the drain walks
-without a gap, and the credits count every return held or promised, so a
-drain that waits for a credit leaves returns in the FIFO. Each needs
-invariants over every pair in flight (the order of entries, the fresh flags
-and the owner compare behind each emitted force), which have not been
-written. ``make tile-formal-idle`` states both properties and runs their
-induction with the invariants of tile 93. Both end undecided at depth 8
-(36 s for tile 97 and 23 s for top 25), so that target fails and stays out of
-``make test-tile-formal``. Both mutants therefore stay surviving.
+Tile 97 and top 25 (tile 98 and top 26 in the release 1.1 draw) each change
+only a tile's ``idle`` register, which feeds nothing else, so the proof
+needed is that the dropped term is never the only one that holds ``idle``
+low. ``make tile-formal-idle`` proves it on the whole tile in three steps,
+each by k-induction with ``smtbmc yices``, and ``make test-tile-formal``
+runs them. A ghost copy of the pipeline carries each pair's entry, home slot
+and fresh flag, and one counter for each stage holds the returns owed at or
+beyond it, so that no step sums over the whole pipeline.
+
+* Lemma A (order): whenever a pair sits in stage 47 or 48, the pair FIFO's
+  head holds that pair's entry, home slot and fresh flag. One pair, picked
+  by a free input, is followed through the FIFO with the count of pairs
+  ahead of it, so the lemma holds for every pair.
+* Lemma E (emit): an update emits a home force only for a fresh pair,
+  under lemma A.
+* Under both lemmas, the mutated ``idle`` equals the real one in every
+  cycle. Two drain facts close the induction: once two valid entries have
+  been drained, at least two returns are held or pending, and a drain that
+  waits for credits leaves at least 28 returns in the FIFO.
+
+The lemmas assume nothing beyond the table above and lemma A, so the chain
+has no loop. Each step has a control that must fail: lemma A checked two
+stages early, lemma E forbidding every emit, and each mutant replaced by a
+change that a run can see (``empty`` without its ``out_valid`` term, and
+``idle`` that ignores the return FIFO). The controls run by bounded search
+on the same cut model, with the helper invariants off.
+
+

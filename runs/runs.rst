@@ -262,6 +262,17 @@ stage does not give the figure.
      - 0
      - 9,983 / 12,967
 
+   * - `release-1.1 <release-1.1.rst>`_
+     - bff8de4
+     - tile and top
+     - release run of make signoff under the release bars, SIGNOFF PASS at both levels
+     - +24.3 / +42.4
+     - 0
+     - +5.6 / +9.1
+     - 3 edges at the trial route
+     - 0
+     - 9,983 / 12,967
+
 Pictures, from layout-r11-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
