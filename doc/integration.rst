@@ -772,10 +772,10 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 36 of the tile's 154 and
-  658 of the top's 3,290 in each run (release-1.1). Release
-  1.0's layouts passed a second draw at each level (release-bars-1), and
-  no second draw has been run on the release 1.1 layouts.
+* DRC runs on sampled windows, 36 of the tile's 154 and 658 of the top's
+  3,290 in each run. The release run's draw and a second draw pass at both
+  levels, so at most 72 tile and 1,316 top windows have been checked
+  (release-1.1).
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to

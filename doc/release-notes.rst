@@ -103,8 +103,9 @@ Still open
   1.0's tile 97 and top 25) since this release on the whole tile, and top 7
   (top 6) with the planner's bound now proved from the cell scan. The proof
   of top 7 holds the grid and counts constant over a run.
-* DRC samples windows, and no second draw was run on the release 1.1
-  layouts. The SRAMs have no layout and a typical view only, the top's drop
+* DRC samples windows. The release run's draw and a second draw pass at
+  both levels, at most 72 of the tile's 154 and 1,316 of the top's 3,290
+  windows. The SRAMs have no layout and a typical view only, the top's drop
   analysis feeds each tile's current in at the middle of its pins, and
   start-up takes 1.7% of the workload against 1%.
 * The model offsets hold for the hand-off constraints' driving cell and

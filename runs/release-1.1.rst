@@ -99,5 +99,18 @@ What was not done
 
 The bench's RTL simulation took 39.8 s at the tile and 41.4 s at the top,
 against the 40 s that sign-off advises, with two proof jobs beside the run.
-Sign-off prints this as a note. No second DRC draw was run on the release
-1.1 layouts.
+Sign-off prints this as a note.
+
+Second DRC draw
+---------------
+
+After the release run, a second draw of DRC windows ran on the same routed
+layouts (the wt-r11 build, whose DEFs have the release run's checksums),
+with ``signoff run ... --only drc --seed 7`` on 4 cores::
+
+    tile: PASS  drc  3 of 3 items passed, 359 s; the deck ran on 36 of the die's 154 windows
+    top:  PASS  drc  3 of 3 items passed, 4189 s; the deck ran on 658 of the die's 3290 windows
+
+Both draws pass at both levels. The overlap between the two draws was not
+counted, so they cover at most 72 of the tile's 154 windows and 1,316 of
+the top's 3,290.
