@@ -2238,6 +2238,6 @@ has no loop. Each step has a control that must fail: lemma A checked two
 stages early, lemma E forbidding every emit, and each mutant replaced by a
 change that a run can see (``empty`` without its ``out_valid`` term, and
 ``idle`` that ignores the return FIFO). The controls run by bounded search
-on the same cut model, with the helper invariants off.
+on the same cut model, with the strengthening invariants off.
 
 

@@ -105,7 +105,7 @@ Second DRC draw
 ---------------
 
 After the release run, a second draw of DRC windows ran on the same routed
-layouts (the wt-r11 build, whose DEFs have the release run's checksums),
+layouts (a working build whose routed DEFs have the release run's checksums),
 with ``signoff run ... --only drc --seed 7`` on 4 cores::
 
     tile: PASS  drc  3 of 3 items passed, 359 s; the deck ran on 36 of the die's 154 windows

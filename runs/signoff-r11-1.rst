@@ -108,6 +108,7 @@ What was not done
 -----------------
 
 The bench's simulation took 43.5 s at the tile and 39.7 s at the top, over
-and close to the 40 s that sign-off advises, while helpers' proof and
-simulation jobs shared the machine. It was 27.6 s and 23.6 s on a quieter
-machine in release-1.0.1. No second DRC draw was run on these layouts.
+and close to the 40 s that sign-off advises, while proof and simulation
+jobs shared the machine. It was 27.6 s and 23.6 s on a quieter machine in
+release-1.0.1. The second DRC draw on these layouts is recorded in
+release-1.1.
