@@ -79,9 +79,9 @@ load_ff = 5.0
 figure = "bench_pairs_per_cycle"
 min = 5.4
 
-# outline at RTL freeze: the tile at 68% utilization in a 6 by 2 array with
-# channels of at most 10 um, the logic band and the SRAM row below it, in a
-# 3:2 die of 771.12 x 514.08 um
+# outline of release 1.1: the tile of 103.95 x 136.35 um at 68% utilization
+# in a 6 by 2 array with channels of at most 10 um, the logic band and the
+# SRAM row below it, in a 3:2 die of 695.79 x 463.86 um
 [[goal]]
 figure = "die_area_um2"
-max = 396500
+max = 322750
