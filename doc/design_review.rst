@@ -11,7 +11,14 @@ was reviewed twice in the same way, by working concrete cases through it.
 DR-25 to DR-27 come from the review of its plan before design work, and
 DR-28 to DR-34 from the review of the specification's draft section Pair
 pipeline, release 1.1, with the arithmetic recomputed from the Arithmetic
-section and the delay lines modelled cycle by cycle. The specification
+section and the delay lines modelled cycle by cycle. The release 1.2 change
+was reviewed in the same way. DR-35 to DR-39 come from the review of its
+plan, and DR-40 to DR-46 from the review of the specification's draft
+section Pair pipeline, release 1.2, working an outside pair on entry 0 and on
+a home atom's first pair, alternating inside and outside pairs at an issue
+gap of 2, gaps of 3 and 5, a stall, a reset in mid-traffic, an outside first
+pair after reset, FLUSH, a cutoff of 0 and of all ones, a pair exactly at the
+cutoff, and scan shift and capture through the new gates. The specification
 includes every fix below.
 
 A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
@@ -470,4 +477,128 @@ that nothing covering has run.
      - low
      - The estimate is replaced by a synthesis of release 1.1.
      - trial synthesis of release 1.1 (55,211 cells)
+     - done
+   * - DR-35
+     - Skipping the update of an outside pair breaks the owner switch, the
+       neighbor sum and the credits. In the tile's four-state bench a
+       neighbor's entry-0 pair lies outside (r2[47:16] 388,694,413 against
+       CUTOFF_SQ 386,547,056) and its entry-1 pair inside. With the entry-0
+       update skipped, entry 0 never takes slot 0 and the FLUSH gives 2
+       returns, not 3, and a new home atom's outside first pair moves the old
+       owner's emission to a pair that reserved no credit.
+     - high
+     - An outside pair's update runs as in release 1.1 (owner compare,
+       emission, Write A, neighbor sum) with a zero force.
+     - engine bench, tile bench, ``make compare-tile`` against release 1.1
+       with outside pairs on entry 0 and on a home atom's first pair
+     - partly
+   * - DR-36
+     - A gate on the last force register would put the zero select behind it,
+       an AND driven by a live bit of more than 72 loads in front of the
+       Write A adder and the neighbor subtract. Write A is the tile's
+       critical path (+18.4 ps routed in release 1.1).
+     - high
+     - ``force7`` stays ungated and loads on every edge, with the zero select
+       on ``live_stage[48]`` in front of it.
+     - trial placement at SS, Write A's worst slack per port
+     - planned
+   * - DR-37
+     - With CUTOFF_SQ at all ones on the workload's atoms (ALPHA 24), about
+       93% of candidate pairs have ``a r`` of at least 3.63, where the
+       exponential is exactly zero, so such a run is no peak.
+     - medium
+     - The peak is a run with every candidate pair inside and ``a r`` below
+       3.6 (CUTOFF_SQ at all ones and ALPHA 4), and the release also gives a
+       run with cells as wide as the cutoff.
+     - power at TT at the three points, both levels
+     - planned
+   * - DR-38
+     - Sign-off counts a hardened tile at its own run's power, which is the
+       workload at about 4% inside, so a peak run of the top would count
+       twelve tiles far below their peak and read a low drop.
+     - medium
+     - A second sign-off configuration of the top runs the peak and counts
+       each tile at its own peak power.
+     - drop per rail at both levels on the workload and the peak
+     - planned
+   * - DR-39
+     - A mutant that holds a new enable high gives release 1.1's behaviour at
+       every port, so every bench passes, and sign-off replaces it only if
+       its proof finishes.
+     - medium
+     - The zero select reads the live bit itself, the RTL asserts the gating,
+       and a survivor on an enable gets the project's own proof and is
+       listed with the mutant figures before layout.
+     - mutant draw on the release 1.2 RTL, proofs of its survivors
+     - planned
+   * - DR-40
+     - The draft checked that a gated register does not change, which misses
+       an enable held high where the register reloads the same value
+       (``px_product1`` at stage 20, whose input ``x`` is itself gated), and
+       nothing checked that a live bit implies its valid bit, so a live line
+       that lost its reset went unseen.
+     - medium
+     - Each live gate has a check that its enable pin stays low while its live
+       bit is low, beside the check that its registers keep their values, and
+       the pipeline checks ``live_stage[s]`` against ``valid_stage[s - 1]``
+       for stages 4 to 48.
+     - the pair pipeline's test with assertions on, and patched copies that
+       hold ``px_product1``'s enable high and drop the live line's reset
+     - partly
+   * - DR-41
+     - The architecture asks that operand-range assertions hold on live stages
+       only, and the draft did not say so. After power-up with CUTOFF_SQ 0
+       every register from stage 5 on stays unknown, and a range check
+       conditioned on valid would fire at stage 17.
+     - medium
+     - The pair pipeline has no operand-range assertion, and the
+       specification requires any later one to hold on live stages only.
+     - ``make xcheck-tile`` and the four-state runs on the routed netlists
+       with outside first pairs
+     - partly
+   * - DR-42
+     - The draft left out the trial, the 40% aim and the 15% rule, the
+       utilization window of 68.0% to 68.5%, the die outline, the new gates'
+       insertion delay budget (21.3 ps to 650 ps) and the mutant proofs.
+     - medium
+     - The specification's Power and targets section gives them, and the
+       trial section gives the release's targets.
+     - trial of release 1.2, floorplan check, clock latency check
+     - partly
+   * - DR-43
+     - The draft counted 5 new gates in ``rse_force_scale`` where its table
+       lists 6, so the totals read 45 new gates, 190 in the tile and 99 live
+       gates.
+     - low
+     - 46 new gates, 191 in the tile, 100 behind a live bit or an OR of two.
+     - trial synthesis (191 clock gates, 12,596 flops)
+     - done
+   * - DR-44
+     - The checks came back on at the capture edge after a scan shift, where
+       the last shift and arbitrary captured state make the gating, spacing
+       and half-rate checks fire.
+     - low
+     - Every check of the pair pipeline is off from the first cycle with
+       ``scan_en`` high until a reset of eight cycles has been seen.
+     - scan shift through every chain of the routed netlists
+     - planned
+   * - DR-45
+     - The draft named no release 1.2 run, while the workload has about 4%
+       inside, so alternating inside and outside pairs at a gap of 2 and
+       stale values across a reset are rare there.
+     - medium
+     - ``make compare-tile`` runs release 1.1's tile beside the current one
+       with cutoffs drawn for 0%, about 4%, 15%, 50% and 100% inside, pairs
+       exactly at the cutoff, resets and stalls, and ``make
+       compare-tile-fails`` removes the zero select.
+     - ``make compare-tile``, ``make compare-tile-fails``
+     - planned
+   * - DR-46
+     - ``live_stage[s]`` and ``valid_stage[s - 1]`` both belong to stage
+       ``s``, which invites an off-by-one select copied from release 1.1's
+       ``valid_stage[a - 2]``.
+     - low
+     - The specification gives the live line's index and every select and
+       check as an expression.
+     - pair pipeline test, engine bench
      - done

@@ -380,7 +380,7 @@ Step  Operation                                   Operands                    Ro
 6     ``w = qq g2``                               s32 F24 x u22 F14           >> 28             s24 F10
 7     ``Fk = w dk``, per axis                     s24 F10 x s24 F24           >> (2e - 9),      s16
                                                                               27 to 37
-8     ``F = 0`` when not ``inside``               \-                          \-                s16
+8     ``F = 0`` when not live                     \-                          \-                s16
 ====  ==========================================  ==========================  ================  ===================
 
 In step 3 the product ``tp y`` (F35, at most 36 bits) and the shifted
@@ -393,8 +393,10 @@ the force law. ``w`` then holds ``qi qj b E / m``, and step 7 applies
 ``d / r^2 = d 2^(48 - 2e) / m`` together with the division by 32.
 
 The pair ``F`` is the force on the home atom. The neighbor atom receives
-``-F``. A pair outside the cutoff still runs through every step and leaves
-with zero force, so the issue rate does not depend on the data.
+``-F``. A pair outside the cutoff keeps its slot in the pipeline and leaves
+with zero force, so the issue rate does not depend on the data. From release
+1.2 on its steps after the cutoff test load no register (see `Pair pipeline,
+release 1.2`_), and a pair is live when it is valid and inside.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -1022,6 +1024,259 @@ The comparison covers functional mode only, with ``scan_en`` low. No layout,
 timing trial, sign-off, equivalence check or formal job has been run on
 release 1.1, so the scan shift simulation and the proof of tile 93 are still
 to be run on it.
+
+Pair pipeline, release 1.2
+--------------------------
+
+Release 1.2 stops the pair pipeline's work for a candidate pair outside the
+cutoff. In the sign-off workload about 4% of the candidate pairs lie inside
+the cutoff, and with cells as wide as the cutoff about 15% would, so most of
+the switching of stages 5 to 48 serves no result. From the register that
+holds the cutoff test on, a pair's data registers load only when the pair is
+inside. The arithmetic of `Arithmetic`_ and its bit-exact results, the issue
+rate, the 49-cycle pipeline and the 50-cycle latency from issue to update,
+the update, the tile's ports and its behaviour at them cycle for cycle in
+functional mode, and the top's RTL stay as in release 1.1.
+
+Live bits
+~~~~~~~~~
+
+``valid_stage`` stays at full rate and still carries each pair's slot: the
+pair tag, ``out_valid``, the pair FIFO, the update and the flush follow it as
+in release 1.1. Beside it runs a full-rate live line, indexed by stage like
+``stage_valid`` (``live_stage[s]`` belongs to stage ``s``, whose valid bit is
+``valid_stage[s - 1]``). The cutoff test's result is registered in stage 4
+(``in_cutoff`` of ``rse_distance``, Distance step 4), and the live bit of
+stage 4 is
+
+``live_stage[4] = valid_stage[3] && in_cutoff``
+
+one AND gate of two flops. From stage 5 to stage 48 ``live_stage[s]`` is a
+flop loaded from ``live_stage[s - 1]`` on every edge, and reset clears it
+together with ``valid_stage``. A live bit is high exactly while its stage
+holds a valid pair that is inside the cutoff. The live line replaces the
+inside flag's half-rate copies (19 in the geometry line, 3 in the force
+scale), so the tile has 44 live flops in place of 22 flag flops (+22 flops).
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+Stages 0 to 4 are not changed: the issue registers' charge copies (loading
+stages 1 and 3), the distance unit's registers and its displacement copy
+(stage 2) load as in release 1.1, and ``in_cutoff`` itself loads on every
+edge. From stage 5 on, every data register of a pair is clocked through the
+clock gate wrapper, and a register that loads in stage ``s`` has
+``live_stage[s - 1]`` as its enable. Registers of one module that load in
+one stage share one gate. The half-rate copies of release 1.1 keep their
+gates with the live bit in place of the valid bit, and the registers that
+loaded on every edge in release 1.1 get gates of their own, or join the gate
+of a half-rate copy of the same module and stage.
+
+Each shared multiplier's product register loads in two stages, for its
+earlier product in stage ``a`` and for its later one in stage ``a + 1``. Its
+gate's enable is ``live_stage[a - 1] || live_stage[a]``, one OR gate of two
+flops. The operand select is ``live_stage[a - 1]``, the live bit of the stage
+that holds the earlier product's operands, where release 1.1 had
+``valid_stage[a - 2]`` (both bits of stage ``a - 1``), and the later
+product's row is off while the select
+is high. Because two pairs are never in adjacent stages, two live bits of
+adjacent stages are never high together, and the select is the same as in
+release 1.1 in every cycle in which the register loads.
+
+Every enable therefore comes from flops through at most one gate. No stage,
+no multicycle path and no timing exception is added.
+
+.. list-table:: Gates of release 1.2, by module and loading stage
+   :header-rows: 1
+
+   * - Module
+     - Loading stage: registers (enable)
+   * - ``rse_pair_pipe``
+     - 1 and 3: charge copies (``in_valid``, ``valid_stage[1]``, as in
+       release 1.1); odd stages 5 to 41: geometry copies, and ``qq`` copies
+       from 7 (``live_stage[s - 1]``); even stages 20 to 40: ``1/r`` copies
+       (``live_stage[s - 1]``); 42: ``inv_r_late`` (``live_stage[41]``, new)
+   * - ``rse_distance``
+     - 2: displacement copy (``valid_stage[0]``, as in release 1.1)
+   * - ``rse_rsqrt``
+     - 5: ``mant1``, ``c2_product1``, ``home_q1``, ``nbr_q1`` (new); 6:
+       ``u2``, ``mant2``; 6 and 7: M1 ``qq_mu_product`` (new); 8: ``y0_4``,
+       ``mant4``; 9: ``yy_sticky5``, ``y0_5``; 9 and 10: M8
+       ``yy_mv_product`` (new); 10: ``mant6``; 11: ``z7``, ``y0_7`` (new);
+       12: ``yz_sticky8``, ``mant8``; 12 and 13: M9 ``yz_yy_product`` (new);
+       13: ``y1_9``, ``yy_sticky9`` (new); 14: ``mv_product10``, ``y1_10``,
+       ``mant10``; 15: ``z11`` (new); 16: ``mant12`` (new)
+   * - ``rse_scaled_distance``
+     - 16: ``yz_sticky0`` (new); 16 and 17: M10 ``yz_s_product`` (new); 17:
+       ``rounded_y1``, ``s_sticky1`` (new); 18: ``x_product2``,
+       ``rounded_y2``; 19: ``x`` (new)
+   * - ``rse_divide``
+     - 20: ``px_product1`` (new); 21: ``d2`` (new); 22: ``h2_product3``,
+       ``d3``; 23: ``h2_4`` (new); 23 and 24: M2 ``z_h1_product`` (new); 24:
+       ``d5``; 25: ``h1_6`` (new); 26: ``d7``; 27: ``t0_8`` (new); 28:
+       ``t0_9``, ``d9``; 29: ``r10`` (new); 30: ``t_sticky11``, ``d11``
+       (new); 31: ``t1_12``, ``q_product12`` (new); 32: ``r13``, ``t1_13``
+       (new); 32 and 33: M6 ``yy_t_product`` (new); 33: ``t_sticky14``,
+       ``yy14`` (new)
+   * - ``rse_exp``
+     - 20: ``x1``; 21: ``g_product2`` (new); 22: ``g3``, ``x3`` (new); 24:
+       ``z5`` (new); 25: ``h3_product6``, ``f6``, ``n6``; 26: ``h3_7`` (new);
+       26 and 27: M3 ``t_h2_product`` (new); 27: ``f8``, ``n8``; 28:
+       ``h2_9`` (new); 28 and 29: M4 ``q_h1_product`` (new); 29: ``f10``,
+       ``n10``; 30: ``h1_11`` (new); 30 and 31: M5 ``t_h0_product`` (new);
+       31: ``n12``; 32: ``h0_13`` (new); 33: ``value`` (new)
+   * - ``rse_erfc``
+     - 34: ``t1``, ``h3_product1``, ``yy1``, ``exp_term1``; 35: ``h3_2``,
+       ``t2``; 36: ``yy3``, ``exp_term3`` (new); 36 and 37: M7
+       ``h2_he_product`` (new); 37: ``h2_4``, ``t4``; 38: ``he5``,
+       ``h1_product5`` (new); 39: ``h1_6``, ``t6``, ``he6``; 40:
+       ``h0_product7`` (new); 41: ``h0_8``, ``t8``, ``he8``
+   * - ``rse_force_scale``
+     - 42: ``tp_sticky0`` (new); 42 and 43: M11 ``tp_b_product`` (new); 43:
+       ``he1``, ``qq1``, ``exponent1``, ``disp1``; 44: ``b2`` (new); 45:
+       ``g_sticky3``, ``qq3``, ``exponent3``, ``disp3``; 45 and 46: M12
+       ``g_w_product`` (new); 46: ``w_high4``, ``w_sticky4`` (new); 47:
+       ``w5``, ``disp5``, ``exponent5``; 48: ``force_product6``,
+       ``force_sticky6`` (new)
+
+Where a gate of release 1.1 gated only a half-rate copy and release 1.1 had
+full-rate registers of the same module and stage, those registers join it
+(for example ``u2`` joins ``mant2``). The tile gains 46 gates (8 in
+``rse_rsqrt``, 4 in ``rse_scaled_distance``, 12 in ``rse_divide``, 11 in
+``rse_exp``, 4 in ``rse_erfc``, 6 in ``rse_force_scale`` and 1 in
+``rse_pair_pipe``), from 145 to 191. Of these 191, 100 take a live bit or an
+OR of two. A unit takes its live bits beside its valid bits, as a ``live``
+port indexed by its own stage like its ``valid`` port.
+
+What keeps loading
+~~~~~~~~~~~~~~~~~~
+
+- ``valid_stage``, the live line and the pair tag, at full rate.
+- The run's configuration copies beside the pipeline (``cutoff_sq``,
+  ``alpha``, ``ewald_k``). They are not a pair's data, and a cutoff copy
+  gated by the live bit would never take a new cutoff after a run in which
+  no pair was inside.
+- Stages 1 to 4 (issue copies and distance), as in release 1.1.
+- The last force register ``force7`` (stage 49), which loads on every edge
+  as in release 1.1.
+
+The force of an outside pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages behind an outside pair hold the operands of the last inside pair
+that passed them, or unknown values after reset, because reset clears no
+data register. The select in front of ``force7`` gives zero when
+``live_stage[48]`` is low, whatever stage 48 holds, and otherwise the rounded
+product, so Force scale step 8 reads ``F = 0`` when not live. The select
+reads the live bit itself, so a wrong live bit changes a force that the
+benches compare. The last force register is not gated, because a gate there
+would put the zero select behind the register, on the update's Write A path
+(DR-36).
+
+An outside pair's update runs as in release 1.1. It still pops the pair
+FIFO, compares its owner, may emit the home sum, writes its zero force by
+Write A, restarts the neighbor sum on entry 0 and takes its credits. Only
+its force is zero (DR-35).
+
+Reset, scan and the first pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset clears ``valid_stage`` and the live line. A gated register keeps its
+value, unknown at power-up, until the first inside pair reaches it; an
+outside pair reads only registers whose values reach nothing but the zero
+select. A shared product register may load for an inside pair in either of
+its stages only. A FLUSH record waits until no pair is in flight, so the
+live line is clear and every live gate closed while the entries drain.
+
+In shift mode ``scan_en`` opens every gate, so every gated register stays on
+its chain. In capture the gates follow the live bits shifted into the live
+line and the ``in_cutoff`` and ``valid_stage`` flops. The tile gains 22
+flops, so its 8 chains get longer by about 3 flops each. The lengths come
+from the placed tile and the interface description gives them.
+
+Checks
+~~~~~~
+
+Each check is off while the reset is low, from the first cycle with
+``scan_en`` high, and until a reset of at least eight cycles has been seen
+after power-up or after the last scan cycle. A scan capture leaves arbitrary
+state, so the checks wait for the reset that follows it.
+
+.. list-table:: Assertions of release 1.2
+   :header-rows: 1
+
+   * - Check
+     - Count
+     - Where
+   * - no gate behind a live bit opens while its live bit (or both live bits
+       of a shared product register) is low, and none of its registers
+       changes in the next cycle
+     - 100
+     - beside each live gate
+   * - a live bit is high only in a valid stage (``live_stage[s]`` implies
+       ``valid_stage[s - 1]``, stages 4 to 48)
+     - 45
+     - ``rse_pair_pipe``
+   * - an outside pair leaves with zero force: ``force7`` is zero in the
+       cycle after ``valid_stage[47]`` high with ``live_stage[48]`` low
+     - 1
+     - ``rse_force_scale``
+   * - the two stages of a shared multiplier are never live together
+     - 12
+     - beside each shared multiplier
+   * - a half-rate register never loads while it holds a pair that has
+       still to read it
+     - 57
+     - beside each half-rate copy, on live bits for the 54 behind live gates
+       and on valid bits for the 3 in stages 1 to 3
+   * - ``in_valid`` is never high in two cycles running
+     - 1
+     - ``rse_pair_pipe``, as in release 1.1
+   * - the two stages of a shared multiplier are never valid together
+     - 12
+     - as in release 1.1
+
+The gate check reads the gate's enable pin, so it also fails on an enable
+held high whose register would reload the same value. The pair pipeline has
+no operand-range assertions. Any that are added must hold on live stages
+only, because a stage behind an outside pair holds stale or unknown values.
+
+A mutant that holds a live enable high loads registers that no live stage
+reads, so it gives release 1.1's behaviour and no port shows it (DR-39).
+Where sign-off's own proof leaves such a mutant undecided, the project proves
+it and lists it with the tile's mutant figures (see `Verification`_).
+
+Power and targets
+~~~~~~~~~~~~~~~~~
+
+Power depends on the share of candidate pairs inside the cutoff and on how
+many of them have a non-zero exponential, so the release gives the tile's and
+the block's power at TT at three points, each from a gate-level run of the
+final netlist: the sign-off workload (share inside counted from the case), a
+run with cells as wide as the cutoff in every direction (about 15% inside),
+and the peak, where every candidate pair is inside and has ``a r`` below 3.6
+(the workload's atoms with CUTOFF_SQ at all ones and ALPHA 4, DR-37). The
+static drop is given on the workload and on the peak. The top's drop at the
+peak comes from a second sign-off configuration of the top that runs the
+peak and counts each tile at its own peak power (DR-38). The grid stays as
+in release 1.1 only if both drops stay within 0.5% in the tile and 1.5% in
+the top.
+
+A trial decides the release. The changed tile is synthesized and placed at
+SS with scan flops, clock gates, OCV and uncertainty, and its workload power
+is measured at TT as sign-off measures it. The aim is at least 40% less tile
+power on the workload than release 1.1's 33.85 mW. Below 15% the change is
+not worth a release, and the RTL stays at release 1.1. The release's power
+target and its synthesis limits are set from the trial (see `Trial of
+release 1.2`_).
+
+The tile keeps release 1.1's outline (103.95 x 136.35 um) if its utilization
+at the floorplan stays within 68.0% to 68.5%, and is otherwise floorplanned
+again at 68%. The die stays at 695.79 x 463.86 um (322,749 um2), within the
+locked outline goal. The new gates add insertion delay inside the tile,
+where release 1.1's latest flop is at 628.7 ps, so they have 21.3 ps of the
+650 ps limit (release 1.1's 57 gates took about 4 ps). The enable paths meet
+709 ps at SS with no timing exception.
 
 Tile
 ----
