@@ -66,7 +66,9 @@ module rse_pair_pipe #(
 
   logic         [LATENCY-1:0] valid_stage;
   logic           [LATENCY:0] stage_valid;
-  logic                       stage_clk [ERFC_STAGE];
+  logic [LATENCY-1:DISTANCE_STAGE] live_stage;
+  logic [LATENCY-1:DISTANCE_STAGE+1] live_line;
+  logic                       stage_clk [ERFC_STAGE + 1];
   logic                [31:0] cutoff_sq;
   logic                [15:0] alpha;
   logic                [15:0] ewald_k;
@@ -103,8 +105,8 @@ module rse_pair_pipe #(
   logic                [17:0] h0_8;
   logic                [18:0] he;
   logic                [17:0] inv_r_late;
-  logic                [75:0] geometry;
-  logic                [75:0] geometry_line [GEOMETRY_COPIES + 1];
+  logic                [74:0] geometry;
+  logic                [74:0] geometry_line [GEOMETRY_COPIES + 1];
   logic                [31:0] charge_line [CHARGE_COPIES + 1];
   logic                [31:0] qq_line [QQ_COPIES + 1];
   logic                [17:0] inverse_line [INVERSE_COPIES + 1];
@@ -132,6 +134,18 @@ module rse_pair_pipe #(
   assign out_valid = valid_stage[LATENCY-1];
   assign stage_valid = {valid_stage, in_valid};
 
+  // Track the valid pairs inside the cutoff, indexed by stage. Every data
+  // register from stage 5 on loads only for a live pair.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_line <= '0;
+    end else begin
+      live_line <= live_stage[LATENCY-2:DISTANCE_STAGE];
+    end
+  end
+
+  assign live_stage = {live_line, stage_valid[DISTANCE_STAGE] && in_cutoff};
+
   // Keep the tag at full rate. A half-rate tag would hold the last flag of a
   // pair that has left until the next pair reached the end of the line.
   rse_delay #(
@@ -144,24 +158,29 @@ module rse_pair_pipe #(
   );
 
   // Gate each stage in which a line of the pipeline loads, from the valid
-  // bit of the stage before. The lines from the issue registers and from the
-  // distance load on odd stages, and the 1/r line on even ones.
-  for (genvar stage = 1; stage < ERFC_STAGE; stage += 2) begin : g_odd_gate
-    rse_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_valid[stage - 1]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[stage])
-    );
-  end
+  // bit of the stage before up to the cutoff test and from its live bit
+  // after it. The lines from the issue registers and from the distance load
+  // on odd stages, and the 1/r line on even ones and at its end.
+  logic stage_load [ERFC_STAGE + 1];
 
-  for (genvar stage = SCALED_STAGE + 1; stage < ERFC_STAGE; stage += 2) begin : g_even_gate
-    rse_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_valid[stage - 1]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[stage])
-    );
+  for (genvar stage = 1; stage <= ERFC_STAGE; stage++) begin : g_gate
+    if (stage % 2 == 1 || stage > SCALED_STAGE) begin : g_used
+      if (stage <= DISTANCE_STAGE) begin : g_valid
+        assign stage_load[stage] = stage_valid[stage - 1];
+      end else begin : g_live
+        assign stage_load[stage] = live_stage[stage - 1];
+      end
+
+      rse_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_load[stage]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[stage])
+      );
+    end else begin : g_unused
+      assign stage_load[stage] = 1'b0;
+      assign stage_clk[stage] = 1'b0;
+    end
   end
 
   // Carry the charges to the reciprocal square root, which forms qi qj
@@ -205,6 +224,7 @@ module rse_pair_pipe #(
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .valid     (stage_valid[RSQRT_STAGE:DISTANCE_STAGE]),
+    .live      (live_stage[RSQRT_STAGE:DISTANCE_STAGE]),
     .mant_floor(mant_floor),
     .mant_up   (mant_up),
     .home_q    (charge_line[CHARGE_COPIES][31:16]),
@@ -216,11 +236,11 @@ module rse_pair_pipe #(
   );
 
   // Carry the geometry to the force scale, with the exponent taken on the way
-  assign geometry = {disp_x, disp_y, disp_z, exponent, in_cutoff};
+  assign geometry = {disp_x, disp_y, disp_z, exponent};
   assign geometry_line[0] = geometry;
 
   for (genvar index = 0; index < GEOMETRY_COPIES; index++) begin : g_geometry
-    logic [75:0] copy;
+    logic [74:0] copy;
 
     always_ff @(posedge stage_clk[DISTANCE_STAGE + 1 + 2 * index]) begin
       copy <= geometry_line[index];
@@ -248,17 +268,18 @@ module rse_pair_pipe #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .valid   (stage_valid[SCALED_STAGE:RSQRT_STAGE - 1]),
+    .live    (live_stage[SCALED_STAGE:RSQRT_STAGE - 1]),
     .y1      (y1),
     .z       (z),
     .mant    (mant),
-    .exponent(geometry_line[(EXPONENT_STAGE - DISTANCE_STAGE + 1) / 2][3:1]),
+    .exponent(geometry_line[(EXPONENT_STAGE - DISTANCE_STAGE + 1) / 2][2:0]),
     .alpha   (alpha),
     .x       (x),
     .inv_r   (inv_r)
   );
 
   // Carry 1/r to the divide, which squares it, and to the force scale. The
-  // line has an odd length and ends with a plain register.
+  // line has an odd length and ends with a full-rate register.
   assign inverse_line[0] = inv_r;
 
   for (genvar index = 0; index < INVERSE_COPIES; index++) begin : g_inverse
@@ -271,7 +292,7 @@ module rse_pair_pipe #(
     assign inverse_line[index + 1] = copy;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[ERFC_STAGE]) begin
     inv_r_late <= inverse_line[INVERSE_COPIES];
   end
 
@@ -281,6 +302,7 @@ module rse_pair_pipe #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .valid      (stage_valid[DIVIDE_STAGE:SCALED_STAGE]),
+    .live       (live_stage[DIVIDE_STAGE:SCALED_STAGE]),
     .x          (x),
     .y          (inverse_line[(Y_STAGE - SCALED_STAGE + 1) / 2]),
     .x3         (x3),
@@ -305,6 +327,7 @@ module rse_pair_pipe #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .valid      (stage_valid[EXP_STAGE:SCALED_STAGE]),
+    .live       (live_stage[EXP_STAGE:SCALED_STAGE]),
     .x          (x),
     .z_product4 (z_product4),
     .d6         (d6),
@@ -327,6 +350,7 @@ module rse_pair_pipe #(
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .valid   (stage_valid[ERFC_STAGE:DIVIDE_STAGE]),
+    .live    (live_stage[ERFC_STAGE:DIVIDE_STAGE]),
     .t_floor (t_floor),
     .t_up    (t_up),
     .yy      (yy),
@@ -342,17 +366,17 @@ module rse_pair_pipe #(
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .valid    (stage_valid[LATENCY:ERFC_STAGE - 1]),
+    .live     (live_stage[LATENCY-1:ERFC_STAGE - 1]),
     .t8       (t8),
     .h0_8     (h0_8),
     .inv_r    (inv_r_late),
     .he       (he),
     .qq       (qq_line[QQ_COPIES]),
-    .exponent (geometry_line[GEOMETRY_COPIES][3:1]),
+    .exponent (geometry_line[GEOMETRY_COPIES][2:0]),
     .ewald_k  (ewald_k),
-    .disp_x   (geometry_line[GEOMETRY_COPIES][75:52]),
-    .disp_y   (geometry_line[GEOMETRY_COPIES][51:28]),
-    .disp_z   (geometry_line[GEOMETRY_COPIES][27:4]),
-    .in_cutoff(geometry_line[GEOMETRY_COPIES][0]),
+    .disp_x   (geometry_line[GEOMETRY_COPIES][74:51]),
+    .disp_y   (geometry_line[GEOMETRY_COPIES][50:27]),
+    .disp_z   (geometry_line[GEOMETRY_COPIES][26:3]),
     .force_x  (force_x),
     .force_y  (force_y),
     .force_z  (force_z)
@@ -362,10 +386,11 @@ module rse_pair_pipe #(
   assign out_fy = force_y;
   assign out_fz = force_z;
 
-  // Issue spacing and the pipeline's own half-rate lines
+  // Issue spacing, live bits and the pipeline's own half-rate lines
   // Hold the checks until the reset has been low for eight cycles
   // A random power-up state of the reset synchronizer and its register stage
-  // can pulse the reset low for a cycle or two, which clears too little.
+  // can pulse the reset low for a cycle or two, which clears too little. A
+  // scan capture leaves arbitrary state, so the checks wait for the next reset.
   logic [3:0] reset_cycles = 4'd0;
   logic reset_seen = 1'b0;
 
@@ -375,7 +400,9 @@ module rse_pair_pipe #(
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
     end
-    if (reset_cycles == 4'd8) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
@@ -383,12 +410,54 @@ module rse_pair_pipe #(
   // Every shared multiplier and half-rate copy relies on pairs at least two cycles apart
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && valid_stage[0]));
 
+  // Keep every live bit on a valid pair
+  for (genvar stage = DISTANCE_STAGE; stage < LATENCY; stage++) begin : g_live_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      live_stage[stage] |-> stage_valid[stage]);
+  end
+
   // Load no copy while it holds a pair that has still to read it
   for (genvar stage = 1; stage < ERFC_STAGE; stage++) begin : g_copy_check
-    if (stage % 2 == 1 || stage > SCALED_STAGE) begin : g_gated
+    if (stage <= DISTANCE_STAGE && stage % 2 == 1) begin : g_valid
       assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         !(stage_valid[stage - 1] && stage_valid[stage]));
+    end else if (stage % 2 == 1 || stage > SCALED_STAGE) begin : g_live
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+        !(live_stage[stage - 1] && live_stage[stage]));
     end
   end
+
+  // Open no gate and change no copy for an outside pair
+  for (genvar index = 0; index < GEOMETRY_COPIES; index++) begin : g_geometry_check
+    localparam int LOAD = DISTANCE_STAGE + 1 + 2 * index;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |-> !stage_load[LOAD]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |=> $stable(geometry_line[index + 1]));
+  end
+
+  for (genvar index = 0; index < QQ_COPIES; index++) begin : g_qq_check
+    localparam int LOAD = QQ_STAGE + 1 + 2 * index;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |-> !stage_load[LOAD]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |=> $stable(qq_line[index + 1]));
+  end
+
+  for (genvar index = 0; index < INVERSE_COPIES; index++) begin : g_inverse_check
+    localparam int LOAD = SCALED_STAGE + 1 + 2 * index;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |-> !stage_load[LOAD]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !live_stage[LOAD - 1] |=> $stable(inverse_line[index + 1]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !live_stage[ERFC_STAGE - 1] |-> !stage_load[ERFC_STAGE]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !live_stage[ERFC_STAGE - 1] |=> $stable(inv_r_late));
 
 endmodule
