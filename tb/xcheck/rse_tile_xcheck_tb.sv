@@ -165,19 +165,23 @@ module rse_tile_xcheck_tb;
     $display("xcheck: %0d idle cycles after the reset, idle %b, %0d unknown control values",
              IDLE_CYCLES, idle, control_unknown);
 
-    // Pair one neighbor atom with two home atoms, then flush
+    // Pair two neighbor atoms with two home atoms, then flush. Both pairs of
+    // the first neighbor lie outside the cutoff (0.45 and 0.35 of the box
+    // against 0.3), so the first pairs after reset leave every gated
+    // register of the pipeline unloaded.
     cfg_capture = 1'b1;
     @(negedge clk);
     cfg_capture = 1'b0;
     force_ready = 1'b1;
     send_record(KIND_HOME, 0, 0, 0, 24'd1677722, 24'd1677722, 24'd1677722, 16'h1000);
     send_record(KIND_HOME, 1, 0, 1, 24'd3355443, 24'd2013266, 24'd1677722, 16'hF000);
+    send_record(KIND_NEIGHBOR, 0, 2, 3, 24'd9227469, 24'd1677722, 24'd1677722, 16'h0800);
     send_record(KIND_NEIGHBOR, 0, 2, 2, 24'd6710886, 24'd1845494, 24'd2013266, 16'h0800);
     send_record(KIND_FLUSH, 0, 0, 0, '0, '0, '0, '0);
     $display("xcheck: records sent at cycle %0d", cycles);
     do begin
       @(negedge clk);
-    end while (idle !== 1'b1 || returns < 3);
+    end while (idle !== 1'b1 || returns < 4);
     $display("xcheck: idle again at cycle %0d after %0d returns", cycles, returns);
     repeat (IDLE_CYCLES / 4) @(negedge clk);
 
@@ -185,8 +189,8 @@ module rse_tile_xcheck_tb;
     failures = control_unknown + data_unknown;
     $display("xcheck: %0d cycles, %0d unknown control outputs, %0d unknown return records",
              cycles, control_unknown, data_unknown);
-    if (returns != 3) begin
-      $error("xcheck: %0d returns, expected 3", returns);
+    if (returns != 4) begin
+      $error("xcheck: %0d returns, expected 4", returns);
       failures++;
     end
     if (failures != 0) begin
