@@ -607,8 +607,8 @@ than the flops stitched into it.
      - Flops from ``scan_in`` to ``scan_out``
    * - 0 to 95, in the tiles
      - ``clk``
-     - 1,571 or 1,572 (2,038 or 2,039 in release 1.0)
-     - 1,573 or 1,574 (2,040 or 2,041 in release 1.0)
+     - 1,574 or 1,575 (1,571 or 1,572 in release 1.1)
+     - 1,576 or 1,577 (1,573 or 1,574 in release 1.1)
    * - 96 and 97
      - ``clk``
      - 1,933

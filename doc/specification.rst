@@ -1191,8 +1191,9 @@ live line is clear and every live gate closed while the entries drain.
 In shift mode ``scan_en`` opens every gate, so every gated register stays on
 its chain. In capture the gates follow the live bits shifted into the live
 line and the ``in_cutoff`` and ``valid_stage`` flops. The tile gains 22
-flops, so its 8 chains get longer by about 3 flops each. The lengths come
-from the placed tile and the interface description gives them.
+flops, and the placement stitches its 12,596 flops into 8 chains of 1,574
+or 1,575 flops, 3 more than in release 1.1, which the interface description
+gives.
 
 Checks
 ~~~~~~

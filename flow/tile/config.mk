@@ -26,12 +26,12 @@ export FAST_LIB_FILES = $(KIT_FAST_LIBS)
 override export DONT_USE_CELLS = $(KIT_DONT_USE)
 
 # Floorplan
-# The outline comes from the shared pipeline's netlist: 8,375 um2 of cells
-# and 12,574 flops, which the scan swap makes 9,287 um2. At 68% utilization
-# and in the plan's 85:112 proportion that is a core of 1,885 sites by 497
+# The outline comes from the gated pipeline's netlist: 8,305 um2 of cells
+# and 12,596 flops, which the scan swap makes 9,213 um2. At 68% utilization
+# and in the plan's 85:112 proportion that is a core of 1,877 sites by 495
 # rows.
-export DIE_AREA = 0 0 103.95 136.35
-export CORE_AREA = 1.08 1.08 102.87 135.27
+export DIE_AREA = 0 0 103.518 135.81
+export CORE_AREA = 1.08 1.08 102.438 134.73
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export HOME_RF_INSTANCE = u_home_rf
