@@ -36,7 +36,7 @@ help:
 	@echo "Targets:"
 	@echo "  bench                  testbench runs"
 	@echo "  units                  unit tests: $(sort $(UNIT_TESTS))"
-	@echo "  compare-tile           release 1.0 tile and the current tile side by side on random legal traffic"
+	@echo "  compare-tile           release 1.1 tile and the current tile side by side on random legal traffic"
 	@echo "  compare-tile-fails     the same against a patched copy of the current tile, which must differ"
 	@echo "  tile-synth             pair tile synthesis and cell counts"
 	@echo "  tile-floorplan         outline, scan swap, home register file region, taps, power grid"
@@ -57,6 +57,7 @@ help:
 	@echo "  top-image              picture of the routed top"
 	@echo "  top-synth top-floorplan top-place top-groute top-early top-check top-picture"
 	@echo "  tile-regfile           area and worst slack of each home register file port"
+	@echo "  tile-trial             worst slack of the pipeline's clock gate enables and register file ports at placement"
 	@echo "  tile-routed-check top-routed-check   routed nets, supply pins and placement of each level"
 	@echo "  scan-tile scan-top     scan shift through every chain of the routed netlists"
 	@echo "  xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist   four-state runs after reset"
@@ -295,8 +296,28 @@ tile-regfile: $(TILE_BUILD)/regfile.txt
 
 $(TILE_BUILD)/regfile.txt: $(TILE_FINAL) flow/tile/regfile_report.tcl
 	@echo "tile: register file ports"
-	@$(TILE_SESSION_ENV) REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	  REGFILE_REPORT=$@.part $(call layout_session,flow/tile/regfile_report.tcl,$(TILE_BUILD)/regfile.log)
+	mv $@.part $@
+
+# Trial timing of the placed tile: the pipeline's clock gate enables and
+# each register file port, with ideal clocks and the placement's wires
+.PHONY: tile-trial
+tile-trial: $(TILE_BUILD)/trial/enables.txt $(TILE_BUILD)/trial/regfile.txt
+	cat $^
+
+$(TILE_BUILD)/trial/enables.txt: $(TILE_RESULTS)/3_place.odb flow/tile/trial_report.tcl
+	@mkdir -p $(@D)
+	@echo "tile: clock gate enables at placement"
+	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$< TRIAL_REPORT=$@.part \
+	  $(call layout_session,flow/tile/trial_report.tcl,$(@D)/enables.log)
+	mv $@.part $@
+
+$(TILE_BUILD)/trial/regfile.txt: $(TILE_RESULTS)/3_place.odb flow/tile/regfile_report.tcl
+	@mkdir -p $(@D)
+	@echo "tile: register file ports at placement"
+	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$< REPORT_SPEF= REGFILE_REPORT=$@.part \
+	  $(call layout_session,flow/tile/regfile_report.tcl,$(@D)/regfile.log)
 	mv $@.part $@
 
 # Picture of the routed top

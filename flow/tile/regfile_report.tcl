@@ -4,10 +4,19 @@ foreach lib $::env(STAGE_LIBS_SLOW) {
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(TILE_FUNC_SDC)
-set_propagated_clock [all_clocks]
+
+# Time a placed database with ideal clocks and the placement's wire estimate
+if {$::env(REPORT_SPEF) eq ""} {
+  set ::clock_tree_built 0
+  read_sdc $::env(TILE_FUNC_SDC)
+  source $::env(KIT_SET_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(REPORT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # Sum the register file's cell area
 # Synthesis keeps the module's cells under the prefix u_home_rf., which the
