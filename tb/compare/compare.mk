@@ -1,19 +1,20 @@
-# Release 1.0 tile against the current tile
+# Release 1.1 tile against the current tile
 
 COMPARE_BUILD ?= build/compare
-COMPARE_RELEASE := 4e0f44c
-COMPARE_PREFIX := rse10_
+COMPARE_RELEASE := bff8de4
+COMPARE_PREFIX := rse11_
 COMPARE_REFERENCE := $(COMPARE_BUILD)/reference
 COMPARE_MUTANT := $(COMPARE_BUILD)/mutant
-COMPARE_PATCH ?= tests/cases/compare/drop_g2_round_up.patch
+COMPARE_PATCH ?= tests/cases/compare/drop_zero_select.patch
 COMPARE_SEEDS ?= 1 2 3
 COMPARE_CYCLES ?= 1000000
 COMPARE_FAIL_SEED ?= 1
 COMPARE_FAIL_CYCLES ?= 200000
+COMPARE_PLUSARGS ?=
 COMPARE_TOP := rse_compare_tb
 COMPARE_FILELIST := rtl/tile.f
 COMPARE_MODELS := tb/models/ICGx1_ASAP7_75t_L.v
-COMPARE_BENCH := $(sort $(wildcard tb/compare/*.sv))
+COMPARE_BENCH := tb/compare/rse_compare_pkg.sv $(filter-out %/rse_compare_pkg.sv,$(sort $(wildcard tb/compare/*.sv)))
 COMPARE_CURRENT := $(shell sed -e 's#//.*##' $(COMPARE_FILELIST))
 
 .PHONY: compare-reference compare-tile compare-tile-fails
@@ -48,7 +49,7 @@ compare-tile: $(COMPARE_REFERENCE)/tile.f
 	  echo "compare-tile: seed $$seed, $(COMPARE_CYCLES) cycles"; \
 	  log=$(COMPARE_BUILD)/logs/seed$$seed.log; \
 	  seed_start=$$EPOCHREALTIME; \
-	  if $(call compare_run,$(COMPARE_TOP),-f $< $(COMPARE_CURRENT) $(COMPARE_MODELS) $(COMPARE_BENCH),$$log,+seed=$$seed +cycles=$(COMPARE_CYCLES)) \
+	  if $(call compare_run,$(COMPARE_TOP),-f $< $(COMPARE_CURRENT) $(COMPARE_MODELS) $(COMPARE_BENCH),$$log,+seed=$$seed +cycles=$(COMPARE_CYCLES) $(COMPARE_PLUSARGS)) \
 	     && grep -q '^compare PASS' $$log; then \
 	    compared=$$(sed -n -E 's/^compare: ([0-9]+) cycles compared.*/\1/p' $$log | tail -1); \
 	    total=$$((total + compared)); \
@@ -66,7 +67,9 @@ compare-tile: $(COMPARE_REFERENCE)/tile.f
 	echo "compare-tile: PASS"
 
 # Patch a copy of the current tile, which must then differ from the release
-# within the cycle count given
+# within the cycle count given. The copy is made on every run because its
+# timestamps cannot tell which patch it holds.
+.PHONY: $(COMPARE_MUTANT)/tile.f
 $(COMPARE_MUTANT)/tile.f: $(COMPARE_PATCH) $(COMPARE_FILELIST) $(COMPARE_CURRENT)
 	@rm -rf $(COMPARE_MUTANT) && mkdir -p $(COMPARE_MUTANT)
 	@for file in $(COMPARE_CURRENT); do \
@@ -81,7 +84,7 @@ compare-tile-fails: $(COMPARE_REFERENCE)/tile.f $(COMPARE_MUTANT)/tile.f
 	@mkdir -p $(COMPARE_BUILD)/logs
 	@echo "compare-tile-fails: $(COMPARE_PATCH), seed $(COMPARE_FAIL_SEED), at most $(COMPARE_FAIL_CYCLES) cycles"
 	@log=$(COMPARE_BUILD)/logs/mutant.log; \
-	if $(call compare_run,$(COMPARE_TOP),-f $(COMPARE_REFERENCE)/tile.f -f $(COMPARE_MUTANT)/tile.f $(COMPARE_MODELS) $(COMPARE_BENCH),$$log,+seed=$(COMPARE_FAIL_SEED) +cycles=$(COMPARE_FAIL_CYCLES)); then \
+	if $(call compare_run,$(COMPARE_TOP),-f $(COMPARE_REFERENCE)/tile.f -f $(COMPARE_MUTANT)/tile.f $(COMPARE_MODELS) $(COMPARE_BENCH),$$log,+seed=$(COMPARE_FAIL_SEED) +cycles=$(COMPARE_FAIL_CYCLES) $(COMPARE_PLUSARGS)); then \
 	  echo "compare-tile-fails: FAIL, the patched tile matched the release for $(COMPARE_FAIL_CYCLES) cycles"; exit 1; \
 	fi; \
 	grep -q '^compare FAIL' $$log && grep -q '^mismatch at cycle' $$log \

@@ -52,7 +52,7 @@ module rse_compare_checker #(
         end
         for (int k = 0; k < FIELDS; k++) begin
           if (field(reference, k) !== field(current, k) && reported < report_limit) begin
-            $display("mismatch at cycle %0d: %s release 1.0 %h, current %h", compared, NAMES[k],
+            $display("mismatch at cycle %0d: %s release 1.1 %h, current %h", compared, NAMES[k],
                      field(reference, k), field(current, k));
             reported++;
           end

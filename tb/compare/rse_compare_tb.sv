@@ -1,4 +1,4 @@
-// Release 1.0 tile against the current tile
+// Release 1.1 tile against the current tile
 
 `timescale 1ns / 1ps
 
@@ -26,6 +26,8 @@ module rse_compare_tb;
   logic [15:0] atom_q;
   logic        force_ready;
   logic        compare_on;
+  rse_compare_pkg::run_class_t run_class;
+  logic        run_paced;
 
   real period_ns = 0.709;
 
@@ -53,7 +55,7 @@ module rse_compare_tb;
   logic [23:0] current_force_fz;
   logic        current_idle;
 
-  rse10_rse_tile u_release10 (
+  rse11_rse_tile u_release11 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -134,7 +136,36 @@ module rse_compare_tb;
     .force_valid   (reference_force_valid),
     .force_ready   (force_ready),
     .idle          (reference_idle),
-    .compare_on    (compare_on)
+    .compare_on    (compare_on),
+    .run_class     (run_class),
+    .run_paced     (run_paced)
+  );
+
+  // Count the pairs from the records at the ports, and check the returns of
+  // the current tile
+  rse_compare_census u_census (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_capture   (cfg_capture),
+    .cfg_cutoff_sq (cfg_cutoff_sq),
+    .run_class     (run_class),
+    .run_paced     (run_paced),
+    .atom_valid    (atom_valid),
+    .atom_ready    (reference_atom_ready),
+    .atom_kind     (atom_kind),
+    .atom_entry    (atom_entry),
+    .atom_pairs    (atom_pairs),
+    .atom_slot     (atom_slot),
+    .atom_x        (atom_x),
+    .atom_y        (atom_y),
+    .atom_z        (atom_z),
+    .force_valid   (current_force_valid),
+    .force_ready   (force_ready),
+    .force_slot    (current_force_slot),
+    .force_fx      (current_force_fx),
+    .force_fy      (current_force_fy),
+    .force_fz      (current_force_fz),
+    .idle          (reference_idle)
   );
 
   rse_compare_checker #(
@@ -154,6 +185,8 @@ module rse_compare_tb;
   longint stop_after = 10;
   longint edges = 0;
   longint next_progress = PROGRESS;
+  longint census_cycles = 1000000;
+  int     census_failures;
 
   task automatic report(string label);
     $display("compare: %0d cycles %s, %0d mismatches, %0d runs, %0d resets (%0d of the minimum length), %0d records, %0d pairs, %0d clamp records, %0d returns (%0d nonzero), %0d cycles with unknown bits",
@@ -168,6 +201,7 @@ module rse_compare_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stop_after=%d", stop_after));
+    void'($value$plusargs("census_cycles=%d", census_cycles));
     $display("compare: seed %0d, %0d cycles to compare", seed, cycles);
 
     // Run until the count is reached or the mismatches pass the limit
@@ -184,6 +218,10 @@ module rse_compare_tb;
     $display("compare: %0d HOME, %0d NEIGHBOR and %0d FLUSH records taken, %0d runs with ALPHA 0",
              u_driver.homes_taken, u_driver.neighbors_taken, u_driver.flushes_taken,
              u_driver.alpha_zero_runs);
+    $display("compare: %0d records placed at the cutoff, %0d placed outside after a reset, %0d paced",
+             u_driver.edge_records, u_driver.outside_first_records, u_driver.paced_records);
+    u_census.report();
+    census_failures = u_census.failures(u_checker.compared >= census_cycles);
     if (u_checker.first_mismatch < 0) begin
       $display("compare: %0d cycles compared, %0d mismatches, seed %0d", u_checker.compared,
                u_checker.mismatches, seed);
@@ -191,10 +229,10 @@ module rse_compare_tb;
       $display("compare: %0d cycles compared, %0d mismatches, seed %0d, first mismatch at cycle %0d",
                u_checker.compared, u_checker.mismatches, seed, u_checker.first_mismatch);
     end
-    if (u_checker.mismatches != 0 || u_checker.compared < cycles) begin
+    if (u_checker.mismatches != 0 || u_checker.compared < cycles || census_failures != 0) begin
       $display("compare FAIL");
-      $fatal(1, "compare: %0d mismatches, %0d of %0d cycles compared", u_checker.mismatches,
-             u_checker.compared, cycles);
+      $fatal(1, "compare: %0d mismatches, %0d of %0d cycles compared, %0d census failures",
+             u_checker.mismatches, u_checker.compared, cycles, census_failures);
     end
     $display("compare PASS");
     $finish;
