@@ -1279,6 +1279,63 @@ where release 1.1's latest flop is at 628.7 ps, so they have 21.3 ps of the
 650 ps limit (release 1.1's 57 gates took about 4 ps). The enable paths meet
 709 ps at SS with no timing exception.
 
+Trial of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The gated tile was synthesized with release 1.1's tool and settings at SS
+and 709 ps, floorplanned, placed with scan flops, clock gates, 5% OCV and
+20 ps of setup uncertainty, and carried on through the tree and routing to a
+final netlist, on which sign-off's power check ran the workload at TT
+(trial-r12-1).
+
+.. list-table:: Trial of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 trial
+   * - Synthesized cells and standard-cell area
+     - 55,211 and 8,374.9 um2
+     - 54,387 and 8,305.4 um2
+   * - Flops and clock gates
+     - 12,574 and 145
+     - 12,596 and 191
+   * - Utilization at the floorplan, release 1.1 outline
+     - 68.0%
+     - 67.4%
+   * - Setup WNS at placement, SS
+     - +19.3 ps (pipe-trial-1)
+     - +18.0 ps at the new outline
+   * - Worst slack into a pipeline clock gate enable at placement
+     - \-
+     - +472.6 ps (M7's gate in ``rse_erfc``)
+   * - Write A's worst slack at placement
+     - \-
+     - +21.0 ps
+   * - Workload power at TT, tile
+     - 33.85 mW (release-1.1)
+     - 9.63 mW
+   * - Clock power at TT, tile
+     - 4.51 mW
+     - 2.71 mW
+   * - Pair pipeline's power at TT
+     - 23.20 mW, 68.5% of the tile
+     - 3.74 mW, 38.8% of the tile
+
+The trial's tile takes 71.6% less power on the workload than release 1.1,
+well past the aim of 40%, so release 1.2 goes ahead. At placement the other
+register file ports have 294.9 ps (Write B) to 429.5 ps (Read A) of slack,
+and every enable path of the pipeline's 103 gates has more than 470 ps,
+because each comes from a flop through at most one gate.
+
+The release's targets are set from the trial. The tile must synthesize to
+at most 55,475 cells (54,387 plus 2%) with a standard-cell area of at most
+8,471 um2 (8,305.4 plus 2%), and its workload power at TT must stay at or
+below 10.1 mW (the trial plus 5%), which the tile's sign-off configuration
+holds as a goal. The tile's smaller netlist puts it at 67.4% in release
+1.1's outline, outside the window of 68.0% to 68.5%, so the tile is
+floorplanned again at 68% (see `Tile as routed`_).
+
 Tile
 ----
 

@@ -273,6 +273,17 @@ stage does not give the figure.
      - 0
      - 9,983 / 12,967
 
+   * - `trial-r12-1 <trial-r12-1.rst>`_
+     - 779f2de, 045350b
+     - tile
+     - synthesis, placement and TT power of the gated pair pipeline
+     - +18.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 9,504
+
 Pictures, from layout-r11-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.

@@ -1,6 +1,11 @@
 include = "signoff/rse_tile.limits.toml"
 design = "designs/rse_tile.json"
 
+# Workload power at TT of release 1.2: the trial's 9.63 mW plus 5%
+[[goal]]
+figure = "power_mw"
+max = 10.1
+
 [files]
 synth = "build/tile/synth/rse_tile.v"
 def = "build/tile/flow/results/asap7/rse_tile/base/6_final.def"
