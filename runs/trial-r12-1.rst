@@ -9,9 +9,10 @@ power check then ran the workload on that netlist at TT (``signoff run
 signoff/rse_tile.toml --only power``, 1,161 s).
 
 Synthesis gives 54,387 cells and 8,305.4 um2, 824 cells and 69.5 um2 fewer
-than release 1.1, with 22 more flops and 46 more clock gates. The gated
-registers no longer need the hold-or-load structure of the full-rate ones,
-and the inside flag's 22 copies are gone. ::
+than release 1.1. The flops grow by 22 (44 live flops in place of the inside
+flag's 22 copies) and the clock gates by 46, while synthesis maps 532 fewer
+logic cells and 360 fewer buffers and inverters. The run does not break that
+difference down further. ::
 
     logic                       29375     3995.3
     flops                       12596     3675.6
