@@ -389,10 +389,10 @@ The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top, above
 its M8 mesh. Connect each rail at bump sites no more than 45 um apart. The
 block's IR analysis feeds each rail at modelled sites on the M9 straps,
 43.2 um apart (flow/top/bump_sites.py writes them from the placed
-floorplan). The 187 VDD sites stand in 17 columns and 11 rows from
-(7.68, 22.67) um, and the last column stands at the east edge, 37.8 um
-east of the one before it. The 160 VSS sites stand in 16 columns and
-10 rows, offset from the VDD sites by 19.0 um in x and 21.6 um in y.
+floorplan). The 176 VDD sites stand in 16 columns and 11 rows from
+(7.68, 22.67) um, and the last column is 37.7 um from the east edge. The
+160 VSS sites stand in 16 columns and 10 rows, offset from the VDD sites by
+19.0 um in x and 21.6 um in y.
 
 .. list-table::
    :header-rows: 1

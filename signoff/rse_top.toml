@@ -84,7 +84,6 @@ sources.VDD = [
   ["M9", 569.280, 22.671],
   ["M9", 612.480, 22.671],
   ["M9", 655.680, 22.671],
-  ["M9", 693.480, 22.671],
   ["M9", 7.680, 65.871],
   ["M9", 50.880, 65.871],
   ["M9", 94.080, 65.871],
@@ -101,7 +100,6 @@ sources.VDD = [
   ["M9", 569.280, 65.871],
   ["M9", 612.480, 65.871],
   ["M9", 655.680, 65.871],
-  ["M9", 693.480, 65.871],
   ["M9", 7.680, 109.071],
   ["M9", 50.880, 109.071],
   ["M9", 94.080, 109.071],
@@ -118,7 +116,6 @@ sources.VDD = [
   ["M9", 569.280, 109.071],
   ["M9", 612.480, 109.071],
   ["M9", 655.680, 109.071],
-  ["M9", 693.480, 109.071],
   ["M9", 7.680, 152.271],
   ["M9", 50.880, 152.271],
   ["M9", 94.080, 152.271],
@@ -135,7 +132,6 @@ sources.VDD = [
   ["M9", 569.280, 152.271],
   ["M9", 612.480, 152.271],
   ["M9", 655.680, 152.271],
-  ["M9", 693.480, 152.271],
   ["M9", 7.680, 195.471],
   ["M9", 50.880, 195.471],
   ["M9", 94.080, 195.471],
@@ -152,7 +148,6 @@ sources.VDD = [
   ["M9", 569.280, 195.471],
   ["M9", 612.480, 195.471],
   ["M9", 655.680, 195.471],
-  ["M9", 693.480, 195.471],
   ["M9", 7.680, 238.671],
   ["M9", 50.880, 238.671],
   ["M9", 94.080, 238.671],
@@ -169,7 +164,6 @@ sources.VDD = [
   ["M9", 569.280, 238.671],
   ["M9", 612.480, 238.671],
   ["M9", 655.680, 238.671],
-  ["M9", 693.480, 238.671],
   ["M9", 7.680, 281.871],
   ["M9", 50.880, 281.871],
   ["M9", 94.080, 281.871],
@@ -186,7 +180,6 @@ sources.VDD = [
   ["M9", 569.280, 281.871],
   ["M9", 612.480, 281.871],
   ["M9", 655.680, 281.871],
-  ["M9", 693.480, 281.871],
   ["M9", 7.680, 325.071],
   ["M9", 50.880, 325.071],
   ["M9", 94.080, 325.071],
@@ -203,7 +196,6 @@ sources.VDD = [
   ["M9", 569.280, 325.071],
   ["M9", 612.480, 325.071],
   ["M9", 655.680, 325.071],
-  ["M9", 693.480, 325.071],
   ["M9", 7.680, 368.271],
   ["M9", 50.880, 368.271],
   ["M9", 94.080, 368.271],
@@ -220,7 +212,6 @@ sources.VDD = [
   ["M9", 569.280, 368.271],
   ["M9", 612.480, 368.271],
   ["M9", 655.680, 368.271],
-  ["M9", 693.480, 368.271],
   ["M9", 7.680, 411.471],
   ["M9", 50.880, 411.471],
   ["M9", 94.080, 411.471],
@@ -237,7 +228,6 @@ sources.VDD = [
   ["M9", 569.280, 411.471],
   ["M9", 612.480, 411.471],
   ["M9", 655.680, 411.471],
-  ["M9", 693.480, 411.471],
   ["M9", 7.680, 454.671],
   ["M9", 50.880, 454.671],
   ["M9", 94.080, 454.671],
@@ -254,7 +244,6 @@ sources.VDD = [
   ["M9", 569.280, 454.671],
   ["M9", 612.480, 454.671],
   ["M9", 655.680, 454.671],
-  ["M9", 693.480, 454.671],
 ]
 sources.VSS = [
   ["M9", 26.680, 44.271],
