@@ -493,7 +493,7 @@ ci-hier: ci-tile-route ci-top-route
 
 # Unit tests and the proofs of the tile's mutants
 ci-units:
-	$(call ci_part,$@,$(call ci_make,1,units test-pair-pipe-fails test-tile-tie-fails formal-top formal-top-fails))
+	$(call ci_part,$@,$(call ci_make,1,units test-pair-pipe-fails test-tile-tie-fails test-rows-fails formal-top formal-top-fails))
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order. Give

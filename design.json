@@ -90,6 +90,7 @@
       "+test=crossing",
       "+test=axi +seed=4",
       "+test=collisions",
+      "+test=stalls +case=rows",
       "+test=workload"
     ]
   },

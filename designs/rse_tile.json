@@ -79,6 +79,7 @@
       "+test=crossing",
       "+test=axi +seed=4",
       "+test=collisions",
+      "+test=stalls +case=rows",
       "+test=workload"
     ]
   },

@@ -7,6 +7,7 @@ import pathlib
 import random
 import sys
 
+import gen_row_cases
 import rse_arith
 
 COORD_MASK = (1 << 24) - 1
@@ -444,6 +445,14 @@ def erfc_tie_cases(writer, rng):
             t, first, last, count, reaching))
 
 
+def row_cases(writer, rng):
+    """Pairs at an even tie of s = m y and pairs that need the carry row of qi qj g."""
+    cfg = gen_row_cases.CFG
+    writer.group("s ties and g carry row", cfg["cutoff_sq"], cfg["alpha"], cfg["ewald_k"])
+    for _, _, _, disp, charges in gen_row_cases.search(random.Random(gen_row_cases.SEED)):
+        writer.displaced(random_home(rng), disp, *charges)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
@@ -454,7 +463,7 @@ def main():
 
     steps = [cutoff_edge, clamp_cases, wrap_cases, charge_cases, config_extremes,
              exponent_cases, saturation_cases, tie_cases, random_groups,
-             erfc_tie_cases]
+             erfc_tie_cases, row_cases]
     for step in steps:
         step(writer, rng)
         print("{}: {} groups, {} pairs, {} inside the cutoff".format(
