@@ -1336,6 +1336,40 @@ holds as a goal. The tile's smaller netlist puts it at 67.4% in release
 1.1's outline, outside the window of 68.0% to 68.5%, so the tile is
 floorplanned again at 68% (see `Tile as routed`_).
 
+Comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-tile`` builds release 1.1's tile from commit bff8de4 beside
+the current tile, drives both with the same random legal records,
+back-pressure and resets, and compares all eight output ports in every
+cycle. Each run draws one of six classes of cutoff and atom spread: none
+inside, about 4% as in the workload, about 15% as with cells as wide as the
+cutoff, about 50%, all inside (CUTOFF_SQ at all ones or above the largest
+distance), and the register corners. A tenth of the neighbors are placed so
+that ``r2[47:16]`` equals CUTOFF_SQ, or lies one below or one above it. A
+fifth of the runs pace single-pair records 1, 2, 3 or 5 cycles apart, and
+half of the resets are followed by outside pairs. A census computed from the
+ports counts the pairs inside for each class and checks that a neighbor
+whose pairs all lie outside returns zero force. A run of a million cycles
+fails if a class or the pairs at the cutoff were never drawn.
+``make compare-tile-fails`` removes the zero select in front of ``force7``
+and must end in a mismatch.
+
+.. list-table:: Comparison of release 1.2 with release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make compare-tile``, seeds 1 to 3
+     - 3,000,000 cycles, 0 mismatches. Inside, by class for seed 1: 0.2%,
+       4.3%, 15.0%, 49.6% and 100%; 286 pairs at the cutoff, 144 one below
+       and 159 one above
+   * - ``make compare-tile-fails``
+     - fails as it must, first mismatch at cycle 155
+   * - ``late_live.patch``, one gate of ``rse_exp`` on the next stage's live
+       bit
+     - fails, first mismatch at cycle 165
+
 Tile
 ----
 
