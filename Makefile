@@ -68,6 +68,7 @@ help:
 	@echo "  models-check-fails handoff-sdc-check-fails   the model and constraint checks on damaged copies"
 	@echo "  ci                     what CI runs"
 	@echo "  signoff                every level and its sign-off run"
+	@echo "  power-points           power and drop of both levels on the workload, with wide cells and at the peak"
 
 units: $(sort $(UNIT_TESTS))
 
@@ -494,6 +495,31 @@ ci-hier: ci-tile-route ci-top-route
 # Unit tests and the proofs of the tile's mutants
 ci-units:
 	$(call ci_part,$@,$(call ci_make,1,units test-pair-pipe-fails test-tile-tie-fails test-rows-fails formal-top formal-top-fails))
+
+# Power and drop at three points: the workload of the whole runs, cells as
+# wide as the cutoff, and the peak. The top counts each tile at its own
+# power on the same case. Each run has its own folder.
+POWER_BUILD := build/power
+POWER_CORES ?= 4
+
+.PHONY: power-points
+power-points: $(POWER_BUILD)/points.txt
+	cat $<
+
+$(POWER_BUILD)/points.txt: scripts/power_points.py build/signoff/rse_tile/report.json build/signoff/rse_top/report.json
+	@mkdir -p $(POWER_BUILD)
+	$(SIGNOFF) run signoff/rse_tile_wide.toml -j $(POWER_CORES) --only power --out build/signoff/rse_tile-wide
+	$(SIGNOFF) run signoff/rse_tile_peak.toml -j $(POWER_CORES) --only power,ir --out build/signoff/rse_tile-peak
+	$(PYTHON) scripts/power_points.py macro build/signoff/rse_tile-wide/report.json --out $(POWER_BUILD)/tile_wide.toml
+	$(PYTHON) scripts/power_points.py macro build/signoff/rse_tile-peak/report.json --out $(POWER_BUILD)/tile_peak.toml
+	$(SIGNOFF) run signoff/rse_top_wide.toml -j $(POWER_CORES) -D tile_power=$(POWER_BUILD)/tile_wide.toml \
+	  --only power --out build/signoff/rse_top-wide
+	$(SIGNOFF) run signoff/rse_top_peak.toml -j $(POWER_CORES) -D tile_power=$(POWER_BUILD)/tile_peak.toml \
+	  --only power,ir --out build/signoff/rse_top-peak
+	$(PYTHON) scripts/power_points.py summary --tiles $(TOP_TILES) \
+	  --tile build/signoff/rse_tile/report.json build/signoff/rse_tile-wide/report.json build/signoff/rse_tile-peak/report.json \
+	  --top build/signoff/rse_top/report.json build/signoff/rse_top-wide/report.json build/signoff/rse_top-peak/report.json > $@.part
+	mv $@.part $@
 
 # Sign-off of every level
 # The top's run needs the tile's whole run, so they go in that order. Give

@@ -303,11 +303,36 @@ def hub_cases(rng):
     return cases
 
 
+# Seed that main gives the workload, from its place among the builders
+WORKLOAD_SEED = 1006
+
+
 def workload_case(rng):
     """128 cells of 12 to 16 atoms on an 8 x 4 x 4 grid."""
     counts = [rng.randrange(12, 17) for _ in range(128)]
     config = model.Config(8, 4, 4, counts, cutoff_sq_of(0.125), alpha_of(24.0), ewald_k_of(24.0))
     return random_atoms(config, rng), [config]
+
+
+def wide_case(rng):
+    """The workload on cubic cells of 0.2 box edges, as wide as the cutoff."""
+    counts = [rng.randrange(12, 17) for _ in range(125)]
+    config = model.Config(5, 5, 5, counts, cutoff_sq_of(0.2), alpha_of(24.0), ewald_k_of(24.0))
+    return random_atoms(config, rng), [config]
+
+
+def peak_case(rng):
+    """The workload's atoms with every candidate pair inside and a r below 3.6.
+
+    The generator is reseeded with the workload's seed, so that the atom
+    records match the workload's byte for byte.
+    """
+    rng.seed(WORKLOAD_SEED)
+    atoms, [config] = workload_case(rng)
+    config.cutoff_sq = 0xFFFFFFFF
+    config.alpha = alpha_of(4.0)
+    config.ewald_k = ewald_k_of(4.0)
+    return atoms, [config]
 
 
 def pair_case(rng):
@@ -700,7 +725,11 @@ def main():
         "pair": pair_case,
         "owner": owner_case,
         "ties": ties_case,
+        "wide": wide_case,
+        "peak": peak_case,
     }
+    if 1000 + list(builders).index("workload") != WORKLOAD_SEED:
+        raise AssertionError("the workload's seed has moved, so the peak case would change")
     wanted = args.names or list(builders) + ["hub_small", "hub_star", "hub_all", "refusals"]
     for number, name in enumerate(builders):
         if name in wanted:
