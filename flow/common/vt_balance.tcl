@@ -11,6 +11,7 @@ set margin $::env(SLVT_SWAP_MARGIN)
 # Count the cells
 set total 0
 set kept_clock 0
+set kept_fixed 0
 set candidates {}
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
@@ -36,9 +37,13 @@ foreach cell [get_cells *] {
     incr kept_clock
     continue
   }
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    incr kept_fixed
+    continue
+  }
   lappend candidates [list $cell $slack $ref]
 }
-set slvt [expr {[llength $candidates] + $kept_clock}]
+set slvt [expr {[llength $candidates] + $kept_clock + $kept_fixed}]
 set limit [expr {int(floor($target * $total))}]
 puts [format "vt balance: %d of %d cells SLVT (%.1f%%), target %.1f%%" $slvt $total \
   [expr {100.0 * $slvt / $total}] [expr {100.0 * $target}]]
@@ -74,8 +79,8 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
   incr swapped
   incr slvt -1
 }
-puts [format "vt balance: %d swapped to LVT, %d kept, %d of the clock tree kept, now %.1f%% SLVT" \
-  $swapped $kept $kept_clock [expr {100.0 * $slvt / $total}]]
+puts [format "vt balance: %d swapped to LVT, %d kept, %d of the clock tree and %d fixed cells kept, now %.1f%% SLVT" \
+  $swapped $kept $kept_clock $kept_fixed [expr {100.0 * $slvt / $total}]]
 if {$slvt > $limit} {
   puts "vt balance: SLVT share stays over the target"
 }

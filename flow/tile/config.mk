@@ -61,7 +61,8 @@ export IO_PLACER_H = M4
 export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/resize_finish.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 
 # Setup repair and threshold voltage share
 # Repair reaches for SLVT freely. The share is brought back to 30% after

@@ -69,7 +69,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_RESIZE_TCL = $(COMMON_FLOW)/buffer_scan_enable.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/resize_finish.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 
 # Routing layers
