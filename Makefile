@@ -38,6 +38,7 @@ help:
 	@echo "  units                  unit tests: $(sort $(UNIT_TESTS))"
 	@echo "  compare-tile           release 1.1 tile and the current tile side by side on random legal traffic"
 	@echo "  compare-tile-fails     the same against a patched copy of the current tile, which must differ"
+	@echo "  compare-tile-mutants   the same against each patched copy in turn"
 	@echo "  tile-synth             pair tile synthesis and cell counts"
 	@echo "  tile-floorplan         outline, scan swap, home register file region, taps, power grid"
 	@echo "  tile-place             scan chains, pins, placement, placed DEF and timing report"
@@ -127,7 +128,8 @@ tile-place: $(TILE_PLACED)
 
 $(TILE_BUILD)/place.hash: $(TILE_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_SETTINGS) flow/tile/pins.tcl flow/tile/detail_place.tcl \
-	  flow/common/scan_stitch.tcl flow/common/buffer_scan_enable.tcl flow/common/vt_balance.tcl \
+	  flow/common/scan_stitch.tcl flow/common/resize_finish.tcl flow/common/buffer_scan_enable.tcl \
+	  flow/common/keep_port_buffers.tcl flow/common/vt_balance.tcl \
 	  flow/common/place_report.tcl
 
 $(TILE_PLACED): $(TILE_BUILD)/place.hash
@@ -382,7 +384,8 @@ CI_FRONT_TOP_CORES ?= 6
 CI_HIER_JOBS ?= 3
 CI_SCAN_JOBS ?= 2
 CI_PARTS := ci-front-tile ci-front-top ci-tile-place ci-tile-early ci-tile-route ci-tile-checks \
-  ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks ci-xcheck ci-scan ci-hier ci-units
+  ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks ci-xcheck ci-scan ci-hier ci-units \
+  ci-compare
 
 .PHONY: ci-checks $(CI_PARTS)
 
@@ -481,7 +484,7 @@ ci-top-checks: ci-top-route
 # Four-state runs, scan shift and the checks across the hierarchy
 # The runs on the routed netlists share the cell models, so they go in one
 # make that writes those once.
-ci-checks: ci-xcheck ci-scan ci-hier ci-units
+ci-checks: ci-xcheck ci-scan ci-hier ci-units ci-compare
 
 ci-xcheck:
 	$(call ci_part,$@,$(call ci_make,1,xcheck-tile xcheck-top))
@@ -491,6 +494,10 @@ ci-scan: ci-tile-route ci-top-route
 
 ci-hier: ci-tile-route ci-top-route
 	$(call ci_part,$@,$(call ci_make,$(CI_HIER_JOBS),hier-check))
+
+# Release 1.1's tile beside the current one, and against patched copies
+ci-compare:
+	$(call ci_part,$@,$(call ci_make,1,compare-tile compare-tile-mutants))
 
 # Unit tests and the proofs of the tile's mutants
 ci-units:

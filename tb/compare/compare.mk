@@ -91,3 +91,17 @@ compare-tile-fails: $(COMPARE_REFERENCE)/tile.f $(COMPARE_MUTANT)/tile.f
 	  || { echo "compare-tile-fails: FAIL, the run ended without a port mismatch, see $$log"; exit 1; }; \
 	first=$$(sed -n -E 's/^mismatch at cycle ([0-9]+).*/\1/p' $$log | head -1); \
 	echo "compare-tile-fails: PASS, the patched tile differs from the release at cycle $$first"
+
+# Run the comparison against each patched copy in turn, each of which must
+# differ within a million cycles: the zero select removed, a live bit taken
+# a stage late, and the neighbor sum loaded in every cycle, which release
+# 1.2's zero force on idle cycles hides from the engine bench
+COMPARE_MUTANT_PATCHES := tests/cases/compare/drop_zero_select.patch tests/cases/compare/late_live.patch \
+  tests/cases/compare/acc_every_cycle.patch
+
+.PHONY: compare-tile-mutants
+compare-tile-mutants:
+	@for patch in $(COMPARE_MUTANT_PATCHES); do \
+	  $(MAKE) --no-print-directory compare-tile-fails COMPARE_PATCH=$$patch COMPARE_FAIL_CYCLES=1000000 || exit 1; \
+	done
+	@echo "compare-tile-mutants: PASS, every patched tile differs from the release"
