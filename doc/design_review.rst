@@ -489,9 +489,10 @@ that nothing covering has run.
      - high
      - An outside pair's update runs as in release 1.1 (owner compare,
        emission, Write A, neighbor sum) with a zero force.
-     - engine bench, tile bench, ``make compare-tile`` against release 1.1
-       with outside pairs on entry 0 and on a home atom's first pair
-     - partly
+     - engine bench 12 of 12, tile bench, ``make compare-tile`` against
+       release 1.1 (3,000,000 cycles; seed 1 had 15,854 outside pairs on entry 0
+       and 5,474 outside first pairs of a home atom)
+     - done
    * - DR-36
      - A gate on the last force register would put the zero select behind it,
        an AND driven by a live bit of more than 72 loads in front of the
@@ -500,8 +501,9 @@ that nothing covering has run.
      - high
      - ``force7`` stays ungated and loads on every edge, with the zero select
        on ``live_stage[48]`` in front of it.
-     - trial placement at SS, Write A's worst slack per port
-     - planned
+     - trial placement at SS: Write A +21.0 ps, the other ports +294.9 to
+       +429.5 ps (trial-r12-1); ``make tile-regfile`` on the routed tile
+     - done
    * - DR-37
      - With CUTOFF_SQ at all ones on the workload's atoms (ALPHA 24), about
        93% of candidate pairs have ``a r`` of at least 3.63, where the
@@ -529,8 +531,10 @@ that nothing covering has run.
      - The zero select reads the live bit itself, the RTL asserts the gating,
        and a survivor on an enable gets the project's own proof and is
        listed with the mutant figures before layout.
-     - mutant draw on the release 1.2 RTL, proofs of its survivors
-     - planned
+     - mutant draws on the release 1.2 RTL: no live enable drawn at either
+       level, and the new survivors get tests (case ``rows``, ``make
+       compare-tile-mutants``)
+     - done
    * - DR-40
      - The draft checked that a gated register does not change, which misses
        an enable held high where the register reloads the same value
@@ -542,9 +546,10 @@ that nothing covering has run.
        bit is low, beside the check that its registers keep their values, and
        the pipeline checks ``live_stage[s]`` against ``valid_stage[s - 1]``
        for stages 4 to 48.
-     - the pair pipeline's test with assertions on, and patched copies that
-       hold ``px_product1``'s enable high and drop the live line's reset
-     - partly
+     - ``make test-pipe-checks-fail``: copies with a gate's enable held high,
+       the live line's reset dropped, the stage-5 registers on the free clock
+       and the zero select removed each stop on a failed check
+     - done
    * - DR-41
      - The architecture asks that operand-range assertions hold on live stages
        only, and the draft did not say so. After power-up with CUTOFF_SQ 0
@@ -580,8 +585,10 @@ that nothing covering has run.
      - low
      - Every check of the pair pipeline is off from the first cycle with
        ``scan_en`` high until a reset of eight cycles has been seen.
-     - scan shift through every chain of the routed netlists
-     - planned
+     - scan shift through every chain of the routed netlists (``make
+       scan-tile scan-top``); the assertions are not compiled into those
+       runs, and no RTL run shifts with the checks on
+     - partly
    * - DR-45
      - The draft named no release 1.2 run, while the workload has about 4%
        inside, so alternating inside and outside pairs at a gap of 2 and
@@ -592,7 +599,7 @@ that nothing covering has run.
        exactly at the cutoff, resets and stalls, and ``make
        compare-tile-fails`` removes the zero select.
      - ``make compare-tile``, ``make compare-tile-fails``
-     - planned
+     - done
    * - DR-46
      - ``live_stage[s]`` and ``valid_stage[s - 1]`` both belong to stage
        ``s``, which invites an off-by-one select copied from release 1.1's
