@@ -284,6 +284,17 @@ stage does not give the figure.
      - \-
      - 9,504
 
-Pictures, from layout-r11-1: the routed tile (tile_routed.png), the placed
+   * - `layout-r12-1 <layout-r12-1.rst>`_
+     - c587ed7
+     - tile and top
+     - release 1.2 floorplans, routed, with the project's checks
+     - +16.8 / +24.4
+     - 0
+     - +5.5 / +10.3
+     - 0 / 9 edges at the trial route
+     - 0
+     - 9,892 / \-
+
+Pictures, from layout-r12-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
