@@ -2024,15 +2024,16 @@ must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
 that the tiles' flops and the top's port registers balanced to them land in
 that window.
 
-As routed in release 1.1 (layout-r11-1), ``clk`` reaches the tiles' clock
-pins at 436.6 to 445.6 ps by the tree repair's estimate, and the flat timing
-of the whole block puts every flop and SRAM 571.8 to 628.7 ps from the pin
-at SS, with 56.9 ps of skew. The tiles' flops lie at 580.2 to 623.9 ps, so
-the latest flop of release 1.0 (642.8 ps) moved 18.9 ps earlier although
-the new clock gates add about 4 ps inside the tile. The ``axi_clk`` registers
-lie at 601.5 to 628.7 ps, and the registers on the two sides of every
-crossing lie within 33.3 ps of each other. The port registers, every
-register on a path from an input or to an output, lie at 600.5 to 628.7 ps.
+As routed in release 1.2 (layout-r12-1), ``clk`` reaches the tiles' clock
+pins at 424.5 to 441.3 ps by the tree repair's estimate, and the flat timing
+of the whole block puts every flop and SRAM 567.0 to 633.6 ps from the pin
+at SS, with 66.5 ps of skew. Inside the tile the flops lie 176.1 to 206.8 ps
+after its clock pin (164.0 to 200.9 ps in release 1.1), so the 46 new clock
+gates add about 6 ps, and the latest flop of the block moved from 628.7 to
+633.6 ps. The ``axi_clk`` registers lie at 597.7 to 630.3 ps, and the
+registers on the two sides of every crossing lie within 48.3 ps of each
+other. The port registers, every register on a path from an input or to an
+output, lie at 603.3 to 630.3 ps.
 Arrivals are read midway between the early and the late arrival. The tree's
 repair loads both corners, so it reads the late arrival over 1.05 instead,
 which runs about 10 ps later, and it lifts every port register under 612 ps
@@ -2043,8 +2044,8 @@ Floorplan
 
 The outline is set by the tile's measured size and by ``TILES`` in the RTL
 package. The tile is floorplanned at 68% utilization of its scan-swapped
-netlist (9,287 um2 in release 1.1), which gives a core of 13,659 um2 in a die
-of 103.95 x 136.35 um (layout-r11-1). The top's floorplan reads the tile's
+netlist (9,213 um2 in release 1.2), which gives a core of 13,546 um2 in a die
+of 103.518 x 135.81 um (layout-r12-1). The top's floorplan reads the tile's
 size from its LEF and the count of tiles from ``TILES``, stops unless the
 netlist holds that many tiles, and derives the sizes below, which its
 floorplan check compares with the placed and routed top.
@@ -2056,11 +2057,11 @@ floorplan check compares with the placed and routed top.
      - Size
      - Derivation
    * - Tile
-     - 103.95 x 136.35 um
-     - 68.0% utilization at the floorplan, 70.5% at placement
+     - 103.518 x 135.81 um
+     - 68.0% utilization at the floorplan, 70.6% at placement
    * - Tile array
-     - 673.47 x 282.70 um
-     - ``TILES`` / 2 columns 113.904 um apart (the tile and a channel of
+     - 670.88 x 281.62 um
+     - ``TILES`` / 2 columns 113.472 um apart (the tile and a channel of
        9.954 um, a whole number of M5 tracks), two rows with a 10 um
        channel
    * - SRAM
@@ -2073,19 +2074,18 @@ floorplan check compares with the placed and routed top.
      - four slices 87.46 um apart in each half
      - each half spans 310.8 um west or east of a central gap of 72 um
    * - Outline
-     - 695.79 x 463.86 um (322,749 um2)
+     - 693.36 x 462.24 um (320,498 um2)
      - the array's width with 10 um side margins and the 1.08 um core inset,
        rounded up to the 0.81 um grid, height at 3:2
    * - Logic band
-     - 89.58 um between the SRAMs and the array
-     - 463.86 less the core inset (2 x 1.08), the north margin (5.4), the
-       array (282.70) and the SRAM row (84.0), at least 50 um
+     - 89.04 um between the SRAMs and the array
+     - 462.24 less the core inset (2 x 1.08), the north margin (5.4), the
+       array (281.62) and the SRAM row (84.0), at least 50 um
 
-The band keeps 87.44 um of rows between the halos of the SRAMs and the
-tiles. Release 1.0's tile of 116.424 x 152.82 um gave an outline of 771.12 x
-514.08 um (396,417 um2). The outline of release 1.1, 322,749 um2, is the
-outline goal from this release on, and the top's floorplan check fails a
-larger die. ``TILES`` must be even, from 6 to 16, because the RTL splits the
+Release 1.0's tile of 116.424 x 152.82 um gave an outline of 771.12 x
+514.08 um (396,417 um2), and release 1.1's tile of 103.95 x 136.35 um one of
+695.79 x 463.86 um (322,749 um2), which is the locked outline goal. The
+top's floorplan check fails a larger die. ``TILES`` must be even, from 6 to 16, because the RTL splits the
 tiles into two halves on their own buses. Tiles fill the columns in pairs
 from west to east, south row first, so the first half lies west of the
 second.
@@ -2126,39 +2126,42 @@ height.
 Tile as routed
 ~~~~~~~~~~~~~~
 
-The release 1.1 tile was taken through clock tree, routing and GDS in
-layout-r11-1. Its clock tree is given under `Clocking`_.
+The release 1.2 tile was taken through clock tree, routing and GDS in
+layout-r12-1. Its clock tree is given under `Clocking`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (release-1.0.1)
      - Release 1.1 (layout-r11-1)
+     - Release 1.2 (layout-r12-1)
+   * - Outline
+     - 103.95 x 136.35 um
+     - 103.518 x 135.81 um
    * - Setup slack after routing, SS
-     - +19.5 ps
      - +18.4 ps
+     - +16.8 ps
    * - Hold slack after routing, FF
      - +5.7 ps
-     - +5.7 ps
+     - +5.5 ps
    * - Cells
-     - 73,391
      - 61,133
+     - 59,374
    * - Flops
-     - 16,310
      - 12,574
+     - 12,596
    * - Clock gates
-     - 88
      - 145
+     - 191
    * - Cell area
-     - 12,204 um2 in the 17,215 um2 core (71.3%)
      - 9,982 um2 in the 13,659 um2 core (73.5%)
+     - 9,892 um2 in the 13,546 um2 core (73.4%)
    * - SLVT cells
      - 30.0%
      - 30.0%
    * - Clock and hold buffers
-     - 1,180 and 2,254
      - 859 and 2,546
+     - 849 and 2,112
    * - Global route overflow
      - 0
      - 0
@@ -2166,11 +2169,13 @@ layout-r11-1. Its clock tree is given under `Clocking`_.
      - 0
      - 0
    * - Scan chains
-     - 8, of 2,038 or 2,039 flops
      - 8, of 1,571 or 1,572 flops
+     - 8, of 1,574 or 1,575 flops
 
-The utilization grows from 70.5% at placement to 73.5% with the clock tree,
-timing repair and the hold buffers. Release 1.0's tile routed at 71.3%.
+The utilization grows from 70.6% at placement to 73.4% with the clock tree,
+timing repair and the hold buffers. Every data port keeps a buffer of its
+own between the port and its logic through the repairs, which sign-off's
+port check requires.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -2290,8 +2295,31 @@ figure moved, and every run prints what it printed before.
      - 28.2 s (so-top-bench-base)
      - 24.3 s (so-top-bench-new)
 
-The draw follows the RTL, so release 1.1 draws other mutants than release
-1.0. On the release 1.1 RTL the tile's check catches 29 of its 30 mutants
+The draw follows the RTL, so each release draws other mutants where its
+RTL's text changed. On release 1.2's RTL, before layout, the tile's check
+caught 28 of its 30 mutants and 18 of the 20 in control logic, 26 and 17 by
+the engine bench alone, which is what a release counts against bars of 26
+and 14 (mut-tile-12). No mutant on a live enable was drawn, at either level,
+so no new proof was needed. The two new survivors of the tile are data
+mutants that the live bits' edits moved into the draw: the sticky bit of
+``s = m y`` held at 1, which changes only an exact tie of ``s``, and M12's
+carry row of ``g`` dropped from the low half of ``w``, which changes ``w``
+only where the row moves its rounding. The engine bench's case ``rows``
+holds three pairs on even ties of ``s`` and four where the row moves ``w``,
+found with the model and each checked to change its force under the
+mutated arithmetic, and ``make test-rows-fails`` sees both patched copies
+fail it. With that case the tile's check catches all 30 and 18 of 20, 28 and
+17 by the engine bench alone (signoff-r12-1). The top's draw (mut-top-12)
+leaves release 1.1's top 7 and top 26 (now top 6 and top 27), proved as
+before, and one new survivor in control logic: the neighbor accumulator of a
+tile loading in every cycle (top 98). Release 1.2 clears the pipeline's
+force in every cycle without a valid pair, so those extra loads change the
+sum only when an inside entry-0 pair is followed by an empty pipeline before
+the neighbor's next pair. The comparison with release 1.1 catches it at
+cycle 81,700 of seed 1 (``make compare-tile-mutants``), and sign-off still
+counts it. Release 1.1's draw is given below.
+
+Release 1.1 draws other mutants than release 1.0. On the release 1.1 RTL the tile's check catches 29 of its 30 mutants
 and 18 of the 20 in control logic, and the top's catches 28 of 30 and all 20
 in control logic, after setting 24 aside by rule (signoff-r11-1). Five
 mutants survive. Four of them are release 1.0's survivors under new numbers
