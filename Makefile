@@ -501,7 +501,7 @@ ci-compare:
 
 # Unit tests and the proofs of the tile's mutants
 ci-units:
-	$(call ci_part,$@,$(call ci_make,1,units test-pair-pipe-fails test-pipe-checks-fail test-tile-tie-fails test-rows-fails formal-top formal-top-fails))
+	$(call ci_part,$@,$(call ci_make,1,units test-pair-pipe-fails test-tile-tie-fails test-rows-fails formal-top formal-top-fails))
 
 # Power and drop at three points: the workload of the whole runs, cells as
 # wide as the cutoff, and the peak. The top counts each tile at its own

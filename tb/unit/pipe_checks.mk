@@ -3,7 +3,7 @@
 PIPE_CHECKS_BUILD ?= build/unit/pipe_checks
 PIPE_CHECKS_COPIES := enable_high live_reset ungated zero_select
 
-.PHONY: test-pipe-checks-fail
+.PHONY: test-pipe-checks
 
 # Changes, each as file, sed script and a text of the changed line
 comma := ,
@@ -38,27 +38,27 @@ $(PIPE_CHECKS_BUILD)/$(1)/rse_pair_pipe_tb: $(PAIR_PIPE_SOURCES) tb/unit/pipe_ch
 	@sed -e "$$(PIPE_CHECKS_SED_$(1))" $$(PIPE_CHECKS_FILE_$(1)) > $(PIPE_CHECKS_BUILD)/$(1)/copy.sv
 	@[ "$$$$(diff $$(PIPE_CHECKS_FILE_$(1)) $(PIPE_CHECKS_BUILD)/$(1)/copy.sv | grep -c '^>')" = 1 ] \
 	  && grep -q -F "$$(PIPE_CHECKS_TEXT_$(1))" $(PIPE_CHECKS_BUILD)/$(1)/copy.sv \
-	  || { echo "test-pipe-checks-fail: the $(1) change does not apply to $$(PIPE_CHECKS_FILE_$(1))"; exit 1; }
-	@echo "test-pipe-checks-fail: building the $(1) copy"
+	  || { echo "test-pipe-checks: the $(1) change does not apply to $$(PIPE_CHECKS_FILE_$(1))"; exit 1; }
+	@echo "test-pipe-checks: building the $(1) copy"
 	@$(SIM) --binary --assert -j $(PAIR_PIPE_JOBS) --top-module rse_pair_pipe_tb --Mdir $(PIPE_CHECKS_BUILD)/$(1) \
 	  -o rse_pair_pipe_tb $$(subst $$(PIPE_CHECKS_FILE_$(1)),$(PIPE_CHECKS_BUILD)/$(1)/copy.sv,$(PAIR_PIPE_SOURCES)) \
 	  > $(PIPE_CHECKS_BUILD)/$(1)/build.log 2>&1 \
-	  || { tail -20 $(PIPE_CHECKS_BUILD)/$(1)/build.log; echo "test-pipe-checks-fail: the $(1) copy did not build"; exit 1; }
+	  || { tail -20 $(PIPE_CHECKS_BUILD)/$(1)/build.log; echo "test-pipe-checks: the $(1) copy did not build"; exit 1; }
 endef
 
 $(foreach copy,$(PIPE_CHECKS_COPIES),$(eval $(call pipe_checks_copy,$(copy))))
 
 # Run the committed vectors on each copy, which must stop on a failed
 # assertion of the gating checks
-test-pipe-checks-fail: $(foreach copy,$(PIPE_CHECKS_COPIES),$(PIPE_CHECKS_BUILD)/$(copy)/rse_pair_pipe_tb)
+test-pipe-checks: $(foreach copy,$(PIPE_CHECKS_COPIES),$(PIPE_CHECKS_BUILD)/$(copy)/rse_pair_pipe_tb)
 	@for copy in $(PIPE_CHECKS_COPIES); do \
 	  log=$(PIPE_CHECKS_BUILD)/$$copy/run.log; \
 	  if $(PIPE_CHECKS_BUILD)/$$copy/rse_pair_pipe_tb +groups=$(PAIR_PIPE_CASES)/groups.hex \
 	       +pairs=$(PAIR_PIPE_CASES)/pairs.hex > $$log 2>&1; then \
-	    echo "test-pipe-checks-fail: FAIL, the $$copy copy passed"; exit 1; \
+	    echo "test-pipe-checks: FAIL, the $$copy copy passed"; exit 1; \
 	  fi; \
 	  line=$$(grep -m 1 -E 'Assertion failed' $$log) \
-	    || { tail -20 $$log; echo "test-pipe-checks-fail: FAIL, the $$copy copy stopped without a failed assertion"; exit 1; }; \
-	  echo "test-pipe-checks-fail: $$copy: $$line"; \
+	    || { tail -20 $$log; echo "test-pipe-checks: FAIL, the $$copy copy stopped without a failed assertion"; exit 1; }; \
+	  echo "test-pipe-checks: $$copy: $$line"; \
 	done
-	@echo "test-pipe-checks-fail: PASS, every copy trips a gating check"
+	@echo "test-pipe-checks: PASS, every copy trips a gating check"
