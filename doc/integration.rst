@@ -1,30 +1,34 @@
 Solvang-RSE integration notes
 =============================
 
-Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 695.79 by
-463.86 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
+Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 693.36 by
+462.24 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
 a logic band below them and a row of sixteen ``fakeram_256x128`` memories.
 The chip holds eight instances, and each one serves its own subdomain of up
 to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
-These notes describe release 1.1. Its tiles share the pair pipeline's
-multipliers, so the tile shrank to 103.95 by 136.35 um and the block to
-695.79 by 463.86 um (322,749 um2, was 771.12 by 514.08 um). The ports, the
-registers, the timing budgets and the behaviour at the ports are those of
-release 1.0.1, and every pin stays on its edge and layer. The pins
-moved with the smaller outline, the clock arrivals and so the hand-off port
-delays changed, and the scan chains through the tiles are shorter. Every
-view was written again from the new layouts, so take all of them from
-release 1.1 together. Release 1.0.1 stays buildable from commit 3580769.
+These notes describe release 1.2. Its tiles load the pair pipeline's
+registers only for pairs inside the cutoff, which takes the tile's power on
+the workload from 33.85 to 9.66 mW, and the smaller netlist shrank the
+tile to 103.518 by 135.81 um and the block to 693.36 by 462.24 um (320,498
+um2, was 695.79 by 463.86 um). The ports, the registers, the timing budgets
+and the behaviour at the ports are those of release 1.1, and every pin stays
+on its edge and layer. The pins moved with the smaller outline, the clock
+arrivals and so the hand-off port delays changed, and the scan chains
+through the tiles are three flops longer. Every view was written again from
+the new layouts, so take all of them from release 1.2 together. Release 1.1
+stays buildable from commit bff8de4.
 
 These notes are written for you as the integrator, who works from the
-hand-off views alone. Figures marked release-1.1 come from the release run
-of release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` as the first
-command in a clean clone with an empty build folder, recorded under runs/.
-That run builds both levels, writes the views with ``make handoff``, runs
-the project's checks and runs the whole sign-off of each level under the
-release bars. Other figures name the run record under runs/ that made them.
+hand-off views alone. Each figure names the run record under runs/ that
+made it: layout-r12-1 for the layouts and the views, signoff-r12-1 for the
+whole sign-off of each level, and power-r12-1 for the power points. The
+release run of release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` as the
+first command in a clean clone with an empty build folder (release-1.2),
+builds both levels again, writes the views with ``make handoff``, runs the
+project's checks and runs the whole sign-off of each level under the
+release bars.
 
 Hand-off views
 --------------
@@ -91,7 +95,7 @@ top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
 every standard cell and via that both levels use twice over, because the
 merge adds the tile's copy to the top's cell of the same name. The hand-off
 GDS replaces each doubled cell with the tile's copy. The check passes on the
-hand-off GDS of release-1.1, with 16,630,325 shapes on 35 layers under the
+hand-off GDS of layout-r12-1, with 16,441,627 shapes on 35 layers under the
 top's ``rse_tile`` cell and in the tile's GDS. It was seen to fail on the
 final GDS as the layout flow writes it on an earlier build, and a release
 run does not repeat that.
@@ -100,7 +104,7 @@ Pins
 ----
 
 Signal pins lie on three edges. The supply pins cover the whole outline.
-The positions are those of the abstract of release-1.1, and every pin
+The positions are those of the abstract of layout-r12-1, and every pin
 keeps the edge and layer that it had in release 1.0.
 
 .. list-table::
@@ -113,21 +117,21 @@ keeps the edge and layer that it had in release 1.0.
    * - West
      - M4
      - ``atom_in_*`` and ``force_out_*``, 260 pins
-     - y = 86 to 139 um, beside the logic band
+     - y = 86 to 147 um, beside the logic band
    * - South
      - M5
      - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
        ``axi_rst_n``, 111 pins
-     - x = 312 to 384 um in the central gap, with ``clk`` at 347.7 um
-       and ``axi_clk`` at 348.1 um
+     - x = 311 to 383 um in the central gap, with ``clk`` at 346.5 um
+       and ``axi_clk`` at 346.9 um
    * - North
      - M5
      - ``scan_en``, ``scan_in[105:0]`` and ``scan_out[105:0]``, 213 pins
-     - x = 44 to 667 um
+     - x = 44 to 664 um
    * - Whole outline
      - M9
-     - ``VDD`` and ``VSS``, 128 straps each, 1.6 um wide at a 5.4 um pitch
-       per rail
+     - ``VDD`` on 127 straps and ``VSS`` on 128, 1.6 um wide at a 5.4 um
+       pitch per rail
      - \-
 
 Place the unit that feeds the streams to the west of the block, and bring
@@ -146,7 +150,7 @@ of your clock source and the phase error between the pins together, so
 their sum must stay within 10 ps on hold and within the setup figure of the
 capturing clock.
 
-.. list-table:: Insertion delay from the clock pin, midway readings (release-1.1)
+.. list-table:: Insertion delay from the clock pin, midway readings (layout-r12-1)
    :header-rows: 1
 
    * - Clock
@@ -157,71 +161,71 @@ capturing clock.
      - Port registers
    * - ``clk``
      - SS
-     - 571.8 ps
-     - 623.9 ps
-     - 52.1 ps
-     - 600.5 to 617.9 ps
+     - 567.0 ps
+     - 633.6 ps
+     - 66.6 ps
+     - 603.3 to 623.9 ps
    * - ``clk``
      - TT
-     - 436.7 ps
-     - 476.7 ps
-     - 40.0 ps
-     - 458.7 to 472.5 ps
+     - 437.8 ps
+     - 487.1 ps
+     - 49.3 ps
+     - 463.2 to 477.3 ps
    * - ``clk``
      - FF
-     - 361.0 ps
-     - 398.0 ps
-     - 37.0 ps
-     - 378.3 to 392.3 ps
+     - 367.1 ps
+     - 407.3 ps
+     - 40.2 ps
+     - 384.1 to 397.0 ps
    * - ``axi_clk``
      - SS
-     - 601.5 ps
-     - 628.7 ps
-     - 27.2 ps
-     - 619.4 to 628.7 ps
+     - 597.7 ps
+     - 630.3 ps
+     - 32.6 ps
+     - 607.2 to 630.3 ps
    * - ``axi_clk``
      - TT
-     - 450.1 ps
-     - 469.9 ps
-     - 19.8 ps
-     - 463.9 to 469.9 ps
+     - 442.0 ps
+     - 466.3 ps
+     - 24.3 ps
+     - 449.5 to 466.3 ps
    * - ``axi_clk``
      - FF
-     - 363.5 ps
-     - 379.1 ps
-     - 15.6 ps
-     - 375.1 to 379.1 ps
+     - 352.5 ps
+     - 371.6 ps
+     - 19.1 ps
+     - 357.8 to 371.6 ps
 
 The readings lie midway between the early and the late arrival under the 5%
 OCV derates, from flat timing of the routed top with the routed tile in all
 twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
 each tile, port registers) with its minimum, mean and maximum, and the
 earliest early and latest late arrival. It also gives the largest skew over
-the 4,799 paths between ``clk`` and ``axi_clk``, which is 33.3 ps at SS,
-17.4 ps at TT and 13.8 ps at FF in release-1.1.
+the 5,804 paths between ``clk`` and ``axi_clk``, which is 48.3 ps at SS,
+21.0 ps at TT and 35.0 ps at FF in layout-r12-1.
 
 The top's constraints hold every clock-path transition to 60 ps in both
 modes, as the tile's constraints do. The top's clock tree check reads every
 pin of the tree at each corner.
 
-.. list-table:: Worst clock-path transition in the top, both modes (release-1.1)
+.. list-table:: Worst clock-path transition in the top, both modes (layout-r12-1)
    :header-rows: 1
 
    * - Corner
      - Worst transition
      - Pin
    * - SS
-     - 45.8 ps
-     - ``u_force_port.out_data[107]$_DFFE_PP_/CLK``
+     - 45.1 ps
+     - ``u_load.port_data[98]$_DFF_P_/CLK``
    * - TT
-     - 38.7 ps
-     - ``clkbuf_8_12__f_axi_clk/A``
+     - 34.2 ps
+     - ``clkbuf_leaf_0_u_core_ctrl__1063_/A``
    * - FF
-     - 38.1 ps
-     - ``clkbuf_8_12__f_axi_clk/A``
+     - 31.9 ps
+     - ``clkbuf_leaf_12_u_core_ctrl__1063_/A``
 
-The tile's own sign-off in release-1.1 reads 50.8 ps as the worst transition
-on the tile's clock pins at TT, against the same 60 ps.
+The tile's own sign-off in signoff-r12-1 reads 37.7 ps as the worst
+transition on the tile's clock pins at TT, against the same 60 ps.
 
 The registers on port paths are held between 600 and 650 ps at SS. That
 window assumes that the units beside the block, the network interface on the
@@ -247,7 +251,7 @@ because the arrival differs between corners. The budgets are 284 ps outside
 the block for the streams and the scan ports, 710 ps for AXI4-Lite and
 ``irq``, and 2.0 ns for every port in shift mode.
 
-.. list-table:: Clock arrival that the port delays assume (release-1.1)
+.. list-table:: Clock arrival that the port delays assume (layout-r12-1)
    :header-rows: 1
 
    * - Corner
@@ -257,43 +261,43 @@ the block for the streams and the scan ports, 710 ps for AXI4-Lite and
      - Late
    * - SS
      - ``clk``
-     - ``u_interconnect.u_return_network.g_bus[1].u_bus.held_force[3][2]$_DFFE_PP_``
-     - 552.5 ps
-     - 632.6 ps
+     - ``u_interconnect.u_atom_network.g_tile[3].u_queue.storage[1][21]$_DFFE_PP_``
+     - 557.7 ps
+     - 638.1 ps
    * - SS
      - ``axi_clk``
-     - ``u_axi_regs.count_word[12][6]$_SDFFE_PP0P_``
-     - 565.4 ps
+     - ``u_axi_regs.count_word[26][8]$_SDFFE_PP0P_``
+     - 568.1 ps
      - 648.6 ps
    * - TT
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_tile[6].u_queue.storage[0][36]$_DFFE_PP_``
-     - 421.4 ps
-     - 480.4 ps
+     - ``u_interconnect.u_atom_network.g_half[0].g_column[2].record[65]$_DFF_P_``
+     - 429.8 ps
+     - 489.9 ps
    * - TT
      - ``axi_clk``
-     - ``u_axi_regs.count_word[27][13]$_SDFFE_PP0P_``
-     - 424.4 ps
-     - 484.3 ps
+     - ``u_axi_regs.count_word[26][5]$_SDFFE_PP0P_``
+     - 421.4 ps
+     - 479.4 ps
    * - FF
      - ``clk``
-     - ``g_bank[2].u_force_bank.data_word[73]$_DFFE_PP_``
-     - 348.7 ps
-     - 396.3 ps
+     - ``u_interconnect.u_atom_network.g_bank[7].atom_q[46]$_DFF_P_``
+     - 359.9 ps
+     - 408.3 ps
    * - FF
      - ``axi_clk``
-     - ``u_axi_regs.count_word[6][24]$_SDFFE_PP0P_``
-     - 343.3 ps
-     - 391.0 ps
+     - ``u_axi_regs.count_word[11][9]$_SDFFE_PP0P_``
+     - 337.0 ps
+     - 381.5 ps
 
 An input's setup delay is its budget plus the late arrival, and its hold
 delay the budget plus the early arrival. An output's setup delay is its
 budget less the early arrival, and its hold delay the budget less the late
 arrival. The project's timing also gives an output the common clock path
 that its launching register shares with the reference register, so each
-output number carries that credit of its worst path (up to 77.5 ps at SS,
-49.9 ps at TT and 39.9 ps at FF in release-1.1), and the header of each file
-states it.
+output number carries that credit of its worst path (up to 74.1 ps at SS,
+53.2 ps at TT and 35.6 ps at FF in layout-r12-1), and the header of each
+file states it.
 Both modes use the same arrivals.
 
 ``make handoff`` holds each hand-off file to plain SDC. Every command must
@@ -302,13 +306,13 @@ queries, and no line may substitute a variable or name a file. The file is
 then read in a timing session that refuses ``source`` and fails if the file
 defines a procedure, so no root access or private mount is needed. That
 session compares every port's worst setup and hold slack with the slack
-under the project's constraints, to 0.01 ps. In release-1.1 all 1,148
+under the project's constraints, to 0.01 ps. In layout-r12-1 all 1,148
 timed port slacks of the 582 signal ports agree in both modes at SS, TT and
-FF, with a largest gap of 0.001 ps. On every run, ``make handoff`` also
+FF, with a largest gap of 0.0005 ps. On every run, ``make handoff`` also
 reads a copy of the SS file with one added line that sources a file, and
 fails unless both the plain SDC reading and the timing session refuse it.
 Regenerate the files whenever the layout changes, because the arrivals come
-from it. The files of release 1.0.1 do not suit the release 1.1 layout.
+from it. The files of release 1.1 do not suit the release 1.2 layout.
 
 Resets
 ------
@@ -348,10 +352,10 @@ Scan
 The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``.
 Each chain is clocked by one clock only and has a register beside each of
 its two pins, so it is two flops longer than the flops stitched into it.
-The chains through the tiles are shorter than in release 1.0, because the
-release 1.1 tile holds fewer flops.
+The chains through the tiles are three flops longer than in release 1.1,
+because the release 1.2 tile holds 22 more flops.
 
-.. list-table:: Scan chains (release-1.1)
+.. list-table:: Scan chains (layout-r12-1)
    :header-rows: 1
 
    * - Chains
@@ -359,7 +363,7 @@ release 1.1 tile holds fewer flops.
      - Flops from ``scan_in`` to ``scan_out``
    * - 0 to 95, chain ``c`` of tile ``t`` on bit ``8 t + c``
      - ``clk``
-     - 1,573 or 1,574
+     - 1,576 or 1,577
    * - 96 and 97
      - ``clk``
      - 1,935
@@ -401,23 +405,59 @@ floorplan). The 176 VDD sites stand in 16 columns and 11 rows from
      - Value
      - Run
    * - Workload power at TT
-     - 566.1 mW for the block, with each SRAM counted at
-       3 mW, and 33.85 mW in the tile's own run
-     - release-1.1
+     - 275.8 mW for the block, with each SRAM counted at
+       3 mW, and 9.66 mW in the tile's own run
+     - signoff-r12-1
    * - Current per rail at TT, 0.70 V
-     - 0.81 A, the workload power over the supply
-     - release-1.1
+     - 0.39 A, the workload power over the supply
+     - signoff-r12-1
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
    * - Static drop in the block
-     - VDD 1.19% and VSS 1.28% in the
-       top, VDD 0.29% and VSS 0.30% in a tile
-     - release-1.1
+     - VDD 1.26% and VSS 1.11% in the
+       top, VDD 0.17% and VSS 0.18% in a tile
+     - signoff-r12-1
 
 The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
 in at the middle of its pins.
+
+A tile's power depends on the share of candidate pairs inside the cutoff,
+because the pair pipeline's registers load only for those pairs. About 4%
+of the pairs of the sign-off workload lie inside, and about 15% would with
+cells as wide as the cutoff, so a workload with a larger share draws more
+than the table gives. ``make power-points`` gives the power and drop of both
+levels on the workload, with cells as wide as the cutoff and at the peak
+(power-r12-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pairs inside
+     - Tile
+     - Block
+     - Drop, top, VDD and VSS
+   * - workload
+     - 3.84%
+     - 9.66 mW
+     - 275.8 mW
+     - 1.26% and 1.11%
+   * - cells as wide as the cutoff
+     - 15.40%
+     - 12.07 mW
+     - 304.1 mW
+     - \-
+   * - peak, every pair inside, no zero exponential
+     - 100%
+     - 31.69 mW
+     - 540.2 mW
+     - 1.27% and 1.11%
+
+Plan the chip's grid for the peak. The block counts each tile at its own
+power on the same case, and the tile's own drop at the peak is 0.19% (VDD)
+and 0.21% (VSS).
 
 Timing models
 -------------
@@ -439,14 +479,14 @@ The extracted models cannot carry three things. An NLDM pin gives its wire
 as a lumped capacitance, so the driver outside sees more load than the
 routed wire's resistance lets it see. On release 1.0's layout, the hand-off
 driving cell took 23.5 ps into the model's pin at ``s_axi_wdata[0]`` and
-15.8 ps into the wire. In release-1.1 this makes the extracted model's hold
-optimistic by up to 10.4 ps at SS, on the stream inputs. The reset pins are
+15.8 ps into the wire. In layout-r12-1 this makes the extracted model's hold
+optimistic by up to 6.9 ps at SS, on the AXI inputs. The reset pins are
 bounded by a maximum delay that ignores the clock latency, which the model's
 setup arcs include. The tile's pins show the same shielding inside the top,
-up to 15.9 ps on the configuration inputs. Two effects that made release
+up to 14.2 ps on the configuration inputs. Two effects that made release
 1.0's comparison look worse are not model errors. Your STA applies the
 constraints' early and late derate to the model's clock-to-output arcs, and
-adds each output pin's own capacitance (up to 20.4 fF in release-1.1) to
+adds each output pin's own capacitance (up to 18.1 fF in layout-r12-1) to
 your load, so the tables must be read with both. Together they account for
 the 41 to 112 ps of release 1.0's notes.
 
@@ -457,7 +497,7 @@ larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
 each interface and corner. Their worst cases were these
-(release-1.1):
+(layout-r12-1):
 
 .. list-table::
    :header-rows: 1
@@ -469,43 +509,43 @@ each interface and corner. Their worst cases were these
      - Hand-off, worst pessimism
    * - top
      - SS
-     - 580.2 ps (resets), 10.4 ps (stream hold)
+     - 583.4 ps (resets), 6.9 ps (AXI hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - TT
-     - 435.5 ps (resets), 8.0 ps (stream hold)
+     - 436.2 ps (resets), 6.0 ps (AXI hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - FF
-     - 353.8 ps (resets), 6.3 ps (stream hold)
+     - 365.6 ps (resets), 5.2 ps (AXI hold)
      - 0.0 ps
-     - 0.1 ps
+     - 0.0 ps
    * - tile
      - SS
-     - 15.9 ps (configuration hold)
+     - 14.2 ps (configuration hold)
      - 0.0 ps
-     - 16.5 ps (configuration setup)
+     - 14.6 ps (configuration setup)
    * - tile
      - TT
-     - 12.3 ps (configuration hold)
+     - 11.6 ps (configuration hold)
      - 0.0 ps
-     - 12.7 ps
+     - 13.6 ps
    * - tile
      - FF
-     - 9.3 ps (configuration hold)
+     - 9.4 ps (configuration hold)
      - 0.0 ps
-     - 10.7 ps
+     - 11.8 ps
 
 Interface by interface, the gaps are these. Each cell gives the worst
 optimism and the worst pessimism over the ports or pins of the interface
 and both modes, in ps, and 0.0 means that no arc of that side was found.
 The extracted columns show the models before their arcs were set. The
-tables come from the slack tables of release-1.1, read by
+tables come from the slack tables of layout-r12-1, read by
 ``scripts/handoff/port_timing.py``.
 
-.. list-table:: The top (release-1.1), worst optimism / pessimism in ps
+.. list-table:: The top (layout-r12-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -518,33 +558,33 @@ tables come from the slack tables of release-1.1, read by
      - FF, hand-off
    * - Stream inputs
      - hold
-     - 10.4 / 0.0
+     - 5.9 / 0.0
      - 0.0 / 0.0
-     - 8.0 / 0.0
+     - 4.8 / 0.0
      - 0.0 / 0.0
-     - 6.3 / 0.0
-     - 0.0 / 0.1
+     - 4.0 / 0.0
+     - 0.0 / 0.0
    * - Stream inputs
      - setup
-     - 0.0 / 12.2
+     - 0.0 / 5.9
      - 0.0 / 0.0
-     - 0.0 / 8.8
+     - 0.0 / 5.3
      - 0.0 / 0.0
-     - 0.0 / 7.1
-     - 0.0 / 0.1
+     - 0.0 / 4.5
+     - 0.0 / 0.0
    * - Stream outputs
      - earliest clock to output
      - 0.0 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 0.7
+     - 0.0 / 0.8
      - 0.0 / 0.0
-     - 0.0 / 0.7
+     - 0.0 / 0.6
      - 0.0 / 0.0
    * - Stream outputs
      - latest clock to output
-     - 0.0 / 1.0
+     - 0.1 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.1 / 0.6
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
@@ -552,76 +592,76 @@ tables come from the slack tables of release-1.1, read by
      - hold
      - 6.9 / 0.0
      - 0.0 / 0.0
-     - 5.8 / 0.0
+     - 6.0 / 0.0
      - 0.0 / 0.0
-     - 4.9 / 0.0
+     - 5.2 / 0.0
      - 0.0 / 0.0
    * - AXI inputs
      - setup
-     - 0.0 / 7.8
+     - 0.0 / 7.7
      - 0.0 / 0.0
-     - 0.0 / 6.5
+     - 0.0 / 6.7
      - 0.0 / 0.0
-     - 0.0 / 5.5
+     - 0.0 / 5.8
      - 0.0 / 0.0
    * - AXI outputs
      - earliest clock to output
-     - 0.0 / 1.0
+     - 0.0 / 1.1
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.7
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI outputs
      - latest clock to output
-     - 0.4 / 0.5
+     - 0.1 / 0.8
      - 0.0 / 0.0
-     - 0.3 / 0.3
+     - 0.1 / 0.2
      - 0.0 / 0.0
-     - 0.1 / 0.3
+     - 0.0 / 0.3
      - 0.0 / 0.0
    * - Scan inputs
      - hold
      - 1.8 / 0.0
      - 0.0 / 0.0
-     - 1.9 / 0.0
+     - 2.2 / 0.0
      - 0.0 / 0.0
-     - 1.6 / 0.0
+     - 1.9 / 0.0
      - 0.0 / 0.0
    * - Scan inputs
      - setup
      - 0.0 / 2.1
      - 0.0 / 0.0
-     - 0.0 / 1.9
+     - 0.0 / 2.5
      - 0.0 / 0.0
-     - 0.0 / 1.6
+     - 0.0 / 2.2
      - 0.0 / 0.0
    * - Scan outputs
      - earliest clock to output
-     - 0.0 / 0.9
+     - 0.0 / 1.0
+     - 0.0 / 0.0
+     - 0.0 / 0.7
      - 0.0 / 0.0
      - 0.0 / 0.6
-     - 0.0 / 0.0
-     - 0.0 / 0.5
      - 0.0 / 0.0
    * - Scan outputs
      - latest clock to output
      - 0.0 / 0.8
      - 0.0 / 0.0
-     - 0.0 / 0.4
+     - 0.0 / 0.5
      - 0.0 / 0.0
      - 0.0 / 0.4
      - 0.0 / 0.0
    * - Reset inputs
      - setup
-     - 580.2 / 0.0
+     - 583.4 / 0.0
      - 0.0 / 0.0
-     - 435.5 / 0.0
+     - 436.2 / 0.0
      - 0.0 / 0.0
-     - 353.8 / 0.0
+     - 365.6 / 0.0
      - 0.0 / 0.0
 
-.. list-table:: The tile, at its pins in all twelve instances (release-1.1), worst optimism / pessimism in ps
+.. list-table:: The tile, at its pins in all twelve instances (layout-r12-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -634,132 +674,132 @@ tables come from the slack tables of release-1.1, read by
      - FF, hand-off
    * - Atom record inputs
      - hold
-     - 0.4 / 1.9
-     - 0.0 / 2.0
-     - 0.3 / 2.1
-     - 0.0 / 2.0
-     - 0.6 / 1.9
-     - 0.0 / 2.1
+     - 0.8 / 2.0
+     - 0.0 / 2.8
+     - 1.0 / 2.3
+     - 0.0 / 3.1
+     - 1.0 / 2.0
+     - 0.0 / 2.8
    * - Atom record inputs
      - setup
-     - 1.7 / 0.7
-     - 0.0 / 2.1
      - 1.8 / 0.8
-     - 0.0 / 2.2
-     - 1.7 / 0.9
-     - 0.0 / 2.3
+     - 0.0 / 2.4
+     - 1.9 / 1.3
+     - 0.0 / 3.2
+     - 1.8 / 1.2
+     - 0.0 / 2.9
    * - Configuration inputs
      - hold
-     - 15.9 / 1.8
-     - 0.0 / 13.6
-     - 12.3 / 2.1
-     - 0.0 / 11.4
-     - 9.3 / 2.0
-     - 0.0 / 10.0
-   * - Configuration inputs
-     - setup
-     - 1.5 / 19.6
-     - 0.0 / 16.5
-     - 2.0 / 14.2
-     - 0.0 / 12.7
-     - 1.9 / 10.8
+     - 14.2 / 1.6
+     - 0.0 / 13.4
+     - 11.6 / 1.8
+     - 0.0 / 12.4
+     - 9.4 / 2.1
      - 0.0 / 10.7
+   * - Configuration inputs
+     - setup
+     - 1.6 / 16.0
+     - 0.0 / 14.6
+     - 1.7 / 13.5
+     - 0.0 / 13.6
+     - 1.9 / 11.1
+     - 0.0 / 11.8
    * - Force return inputs
      - hold
-     - 0.0 / 1.6
-     - 0.0 / 0.5
      - 0.0 / 1.7
-     - 0.0 / 0.3
-     - 0.0 / 1.6
-     - 0.0 / 0.4
-   * - Force return inputs
-     - setup
-     - 1.3 / 0.0
-     - 0.0 / 0.3
-     - 1.3 / 0.0
-     - 0.0 / 0.5
-     - 1.3 / 0.0
-     - 0.0 / 0.6
-   * - Force return outputs
-     - earliest clock to output
-     - 2.8 / 0.8
-     - 0.0 / 2.6
-     - 2.8 / 2.0
-     - 0.0 / 3.8
-     - 2.3 / 2.3
-     - 0.0 / 3.9
-   * - Force return outputs
-     - latest clock to output
-     - 0.0 / 4.5
-     - 0.0 / 2.7
-     - 0.8 / 3.8
-     - 0.0 / 2.9
-     - 2.3 / 2.9
-     - 0.0 / 4.2
-   * - Handshake outputs
-     - earliest clock to output
-     - 2.9 / 0.0
-     - 0.0 / 1.7
-     - 2.2 / 0.0
-     - 0.0 / 1.2
-     - 1.5 / 0.0
-     - 0.0 / 1.2
-   * - Handshake outputs
-     - latest clock to output
-     - 0.0 / 3.7
-     - 0.0 / 1.8
-     - 0.0 / 3.1
-     - 0.0 / 1.7
+     - 0.0 / 1.0
      - 0.0 / 1.9
+     - 0.0 / 1.0
      - 0.0 / 1.8
+     - 0.0 / 1.1
+   * - Force return inputs
+     - setup
+     - 1.4 / 0.0
+     - 0.0 / 0.7
+     - 1.6 / 0.0
+     - 0.0 / 0.9
+     - 1.5 / 0.0
+     - 0.0 / 1.4
+   * - Force return outputs
+     - earliest clock to output
+     - 2.6 / 0.0
+     - 0.0 / 1.7
+     - 2.6 / 0.6
+     - 0.0 / 2.3
+     - 2.5 / 1.8
+     - 0.0 / 3.2
+   * - Force return outputs
+     - latest clock to output
+     - 0.0 / 4.2
+     - 0.0 / 2.6
+     - 0.0 / 3.7
+     - 0.0 / 2.4
+     - 1.7 / 3.0
+     - 0.0 / 3.7
+   * - Handshake outputs
+     - earliest clock to output
+     - 2.7 / 0.0
+     - 0.0 / 1.7
+     - 2.8 / 0.0
+     - 0.0 / 2.0
+     - 1.9 / 0.0
+     - 0.0 / 1.6
+   * - Handshake outputs
+     - latest clock to output
+     - 0.0 / 3.9
+     - 0.0 / 2.4
+     - 0.0 / 2.8
+     - 0.0 / 1.3
+     - 0.0 / 1.9
+     - 0.0 / 1.5
    * - Scan inputs
      - hold
-     - 0.0 / 1.5
+     - 0.0 / 1.7
      - 0.0 / 0.9
      - 0.0 / 1.8
-     - 0.0 / 1.3
+     - 0.0 / 1.4
      - 0.0 / 1.7
-     - 0.0 / 1.2
+     - 0.0 / 1.3
    * - Scan inputs
      - setup
-     - 1.3 / 0.0
-     - 0.0 / 0.7
+     - 1.4 / 0.0
+     - 0.0 / 0.8
      - 1.5 / 0.0
-     - 0.0 / 1.1
-     - 1.5 / 0.1
-     - 0.0 / 1.4
+     - 0.0 / 1.3
+     - 1.5 / 0.0
+     - 0.0 / 1.3
    * - Scan outputs
      - earliest clock to output
-     - 2.2 / 0.0
-     - 0.0 / 0.7
-     - 1.9 / 0.0
-     - 0.0 / 0.5
      - 2.1 / 0.0
+     - 0.0 / 0.9
+     - 1.8 / 0.0
      - 0.0 / 1.0
+     - 1.5 / 0.0
+     - 0.0 / 0.9
    * - Scan outputs
      - latest clock to output
-     - 0.0 / 2.9
-     - 0.0 / 0.8
      - 0.0 / 3.1
-     - 0.0 / 1.0
-     - 0.0 / 2.2
-     - 0.0 / 0.7
+     - 0.0 / 1.3
+     - 0.0 / 3.3
+     - 0.0 / 1.6
+     - 0.0 / 2.3
+     - 0.0 / 1.3
    * - Reset inputs
      - hold
-     - 0.0 / 1.0
-     - 0.0 / 0.7
      - 0.0 / 1.5
-     - 0.0 / 1.1
+     - 0.0 / 0.7
      - 0.0 / 1.6
-     - 0.0 / 1.2
+     - 0.0 / 0.9
+     - 0.0 / 1.5
+     - 0.0 / 0.9
    * - Reset inputs
      - setup
-     - 0.8 / 0.1
-     - 0.0 / 0.9
      - 1.1 / 0.0
+     - 0.0 / 0.4
+     - 1.2 / 0.0
      - 0.0 / 0.8
-     - 1.4 / 0.0
-     - 0.0 / 1.2
+     - 1.2 / 0.0
+     - 0.0 / 0.7
 
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
@@ -773,9 +813,8 @@ What sign-off did not check
 ---------------------------
 
 * DRC runs on sampled windows, 36 of the tile's 154 and 658 of the top's
-  3,290 in each run. The release run's draw and a second draw pass at both
-  levels, so at most 72 tile and 1,316 top windows have been checked
-  (release-1.1).
+  3,290 in each run. Only the draw of signoff-r12-1 has run on the release
+  1.2 layouts, so 36 tile and 658 top windows have been checked.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
@@ -791,17 +830,18 @@ What sign-off did not check
 Sign-off state
 --------------
 
-The whole sign-off of the release 1.1 layouts gives SIGNOFF PASS at the
-tile, with 26 checks passed and the other 8 not applicable, and at the
-top, with 29 checks passed and the other 5 not applicable. Each run covers both modes, and the
-top's run times each tile by the hand-off tile model. Under the release
-bars, release-1.1 also compares every main figure with the record, and the
-release notes give its figures.
+The whole sign-off of the release 1.2 layouts (signoff-r12-1) gives
+SIGNOFF PASS at the tile, with 27 checks passed and the other 7 not
+applicable, and at the top, with 29 checks passed and the other 5 not
+applicable. Each run covers both modes, and the top's run times each tile
+by the hand-off tile model. Both runs of signoff-r12-1 were made without
+the release bars, so they wrote the main figures to the record instead of
+comparing them with it.
 
-The views of the release are written in the same run, from the routed
-layouts that sign-off reads. The tile's sign-off report lists the routed
-DEF whose checksum ``VIEWS.rst`` gives (a3395d1b9493f51a), and the top's
-report lists the same checksum for the top's routed DEF, whose
-checksum in ``VIEWS.rst`` is b3736d2c2a34aea2. If you rebuild the views,
+The views of release 1.2 were written in layout-r12-1 from the routed
+layouts that signoff-r12-1 reads. The tile's sign-off report lists the
+routed DEF whose checksum ``VIEWS.rst`` gives (42380cdbc5002f79), and the
+top's report lists the same checksum for the top's routed DEF, whose
+checksum in ``VIEWS.rst`` is 65e109439f108702. If you rebuild the views,
 compare these checksums again before you take them, because the views are
 only as signed off as the layout that they were written from.

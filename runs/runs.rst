@@ -295,6 +295,39 @@ stage does not give the figure.
      - 0
      - 9,892 / \-
 
+   * - `signoff-r12-1 <signoff-r12-1.rst>`_
+     - c587ed7, 7842c00
+     - tile and top
+     - whole sign-off of the release 1.2 layouts with the record, SIGNOFF PASS
+     - +22.6 / +30.6
+     - 0
+     - +5.4 / +9.7
+     - \-
+     - 0
+     - 9,893 / 12,876
+
+   * - `power-r11-1 <power-r11-1.rst>`_
+     - bff8de4
+     - tile and top
+     - release 1.1 at the wide and peak power points
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - `power-r12-1 <power-r12-1.rst>`_
+     - 7842c00
+     - tile and top
+     - release 1.2 at the wide and peak power points
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Pictures, from layout-r12-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
