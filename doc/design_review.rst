@@ -512,8 +512,9 @@ that nothing covering has run.
      - The peak is a run with every candidate pair inside and ``a r`` below
        3.6 (CUTOFF_SQ at all ones and ALPHA 4), and the release also gives a
        run with cells as wide as the cutoff.
-     - power at TT at the three points, both levels
-     - planned
+     - power at TT at the three points, both levels (power-r11-1,
+       power-r12-1): the peak case has every pair inside and a r at most 2.81
+     - done
    * - DR-38
      - Sign-off counts a hardened tile at its own run's power, which is the
        workload at about 4% inside, so a peak run of the top would count
@@ -521,8 +522,9 @@ that nothing covering has run.
      - medium
      - A second sign-off configuration of the top runs the peak and counts
        each tile at its own peak power.
-     - drop per rail at both levels on the workload and the peak
-     - planned
+     - ``make power-points``: the top's peak counts each tile at its peak
+       power of 31.69 mW and drops 1.27% (VDD) and 1.11% (VSS) (power-r12-1)
+     - done
    * - DR-39
      - A mutant that holds a new enable high gives release 1.1's behaviour at
        every port, so every bench passes, and sign-off replaces it only if
@@ -558,9 +560,9 @@ that nothing covering has run.
      - medium
      - The pair pipeline has no operand-range assertion, and the
        specification requires any later one to hold on live stages only.
-     - ``make xcheck-tile`` and the four-state runs on the routed netlists
-       with outside first pairs
-     - partly
+     - ``make xcheck-tile`` and the four-state runs on both routed
+       netlists, whose first pairs after reset lie outside (layout-r12-1)
+     - done
    * - DR-42
      - The draft left out the trial, the 40% aim and the 15% rule, the
        utilization window of 68.0% to 68.5%, the die outline, the new gates'
@@ -568,8 +570,9 @@ that nothing covering has run.
      - medium
      - The specification's Power and targets section gives them, and the
        trial section gives the release's targets.
-     - trial of release 1.2, floorplan check, clock latency check
-     - partly
+     - trial-r12-1, the floorplan check (68.0% at the floorplan), the
+       clock latency check (567.0 to 633.6 ps, layout-r12-1)
+     - done
    * - DR-43
      - The draft counted 5 new gates in ``rse_force_scale`` where its table
        lists 6, so the totals read 45 new gates, 190 in the tile and 99 live
