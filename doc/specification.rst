@@ -1212,8 +1212,9 @@ state, so the checks wait for the reset that follows it.
    * - no gate behind a live bit opens while its live bit (or both live bits
        of a shared product register) is low, and none of its registers
        changes in the next cycle
-     - 100
-     - beside each live gate
+     - 118 pairs
+     - beside each register group behind the 100 live gates (each of the
+       pipeline's odd gates serves two lines and has a pair for each)
    * - a live bit is high only in a valid stage (``live_stage[s]`` implies
        ``valid_stage[s - 1]``, stages 4 to 48)
      - 45
