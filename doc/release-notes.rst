@@ -1,6 +1,123 @@
 Solvang-RSE release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 stops the pair pipeline's work for candidate pairs outside the
+cutoff, with the same ports, arithmetic and behaviour at the ports, cycle
+for cycle. Figures in this section come from release-1.2, the release run
+of this release, ``make signoff SIGNOFF_FLAGS=--release`` as the first
+command in a clean clone with an empty build folder, unless the text names
+another record under runs/.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A full-rate live bit (valid and inside) starts at the cutoff test's
+  register in stage 4 and runs beside ``valid_stage`` to stage 48. Every
+  data register of a pair from stage 5 on loads through a clock gate on its
+  stage's live bit, each shared product register on the OR of its two
+  stages' live bits, and each shared multiplier selects on the live bit of
+  its earlier stage. The tile has 191 clock gates (46 more) and 12,596
+  flops (22 more, 44 live flops in place of the inside flag's 22 copies).
+* The last force register still loads on every edge, with the zero select
+  on the stage-48 live bit in front of it, so an outside pair leaves with
+  zero force and the update's paths, Write A among them, are unchanged
+  (DR-36). An outside pair's update runs as before (DR-35).
+* The RTL asserts in every bench run that no live gate opens and no gated
+  register changes for an outside pair, that a live bit implies its valid
+  bit, that an outside pair's force is zero, and that no shared multiplier
+  or half-rate copy takes two live pairs at once. Every check of the pair
+  pipeline waits for a reset after any scan cycle (DR-40, DR-44).
+* The tile's workload power at TT falls from 33.85 to 9.66 mW, and
+  the block's from 566.1 to 275.8 mW. The specification, section
+  Trial of release 1.2, sets the targets from the trial (trial-r12-1).
+* The smaller netlist is floorplanned again at 68%: the tile is 103.518 x
+  135.81 um (103.95 x 136.35 before), and the die 693.36 x 462.24 um,
+  320,498 um2 (322,749 before). The sign-off bump sites follow the straps
+  (176 VDD and 160 VSS sites), and each tile chain holds 1,574 or 1,575
+  flops (1,571 or 1,572 before).
+* The layout flow keeps a buffer between every data port and its logic:
+  repair after the clock tree had rebuilt four input buffers of the tile
+  into the gates behind them, which sign-off's port check failed.
+* ``make compare-tile`` now runs release 1.1's tile beside the current one,
+  with cutoffs drawn so that 0%, about 4%, 15%, 50% and 100% of pairs lie
+  inside and a tenth of the neighbors exactly at the cutoff; 3,000,000
+  cycles agree in every port. ``make compare-tile-fails`` removes the zero
+  select and first differs at cycle 155.
+* New cases of the engine bench: ``rows`` (pairs on even ties of
+  ``s = m y`` and on the carry row of ``g`` into ``w``, which two mutants of
+  the new RTL changed unseen), ``wide`` and ``peak`` (power points).
+  ``make power-points`` gives power and drop at the three points.
+* Power at TT at the three points (power-r11-1, power-r12-1): the tile
+  draws 9.66, 12.07 and 31.69 mW on the workload, with cells as wide as the
+  cutoff and at the peak (33.85, 33.25 and 36.10 mW in release 1.1), and the
+  block 275.8, 304.1 and 540.2 mW (566.1, 558.3 and 593.0 mW). The drop at
+  the peak stays within 0.5% in the tile (0.19% and 0.21%) and 1.5% in the
+  top (1.27% and 1.11%), so the power grid stays.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Whole sign-off of each level under the release bars (release-1.2)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at SS / hold slack at FF
+     - +22.6 ps / +5.4 ps
+     - +30.6 ps / +9.7 ps
+   * - Static drop, VDD / VSS
+     - 0.17% / 0.18%
+     - 1.26% / 1.11%
+   * - Workload power at TT
+     - 9.66 mW (33.85 mW in release 1.1)
+     - 275.8 mW (566.1 mW)
+   * - Die
+     - 103.518 x 135.81 um
+     - 693.36 x 462.24 um, 320,499 um2
+   * - Mutants caught by the engine bench, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 19 of 20
+   * - RTL simulation of the bench
+     - 67.8 s
+     - 74.8 s
+   * - Time
+     - about 04:36 to 04:59 UTC
+     - 04:59 to 05:50 UTC
+
+The whole run took 92 min 50 s from a clean clone of commit 3f8f79d. The
+routed layouts equal those of layout-r12-1, and every main figure equals
+the record that signoff-r12-1 wrote. The README compares the two releases
+figure by figure.
+
+Still open
+~~~~~~~~~~
+
+* The trial global route of the placed top has 9 gcell edges one track over
+  the router's planning capacity, and 13 after the clock tree
+  (``top_groute_overflow``). The detailed router ends clean.
+* Sign-off counts tile 94 and 98 and top 6 and 27 as survivors, each proved
+  under the interface's assumptions as in release 1.1, and top 98, the
+  neighbor accumulator loading in every cycle, which the comparison with
+  release 1.1 catches and the engine bench does not.
+* A gated register moved to the free clock whose inputs are gated too would
+  trip no gating check, and a mutant on a live enable would need a proof of
+  its own; none was drawn.
+* DRC samples windows, and only the default draw has run on the release 1.2
+  layouts. The SRAMs have no layout and a typical view only, the top's drop
+  analysis feeds each tile's current in at the middle of its pins, and
+  start-up takes 1.7% of the workload against 1%.
+* The wide and peak points run the stalls test, which is not loaded in
+  every cycle.
+* The model offsets hold for the hand-off constraints' driving cell and
+  load, and the reset pins' setup arcs suit only the latency-free bound.
+
 Release 1.1
 -----------
 

@@ -328,6 +328,17 @@ stage does not give the figure.
      - \-
      - \-
 
+   * - `release-1.2 <release-1.2.rst>`_
+     - 3f8f79d
+     - tile and top
+     - release run of make signoff under the release bars, SIGNOFF PASS at both levels
+     - +22.6 / +30.6
+     - 0
+     - +5.4 / +9.7
+     - 9 edges at the trial route
+     - 0
+     - 9,893 / 12,876
+
 Pictures, from layout-r12-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
