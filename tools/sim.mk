@@ -96,6 +96,9 @@ cases-check:
 # Unit benches of the tile, the register block, the run control and the
 # force banks, each script with the simulator's compile-and-run command
 UNIT_BENCH_SIM = $(POPPY) sim --timescale 1ns/1ps
+
+# Build a testbench into a binary, with Verilator's options
+UNIT_BUILD = $(POPPY) verilate
 UNIT_TESTS += test-unit-benches
 
 .PHONY: test-unit-benches
