@@ -1,6 +1,6 @@
 # Pair pipeline unit test
 
-SIM ?= verilator
+SIM ?= $(UNIT_BUILD)
 PAIR_PIPE_JOBS ?= 4
 PAIR_PIPE_BUILD ?= build/unit/pair_pipe
 PAIR_PIPE_CASES := tests/cases/pair_pipe

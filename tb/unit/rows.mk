@@ -1,6 +1,5 @@
 # Pair tile rounding rows on the engine bench
 
-VERILATOR ?= verilator
 ROWS_JOBS ?= 4
 ROWS_BUILD ?= build/unit/rows
 ROWS_CASE := tests/cases/rows
@@ -20,7 +19,7 @@ ROWS_MISMATCH := ^ERROR at core cycle [0-9]+: rows run 0 slot [0-9]+: force [0-9
 define rows_build
 @mkdir -p $(1)
 @echo "$(3): building the bench in $(1)"
-@$(VERILATOR) $(ROWS_FLAGS) -Mdir $(1) -o rse_tb -f $(2) $(ROWS_MODELS) tb/rse_tb.sv \
+@$(UNIT_BUILD) $(ROWS_FLAGS) -Mdir $(1) -o rse_tb -f $(2) $(ROWS_MODELS) tb/rse_tb.sv \
   > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "$(3): the bench did not build"; exit 1; }
 endef
 
