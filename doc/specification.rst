@@ -1178,8 +1178,8 @@ FIFO, compares its owner, may emit the home sum, writes its zero force by
 Write A, restarts the neighbor sum on entry 0 and takes its credits. Only
 its force is zero (DR-35).
 
-Reset, scan and the first pair
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset and scan with live bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Reset clears ``valid_stage`` and the live line. A gated register keeps its
 value, unknown at power-up, until the first inside pair reaches it; an
@@ -1195,8 +1195,8 @@ flops, and the placement stitches its 12,596 flops into 8 chains of 1,574
 or 1,575 flops, 3 more than in release 1.1, which the interface description
 gives.
 
-Checks
-~~~~~~
+Gating checks
+~~~~~~~~~~~~~
 
 Each check is off while the reset is low, from the first cycle with
 ``scan_en`` high, and until a reset of at least eight cycles has been seen

@@ -1,5 +1,5 @@
 layout-r12-1: release 1.2 tile and top, floorplan to routed checks
-=================================================================
+==================================================================
 
 The gated pair pipeline (RTL of commit 779f2de) was taken through both
 levels with the project's make targets on 8 threads, from the tile's

@@ -1,5 +1,5 @@
 signoff-r12-1: whole sign-off of the release 1.2 layouts, with the record
-========================================================================
+=========================================================================
 
 The layouts of layout-r12-1 were signed off level by level with ``signoff
 run signoff/NAME.toml --record``, the tile on 8 cores from 02:54 to 03:20
