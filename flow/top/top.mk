@@ -288,6 +288,23 @@ $(TOP_REPORTS)/trial_route.txt: $(TOP_RESULTS)/3_place.def flow/top/trial_route.
 	awk '/^Total/ {print "overflow", $$NF}' $(TOP_BUILD)/trial_route_congestion.txt >> $@
 	grep -E '^(routed|setup|hold|overflow)' $@
 
+# Count of the logic band in the routed top: wires across its vertical cuts
+# against its tracks, each unit's cells by where they stand, the band's fill,
+# the stream pins and the clock buffers. The router plans with 0.75 of each
+# layer's tracks, the platform's layer adjustment of 0.25, and the band's
+# minimum leaves the busiest cut 15% of them.
+.PHONY: top-band-count
+top-band-count: $(TOP_BUILD)/band_count.txt
+
+$(TOP_BUILD)/band_count.txt: $(TOP_RESULTS)/6_final.def flow/top/band_count.py flow/top/config.mk
+	@echo "top: band count"
+	$(PYTHON) flow/top/band_count.py $< \
+	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_VIEWS)/rse_tile.lef,--lef $(lef)) \
+	  --halo $$(sed -n 's/^export MACRO_ROWS_HALO_Y = //p' flow/top/config.mk) \
+	  --density $$(sed -n 's/^export PLACE_DENSITY = //p' flow/top/config.mk) \
+	  --capacity 0.75 --use 0.85 --out $@.part
+	mv $@.part $@
+
 # Early sign-off on the placed design
 top-early: $(TOP_RESULTS)/3_place.def
 	@echo "top: early sign-off"
