@@ -35,11 +35,10 @@ TARGETS = {
         ],
         "keep_out": 1.0,
         "aspect": 1.5,
-        # outline goal from release 1.1 on, the die of its frozen RTL
-        "die_area_max": 322750.0,
+        # outline goal of release 1.3, the die of its taller tile
+        "die_area_max": 303600.0,
         "tile_rows": 2,
         "channel_max": 10.0,
-        "band_min": 50.0,
         "orientation": [
             (r"^g_tile\[\d+\][./]u_tile$", "rse_tile", "N"),
             (r"^g_bank\[\d+\][./]u_atom_sram[./]", "fakeram_256x128", "FN"),
@@ -465,7 +464,7 @@ def main():
     if args.level == "top":
         if "rse_tile" not in sizes:
             raise CheckError("no LEF gives the size of rse_tile")
-        regions = check_top(report, target, die, macros, blockages, sizes)
+        regions = check_top(report, target, die, macros, blockages, sizes, args.config)
     elif macros:
         report.check("macros", False, f"the tile holds no macro, found {len(macros)}")
 
@@ -477,7 +476,7 @@ def main():
     return 1 if report.failed else 0
 
 
-def check_top(report, target, die, macros, blockages, sizes):
+def check_top(report, target, die, macros, blockages, sizes, config):
     """Hold the top's outline, tile array, bank slices and channels to the plan."""
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -523,12 +522,17 @@ def check_top(report, target, die, macros, blockages, sizes):
                  f"{len(gaps)} channels from {min(gaps):.3f} to {worst:.3f} um, plan at most {target['channel_max']:.0f}")
 
     # Array at the north and the logic band under it
+    # The band is measured as the outline script measures it, from the SRAM
+    # row's top and its halo to the array's bottom less its halo, and held
+    # to the least height that the top's settings give.
     srams = [box for _, master, box, _ in macros if master == "fakeram_256x128"]
     sram_top = max(box[3] for box in srams)
     array_bottom = min(box[1] for box in tiles)
-    band = array_bottom - sram_top
-    report.check("logic band", band >= target["band_min"] and all(box[1] < die[1] + height / 2 for box in srams),
-                 f"{band:.2f} um between the SRAMs and the array, plan at least {target['band_min']:.0f}")
+    halo = float(read_setting(config, "MACRO_ROWS_HALO_Y"))
+    band_min = float(read_setting(config, "BAND_MIN"))
+    band = array_bottom - halo - (sram_top + halo)
+    report.check("logic band", band >= band_min - TOLERANCE and all(box[1] < die[1] + height / 2 for box in srams),
+                 f"{band:.2f} um from the SRAM row's halo to the array's, plan at least {band_min:.2f}")
 
     # Soft blockages over the tile channels
     open_channels = 0

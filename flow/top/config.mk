@@ -41,6 +41,22 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Give the automatic macro placer no halo
+# The floorplan places every macro and its own keep-outs. In the 51 um band
+# the placer's default halo of 10 um became soft blockages around every SRAM
+# and tile, which took 20 um of the band and every bank channel.
+export MACRO_PLACE_HALO = 0 0
+
+# Least height of the logic band, from the SRAM row's top and halo to the
+# array's bottom less its halo, as the outline script measures it. The band
+# count of the release 1.2 top sets it: its busiest vertical cut carried
+# 2,488 routed nets across the band and the SRAM row. With 42.3 planned
+# horizontal tracks per um of band on M2, M4 and M6 and 835 on M6 over an
+# SRAM, 58.7 um of band leave that cut at 75% of the planned tracks, a margin
+# of 25%. A band of 51 um, at 84%, ran hundreds of gcell edges over there in
+# its trial route. The outline script and the floorplan check both read it.
+export BAND_MIN = 58.7
+
 # Taps and power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl

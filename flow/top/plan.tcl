@@ -4,7 +4,7 @@
 set channel 10.0
 set side_margin 10.0
 set north_margin 5.4
-set band_min 50.0
+set band_min $::env(BAND_MIN)
 set slice_channel 15.0
 set central_gap 72.0
 set core_inset 1.08
