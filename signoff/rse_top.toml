@@ -3,6 +3,12 @@
 include = "signoff/rse_top.limits.toml"
 design = "design.json"
 
+# Die of release 1.3: the tile of 100.44 x 140.13 um in the 3:2 outline of
+# 674.73 x 449.82 um, which its trial route supported
+[[goal]]
+figure = "die_area_um2"
+max = 303600
+
 # The clock generator aligns axi_clk with every other clk edge.
 related_clocks = [["clk", "axi_clk"]]
 
@@ -228,22 +234,6 @@ sources.VDD = [
   ["M9", 569.280, 411.471],
   ["M9", 612.480, 411.471],
   ["M9", 655.680, 411.471],
-  ["M9", 7.680, 454.671],
-  ["M9", 50.880, 454.671],
-  ["M9", 94.080, 454.671],
-  ["M9", 137.280, 454.671],
-  ["M9", 180.480, 454.671],
-  ["M9", 223.680, 454.671],
-  ["M9", 266.880, 454.671],
-  ["M9", 310.080, 454.671],
-  ["M9", 353.280, 454.671],
-  ["M9", 396.480, 454.671],
-  ["M9", 439.680, 454.671],
-  ["M9", 482.880, 454.671],
-  ["M9", 526.080, 454.671],
-  ["M9", 569.280, 454.671],
-  ["M9", 612.480, 454.671],
-  ["M9", 655.680, 454.671],
 ]
 sources.VSS = [
   ["M9", 26.680, 44.271],
@@ -261,7 +251,7 @@ sources.VSS = [
   ["M9", 545.080, 44.271],
   ["M9", 588.280, 44.271],
   ["M9", 631.480, 44.271],
-  ["M9", 674.680, 44.271],
+  ["M9", 669.280, 44.271],
   ["M9", 26.680, 87.471],
   ["M9", 69.880, 87.471],
   ["M9", 113.080, 87.471],
@@ -277,7 +267,7 @@ sources.VSS = [
   ["M9", 545.080, 87.471],
   ["M9", 588.280, 87.471],
   ["M9", 631.480, 87.471],
-  ["M9", 674.680, 87.471],
+  ["M9", 669.280, 87.471],
   ["M9", 26.680, 130.671],
   ["M9", 69.880, 130.671],
   ["M9", 113.080, 130.671],
@@ -293,7 +283,7 @@ sources.VSS = [
   ["M9", 545.080, 130.671],
   ["M9", 588.280, 130.671],
   ["M9", 631.480, 130.671],
-  ["M9", 674.680, 130.671],
+  ["M9", 669.280, 130.671],
   ["M9", 26.680, 173.871],
   ["M9", 69.880, 173.871],
   ["M9", 113.080, 173.871],
@@ -309,7 +299,7 @@ sources.VSS = [
   ["M9", 545.080, 173.871],
   ["M9", 588.280, 173.871],
   ["M9", 631.480, 173.871],
-  ["M9", 674.680, 173.871],
+  ["M9", 669.280, 173.871],
   ["M9", 26.680, 217.071],
   ["M9", 69.880, 217.071],
   ["M9", 113.080, 217.071],
@@ -325,7 +315,7 @@ sources.VSS = [
   ["M9", 545.080, 217.071],
   ["M9", 588.280, 217.071],
   ["M9", 631.480, 217.071],
-  ["M9", 674.680, 217.071],
+  ["M9", 669.280, 217.071],
   ["M9", 26.680, 260.271],
   ["M9", 69.880, 260.271],
   ["M9", 113.080, 260.271],
@@ -341,7 +331,7 @@ sources.VSS = [
   ["M9", 545.080, 260.271],
   ["M9", 588.280, 260.271],
   ["M9", 631.480, 260.271],
-  ["M9", 674.680, 260.271],
+  ["M9", 669.280, 260.271],
   ["M9", 26.680, 303.471],
   ["M9", 69.880, 303.471],
   ["M9", 113.080, 303.471],
@@ -357,7 +347,7 @@ sources.VSS = [
   ["M9", 545.080, 303.471],
   ["M9", 588.280, 303.471],
   ["M9", 631.480, 303.471],
-  ["M9", 674.680, 303.471],
+  ["M9", 669.280, 303.471],
   ["M9", 26.680, 346.671],
   ["M9", 69.880, 346.671],
   ["M9", 113.080, 346.671],
@@ -373,7 +363,7 @@ sources.VSS = [
   ["M9", 545.080, 346.671],
   ["M9", 588.280, 346.671],
   ["M9", 631.480, 346.671],
-  ["M9", 674.680, 346.671],
+  ["M9", 669.280, 346.671],
   ["M9", 26.680, 389.871],
   ["M9", 69.880, 389.871],
   ["M9", 113.080, 389.871],
@@ -389,7 +379,7 @@ sources.VSS = [
   ["M9", 545.080, 389.871],
   ["M9", 588.280, 389.871],
   ["M9", 631.480, 389.871],
-  ["M9", 674.680, 389.871],
+  ["M9", 669.280, 389.871],
   ["M9", 26.680, 433.071],
   ["M9", 69.880, 433.071],
   ["M9", 113.080, 433.071],
@@ -405,7 +395,7 @@ sources.VSS = [
   ["M9", 545.080, 433.071],
   ["M9", 588.280, 433.071],
   ["M9", 631.480, 433.071],
-  ["M9", 674.680, 433.071],
+  ["M9", 669.280, 433.071],
 ]
 
 [[coverage.exclude]]

@@ -28,10 +28,12 @@ override export DONT_USE_CELLS = $(KIT_DONT_USE)
 # Floorplan
 # The outline comes from the gated pipeline's netlist: 8,305 um2 of cells
 # and 12,596 flops, which the scan swap makes 9,213 um2. At 68% utilization
-# and in the plan's 85:112 proportion that is a core of 1,877 sites by 495
-# rows.
-export DIE_AREA = 0 0 103.518 135.81
-export CORE_AREA = 1.08 1.08 102.438 134.73
+# that is a core of 13,547 um2. Its proportion comes from the top's logic
+# band: a core of 1,820 sites by 511 rows (98.28 x 137.97 um) narrows the
+# array so that the 3:2 outline leaves a band of 65.84 um, just above the
+# band's minimum in the top's settings.
+export DIE_AREA = 0 0 100.44 140.13
+export CORE_AREA = 1.08 1.08 99.36 139.05
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export HOME_RF_INSTANCE = u_home_rf
