@@ -309,17 +309,17 @@ $(TILE_BUILD)/regfile.txt: $(TILE_FINAL) flow/tile/regfile_report.tcl
 tile-trial: $(TILE_BUILD)/trial/enables.txt $(TILE_BUILD)/trial/regfile.txt
 	cat $^
 
-$(TILE_BUILD)/trial/enables.txt: $(TILE_RESULTS)/3_place.odb flow/tile/trial_report.tcl
+$(TILE_BUILD)/trial/enables.txt: $(TILE_PLACED) flow/tile/trial_report.tcl
 	@mkdir -p $(@D)
 	@echo "tile: clock gate enables at placement"
-	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$< TRIAL_REPORT=$@.part \
+	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$(TILE_RESULTS)/3_place.odb TRIAL_REPORT=$@.part \
 	  $(call layout_session,flow/tile/trial_report.tcl,$(@D)/enables.log)
 	mv $@.part $@
 
-$(TILE_BUILD)/trial/regfile.txt: $(TILE_RESULTS)/3_place.odb flow/tile/regfile_report.tcl
+$(TILE_BUILD)/trial/regfile.txt: $(TILE_PLACED) flow/tile/regfile_report.tcl
 	@mkdir -p $(@D)
 	@echo "tile: register file ports at placement"
-	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$< REPORT_SPEF= REGFILE_REPORT=$@.part \
+	@$(TILE_SESSION_ENV) KIT_SET_RC=$(KIT_DIR)/setRC.tcl REPORT_DB=$(TILE_RESULTS)/3_place.odb REPORT_SPEF= REGFILE_REPORT=$@.part \
 	  $(call layout_session,flow/tile/regfile_report.tcl,$(@D)/regfile.log)
 	mv $@.part $@
 

@@ -19,6 +19,11 @@ set routed_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 # placement estimates them, so the repair sizes their buffers again here.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -repair_tns 100
+
+# Repair hold on the routes
+# With ideal clocks the SRAM pins' 50 ps of hold and the scan ports miss
+# before any repair, which the flow gives them after the tree.
+repair_timing -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/trial_route_congestion.rpt
