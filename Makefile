@@ -523,7 +523,7 @@ $(POWER_BUILD)/points.txt: scripts/power_points.py build/signoff/rse_tile/report
 	  --only power --out build/signoff/rse_top-wide
 	$(SIGNOFF) run signoff/rse_top_peak.toml -j $(POWER_CORES) -D tile_power=$(POWER_BUILD)/tile_peak.toml \
 	  --only power,ir --out build/signoff/rse_top-peak
-	$(PYTHON) scripts/power_points.py summary --tiles $(TOP_TILES) \
+	$(PYTHON) scripts/power_points.py summary --tiles $(TOP_TILES) --limits signoff/rse_top.limits.toml \
 	  --tile build/signoff/rse_tile/report.json build/signoff/rse_tile-wide/report.json build/signoff/rse_tile-peak/report.json \
 	  --top build/signoff/rse_top/report.json build/signoff/rse_top-wide/report.json build/signoff/rse_top-peak/report.json > $@.part
 	mv $@.part $@

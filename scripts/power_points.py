@@ -2,9 +2,12 @@
 """Power and drop of both levels at the release's three points."""
 
 import argparse
+import csv
 import json
+import pathlib
 import re
 import sys
+import tomllib
 
 POINTS = ("workload", "wide", "peak")
 DROP = re.compile(r"^([0-9.]+) %")
@@ -59,6 +62,24 @@ def write_macro(arguments):
     print(f"power points: each tile at {tile['power']:.3f} mW, written to {arguments.out}")
 
 
+def sram_views(report_path, sram):
+    """Count the SRAMs and add up their power as their own view gives it."""
+    path = pathlib.Path(report_path).parent / "power" / "instances.tsv"
+    count = 0
+    total = 0.0
+    try:
+        with open(path) as source:
+            for row in csv.DictReader(source, delimiter="\t"):
+                if row["cell"] == sram:
+                    count += 1
+                    total += float(row["total_w"]) * 1e3
+    except (OSError, KeyError, ValueError) as error:
+        raise ReportError(f"{path}: {error}")
+    if count == 0:
+        raise ReportError(f"{path}: no {sram} instance")
+    return count, total
+
+
 def summary(arguments):
     """Print the table of both levels at the three points."""
     reports = {}
@@ -77,6 +98,26 @@ def summary(arguments):
                 line += f", drop {drops}"
             print(line)
 
+    # Split the block's power
+    # Sign-off counts each SRAM twice over: by its own view among the top's
+    # cells, and by the configured figure for the drop added on top.
+    try:
+        with open(arguments.limits, "rb") as source:
+            added = float(tomllib.load(source)["power"]["macro_mw"][arguments.sram])
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        raise ReportError(f"{arguments.limits}: no drop figure for {arguments.sram} ({error})")
+    for point, path in zip(POINTS, arguments.top):
+        top = reports["top", point]
+        tiles = arguments.tiles * reports["tile", point]["power"]
+        count, views = sram_views(path, arguments.sram)
+        own = top["power"] - top["macro"]
+        rest = top["macro"] - tiles - views - count * added
+        if abs(rest) > 0.05:
+            raise ReportError(f"{path}: the macro power leaves {rest:.2f} mW that the split does not explain")
+        print(f"block {point:8} {top['power']:8.2f} mW: tiles {tiles:7.2f}, SRAMs by their view {views:6.2f} "
+              f"({count} at {views / count:.2f}), added for the drop {count * added:6.2f} ({count} at {added:.2f}), "
+              f"top logic {own:6.2f}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -88,6 +129,8 @@ def main():
     table.add_argument("--tile", nargs=3, required=True, metavar="REPORT", help="workload, wide and peak")
     table.add_argument("--top", nargs=3, required=True, metavar="REPORT", help="workload, wide and peak")
     table.add_argument("--tiles", type=int, required=True, help="tiles in the block")
+    table.add_argument("--limits", required=True, help="the top's limits, with the SRAM figure for the drop")
+    table.add_argument("--sram", default="fakeram_256x128")
     arguments = parser.parse_args()
     try:
         if arguments.command == "macro":
