@@ -50,12 +50,12 @@ export MACRO_PLACE_HALO = 0 0
 # Least height of the logic band, from the SRAM row's top and halo to the
 # array's bottom less its halo, as the outline script measures it. The band
 # count of the release 1.2 top sets it: its busiest vertical cut carried
-# 2,488 routed nets across the band and the SRAM row. With 42.3 planned
-# horizontal tracks per um of band on M2, M4 and M6 and 835 on M6 over an
-# SRAM, 58.7 um of band leave that cut at 75% of the planned tracks, a margin
-# of 25%. A band of 51 um, at 84%, ran hundreds of gcell edges over there in
-# its trial route. The outline script and the floorplan check both read it.
-export BAND_MIN = 58.7
+# 2,087 routed nets in the band, which has 42.29 planned horizontal tracks
+# per um on M2, M4 and M6, so 65.8 um of band leave that cut at 75% of its
+# planned tracks, a margin of 25%. The trial routes of lower bands ran over
+# at that cut (51.26 um, at 96%) or kept too little setup margin (62.06 um,
+# at 80%). The outline script and the floorplan check both read it.
+export BAND_MIN = 65.8
 
 # Taps and power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

@@ -71,8 +71,8 @@ proc largest {unit_area prefix} {
   return $largest
 }
 
-# Hold a unit's cells to its region
-proc hold_to_region {name insts box density} {
+# Hold a unit's cells to its region, at most at the given fill
+proc hold_to_region {name insts box limit} {
   set region [odb::dbRegion_create [ord::get_db_block] [string map {{ } _} $name]]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
@@ -88,10 +88,11 @@ proc hold_to_region {name insts box density} {
   set fill [expr {$room > 0 ? $cells / $room : 1e9}]
   puts [format "regions: %s, %d cells of %.1f um2 in %.2f x %.2f um (fill %.3f)" $name [llength $insts] $cells \
     [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] $fill]
-  if {$fill > $density} {
-    error [format "regions: %s needs %.1f um2 at the placement density %.2f and has %.1f" $name \
-      [expr {$cells / $density}] $density $room]
+  if {$fill > $limit} {
+    error [format "regions: %s needs %.1f um2 at a fill of %.2f and has %.1f" $name \
+      [expr {$cells / $limit}] $limit $room]
   }
+  return $cells
 }
 
 # Find the SRAMs on either side of the central gap
@@ -130,7 +131,8 @@ set channel_top [expr {$band_floor + $rise}]
 # the gcell column beside the corner whatever the region's size. In a strip
 # over the bank channels' mouths, its selection spreads toward each bank.
 set core [$block getCoreArea]
-set unload_top [expr {$channel_top + $row_height * round(0.23 * ($band_ceiling - $band_floor) / $row_height)}]
+set share_unload 0.23
+set unload_top [expr {$channel_top + $row_height * round($share_unload * ($band_ceiling - $band_floor) / $row_height)}]
 
 # Hold the column strips under the array
 # The per-tile atom queues, the configuration copy of each column and each
@@ -158,6 +160,8 @@ if {$band_floor + $stack > $band_ceiling} {
 }
 
 # Place the unload strip
+# Its height comes from the band, not from its cells: sized at the region
+# fill it was one row high, and the unload's paths missed by 686 ps.
 hold_to_region unload [dict get $units unload] [list [$core xMin] $channel_top [$core xMax] $unload_top] \
   $density
 
@@ -170,8 +174,8 @@ hold_to_region unload [dict get $units unload] [list [$core xMin] $channel_top [
 # no wider than the gap, because over the middle slices it crowded their
 # channel mouths, and it takes the band's full height above the unload strip
 # to keep the bus multiplexers' room.
-hold_to_region buses [dict get $units buses] \
-  [list [expr {$middle - $width / 2}] $unload_top [expr {$middle + $width / 2}] $band_ceiling] $density
+set bus_box [list [expr {$middle - $width / 2}] $unload_top [expr {$middle + $width / 2}] $band_ceiling]
+set shared_cells [hold_to_region buses [dict get $units buses] $bus_box $region_fill]
 
 # Register block in the central gap
 # The AXI pins enter the gap from the south. Placed freely, the register
@@ -182,10 +186,27 @@ hold_to_region registers [dict get $units registers] \
   [list [expr {$gap_west + $halo}] [$core yMin] [expr {$gap_east - $halo}] $sram_top] $density
 
 # Tile column registers under their columns
+# The strips of the middle columns reach over the central gap, where they
+# share the band's top with the buses. That shared room must hold both
+# units' cells at the region fill.
+lassign $bus_box bus_x0 bus_y0 bus_x1 bus_y1
+set shared_room [expr {double($bus_x1 - $bus_x0) * ($bus_y1 - $bus_y0)}]
 for {set column 0} {$column < $tile_columns} {incr column} {
   set box [[$block findInst "g_tile\\\[[expr {2 * $column}]\\\].u_tile"] getBBox]
-  hold_to_region "column $column" [dict get $units "column $column"] \
-    [list [$box xMin] [expr {$band_ceiling - $column_strip}] [$box xMax] $band_ceiling] $density
+  set strip [list [$box xMin] [expr {$band_ceiling - $column_strip}] [$box xMax] $band_ceiling]
+  set cells [hold_to_region "column $column" [dict get $units "column $column"] $strip $column_fill]
+  set overlap [expr {max(0, min($bus_x1, [$box xMax]) - max($bus_x0, [$box xMin]))}]
+  if {$overlap > 0} {
+    set shared_cells [expr {$shared_cells + $cells}]
+    set shared_room [expr {$shared_room + double([$box dx] - $overlap) * $column_strip}]
+  }
+}
+set shared_room [expr {$shared_room / [ord::microns_to_dbu 1.0] ** 2}]
+puts [format "regions: buses and the middle column strips, %.1f um2 of cells in %.1f um2 (fill %.3f)" \
+  $shared_cells $shared_room [expr {$shared_cells / $shared_room}]]
+if {$shared_cells > $region_fill * $shared_room} {
+  error [format "regions: the buses and the middle column strips need %.1f um2 at a fill of %.2f and share %.1f" \
+    [expr {$shared_cells / $region_fill}] $region_fill $shared_room]
 }
 
 # Bank logic in its slice
@@ -203,5 +224,5 @@ for {set bank 0} {$bank < 8} {incr bank} {
   }
   hold_to_region "bank $bank" [dict get $units "bank $bank"] \
     [list [expr {[[$atom getBBox] xMax] + $halo}] [[$atom getBBox] yMin] [expr {[[$force getBBox] xMin] - $halo}] \
-    $channel_top] $density
+    $channel_top] $region_fill
 }
