@@ -467,7 +467,7 @@ ci-tile-checks: ci-tile-route
 ci-top: ci-top-place ci-top-early ci-top-route ci-top-trial ci-top-checks
 
 ci-top-place: ci-tile-route
-	$(call ci_part,$@,$(call ci_make,1,top-place top-check))
+	$(call ci_part,$@,$(call ci_make,1,top-place top-check top-check-fails))
 
 ci-top-early: ci-top-place
 	$(call ci_part,$@,$(call ci_make,1,top-early))

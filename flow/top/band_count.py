@@ -368,7 +368,15 @@ def main():
         needs[-1] = (needs[-1], um(x), band_nets + row_nets, row_cap, per_um)
     for need, at, nets, row_cap, per_um in sorted(needs, reverse=True)[:5]:
         out.append(f"  x = {at:6.1f} um: {nets} nets, {row_cap:.0f} planned tracks in the SRAM row, "
-                   f"{per_um:.1f} per um of band, band of {need:.1f} um")
+                   f"{per_um:.2f} per um of band, band of {need:.1f} um")
+    out.append(f"band each cut needs for its band nets alone at {args.use:.2f} of the band's planned tracks:")
+    alone = []
+    for x, entry in by_cut.items():
+        band_nets, band_cap = entry["band"]
+        per_um = band_cap / band_um
+        alone.append((band_nets / args.use / per_um if per_um else float("inf"), um(x), band_nets, per_um))
+    for need, at, nets, per_um in sorted(alone, reverse=True)[:5]:
+        out.append(f"  x = {at:6.1f} um: {nets} nets, {per_um:.2f} per um of band, band of {need:.2f} um")
     for layer in HORIZONTAL:
         total, free = free_tracks(layer, middle, band_bottom, band_top)
         out.append(f"  {layer} in the band at the centre: {total} tracks, {free} free of supply shapes "

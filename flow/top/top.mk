@@ -292,7 +292,7 @@ $(TOP_REPORTS)/trial_route.txt: $(TOP_RESULTS)/3_place.def flow/top/trial_route.
 # against its tracks, each unit's cells by where they stand, the band's fill,
 # the stream pins and the clock buffers. The router plans with 0.75 of each
 # layer's tracks, the platform's layer adjustment of 0.25, and the band's
-# minimum leaves the busiest cut 15% of them.
+# minimum leaves the busiest cut a quarter of them.
 .PHONY: top-band-count
 top-band-count: $(TOP_BUILD)/band_count.txt
 
@@ -302,13 +302,24 @@ $(TOP_BUILD)/band_count.txt: $(TOP_RESULTS)/6_final.def flow/top/band_count.py f
 	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_VIEWS)/rse_tile.lef,--lef $(lef)) \
 	  --halo $$(sed -n 's/^export MACRO_ROWS_HALO_Y = //p' flow/top/config.mk) \
 	  --density $$(sed -n 's/^export PLACE_DENSITY = //p' flow/top/config.mk) \
-	  --capacity 0.75 --use 0.85 --out $@.part
+	  --capacity 0.75 --use 0.75 --out $@.part
 	mv $@.part $@
 
 # Early sign-off on the placed design
 top-early: $(TOP_RESULTS)/3_place.def
 	@echo "top: early sign-off"
 	$(SIGNOFF) run signoff/rse_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) -D tile_models=$(TILE_VIEWS) --early $(TOP_RESULTS)/3_place.def
+
+# The floorplan check with a band minimum above the placed band, which it
+# must fail
+.PHONY: top-check-fails
+top-check-fails: $(TOP_RESULTS)/3_place.def
+	@echo "top: floorplan check against a band minimum of 1,000 um"
+	! $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
+	  --config flow/top/config.mk --tiles $(TOP_TILES) --setting 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' --setting BAND_MIN=1000 \
+	  $(foreach lef,$(KIT_CELL_LEFS) $(TOP_TILE_VIEWS)/rse_tile.lef $(KIT_DIR)/lef/fakeram_256x128.lef,--lef $(lef)) \
+	  > $(TOP_BUILD)/check_fails.log 2>&1
+	grep '^FAIL  logic band' $(TOP_BUILD)/check_fails.log
 
 # Floorplan targets of the placed design
 top-check: $(TOP_RESULTS)/3_place.def
