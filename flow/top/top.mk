@@ -94,7 +94,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/groute.hash
 
 # Detailed route
 # The routed database is kept as 5_2_droute.odb, and the hold ECO writes the
-# 5_2_route.odb that the final step reads.
+# 5_2_route.odb that the final step reads. The router's own 5_2_route.odb
+# replaces the ECO's, so the ECO's stamp goes with it, or a route that came
+# out the same would leave no 5_2_route.odb.
 top-droute: $(TOP_RESULTS)/5_2_droute.odb
 
 $(TOP_BUILD)/droute.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
@@ -105,6 +107,7 @@ $(TOP_RESULTS)/5_2_droute.odb: $(TOP_BUILD)/droute.hash
 	$(TOP_LAYOUT) do-5_2_route > $(TOP_BUILD)/droute.log 2>&1 || { tail -30 $(TOP_BUILD)/droute.log; exit 1; }
 	grep -E 'Number of violations' $(TOP_BUILD)/droute.log | tail -1 | tee $(TOP_REPORTS)/route_violations.txt
 	mv $(TOP_RESULTS)/5_2_route.odb $@
+	rm -f $(TOP_BUILD)/eco.hash
 
 # Hold ECO on the routed database
 top-eco: $(TOP_RESULTS)/5_2_route.odb
