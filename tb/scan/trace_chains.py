@@ -250,17 +250,20 @@ def read_macro_chains(specs):
 
 
 def trace_enable(netlist, kinds, net, port):
-    """Whether a net is the scan enable port through buffers alone"""
+    """Whether a net is the scan enable port through buffers and pairs of inverters"""
+    inverted = False
     for _ in range(64):
         driver = netlist.drivers.get(net)
         if driver is None:
             return False
         if driver[0] == "port":
-            return driver[1] == port
+            return driver[1] == port and not inverted
         master, pins = netlist.instances[driver[1]]
         kind = kinds.get(master)
-        if kind is None or kind[0] != "buffer":
+        if kind is None or kind[0] not in ("buffer", "inverter"):
             return False
+        if kind[0] == "inverter":
+            inverted = not inverted
         net = pins[kind[1]]
     return False
 
