@@ -3,12 +3,6 @@
 include = "signoff/rse_top.limits.toml"
 design = "design.json"
 
-# Die of release 1.3: the tile of 100.44 x 140.13 um in the 3:2 outline of
-# 674.73 x 449.82 um, which its trial route supported
-[[goal]]
-figure = "die_area_um2"
-max = 303600
-
 # The clock generator aligns axi_clk with every other clk edge.
 related_clocks = [["clk", "axi_clk"]]
 
@@ -402,3 +396,9 @@ sources.VSS = [
 module = "rse_core_ctrl"
 text = ["default: state <= CLEAR"]
 reason = "the run sequence uses six of the eight state codes, and every arm of the case moves only between those six, so no input reaches the two unused codes"
+
+# Die of release 1.3: the tile of 100.44 x 140.13 um in the 3:2 outline of
+# 674.73 x 449.82 um, which its trial route supported
+[[goal]]
+figure = "die_area_um2"
+max = 303600
