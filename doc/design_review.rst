@@ -18,8 +18,13 @@ section Pair pipeline, release 1.2, working an outside pair on entry 0 and on
 a home atom's first pair, alternating inside and outside pairs at an issue
 gap of 2, gaps of 3 and 5, a stall, a reset in mid-traffic, an outside first
 pair after reset, FLUSH, a cutoff of 0 and of all ones, a pair exactly at the
-cutoff, and scan shift and capture through the new gates. The specification
-includes every fix below.
+cutoff, and scan shift and capture through the new gates. The release 1.3
+floorplan was reviewed in the same way. DR-47 to DR-50 come from the review
+of its plan, and DR-51 to DR-62 from the review of the specification's
+changed Floorplan section before layout, working the bus region at the
+chosen band, the hold buffers after the tree, the stream pins, the north
+row's port paths over the taller south tile, the clock trunks and the drop
+with fewer bump sites. The specification includes every fix below.
 
 A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
 bench case by its own name. These unit benches have run and pass:
@@ -611,4 +616,145 @@ that nothing covering has run.
      - The specification gives the live line's index and every select and
        check as an expression.
      - pair pipeline test, engine bench
+     - done
+   * - DR-47
+     - The top's unit regions were fixed microns from the SRAM row that
+       needed a band of about 81 um; at a tile of 97.0 x 145.0 um the bus
+       region would lie over the south tiles.
+     - high
+     - Every region is derived from the band and its unit's cell area,
+       and the floorplan stops with a message when the regions do not
+       stack in the band or a region passes its fill.
+     - trial-r13-1 (rows b to i), and the floorplan stopping on a stack of
+       80.46 um and of 177.66 um in two probes with a wider unload strip
+       and a thinner column fill
+     - done
+   * - DR-48
+     - The plan counted the band's cells against room that the flow keeps
+       empty between the slices.
+     - medium
+     - Room is counted only in the band, the bank channels and the central
+       gap, and the band's own fill is given against the placement density.
+     - band-r12-1 (fill 0.147), the band count of layout-r13-1
+     - done
+   * - DR-49
+     - The 260 stream pins need about 50 um of M4 at the pin script's
+       spacing, not 25 um.
+     - medium
+     - The pins are counted at four tracks (49.9 um of M4) against the
+       band's minimum, with M6 as a second layer.
+     - floorplan check of pin sides, the stream pins of layout-r13-1 (y =
+       86.22 to 141.52 um on M4), sign-off port budgets (signoff-r13-1)
+     - done
+   * - DR-50
+     - Two definitions of the band's height (89.04 um from the SRAMs and
+       86.90 um with both halos off).
+     - low
+     - One setting, ``BAND_MIN``, read by the outline script and the
+       floorplan check, which both measure with both halos off.
+     - the floorplan check in CI (65.82 um against 65.8 um) and ``make
+       top-check-fails``
+     - done
+   * - DR-51
+     - The bus region overlaps the strips of the two middle columns over
+       the central gap, so the stack that the draft gave (the taller of the
+       buses and the strips) did not hold if each region kept its room.
+     - high
+     - The buses and the middle strips share the band's top over the gap,
+       and the floorplan stops unless their joint room holds both units at
+       0.30 (0.187 at the chosen band).
+     - the floorplan of layout-r13-1 and trial-r13-1 row i
+     - done
+   * - DR-52
+     - The chosen band of 65.84 um ran 7 gcell edges over in its trial
+       route, where the plan asks for none, and the draft gave no setup or
+       hold figure for it.
+     - high
+     - The trial's setup margin (+55.6 ps) and hold after repair (+0.3 ps)
+       are given, and ``top_groute_overflow`` stays in signoff/pending with
+       its figure and cause.
+     - trial-r13-1 row i, layout-r13-1
+     - partly
+   * - DR-53
+     - The minimum of 58.7 um pooled the SRAM row's M6 with the band and
+       allowed bands that the trials showed running over or short of margin.
+     - medium
+     - The minimum counts the busiest cut's band nets alone: 2,087 / 0.75 /
+       42.29 = 65.8 um.
+     - band-r12-1, trial-r13-1 rows e to i, the band count of layout-r13-1
+       (2,045 nets on 2,784 planned tracks, 0.735)
+     - done
+   * - DR-54
+     - The unload strip keeps a fixed share of the band without a timing
+       figure at the chosen band, and it is the band's largest keep-out.
+     - medium
+     - The specification gives the evidence for the share (one row missed
+       by 686.5 ps, 11.88 um met) and says that a lower share is untried;
+       the unload's paths are timed at sign-off.
+     - trial-r13-1 rows b and d, signoff-r13-1
+     - partly
+   * - DR-55
+     - The floorplan stopped only at the placement density, and the
+       regions' rounding was unstated.
+     - medium
+     - Each region stops at its own fill, the shared room at 0.30, and the
+       specification gives each formula with its rounding.
+     - the floorplan of layout-r13-1 and the two probes of DR-47
+     - done
+   * - DR-56
+     - The release 1.3 bump sites, the tile's peak power and the drops on
+       the new outline were unstated, with an estimated worst case near
+       1.5%.
+     - medium
+     - The sites are written from the placed straps (160 VDD and 160 VSS),
+       and the drop is given per rail at both levels on the workload and
+       at the peak.
+     - signoff-r13-1, power-r13-1
+     - done
+   * - DR-57
+     - The window for the tiles' clock pins (430 to 450 ps) with release
+       1.2's tile tree could put a tile flop at 656.8 ps.
+     - medium
+     - The window follows from the release 1.3 tile tree as routed, and the
+       flat timing reads every flop of the block in one reading.
+     - layout-r13-1: tile pins 419.2 to 434.4 ps, every flop and SRAM 579.3
+       to 633.0 ps, skew 53.7 ps
+     - done
+   * - DR-58
+     - The stream pins were described three ways, one of which did not fit
+       the minimum band.
+     - low
+     - One rule: within the band's height on M4 or M6, four tracks apart.
+     - the floorplan check of pin sides on layout-r13-1
+     - done
+   * - DR-59
+     - The hold and repair buffers were not counted against the release
+       1.3 room.
+     - low
+     - The band count of the routed release 1.3 top gives them by place.
+     - the band count of layout-r13-1
+     - done
+   * - DR-60
+     - Small figures did not close (89.04 against 89.06 um, the fill at
+       the minimum, the straps that the count takes off).
+     - low
+     - The SRAMs stand at y = 1.104 um, which the figures now say, and the
+       count names the M2 rails and M6 straps that it takes off.
+     - band-r12-1
+     - done
+   * - DR-61
+     - The die goal had 93 um2 of slack, and the aim of 293,000 um2 was
+       missed without a reason.
+     - low
+     - The goal is the die that the trial supports, and the specification
+       says why the aim is missed.
+     - trial-r13-1, the floorplan check
+     - done
+   * - DR-62
+     - The north row's port paths over the taller south tile were asserted
+       and not shown.
+     - low
+     - The port paths are timed flat and at sign-off on the routed block.
+     - layout-r13-1 (flat setup +22.5 ps, the top's worst at
+       ``u_force_port``), signoff-r13-1
      - done

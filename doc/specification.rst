@@ -2020,10 +2020,10 @@ chip's clock spine are balanced to 650 ps, so a port register on a much
 earlier tree launches too soon for their hold checks. A tree at 480 ps fails
 hold at ``force_out`` by about 120 ps. Every register on a port path must
 therefore lie between 600 and 650 ps at SS, and the project's clock latency
-check holds the layout to that window. With the tile's tree as routed, the top
-must bring ``clk`` to every tile's clock pin at about 430 to 450 ps at SS, so
-that the tiles' flops and the top's port registers balanced to them land in
-that window.
+check holds the layout to that window. With release 1.3's tile tree as
+routed (191.7 to 214.6 ps), the top must bring ``clk`` to every tile's clock
+pin at about 410 to 435 ps at SS, so that the tiles' flops and the top's
+port registers balanced to them land in that window.
 
 As routed in release 1.2 (layout-r12-1), ``clk`` reaches the tiles' clock
 pins at 424.5 to 441.3 ps by the tree repair's estimate, and the flat timing
@@ -2035,6 +2035,16 @@ gates add about 6 ps, and the latest flop of the block moved from 628.7 to
 registers on the two sides of every crossing lie within 48.3 ps of each
 other. The port registers, every register on a path from an input or to an
 output, lie at 603.3 to 630.3 ps.
+In release 1.3 (layout-r13-1) the taller tile's own tree reaches its flops
+191.7 to 214.6 ps after its clock pin, about 10 ps later than release
+1.2's, so the top brings ``clk`` to the tiles' pins a little earlier, at
+419.2 to 434.4 ps in the flat timing. Every flop and SRAM of the block lies
+579.3 to 633.0 ps from the pin at SS, with 53.7 ps of skew, the ``axi_clk``
+registers at 597.0 to 624.3 ps, the registers on the two sides of every
+crossing within 22.1 ps of each other, and the port registers at 602.3 to
+625.6 ps. A tile pin window of 430 to 450 ps would have put the latest tile
+flop past 650 ps (DR-57); the tree's repair reads the tile's latency from
+its view and aims the pins at the flops' window instead.
 Arrivals are read midway between the early and the late arrival. The tree's
 repair loads both corners, so it reads the late arrival over 1.05 instead,
 which runs about 10 ps later, and it lifts every port register under 612 ps
@@ -2045,11 +2055,14 @@ Floorplan
 
 The outline is set by the tile's measured size and by ``TILES`` in the RTL
 package. The tile is floorplanned at 68% utilization of its scan-swapped
-netlist (9,213 um2 in release 1.2), which gives a core of 13,546 um2 in a die
-of 103.518 x 135.81 um (layout-r12-1). The top's floorplan reads the tile's
-size from its LEF and the count of tiles from ``TILES``, stops unless the
-netlist holds that many tiles, and derives the sizes below, which its
-floorplan check compares with the placed and routed top.
+netlist (9,213 um2), which gives a core of about 13,550 um2. Its proportion
+follows from the logic band that the top needs (see `Band count`_): in
+release 1.3 the tile is 100.44 x 140.13 um, a core of 1,820 sites by 511
+rows, narrower and taller than release 1.2's 103.518 x 135.81 um. The top's
+floorplan reads the tile's size from its LEF and the count of tiles from
+``TILES``, stops unless the netlist holds that many tiles, and derives the
+sizes below, which its floorplan check compares with the placed and routed
+top.
 
 .. list-table::
    :header-rows: 1
@@ -2058,12 +2071,12 @@ floorplan check compares with the placed and routed top.
      - Size
      - Derivation
    * - Tile
-     - 103.518 x 135.81 um
-     - 68.0% utilization at the floorplan, 70.6% at placement
+     - 100.44 x 140.13 um
+     - 68.0% utilization at the floorplan
    * - Tile array
-     - 670.88 x 281.62 um
-     - ``TILES`` / 2 columns 113.472 um apart (the tile and a channel of
-       9.954 um, a whole number of M5 tracks), two rows with a 10 um
+     - 652.44 x 290.26 um
+     - ``TILES`` / 2 columns 110.40 um apart (the tile and a channel of
+       9.96 um, a whole number of M5 tracks), two rows with a 10 um
        channel
    * - SRAM
      - 16.72 x 84.0 um
@@ -2072,30 +2085,45 @@ floorplan check compares with the placed and routed top.
      - 48.44 x 84.0 um
      - atom bank (MY), channel of 15 um, force bank (R0)
    * - Slice rows
-     - four slices 87.46 um apart in each half
-     - each half spans 310.8 um west or east of a central gap of 72 um
+     - four slices 83.95 um apart in each half
+     - each half spans 300.29 um west or east of a central gap of 72 um
    * - Outline
-     - 693.36 x 462.24 um (320,498 um2)
+     - 674.73 x 449.82 um (303,507 um2)
      - the array's width with 10 um side margins and the 1.08 um core inset,
        rounded up to the 0.81 um grid, height at 3:2
    * - Logic band
-     - 89.04 um between the SRAMs and the array
-     - 462.24 less the core inset (2 x 1.08), the north margin (5.4), the
-       array (281.62) and the SRAM row (84.0), at least 50 um
+     - 65.84 um
+     - 449.82 less the core inset (2 x 1.08), the north margin (5.4), the
+       array (290.26), the SRAM row (84.0) and the macro halo on both
+       sides (2 x 1.08), at least 65.8 um
+
+The band is measured from the SRAM row's top and its halo to the array's
+bottom less its halo. The outline script computes it that way and widens the
+die until the band reaches the minimum of 65.8 um in the top's settings
+(``BAND_MIN``), and the floorplan check measures the placed and routed top
+the same way and fails a lower band. Release 1.2's band was 86.90 um by this
+measure. The SRAMs stand on the first row at y = 1.104 um, so the placed
+band reads about 0.02 um less than the outline's figure (65.82 um).
 
 Release 1.0's tile of 116.424 x 152.82 um gave an outline of 771.12 x
-514.08 um (396,417 um2), and release 1.1's tile of 103.95 x 136.35 um one of
-695.79 x 463.86 um (322,749 um2), which is the locked outline goal. The
-top's floorplan check fails a larger die. ``TILES`` must be even, from 6 to 16, because the RTL splits the
-tiles into two halves on their own buses. Tiles fill the columns in pairs
-from west to east, south row first, so the first half lies west of the
-second.
+514.08 um (396,417 um2), release 1.1's tile of 103.95 x 136.35 um one of
+695.79 x 463.86 um (322,749 um2), which is the locked outline goal, and
+release 1.2's tile one of 693.36 x 462.24 um (320,498 um2). The die of
+release 1.3 is 5.3% smaller than release 1.2's, and the top's sign-off
+configuration holds it to at most 303,600 um2 as the project's own goal.
+The aim was at most 293,000 um2, which needs a band of about 52 um. That
+band overflowed its trial route at the busiest cut whatever the regions
+(see `Choice of the band`_), so the aim is missed.
+``TILES`` must be even, from 6 to 16, because the RTL splits the tiles into
+two halves on their own buses. Tiles fill the columns in pairs from west to
+east, south row first, so the first half lies west of the second.
 
 The tiles form one array of two rows at the north, all in R0, with their
 signal pins on the south edge. A tile has 282 signal pins, which take about
-54 um of its south edge on M5 at four tracks (192 nm) apart. The home register file lies near the tile's south edge beside the
-distance and first multiply stages, so its wide read ports travel a short
-way.
+54 um of its south edge on M5 at four tracks (192 nm) apart, so any tile
+wider than about 60 um holds them. The home register file lies near the
+tile's south edge beside the distance and first multiply stages, so its wide
+read ports travel a short way.
 
 The logic band runs east to west under the array. It holds the sequencer,
 both networks and a pipeline register stage for each tile column. Top routes
@@ -2107,6 +2135,147 @@ the atom bank is mirrored (MY), so that its pins face the force bank's pins
 across the channel. The channel holds that bank's read, add and write logic
 and the hold buffers of its pins. The central gap holds the register block and
 the clock and reset entry.
+
+Band count
+~~~~~~~~~~
+
+The band's minimum comes from a count of the release 1.2 top as routed
+(layout-r12-1), which ``make top-band-count`` repeats on any routed top. It
+counts the routed nets that cross each vertical cut of the band and of the
+SRAM row, every 10 um, against the horizontal tracks there, and each unit's
+cells by where they stand. The router plans with 0.75 of each layer's tracks.
+The figures below are those of run band-r12-1. The count leaves out
+vertical demand and pin access, which the trial route judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 top (band 86.90 um)
+   * - Busiest vertical cut
+     - x = 266 um, 45 um west of the central gap over the atom SRAM of
+       slice 3: 2,087 nets in the band and 401 on M6 over the SRAM row,
+       2,488 together
+   * - Horizontal tracks in the band
+     - 4,898 clear of the M2 followpins and the M6 straps over 86.88 um:
+       per um of band M2 22.2, M4 20.8 and M6 13.3, together 56.4, or 42.29
+       at the router's 0.75
+   * - Horizontal tracks over an SRAM
+     - M6 alone, 835 over the 84 um row at 0.75
+   * - Busiest cut's use
+     - 0.57 of the band's planned tracks, 0.55 with the SRAM row's
+   * - Top cells
+     - 90,269 cells, 12,876 um2, with 878 um2 of hold buffers, 1,512 um2 of
+       repair buffers and 194 um2 of clock buffers
+   * - Where they stand
+     - 8,683 um2 in the band, 2,503 in the bank channels, 1,025 in the
+       central gap, 150 in the SRAM row between slices, 515 in the tile
+       channels
+   * - Band fill
+     - 0.147 with taps against the placement density of 0.45; all the top's
+       cells over the band alone would fill 0.214
+   * - Stream pins
+     - 260 on M4 over 60.86 um of the west edge
+   * - Clock tree
+     - 1,110 buffers: 642 in the band, 142 in the bank channels, 96 in the
+       central gap, 187 in the tile channels and 43 in the SRAM row
+
+The nets that cross a cut follow the units' order along the band, not its
+height, so a lower band carries the same nets at the busiest cut on fewer
+tracks. The band's own 2,087 nets there need 2,087 / 0.75 / 42.29 = 65.8 um
+of band at 75% of its planned tracks, which is the band's minimum. Counted
+together with the 401 nets on M6 over the SRAM row, the cut would need only
+58.7 um, but the trials below ran over or kept too little setup margin at
+bands that the pooled count allowed: 51.26 um (96% of the band's own
+tracks) and 62.06 um (80%). The 260 stream pins take 49.9 um of M4 at the
+pin script's spacing of four tracks, which the minimum band holds with
+about 16 um to spare. The band's cells fill about 0.20 of a band of 65.8 um
+(8,830 um2 in 44,282 um2 at 65.84 um), well under the placement density,
+and the unit regions stack to 56.2 um (see `Unit regions`_). The clock root
+stays at the south centre pin and its trunks in the band and the channels,
+which the narrower die shortens.
+
+Unit regions
+~~~~~~~~~~~~
+
+Global placement holds the units whose wires need it in regions of the band
+and frees them after it. Each region is sized from its unit's cell area at
+the floorplan and from the band, every height rounded up to whole rows of
+0.27 um except the unload strip's, which is rounded to the nearest row.
+Heights in the band count from its floor, the SRAM row's top and halo. The
+floorplan stops with a message when a region's cells would fill it past
+its own fill below, when the buses and the middle column strips together
+pass 0.30 in the room they share, or when the band is lower than the
+regions stack. Cells of other units keep out of a region during global
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Size
+     - At the 65.84 um band
+   * - Bank channel, one a bank
+     - 400 um2
+     - the channel between the two SRAMs less both halos (12.84 um), from
+       the SRAMs' foot up into the band by (largest bank / 0.30 - channel
+       room in the SRAM row) / 12.84
+     - 12.84 x 103.96 um, 18.90 um into the band, fill 0.30
+   * - Unload strip
+     - 171 um2
+     - the core's width over the bank channels' tops, 0.23 of the band
+     - 672.57 x 15.12 um, fill 0.017
+   * - Buses
+     - 428 um2
+     - the central gap's width from the unload strip to the band's top,
+       at least its cells / 0.30 / 72 um high (19.98 um)
+     - 72.0 x 31.82 um, fill 0.19
+   * - Column strips, one a column
+     - 288 um2
+     - the tile's width under the array, largest column / 0.13 / tile width
+       high
+     - 100.44 x 22.14 um, fill 0.13
+   * - Register block
+     - 870 um2
+     - the central gap less its halos, from the core's foot to the SRAMs'
+       top
+     - 69.84 x 84.02 um, fill 0.15
+
+The fills are those at which release 1.2's regions routed. The bank
+channels held 0.28, and 0.30 is used for them and for the buses' least
+height. The column strips' registers drive the tiles' pins above them: at
+0.30 the trial route ran over at the pins, and they keep release 1.2's 0.13.
+The unload strip is not sized by its cells, because it spreads the
+selection of each bank's 120 bits along the band: sized at 0.30 it was one
+row high, and the unload's paths missed by 686 ps, while 0.23 of a 51.26 um
+band (11.88 um) met timing. It is the band's largest keep-out for its cells,
+and a lower share is untried.
+
+The strips of columns 2 and 3 reach 31.0 um over each side of the central
+gap, where they and the buses share the band's top. Their joint room of
+5,365 um2 holds the buses' and both strips' 1,003 um2 at a fill of 0.187.
+The stack over the central gap is the bank channels' rise, the unload
+strip and the taller of the buses' least height and the column strips,
+56.2 um at the chosen band.
+
+Choice of the band
+~~~~~~~~~~~~~~~~~~
+
+The trial global route of the placed top judged each band (run
+trial-r13-1). A band of 51.26 um (tile 98.28 x 143.10 um, die 291,960 um2)
+used 84% of the planned tracks at the busiest cut, and every region layout
+tried there ran 74 to 2,891 gcell edges over, most of them in the gcell
+columns at that cut. Bands of 62.06 um (tile 99.90 x 140.94 um, die
+300,599 um2) and 65.84 um (die 303,507 um2) ran 47 and 55 edges over with
+the column strips at 0.30, and 17 and 7 with them at 0.13, one track over
+each in scattered gcells at region edges and SRAM edges. At 62.06 um the
+routed setup margin was 14.7 ps, under the 15 ps that the trial must keep,
+so release 1.3 takes the band of 65.84 um, where the trial route keeps
+55.6 ps of setup margin at SS and, after its hold repair, +0.3 ps of hold
+at FF. Its 7 edges over capacity stay open in signoff/pending
+(``top_groute_overflow``): the band's height does not remove them, since
+release 1.2's band of 86.90 um kept 9.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -2120,49 +2289,50 @@ the clock and reset entry.
    * - ``scan_*``
      - north
 
-The 260 stream pins lie on the west edge on M4 at two tracks (96 nm) apart
-or more, between y = 86 and 139 um in layout-r11-1, inside the band's
-height.
+The 260 stream pins lie on the west edge within the band's height, on M4
+or M6, at least four tracks apart (192 nm on M4), so that M4 alone holds
+them in 49.9 um. The pin placer spreads them over the band, and the
+floorplan check holds them to the west edge.
 
 Tile as routed
 ~~~~~~~~~~~~~~
 
-The release 1.2 tile was taken through clock tree, routing and GDS in
-layout-r12-1. Its clock tree is given under `Clocking`_.
+The release 1.3 tile was taken through clock tree, routing and GDS in
+layout-r13-1. Its clock tree is given under `Clocking`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (layout-r11-1)
      - Release 1.2 (layout-r12-1)
+     - Release 1.3 (layout-r13-1)
    * - Outline
-     - 103.95 x 136.35 um
      - 103.518 x 135.81 um
+     - 100.44 x 140.13 um
    * - Setup slack after routing, SS
-     - +18.4 ps
      - +16.8 ps
+     - +22.1 ps
    * - Hold slack after routing, FF
-     - +5.7 ps
      - +5.5 ps
+     - +5.0 ps
    * - Cells
-     - 61,133
      - 59,374
+     - 59,551
    * - Flops
-     - 12,574
+     - 12,596
      - 12,596
    * - Clock gates
-     - 145
+     - 191
      - 191
    * - Cell area
-     - 9,982 um2 in the 13,659 um2 core (73.5%)
      - 9,892 um2 in the 13,546 um2 core (73.4%)
+     - 9,883 um2 in the 13,560 um2 core (73.3%)
    * - SLVT cells
      - 30.0%
      - 30.0%
    * - Clock and hold buffers
-     - 859 and 2,546
      - 849 and 2,112
+     - 843 and 2,205
    * - Global route overflow
      - 0
      - 0
@@ -2170,10 +2340,10 @@ layout-r12-1. Its clock tree is given under `Clocking`_.
      - 0
      - 0
    * - Scan chains
-     - 8, of 1,571 or 1,572 flops
+     - 8, of 1,574 or 1,575 flops
      - 8, of 1,574 or 1,575 flops
 
-The utilization grows from 70.6% at placement to 73.4% with the clock tree,
+The utilization grows from 70.4% at placement to 73.3% with the clock tree,
 timing repair and the hold buffers. Every data port keeps a buffer of its
 own between the port and its logic through the repairs, which sign-off's
 port check requires.
@@ -2192,7 +2362,8 @@ Routing and power
      - straps up to M6, which are the tile's power pins
    * - Top
      - M1 to M7
-     - M5 straps across the SRAMs' M4 supply pins, mesh on M8 and M9
+     - followpin rails on M1 and M2, straps on M5, M6 and M7, M5 straps
+       across the SRAMs' M4 supply pins, mesh on M8 and M9
 
 The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
 bump sites of each rail 43.2 um apart, with the two rails offset by half a
