@@ -1,34 +1,36 @@
 Solvang-RSE integration notes
 =============================
 
-Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 693.36 by
-462.24 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
+Solvang-RSE is delivered as one ASAP7 hard macro, ``rse_top``, of 674.73 by
+449.82 um. It holds twelve ``rse_tile`` partitions in two rows at the north,
 a logic band below them and a row of sixteen ``fakeram_256x128`` memories.
 The chip holds eight instances, and each one serves its own subdomain of up
 to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
-These notes describe release 1.2. Its tiles load the pair pipeline's
-registers only for pairs inside the cutoff, which takes the tile's power on
-the workload from 33.85 to 9.66 mW, and the smaller netlist shrank the
-tile to 103.518 by 135.81 um and the block to 693.36 by 462.24 um (320,498
-um2, was 695.79 by 463.86 um). The ports, the registers, the timing budgets
-and the behaviour at the ports are those of release 1.1, and every pin stays
-on its edge and layer. The pins moved with the smaller outline, the clock
-arrivals and so the hand-off port delays changed, and the scan chains
-through the tiles are three flops longer. Every view was written again from
-the new layouts, so take all of them from release 1.2 together. Release 1.1
-stays buildable from commit bff8de4.
+These notes describe release 1.3. Its RTL is that of release 1.2, and the
+block was floorplanned again: the tile is narrower and taller at 100.44 by
+140.13 um (was 103.518 by 135.81 um), and the logic band under the tile
+array is 65.84 um high (was 86.90 um), so the block shrank to 674.73 by
+449.82 um (303,507 um2, was 693.36 by 462.24 um and 320,498 um2). The
+ports, the registers, the timing budgets and the behaviour at the ports are
+those of release 1.2, and every pin stays on its edge and layer. The pins
+moved with the smaller outline, and the clock arrivals and so the hand-off
+port delays changed. The scan chains were traced again on the new netlists
+and have the lengths of release 1.2. Every view was written again from the
+new layouts, so take all of them from release 1.3 together. Release 1.2
+stays buildable from commit 3f8f79d.
 
 These notes are written for you as the integrator, who works from the
 hand-off views alone. Each figure names the run record under runs/ that
-made it: layout-r12-1 for the layouts and the views, signoff-r12-1 for the
-whole sign-off of each level, and power-r12-1 for the power points. The
-release run of release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` as the
-first command in a clean clone with an empty build folder (release-1.2),
-builds both levels again, writes the views with ``make handoff``, runs the
-project's checks and runs the whole sign-off of each level under the
-release bars.
+made it: layout-r13-1 for the layouts and the views, and signoff-r13-1 for
+the whole sign-off of each level. The power and drop figures under Power
+are still release 1.2's, from signoff-r12-1 and the power points of
+power-r12-1. The release run of release 1.3,
+``make signoff SIGNOFF_FLAGS=--release`` as the first command in a clean
+clone with an empty build folder (release-1.3), builds both levels again,
+writes the views with ``make handoff``, runs the project's checks and runs
+the whole sign-off of each level under the release bars.
 
 Hand-off views
 --------------
@@ -95,7 +97,7 @@ top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
 every standard cell and via that both levels use twice over, because the
 merge adds the tile's copy to the top's cell of the same name. The hand-off
 GDS replaces each doubled cell with the tile's copy. The check passes on the
-hand-off GDS of layout-r12-1, with 16,441,627 shapes on 35 layers under the
+hand-off GDS of layout-r13-1, with 16,443,614 shapes on 35 layers under the
 top's ``rse_tile`` cell and in the tile's GDS. It was seen to fail on the
 final GDS as the layout flow writes it on an earlier build, and a release
 run does not repeat that.
@@ -104,7 +106,7 @@ Pins
 ----
 
 Signal pins lie on three edges. The supply pins cover the whole outline.
-The positions are those of the abstract of layout-r12-1, and every pin
+The positions are those of the abstract of layout-r13-1, and every pin
 keeps the edge and layer that it had in release 1.0.
 
 .. list-table::
@@ -117,20 +119,20 @@ keeps the edge and layer that it had in release 1.0.
    * - West
      - M4
      - ``atom_in_*`` and ``force_out_*``, 260 pins
-     - y = 86 to 147 um, beside the logic band
+     - y = 86 to 142 um, beside the logic band
    * - South
      - M5
      - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
        ``axi_rst_n``, 111 pins
-     - x = 311 to 383 um in the central gap, with ``clk`` at 346.5 um
-       and ``axi_clk`` at 346.9 um
+     - x = 301 to 373 um in the central gap, with ``clk`` at 337.2 um
+       and ``axi_clk`` at 337.5 um
    * - North
      - M5
      - ``scan_en``, ``scan_in[105:0]`` and ``scan_out[105:0]``, 213 pins
-     - x = 44 to 664 um
+     - x = 43 to 647 um
    * - Whole outline
      - M9
-     - ``VDD`` on 127 straps and ``VSS`` on 128, 1.6 um wide at a 5.4 um
+     - ``VDD`` and ``VSS`` on 124 straps each, 1.6 um wide at a 5.4 um
        pitch per rail
      - \-
 
@@ -150,7 +152,7 @@ of your clock source and the phase error between the pins together, so
 their sum must stay within 10 ps on hold and within the setup figure of the
 capturing clock.
 
-.. list-table:: Insertion delay from the clock pin, midway readings (layout-r12-1)
+.. list-table:: Insertion delay from the clock pin, midway readings (layout-r13-1)
    :header-rows: 1
 
    * - Clock
@@ -161,70 +163,70 @@ capturing clock.
      - Port registers
    * - ``clk``
      - SS
-     - 567.0 ps
-     - 633.6 ps
-     - 66.6 ps
-     - 603.3 to 623.9 ps
+     - 579.3 ps
+     - 633.0 ps
+     - 53.7 ps
+     - 602.3 to 625.6 ps
    * - ``clk``
      - TT
-     - 437.8 ps
-     - 487.1 ps
-     - 49.3 ps
-     - 463.2 to 477.3 ps
+     - 440.9 ps
+     - 486.1 ps
+     - 45.2 ps
+     - 458.6 to 480.9 ps
    * - ``clk``
      - FF
-     - 367.1 ps
-     - 407.3 ps
-     - 40.2 ps
-     - 384.1 to 397.0 ps
+     - 362.4 ps
+     - 406.4 ps
+     - 44.0 ps
+     - 376.3 to 402.2 ps
    * - ``axi_clk``
      - SS
-     - 597.7 ps
-     - 630.3 ps
-     - 32.6 ps
-     - 607.2 to 630.3 ps
+     - 597.0 ps
+     - 624.3 ps
+     - 27.3 ps
+     - 616.9 to 624.3 ps
    * - ``axi_clk``
      - TT
-     - 442.0 ps
-     - 466.3 ps
-     - 24.3 ps
-     - 449.5 to 466.3 ps
+     - 446.0 ps
+     - 465.5 ps
+     - 19.5 ps
+     - 460.5 to 465.5 ps
    * - ``axi_clk``
      - FF
-     - 352.5 ps
-     - 371.6 ps
-     - 19.1 ps
-     - 357.8 to 371.6 ps
+     - 360.3 ps
+     - 375.7 ps
+     - 15.4 ps
+     - 371.6 to 375.7 ps
 
 The readings lie midway between the early and the late arrival under the 5%
 OCV derates, from flat timing of the routed top with the routed tile in all
 twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
 each tile, port registers) with its minimum, mean and maximum, and the
 earliest early and latest late arrival. It also gives the largest skew over
-the 5,804 paths between ``clk`` and ``axi_clk``, which is 48.3 ps at SS,
-21.0 ps at TT and 35.0 ps at FF in layout-r12-1.
+the 5,186 paths between ``clk`` and ``axi_clk``, which is 22.1 ps at SS,
+21.0 ps at TT and 32.2 ps at FF in layout-r13-1.
 
 The top's constraints hold every clock-path transition to 60 ps in both
 modes, as the tile's constraints do. The top's clock tree check reads every
 pin of the tree at each corner.
 
-.. list-table:: Worst clock-path transition in the top, both modes (layout-r12-1)
+.. list-table:: Worst clock-path transition in the top, both modes (layout-r13-1)
    :header-rows: 1
 
    * - Corner
      - Worst transition
      - Pin
    * - SS
-     - 45.1 ps
-     - ``u_load.port_data[98]$_DFF_P_/CLK``
+     - 49.5 ps
+     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
    * - TT
-     - 34.2 ps
-     - ``clkbuf_leaf_0_u_core_ctrl__1063_/A``
+     - 40.8 ps
+     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
    * - FF
-     - 31.9 ps
-     - ``clkbuf_leaf_12_u_core_ctrl__1063_/A``
+     - 37.5 ps
+     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
 
-The tile's own sign-off in signoff-r12-1 reads 37.7 ps as the worst
+The tile's own sign-off in signoff-r13-1 reads 37.1 ps as the worst
 transition on the tile's clock pins at TT, against the same 60 ps.
 
 The registers on port paths are held between 600 and 650 ps at SS. That
@@ -251,7 +253,7 @@ because the arrival differs between corners. The budgets are 284 ps outside
 the block for the streams and the scan ports, 710 ps for AXI4-Lite and
 ``irq``, and 2.0 ns for every port in shift mode.
 
-.. list-table:: Clock arrival that the port delays assume (layout-r12-1)
+.. list-table:: Clock arrival that the port delays assume (layout-r13-1)
    :header-rows: 1
 
    * - Corner
@@ -261,42 +263,42 @@ the block for the streams and the scan ports, 710 ps for AXI4-Lite and
      - Late
    * - SS
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_tile[3].u_queue.storage[1][21]$_DFFE_PP_``
-     - 557.7 ps
-     - 638.1 ps
+     - ``g_column[2].alpha[5]$_DFF_P_``
+     - 561.5 ps
+     - 641.0 ps
    * - SS
      - ``axi_clk``
-     - ``u_axi_regs.count_word[26][8]$_SDFFE_PP0P_``
-     - 568.1 ps
-     - 648.6 ps
+     - ``u_axi_regs.count_word[18][15]$_SDFFE_PP0P_``
+     - 564.8 ps
+     - 644.0 ps
    * - TT
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_half[0].g_column[2].record[65]$_DFF_P_``
-     - 429.8 ps
-     - 489.9 ps
+     - ``u_interconnect.u_sequencer.g_walker[0].u_walker.request_slot[9]$_DFFE_PP_``
+     - 433.8 ps
+     - 493.0 ps
    * - TT
      - ``axi_clk``
-     - ``u_axi_regs.count_word[26][5]$_SDFFE_PP0P_``
-     - 421.4 ps
-     - 479.4 ps
+     - ``u_axi_regs.count_word[17][4]$_SDFFE_PP0P_``
+     - 422.1 ps
+     - 480.3 ps
    * - FF
      - ``clk``
-     - ``u_interconnect.u_atom_network.g_bank[7].atom_q[46]$_DFF_P_``
-     - 359.9 ps
-     - 408.3 ps
+     - ``g_column[3].ewald_k[5]$_DFF_P_``
+     - 363.3 ps
+     - 413.3 ps
    * - FF
      - ``axi_clk``
-     - ``u_axi_regs.count_word[11][9]$_SDFFE_PP0P_``
-     - 337.0 ps
-     - 381.5 ps
+     - ``u_axi_regs.count_word[1][9]$_SDFFE_PP0P_``
+     - 341.5 ps
+     - 387.2 ps
 
 An input's setup delay is its budget plus the late arrival, and its hold
 delay the budget plus the early arrival. An output's setup delay is its
 budget less the early arrival, and its hold delay the budget less the late
 arrival. The project's timing also gives an output the common clock path
 that its launching register shares with the reference register, so each
-output number carries that credit of its worst path (up to 74.1 ps at SS,
-53.2 ps at TT and 35.6 ps at FF in layout-r12-1), and the header of each
+output number carries that credit of its worst path (up to 78.9 ps at SS,
+51.2 ps at TT and 39.7 ps at FF in layout-r13-1), and the header of each
 file states it.
 Both modes use the same arrivals.
 
@@ -306,13 +308,13 @@ queries, and no line may substitute a variable or name a file. The file is
 then read in a timing session that refuses ``source`` and fails if the file
 defines a procedure, so no root access or private mount is needed. That
 session compares every port's worst setup and hold slack with the slack
-under the project's constraints, to 0.01 ps. In layout-r12-1 all 1,148
+under the project's constraints, to 0.01 ps. In layout-r13-1 all 1,148
 timed port slacks of the 582 signal ports agree in both modes at SS, TT and
-FF, with a largest gap of 0.0005 ps. On every run, ``make handoff`` also
+FF, with a largest gap of 0.0010 ps. On every run, ``make handoff`` also
 reads a copy of the SS file with one added line that sources a file, and
 fails unless both the plain SDC reading and the timing session refuse it.
 Regenerate the files whenever the layout changes, because the arrivals come
-from it. The files of release 1.1 do not suit the release 1.2 layout.
+from it. The files of release 1.2 do not suit the release 1.3 layout.
 
 Resets
 ------
@@ -352,10 +354,10 @@ Scan
 The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``.
 Each chain is clocked by one clock only and has a register beside each of
 its two pins, so it is two flops longer than the flops stitched into it.
-The chains through the tiles are three flops longer than in release 1.1,
-because the release 1.2 tile holds 22 more flops.
+The chains have the lengths of release 1.2, because the RTL, and with it
+the tile's 12,596 flops, did not change.
 
-.. list-table:: Scan chains (layout-r12-1)
+.. list-table:: Scan chains (layout-r13-1)
    :header-rows: 1
 
    * - Chains
@@ -393,10 +395,11 @@ The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top, above
 its M8 mesh. Connect each rail at bump sites no more than 45 um apart. The
 block's IR analysis feeds each rail at modelled sites on the M9 straps,
 43.2 um apart (flow/top/bump_sites.py writes them from the placed
-floorplan). The 176 VDD sites stand in 16 columns and 11 rows from
-(7.68, 22.67) um, and the last column is 37.7 um from the east edge. The
-160 VSS sites stand in 16 columns and 10 rows, offset from the VDD sites by
-19.0 um in x and 21.6 um in y.
+floorplan). In layout-r13-1 the 160 VDD sites stand in 16 columns and 10
+rows from (7.68, 22.67) um, and the last column is 19.05 um from the east
+edge. The 160 VSS sites stand in 16 columns and 10 rows, offset from the
+VDD sites by 19.0 um in x and 21.6 um in y, except that the last column
+stands on the easternmost VSS strap, 13.6 um east of the last VDD column.
 
 .. list-table::
    :header-rows: 1
@@ -479,16 +482,16 @@ The extracted models cannot carry three things. An NLDM pin gives its wire
 as a lumped capacitance, so the driver outside sees more load than the
 routed wire's resistance lets it see. On release 1.0's layout, the hand-off
 driving cell took 23.5 ps into the model's pin at ``s_axi_wdata[0]`` and
-15.8 ps into the wire. In layout-r12-1 this makes the extracted model's hold
-optimistic by up to 6.9 ps at SS, on the AXI inputs. The reset pins are
-bounded by a maximum delay that ignores the clock latency, which the model's
-setup arcs include. The tile's pins show the same shielding inside the top,
-up to 14.2 ps on the configuration inputs. Two effects that made release
-1.0's comparison look worse are not model errors. Your STA applies the
-constraints' early and late derate to the model's clock-to-output arcs, and
-adds each output pin's own capacitance (up to 18.1 fF in layout-r12-1) to
-your load, so the tables must be read with both. Together they account for
-the 41 to 112 ps of release 1.0's notes.
+15.8 ps into the wire. In layout-r13-1 this makes the extracted model's hold
+optimistic by up to 8.0 ps at SS on the stream inputs and 6.7 ps on the AXI
+inputs. The reset pins are bounded by a maximum delay that ignores the clock
+latency, which the model's setup arcs include. The tile's pins show the same
+shielding inside the top, up to 15.2 ps on the configuration inputs. Two
+effects that made release 1.0's comparison look worse are not model errors.
+Your STA applies the constraints' early and late derate to the model's
+clock-to-output arcs, and adds each output pin's own capacitance (up to
+22.1 fF in layout-r13-1) to your load, so the tables must be read with
+both. Together they account for the 41 to 112 ps of release 1.0's notes.
 
 The bar is the specification's: at every port or pin, arc, corner and mode,
 a hand-off model may be optimistic against the timed layout by at most
@@ -497,7 +500,7 @@ larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
 each interface and corner. Their worst cases were these
-(layout-r12-1):
+(layout-r13-1):
 
 .. list-table::
    :header-rows: 1
@@ -509,43 +512,43 @@ each interface and corner. Their worst cases were these
      - Hand-off, worst pessimism
    * - top
      - SS
-     - 583.4 ps (resets), 6.9 ps (AXI hold)
+     - 577.1 ps (resets), 8.0 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - TT
-     - 436.2 ps (resets), 6.0 ps (AXI hold)
+     - 441.5 ps (resets), 5.8 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - FF
-     - 365.6 ps (resets), 5.2 ps (AXI hold)
+     - 370.7 ps (resets), 5.0 ps (stream hold)
      - 0.0 ps
-     - 0.0 ps
+     - 0.1 ps (AXI setup)
    * - tile
      - SS
-     - 14.2 ps (configuration hold)
+     - 15.2 ps (configuration hold)
      - 0.0 ps
-     - 14.6 ps (configuration setup)
+     - 13.7 ps (configuration hold and setup)
    * - tile
      - TT
-     - 11.6 ps (configuration hold)
+     - 13.1 ps (configuration hold)
      - 0.0 ps
-     - 13.6 ps
+     - 14.8 ps (configuration setup)
    * - tile
      - FF
-     - 9.4 ps (configuration hold)
+     - 10.8 ps (configuration hold)
      - 0.0 ps
-     - 11.8 ps
+     - 12.6 ps (configuration setup)
 
 Interface by interface, the gaps are these. Each cell gives the worst
 optimism and the worst pessimism over the ports or pins of the interface
 and both modes, in ps, and 0.0 means that no arc of that side was found.
 The extracted columns show the models before their arcs were set. The
-tables come from the slack tables of layout-r12-1, read by
+tables come from the slack tables of layout-r13-1, read by
 ``scripts/handoff/port_timing.py``.
 
-.. list-table:: The top (layout-r12-1), worst optimism / pessimism in ps
+.. list-table:: The top (layout-r13-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -558,19 +561,19 @@ tables come from the slack tables of layout-r12-1, read by
      - FF, hand-off
    * - Stream inputs
      - hold
-     - 5.9 / 0.0
+     - 8.0 / 0.0
      - 0.0 / 0.0
-     - 4.8 / 0.0
+     - 5.8 / 0.0
      - 0.0 / 0.0
-     - 4.0 / 0.0
+     - 5.0 / 0.0
      - 0.0 / 0.0
    * - Stream inputs
      - setup
-     - 0.0 / 5.9
+     - 0.0 / 8.7
      - 0.0 / 0.0
-     - 0.0 / 5.3
+     - 0.0 / 6.9
      - 0.0 / 0.0
-     - 0.0 / 4.5
+     - 0.0 / 5.6
      - 0.0 / 0.0
    * - Stream outputs
      - earliest clock to output
@@ -582,67 +585,67 @@ tables come from the slack tables of layout-r12-1, read by
      - 0.0 / 0.0
    * - Stream outputs
      - latest clock to output
-     - 0.1 / 1.0
+     - 0.0 / 0.9
      - 0.0 / 0.0
-     - 0.1 / 0.6
+     - 0.0 / 0.6
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI inputs
      - hold
-     - 6.9 / 0.0
+     - 6.7 / 0.0
      - 0.0 / 0.0
-     - 6.0 / 0.0
+     - 5.6 / 0.0
      - 0.0 / 0.0
-     - 5.2 / 0.0
+     - 4.7 / 0.0
      - 0.0 / 0.0
    * - AXI inputs
      - setup
-     - 0.0 / 7.7
+     - 0.0 / 7.5
      - 0.0 / 0.0
-     - 0.0 / 6.7
+     - 0.0 / 6.2
      - 0.0 / 0.0
-     - 0.0 / 5.8
-     - 0.0 / 0.0
+     - 0.0 / 5.3
+     - 0.0 / 0.1
    * - AXI outputs
      - earliest clock to output
-     - 0.0 / 1.1
+     - 0.0 / 0.9
      - 0.0 / 0.0
-     - 0.0 / 0.7
+     - 0.0 / 0.6
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI outputs
      - latest clock to output
-     - 0.1 / 0.8
+     - 0.6 / 0.4
      - 0.0 / 0.0
-     - 0.1 / 0.2
+     - 0.5 / 0.2
+     - 0.0 / 0.0
+     - 0.2 / 0.4
+     - 0.0 / 0.0
+   * - Scan inputs
+     - hold
+     - 0.3 / 0.0
+     - 0.0 / 0.0
+     - 0.3 / 0.0
+     - 0.0 / 0.0
+     - 0.3 / 0.0
+     - 0.0 / 0.0
+   * - Scan inputs
+     - setup
+     - 0.0 / 0.4
+     - 0.0 / 0.0
+     - 0.0 / 0.4
      - 0.0 / 0.0
      - 0.0 / 0.3
      - 0.0 / 0.0
-   * - Scan inputs
-     - hold
-     - 1.8 / 0.0
-     - 0.0 / 0.0
-     - 2.2 / 0.0
-     - 0.0 / 0.0
-     - 1.9 / 0.0
-     - 0.0 / 0.0
-   * - Scan inputs
-     - setup
-     - 0.0 / 2.1
-     - 0.0 / 0.0
-     - 0.0 / 2.5
-     - 0.0 / 0.0
-     - 0.0 / 2.2
-     - 0.0 / 0.0
    * - Scan outputs
      - earliest clock to output
-     - 0.0 / 1.0
+     - 0.0 / 0.9
      - 0.0 / 0.0
      - 0.0 / 0.7
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.5
      - 0.0 / 0.0
    * - Scan outputs
      - latest clock to output
@@ -654,14 +657,14 @@ tables come from the slack tables of layout-r12-1, read by
      - 0.0 / 0.0
    * - Reset inputs
      - setup
-     - 583.4 / 0.0
+     - 577.1 / 0.0
      - 0.0 / 0.0
-     - 436.2 / 0.0
+     - 441.5 / 0.0
      - 0.0 / 0.0
-     - 365.6 / 0.0
+     - 370.7 / 0.0
      - 0.0 / 0.0
 
-.. list-table:: The tile, at its pins in all twelve instances (layout-r12-1), worst optimism / pessimism in ps
+.. list-table:: The tile, at its pins in all twelve instances (layout-r13-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -674,132 +677,132 @@ tables come from the slack tables of layout-r12-1, read by
      - FF, hand-off
    * - Atom record inputs
      - hold
-     - 0.8 / 2.0
-     - 0.0 / 2.8
-     - 1.0 / 2.3
+     - 0.6 / 3.0
+     - 0.0 / 3.0
+     - 0.5 / 3.0
+     - 0.0 / 2.9
+     - 1.0 / 2.4
      - 0.0 / 3.1
-     - 1.0 / 2.0
-     - 0.0 / 2.8
    * - Atom record inputs
      - setup
-     - 1.8 / 0.8
-     - 0.0 / 2.4
-     - 1.9 / 1.3
+     - 2.6 / 0.2
+     - 0.0 / 2.6
+     - 2.7 / 0.8
+     - 0.0 / 3.0
+     - 2.2 / 1.4
      - 0.0 / 3.2
-     - 1.8 / 1.2
-     - 0.0 / 2.9
    * - Configuration inputs
      - hold
-     - 14.2 / 1.6
-     - 0.0 / 13.4
-     - 11.6 / 1.8
-     - 0.0 / 12.4
-     - 9.4 / 2.1
-     - 0.0 / 10.7
+     - 15.2 / 2.5
+     - 0.0 / 13.7
+     - 13.1 / 2.7
+     - 0.0 / 13.5
+     - 10.8 / 2.4
+     - 0.0 / 11.5
    * - Configuration inputs
      - setup
-     - 1.6 / 16.0
-     - 0.0 / 14.6
-     - 1.7 / 13.5
-     - 0.0 / 13.6
-     - 1.9 / 11.1
-     - 0.0 / 11.8
+     - 2.5 / 16.4
+     - 0.0 / 13.7
+     - 2.5 / 14.8
+     - 0.0 / 14.8
+     - 2.2 / 11.8
+     - 0.0 / 12.6
    * - Force return inputs
      - hold
+     - 0.0 / 2.6
+     - 0.0 / 1.2
+     - 0.0 / 2.7
      - 0.0 / 1.7
-     - 0.0 / 1.0
-     - 0.0 / 1.9
-     - 0.0 / 1.0
-     - 0.0 / 1.8
-     - 0.0 / 1.1
+     - 0.0 / 2.2
+     - 0.0 / 1.7
    * - Force return inputs
      - setup
-     - 1.4 / 0.0
-     - 0.0 / 0.7
-     - 1.6 / 0.0
-     - 0.0 / 0.9
-     - 1.5 / 0.0
-     - 0.0 / 1.4
+     - 2.3 / 0.0
+     - 0.0 / 1.6
+     - 2.3 / 0.0
+     - 0.0 / 2.0
+     - 1.9 / 0.0
+     - 0.0 / 1.9
    * - Force return outputs
      - earliest clock to output
-     - 2.6 / 0.0
-     - 0.0 / 1.7
-     - 2.6 / 0.6
-     - 0.0 / 2.3
-     - 2.5 / 1.8
-     - 0.0 / 3.2
+     - 3.3 / 0.0
+     - 0.0 / 1.8
+     - 3.3 / 0.5
+     - 0.0 / 3.0
+     - 2.8 / 1.3
+     - 0.0 / 3.3
    * - Force return outputs
      - latest clock to output
-     - 0.0 / 4.2
-     - 0.0 / 2.6
-     - 0.0 / 3.7
-     - 0.0 / 2.4
-     - 1.7 / 3.0
+     - 0.0 / 4.4
+     - 0.0 / 2.3
+     - 0.4 / 4.3
+     - 0.0 / 3.4
+     - 1.3 / 3.2
      - 0.0 / 3.7
    * - Handshake outputs
      - earliest clock to output
-     - 2.7 / 0.0
+     - 3.1 / 0.0
+     - 0.0 / 1.2
+     - 3.3 / 0.0
      - 0.0 / 1.7
-     - 2.8 / 0.0
-     - 0.0 / 2.0
-     - 1.9 / 0.0
-     - 0.0 / 1.6
+     - 2.6 / 0.0
+     - 0.0 / 1.7
    * - Handshake outputs
      - latest clock to output
      - 0.0 / 3.9
-     - 0.0 / 2.4
-     - 0.0 / 2.8
-     - 0.0 / 1.3
-     - 0.0 / 1.9
      - 0.0 / 1.5
+     - 0.0 / 4.0
+     - 0.0 / 1.9
+     - 0.0 / 2.9
+     - 0.0 / 1.7
    * - Scan inputs
      - hold
-     - 0.0 / 1.7
-     - 0.0 / 0.9
-     - 0.0 / 1.8
-     - 0.0 / 1.4
-     - 0.0 / 1.7
-     - 0.0 / 1.3
+     - 0.0 / 2.5
+     - 0.0 / 1.2
+     - 0.0 / 2.6
+     - 0.0 / 2.1
+     - 0.0 / 2.3
+     - 0.0 / 2.2
    * - Scan inputs
      - setup
-     - 1.4 / 0.0
+     - 2.2 / 0.0
      - 0.0 / 0.8
-     - 1.5 / 0.0
-     - 0.0 / 1.3
-     - 1.5 / 0.0
-     - 0.0 / 1.3
+     - 2.3 / 0.1
+     - 0.0 / 2.1
+     - 2.1 / 0.1
+     - 0.0 / 2.2
    * - Scan outputs
      - earliest clock to output
-     - 2.1 / 0.0
-     - 0.0 / 0.9
-     - 1.8 / 0.0
-     - 0.0 / 1.0
-     - 1.5 / 0.0
-     - 0.0 / 0.9
+     - 3.0 / 0.0
+     - 0.0 / 1.2
+     - 2.7 / 0.0
+     - 0.0 / 1.5
+     - 2.4 / 0.0
+     - 0.0 / 1.5
    * - Scan outputs
      - latest clock to output
-     - 0.0 / 3.1
-     - 0.0 / 1.3
-     - 0.0 / 3.3
+     - 0.0 / 3.7
+     - 0.0 / 1.4
+     - 0.0 / 3.7
+     - 0.0 / 1.9
+     - 0.0 / 2.7
      - 0.0 / 1.6
-     - 0.0 / 2.3
-     - 0.0 / 1.3
    * - Reset inputs
      - hold
-     - 0.0 / 1.5
-     - 0.0 / 0.7
-     - 0.0 / 1.6
-     - 0.0 / 0.9
-     - 0.0 / 1.5
-     - 0.0 / 0.9
+     - 0.0 / 2.0
+     - 0.0 / 0.8
+     - 0.0 / 2.4
+     - 0.0 / 2.0
+     - 0.0 / 2.1
+     - 0.0 / 2.0
    * - Reset inputs
      - setup
-     - 1.1 / 0.0
-     - 0.0 / 0.4
-     - 1.2 / 0.0
-     - 0.0 / 0.8
-     - 1.2 / 0.0
-     - 0.0 / 0.7
+     - 1.7 / 0.0
+     - 0.0 / 1.2
+     - 2.0 / 0.0
+     - 0.0 / 1.3
+     - 1.9 / 0.0
+     - 0.0 / 1.8
 
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
@@ -812,9 +815,9 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* DRC runs on sampled windows, 36 of the tile's 154 and 658 of the top's
-  3,290 in each run. Only the draw of signoff-r12-1 has run on the release
-  1.2 layouts, so 36 tile and 658 top windows have been checked.
+* DRC runs on sampled windows, 36 of the tile's 165 and 612 of the top's
+  3,060 in each run. The draw of signoff-r13-1 checked 36 tile and 612 top
+  windows of the release 1.3 layouts.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
@@ -830,18 +833,18 @@ What sign-off did not check
 Sign-off state
 --------------
 
-The whole sign-off of the release 1.2 layouts (signoff-r12-1) gives
+The whole sign-off of the release 1.3 layouts (signoff-r13-1) gives
 SIGNOFF PASS at the tile, with 27 checks passed and the other 7 not
 applicable, and at the top, with 29 checks passed and the other 5 not
 applicable. Each run covers both modes, and the top's run times each tile
-by the hand-off tile model. Both runs of signoff-r12-1 were made without
+by the hand-off tile model. Both runs of signoff-r13-1 were made without
 the release bars, so they wrote the main figures to the record instead of
 comparing them with it.
 
-The views of release 1.2 were written in layout-r12-1 from the routed
-layouts that signoff-r12-1 reads. The tile's sign-off report lists the
-routed DEF whose checksum ``VIEWS.rst`` gives (42380cdbc5002f79), and the
+The views of release 1.3 were written in layout-r13-1 from the routed
+layouts that signoff-r13-1 reads. The tile's sign-off report lists the
+routed DEF whose checksum ``VIEWS.rst`` gives (67bb219dabbfc983), and the
 top's report lists the same checksum for the top's routed DEF, whose
-checksum in ``VIEWS.rst`` is 65e109439f108702. If you rebuild the views,
+checksum in ``VIEWS.rst`` is 6989e094245bcc14. If you rebuild the views,
 compare these checksums again before you take them, because the views are
 only as signed off as the layout that they were written from.

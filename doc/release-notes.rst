@@ -1,6 +1,51 @@
 Solvang-RSE release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 gives back area that release 1.2 left empty under the tile
+array. The RTL is release 1.2's, frozen at commit 779f2de, and so are the
+ports, the constraints, ``TILES`` and every target. The tile keeps its 68%
+utilization in a narrower, taller outline, so the array and the die narrow
+and the logic band under the array shrinks to what the top needs. Figures
+in this section come from release-1.3, the release run of this release,
+``make signoff SIGNOFF_FLAGS=--release`` as the first command in a clean
+clone with an empty build folder, unless the text names another record
+under runs/.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tile is 100.44 x 140.13 um (103.518 x 135.81 um before), a core of
+  1,820 sites by 511 rows at 67.9%, and the die 674.73 x 449.82 um, 303,507
+  um2 (693.36 x 462.24 um, 320,498 um2 before), 5.3% smaller. The band
+  between the SRAM row and the array is 65.84 um (86.90 um before). The
+  aim of 293,000 um2 is missed: a band of 51.26 um, which it needs, ran
+  74 to 2,891 gcell edges over in its trial routes (trial-r13-1).
+* The band's minimum, 65.8 um, comes from a count of release 1.2's routed
+  top (band-r12-1, ``make top-band-count``): the busiest vertical cut's
+  2,087 band nets at 75% of the band's planned tracks. The outline script
+  and the floorplan check read the one setting and measure the band the
+  same way, and ``make top-check-fails`` shows the check failing on a band
+  that is too low.
+* The top's unit regions are derived from the band and each unit's cell
+  area instead of fixed microns, and the floorplan stops with a message
+  when they do not fit. The automatic macro placer's default halo, which
+  became soft blockages around every macro in the lower band, is set to
+  none.
+* The die is the project's own goal in the top's sign-off configuration
+  (at most 303,600 um2), and the floorplan check holds it. The bump sites
+  follow the new straps: 160 VDD and 160 VSS (176 and 160 before).
+* The top's trial route repairs hold as the flow does; the tile's trial
+  reports follow a new placement; the hold ECO reruns whenever the detailed
+  route is written again, which an identical route had skipped; and the
+  scan chain trace follows pairs of inverters in the scan enable's tree,
+  which repair put into the release 1.3 tile.
+* ``make power-points`` splits the block's power into the tiles, the SRAMs
+  by their own view, the 3 mW per SRAM that sign-off adds for the drop and
+  the top's own logic.
+
 Release 1.2
 -----------
 

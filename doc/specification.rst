@@ -2368,8 +2368,9 @@ Routing and power
 The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
 bump sites of each rail 43.2 um apart, with the two rails offset by half a
 step (DR-14). The top's placement check writes the sites from the placed M9
-straps and fails unless the sign-off configuration lists the same ones (176
-VDD and 160 VSS sites on the release 1.2 outline). Static IR drop is at most
+straps and fails unless the sign-off configuration lists the same ones (160
+VDD and 160 VSS sites on the release 1.3 outline, 176 and 160 on release
+1.2's). Static IR drop is at most
 2% per rail, split as 0.5% inside a tile and 1.5% in the top, because the drops of the
 two levels add. Each SRAM is counted at 3 mW. LVT is the main threshold
 flavor, and SLVT stays under 32% of cells at each level.
