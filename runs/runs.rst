@@ -339,6 +339,50 @@ stage does not give the figure.
      - 0
      - 9,893 / 12,876
 
-Pictures, from layout-r12-1: the routed tile (tile_routed.png), the placed
+   * - `band-r12-1 <band-r12-1.rst>`_
+     - 2263fad on 3f8f79d's layout
+     - top
+     - count of the routed release 1.2 band: wires across its cuts, cells by place
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \- / 12,876
+
+   * - `trial-r13-1 <trial-r13-1.rst>`_
+     - 779f2de to b5461fb
+     - tile and top
+     - the tile at three proportions, the top's trial route on nine floorplans
+     - +15.7 / +55.6
+     - 0
+     - \- / +0.3
+     - 7 edges at the trial route (65.84 um band)
+     - \-
+     - 9,491 / 12,028
+
+   * - `layout-r13-1 <layout-r13-1.rst>`_
+     - c2e501b
+     - tile and top
+     - release 1.3 floorplans, routed, with the project's checks
+     - +22.1 / +26.8
+     - 0
+     - +5.0 / +10.4
+     - 0 / 7 edges at the trial route
+     - 0
+     - 9,883 / 13,118
+
+   * - `signoff-r13-1 <signoff-r13-1.rst>`_
+     - c2e501b, fe84608
+     - tile and top
+     - whole sign-off of the release 1.3 layouts with the record, SIGNOFF PASS
+     - +24.0 / +38.2
+     - 0
+     - +5.0 / +9.1
+     - \-
+     - 0
+     - 9,884 / 13,118
+
+Pictures, from layout-r13-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
