@@ -408,23 +408,33 @@ stands on the easternmost VSS strap, 13.6 um east of the last VDD column.
      - Value
      - Run
    * - Workload power at TT
-     - 275.8 mW for the block, with each SRAM counted at
-       3 mW, and 9.66 mW in the tile's own run
-     - signoff-r12-1
+     - 278.3 mW for the block and 9.77 mW in the tile's own run
+     - signoff-r13-1
    * - Current per rail at TT, 0.70 V
-     - 0.39 A, the workload power over the supply
-     - signoff-r12-1
+     - 0.40 A, the workload power over the supply
+     - signoff-r13-1
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
    * - Static drop in the block
-     - VDD 1.26% and VSS 1.11% in the
-       top, VDD 0.17% and VSS 0.18% in a tile
-     - signoff-r12-1
+     - VDD 1.19% and VSS 1.14% in the top, VDD 0.26% and VSS 0.18% in a
+       tile
+     - signoff-r13-1
 
 The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
 in at the middle of its pins.
+
+The block's power counts each SRAM twice over. Sign-off times the SRAM by
+its own typical view, which draws about 3.95 mW an instance on the
+workload, 3.80 mW of it the clock pin's energy on every edge whether the
+SRAM is enabled or not, and then adds the 3 mW that its configuration sets
+for each SRAM in the drop analysis. Of the block's 278.3 mW on the
+workload, the twelve tiles draw 117.3 mW, the 16 SRAMs 63.2 mW by their
+view and 48.0 mW more by the added figure, and the top's own logic 49.8 mW
+(signoff-r13-1). The SRAMs so count about 111 mW, not 3 mW each. For
+the chip's budget take the SRAMs at their view's 63.2 mW: the block's
+figure holds 48.0 mW more than the design draws.
 
 A tile's power depends on the share of candidate pairs inside the cutoff,
 because the pair pipeline's registers load only for those pairs. About 4%
@@ -432,7 +442,7 @@ of the pairs of the sign-off workload lie inside, and about 15% would with
 cells as wide as the cutoff, so a workload with a larger share draws more
 than the table gives. ``make power-points`` gives the power and drop of both
 levels on the workload, with cells as wide as the cutoff and at the peak
-(power-r12-1):
+(power-r13-1):
 
 .. list-table::
    :header-rows: 1
@@ -444,23 +454,23 @@ levels on the workload, with cells as wide as the cutoff and at the peak
      - Drop, top, VDD and VSS
    * - workload
      - 3.84%
-     - 9.66 mW
-     - 275.8 mW
-     - 1.26% and 1.11%
+     - 9.77 mW
+     - 278.3 mW
+     - 1.19% and 1.14%
    * - cells as wide as the cutoff
      - 15.40%
-     - 12.07 mW
-     - 304.1 mW
+     - 12.14 mW
+     - 306.1 mW
      - \-
    * - peak, every pair inside, no zero exponential
      - 100%
-     - 31.69 mW
-     - 540.2 mW
-     - 1.27% and 1.11%
+     - 31.51 mW
+     - 539.2 mW
+     - 1.19% and 1.15%
 
 Plan the chip's grid for the peak. The block counts each tile at its own
-power on the same case, and the tile's own drop at the peak is 0.19% (VDD)
-and 0.21% (VSS).
+power on the same case, and the tile's own drop at the peak is 0.26% (VDD)
+and 0.18% (VSS).
 
 Timing models
 -------------

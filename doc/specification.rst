@@ -2372,7 +2372,10 @@ straps and fails unless the sign-off configuration lists the same ones (160
 VDD and 160 VSS sites on the release 1.3 outline, 176 and 160 on release
 1.2's). Static IR drop is at most
 2% per rail, split as 0.5% inside a tile and 1.5% in the top, because the drops of the
-two levels add. Each SRAM is counted at 3 mW. LVT is the main threshold
+two levels add. Each SRAM is counted at 3 mW in the drop analysis, on top
+of the power that its own typical view gives among the top's cells (about
+3.95 mW on the workload), so the block's power counts each SRAM twice
+over. LVT is the main threshold
 flavor, and SLVT stays under 32% of cells at each level.
 
 Test
