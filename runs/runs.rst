@@ -383,6 +383,17 @@ stage does not give the figure.
      - 0
      - 9,884 / 13,118
 
+   * - `power-r13-1 <power-r13-1.rst>`_
+     - 83bacd0
+     - tile and top
+     - release 1.3 at the wide and peak power points
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Pictures, from layout-r13-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
