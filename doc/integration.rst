@@ -23,14 +23,13 @@ stays buildable from commit 3f8f79d.
 
 These notes are written for you as the integrator, who works from the
 hand-off views alone. Each figure names the run record under runs/ that
-made it: layout-r13-1 for the layouts and the views, and signoff-r13-1 for
-the whole sign-off of each level. The power and drop figures under Power
-are still release 1.2's, from signoff-r12-1 and the power points of
-power-r12-1. The release run of release 1.3,
-``make signoff SIGNOFF_FLAGS=--release`` as the first command in a clean
-clone with an empty build folder (release-1.3), builds both levels again,
-writes the views with ``make handoff``, runs the project's checks and runs
-the whole sign-off of each level under the release bars.
+made it: layout-r13-1 for the layouts and the views, signoff-r13-1 for
+the whole sign-off of each level, and power-r13-1 for the power points.
+The release run of release 1.3, ``make signoff SIGNOFF_FLAGS=--release`` as
+the first command in a clean clone with an empty build folder
+(release-1.3), built both levels again with the same routed layouts, wrote
+the views with ``make handoff``, ran the project's checks and gave SIGNOFF
+PASS for each level under the release bars.
 
 Hand-off views
 --------------
@@ -826,8 +825,9 @@ What sign-off did not check
 ---------------------------
 
 * DRC runs on sampled windows, 36 of the tile's 165 and 612 of the top's
-  3,060 in each run. The draw of signoff-r13-1 checked 36 tile and 612 top
-  windows of the release 1.3 layouts.
+  3,060 in each run. The draw of signoff-r13-1 and a second draw of each
+  level (``--seed 7``) have checked 72 tile and 1,224 top windows of the
+  release 1.3 layouts.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to

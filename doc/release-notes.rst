@@ -46,6 +46,76 @@ Changes from release 1.2
   by their own view, the 3 mW per SRAM that sign-off adds for the drop and
   the top's own logic.
 
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Whole sign-off of each level under the release bars (release-1.3)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at SS / hold slack at FF
+     - +24.0 ps / +5.0 ps (+22.6 / +5.4 in release 1.2)
+     - +38.2 ps / +9.1 ps (+30.6 / +9.7)
+   * - Static drop, VDD / VSS
+     - 0.26% / 0.18% (0.17% / 0.18%)
+     - 1.19% / 1.14% (1.26% / 1.11%)
+   * - Workload power at TT
+     - 9.77 mW (9.66 mW)
+     - 278.3 mW (275.8 mW)
+   * - Die
+     - 100.44 x 140.13 um
+     - 674.73 x 449.82 um, 303,507 um2 (320,499 um2)
+   * - Mutants caught by the engine bench, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 19 of 20
+   * - RTL simulation of the bench
+     - 70.7 s
+     - 71.9 s
+   * - Time
+     - 11:37:58 to 12:04:28 UTC
+     - 12:04:28 to 12:53:35 UTC
+
+The whole run took 92 min 31 s from a clean clone of commit efe465d. The
+routed layouts equal those of layout-r13-1, and every main figure equals
+the record that signoff-r13-1 wrote. A second DRC draw of each level
+(``--seed 7``) passed on the same layouts. Power at the three points
+(power-r13-1): the tile draws 9.77, 12.14 and 31.51 mW and the block 278.3,
+306.1 and 539.2 mW, within about 1% of release 1.2, and the drop at the
+peak stays within 0.5% in the tile (0.26% and 0.18%) and 1.5% in the top
+(1.19% and 1.15%), so the power grid stays. The README compares the two
+releases figure by figure.
+
+Still open
+~~~~~~~~~~
+
+* The trial global route of the placed top has 7 gcell edges one track over
+  the router's planning capacity, and 24 after the clock tree
+  (``top_groute_overflow``), scattered at region and SRAM edges and over
+  the gaps between bank slices; release 1.2's taller band left 9 and 13.
+  The detailed router ends clean.
+* The die misses the aim of 293,000 um2 (see above), and the unload strip
+  keeps release 1.2's share of the band, since a strip sized from its cells
+  missed timing and no share between was tried.
+* Sign-off counts tile 94 and 98 and top 6 and 27 as survivors, each proved
+  under the interface's assumptions as in release 1.1, and top 98, which
+  the comparison with release 1.1 catches and the engine bench does not.
+* A gated register moved to the free clock whose inputs are gated too would
+  trip no gating check, and a mutant on a live enable would need a proof of
+  its own; none was drawn.
+* DRC samples windows: two draws of each level have run on the release 1.3
+  layouts, 72 of the tile's 165 windows and 1,224 of the top's 3,060. The SRAMs have no layout and a typical view only, the top's drop
+  analysis feeds each tile's current in at the middle of its pins, and
+  start-up takes 1.7% of the workload against 1%.
+* The wide and peak points run the stalls test, which is not loaded in
+  every cycle.
+* The model offsets hold for the hand-off constraints' driving cell and
+  load, and the reset pins' setup arcs suit only the latency-free bound.
+
 Release 1.2
 -----------
 

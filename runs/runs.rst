@@ -394,6 +394,17 @@ stage does not give the figure.
      - \-
      - \-
 
+   * - `release-1.3 <release-1.3.rst>`_
+     - efe465d
+     - tile and top
+     - release run of make signoff under the release bars, SIGNOFF PASS at both levels
+     - +24.0 / +38.2
+     - 0
+     - +5.0 / +9.1
+     - 7 edges at the trial route
+     - 0
+     - 9,884 / 13,118
+
 Pictures, from layout-r13-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.

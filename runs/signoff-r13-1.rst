@@ -109,4 +109,6 @@ What was not done
 
 These runs count every mutant the benches catch; the figures of the engine
 bench alone come from the release run. The top's DRC sampled 612 of its
-3,060 windows, and the tile's 36 of 165.
+3,060 windows, and the tile's 36 of 165. A second draw of each level
+(``--seed 7``) on the same layouts passed, the tile's from 09:18 to 09:24
+UTC and the top's from 11:21 to 12:39 UTC (release-1.3).
