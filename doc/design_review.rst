@@ -8,23 +8,23 @@ corrected plan. DR-21 and DR-22 are changes that the RTL made to the
 architecture, reviewed in the same way. DR-23 and DR-24 record the register
 stages that the first placement of the top called for. The release 1.1 change
 was reviewed twice in the same way, by working concrete cases through it.
-DR-25 to DR-27 come from the review of its plan before design work, and
-DR-28 to DR-34 from the review of the specification's draft section Pair
-pipeline, release 1.1, with the arithmetic recomputed from the Arithmetic
-section and the delay lines modelled cycle by cycle. The release 1.2 change
-was reviewed in the same way. DR-35 to DR-39 come from the review of its
-plan, and DR-40 to DR-46 from the review of the specification's draft
-section Pair pipeline, release 1.2, working an outside pair on entry 0 and on
-a home atom's first pair, alternating inside and outside pairs at an issue
-gap of 2, gaps of 3 and 5, a stall, a reset in mid-traffic, an outside first
-pair after reset, FLUSH, a cutoff of 0 and of all ones, a pair exactly at the
-cutoff, and scan shift and capture through the new gates. The release 1.3
-floorplan was reviewed in the same way. DR-47 to DR-50 come from the review
-of its plan, and DR-51 to DR-62 from the review of the specification's
-changed Floorplan section before layout, working the bus region at the
-chosen band, the hold buffers after the tree, the stream pins, the north
-row's port paths over the taller south tile, the clock trunks and the drop
-with fewer bump sites. The specification includes every fix below.
+DR-25 to DR-27 come from the review of its plan before design work, and DR-28
+to DR-34 from the review of the specification's draft section Pair pipeline,
+release 1.1, with the arithmetic recomputed from the Arithmetic section and
+the delay lines modelled cycle by cycle. The release 1.2 change was reviewed
+in the same way. DR-35 to DR-39 come from the review of its plan, and DR-40 to
+DR-46 from the review of the specification's draft section Pair pipeline,
+release 1.2, working an outside pair on entry 0 and on a home atom's first
+pair, alternating inside and outside pairs at an issue gap of 2, gaps of 3 and
+5, a stall, a reset in mid-traffic, an outside first pair after reset, FLUSH,
+a cutoff of 0 and of all ones, a pair exactly at the cutoff, and scan shift
+and capture through the new gates. The release 1.3 floorplan was reviewed in
+the same way. DR-47 to DR-50 come from the review of its plan, and DR-51 to
+DR-62 from the review of the specification's changed Floorplan section, made
+beside the trials and before the layout of layout-r13-1, working the bus
+region at the chosen band, the hold buffers after the tree, the stream pins,
+the north row's port paths over the taller south tile, the clock trunks and
+the drop with fewer bump sites. The specification includes every fix below.
 
 A top-level bench run is named by its plusarg (``+test=NAME``), and a unit
 bench case by its own name. These unit benches have run and pass:
