@@ -59,20 +59,30 @@ set_output_delay {*}$bus -max 710 $axi_out
 set_output_delay {*}$bus -min 0 $axi_out
 
 # Scan ports
-# Chains 104 and 105 hold the register block's flops, so their ports take
-# axi_clk. The other scan ports take the core budget.
+# The register block's flops form the last two chains, so their ports take
+# axi_clk. The other scan ports take the core budget. The width of the scan
+# buses is 8 TILES + 10, so the chains are counted on the ports.
+set scan_chains [llength [get_ports {scan_in[*]}]]
+if {$scan_chains < 10 || ($scan_chains - 10) % 8} {
+  error "scan ports: $scan_chains chains, not 8 TILES + 10"
+}
 set scan_core_in [get_ports scan_en]
 set scan_core_out {}
-for {set chain 0} {$chain < 104} {incr chain} {
-  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
-  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+set scan_bus_in {}
+set scan_bus_out {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain < $scan_chains - 2} {
+    lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+    lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend scan_bus_in [get_ports "scan_in\[$chain\]"]
+    lappend scan_bus_out [get_ports "scan_out\[$chain\]"]
+  }
 }
 set_input_delay {*}$core -max 284 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 284 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set scan_bus_in [get_ports {scan_in[104] scan_in[105]}]
-set scan_bus_out [get_ports {scan_out[104] scan_out[105]}]
 set_input_delay {*}$bus -max 284 $scan_bus_in
 set_input_delay {*}$bus -min 0 $scan_bus_in
 set_output_delay {*}$bus -max 284 $scan_bus_out

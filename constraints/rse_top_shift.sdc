@@ -36,23 +36,33 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival axi_clk]
 
-# Ports on clk
+# Ports on clk and on axi_clk
+# The register block's flops form the last two scan chains, which shift on
+# axi_clk. The scan buses are 8 TILES + 10 wide, so the chains are counted on
+# the ports.
 set core_in [get_ports {atom_in_valid atom_in_data[*] force_out_ready scan_en}]
 set core_out [get_ports {atom_in_ready force_out_valid force_out_data[*]}]
-for {set chain 0} {$chain < 104} {incr chain} {
-  lappend core_in [get_ports "scan_in\[$chain\]"]
-  lappend core_out [get_ports "scan_out\[$chain\]"]
+set bus_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set bus_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set scan_chains [llength [get_ports {scan_in[*]}]]
+if {$scan_chains < 10 || ($scan_chains - 10) % 8} {
+  error "scan ports: $scan_chains chains, not 8 TILES + 10"
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain < $scan_chains - 2} {
+    lappend core_in [get_ports "scan_in\[$chain\]"]
+    lappend core_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend bus_in [get_ports "scan_in\[$chain\]"]
+    lappend bus_out [get_ports "scan_out\[$chain\]"]
+  }
 }
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
-
-# Ports on axi_clk
-set bus_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
-  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[104] scan_in[105]}]
-set bus_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
-  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq scan_out[104] scan_out[105]}]
 set_input_delay {*}$bus -max 2000 $bus_in
 set_input_delay {*}$bus -min 0 $bus_in
 set_output_delay {*}$bus -max 2000 $bus_out

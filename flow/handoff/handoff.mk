@@ -59,7 +59,7 @@ $(HANDOFF)/clock_latency.txt: $(HIER_BUILD)/clock_latency.txt scripts/handoff/cl
 $(TOP_HANDOFF)/gds_check.txt: $(TOP_HANDOFF)/rse_top.gds $(TILE_VIEWS)/rse_tile.gds scripts/handoff/check_gds.py
 	@echo "handoff: tile layout in the top GDS"
 	$(HANDOFF_PYTHON) scripts/handoff/check_gds.py --top $(TOP_HANDOFF)/rse_top.gds --tile $(TILE_VIEWS)/rse_tile.gds \
-	  --tiles 12 --srams 16 | tee $@.part
+	  --tiles $(TOP_TILES) --srams 16 | tee $@.part
 	mv $@.part $@
 
 # Gather the views, then list them
