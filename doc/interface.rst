@@ -290,7 +290,8 @@ implemented.
 The slave handles one write and one read at a time. A write address and its
 data can arrive in either order or together. A write takes effect on the
 ``axi_clk`` edge on which ``s_axi_bvalid`` rises, one edge after the later of
-the address and data handshakes.
+the address and data handshakes. ``s_axi_rvalid`` rises on the ``axi_clk``
+edge after the read address handshake.
 
 A read whose address handshake is on or after the edge of the last handshake
 of a write (address or data) returns the new value, and one whose address
@@ -341,7 +342,7 @@ Registers
    * - 0x00C
      - TILES
      - RO
-     - 12
+     - ``TILES`` (12 as delivered)
      - number of pair tiles
    * - 0x010
      - GRID
@@ -384,6 +385,7 @@ Registers
      - RW
      - 0
      - byte ``k`` of COUNTw is the atom count of cell ``4w + k``, 0 to 32
+       (eight bits, read back as written)
 
 Unused bits read as zero. Cell ``c`` of the grid is at ``(cx, cy, cz)`` with
 ``c = cx + nx (cy + ny cz)``. Counts of cells beyond ``nx ny nz`` are ignored.
@@ -413,14 +415,15 @@ Unused bits read as zero. Cell ``c`` of the grid is at ``(cx, cy, cz)`` with
 DONE, ERROR and ABORTED are cleared only by a W1C write or the AXI reset. A
 start does not clear them. READY, BUSY, PAIRS, CYCLES and LOADED show state
 held in the core domain, which the AXI reset does not touch, and their reset
-value is that of the core reset.
+value is that of the core reset. A read returns them as they stood after one
+of the three ``clk`` edges before the edge on which ``s_axi_rvalid`` rises.
 
 PAIRS and CYCLES are cleared when a start is taken, count during the run and
 hold their values from the end of compute until the next start is taken.
 PAIRS ends at the count given under `Pairs and forces`_. A read of either
-during a run returns the running count at some core edge near the read. PAIRS
-shows only counts that the run has really reached, at most four core cycles
-behind the engine's own count, so successive reads never decrease.
+during a run returns the running count. PAIRS shows only counts that the run
+has really reached, at most four core cycles behind the engine's own count, so
+successive reads never decrease.
 
 CYCLES counts the ``clk`` cycles from the first cycle after the core takes the
 start to the cycle in which it detects the end of compute, both included.
@@ -452,8 +455,9 @@ first checks the configuration for 36 ``clk`` cycles, while a core that is
 not ready refuses within 8 ``axi_clk`` cycles. A request that is pending
 while the core is in reset stays pending, with START reading 1, and is
 refused with ERROR within 8 ``axi_clk`` cycles after the core leaves reset.
-BUSY clears and DONE is set within 8 ``axi_clk`` cycles of the last force
-record being taken.
+BUSY clears and DONE is set on the same ``axi_clk`` edge, within 8 ``axi_clk``
+cycles of the last force record being taken, and READY is set on the next
+``axi_clk`` edge.
 
 Resets
 ------
@@ -468,7 +472,8 @@ Resets
        lost, ``atom_in_ready`` and ``force_out_valid`` go low, and the force
        banks are cleared by a sweep of 256 cycles after the reset ends. A run
        whose DONE is not yet set, including one in its unload, shows as BUSY
-       clear and ABORTED set. A START still pending stays pending through the
+       clear and ABORTED set. ABORTED is set on the first ``axi_clk`` edge
+       after the reset takes hold. A START still pending stays pending through the
        reset and is refused with ERROR afterwards, as given under `Start`_.
        Atom records already loaded are kept in the atom banks,
        but the load restarts at slot 0. The registers of the AXI domain keep
@@ -514,6 +519,9 @@ Collisions
        next slot. Finish the load before you write START.
    * - START while a run or its unload is in progress
      - Refused, ERROR set. The run is not affected.
+   * - START that takes effect on the ``axi_clk`` edge on which DONE is set
+     - Handled as with READY set, although READY is set one edge later. A
+       START that takes effect on an earlier edge is refused.
    * - START during the clear sweep
      - Refused, ERROR set.
    * - START in the first cycle after ``axi_rst_n`` ends (alone or with
@@ -562,8 +570,7 @@ Collisions
    * - Configuration write during the core reset or the clear sweep
      - Accepted as usual, because the registers live in the AXI domain.
    * - Read of PAIRS or CYCLES during a run
-     - Returns the running count at some core edge near the read, as given
-       under `Registers`_.
+     - Returns the running count, as given under `Registers`_.
 
 Scan
 ----

@@ -45,8 +45,8 @@ Levels
 ``TILES`` is set in ``rse_pkg``. The sequencer, the networks and the scan
 ports follow any even count from 6 to 16. Throughput is half a candidate pair
 per tile and cycle, so 12 tiles give the peak of 6 pairs per cycle, of which
-the sustained target of 5.4 is 90%. With fewer tiles the planned losses leave
-the target out of reach.
+the sustained target of 5.4 is 90%. Only the 12-tile block has a throughput
+target.
 
 The count is the value from 12 to 16 that brings the block nearest the
 requirements' 337,000 cells, and it never goes below 12. The first synthesis
@@ -1904,12 +1904,16 @@ such fills gives 5.744 at worst and 5.753 on average.
      - 6%
      - 4.0% in the workload run
 
-Start-up and the final flush take about 1,000 cycles of every run. The
-``hub_star`` case, with 114 pairs, runs for 1,097 cycles. In the workload's
-57,663 cycles that is about 1.7%, which is a known shortfall against the
+Start-up and the final flush take about 1,000 cycles of the workload run,
+about 1.7% of its 57,663 cycles, which is a known shortfall against the
 budget of 1%. The dispatch model's 0.3% for start-up and the flush
 understates it. The total loss stays within the budget of 6%, so the target
 of 5.4 is met.
+
+No upper bound on CYCLES is given for a run, so a host that sets a time-out
+on a run must choose the limit itself. The engine bench pins CYCLES for
+several of its cases, for example 1,097 for the ``hub_star`` case with 114
+pairs.
 
 The 11 runs of the bench take 20 to 25 s together in the sign-off
 command's bench check, within the 40 seconds allowed, so the sustained grid

@@ -45,7 +45,7 @@ model = ["tb/models/fakeram_256x128.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+reason = "the scan chains are stitched in the layout. The RTL drives each scan_out through the two port registers of its chain, from scan_in for the top's own ten chains and from the tile's scan_out, which the tile ties low, for the tile chains"
 
 [[crossing]]
 scheme = "reset"
