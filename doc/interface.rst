@@ -464,7 +464,7 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - The core stops. Pairs, returns and stream transfers in flight are
+     - The core stops. Pairs, returns and force records in flight are
        lost, ``atom_in_ready`` and ``force_out_valid`` go low, and the force
        banks are cleared by a sweep of 256 cycles after the reset ends. A run
        whose DONE is not yet set, including one in its unload, shows as BUSY

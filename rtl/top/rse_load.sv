@@ -3,6 +3,7 @@
 module rse_load (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         late_rst_n,
   input  logic         load_enable,
   input  logic         restart,
 
@@ -25,8 +26,10 @@ module rse_load (
 
   // Register the port without logic in front, to keep the pins close to
   // their flops. A record is known to be taken one cycle after its edge.
+  // Every register behind atom_in_ready takes the late reset, so that the
+  // records taken up to the edge on which ready falls still reach the banks.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!late_rst_n) begin
       port_valid <= 1'b0;
       port_ready <= 1'b0;
     end else begin
@@ -43,7 +46,7 @@ module rse_load (
 
   // Count the records taken
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!late_rst_n || restart) begin
       loaded <= '0;
     end else if (take) begin
       loaded <= loaded + 12'd1;
@@ -65,7 +68,7 @@ module rse_load (
 
   // Write the atom banks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!late_rst_n) begin
       write_enable <= '0;
     end else begin
       write_enable <= {7'd0, take} << loaded[2:0];

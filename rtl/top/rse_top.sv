@@ -58,6 +58,19 @@ module rse_top
     .rst_n     (axi_core_rst_n)
   );
 
+  // Delay the core reset by three edges for the load path. A record taken on
+  // the edge on which the core reset drops atom_in_ready is written to its
+  // bank three edges later, so the port registers, the record count, the
+  // write enable and the band register must keep it until then.
+  logic [2:0] load_reset_delay;
+  logic       load_rst_n;
+
+  always_ff @(posedge clk) begin
+    load_reset_delay <= {load_reset_delay[1:0], core_rst_n};
+  end
+
+  assign load_rst_n = load_reset_delay[2];
+
   // Connect the register block
   logic          start_req;
   logic          start_ack;
@@ -195,6 +208,7 @@ module rse_top
   rse_load u_load (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .late_rst_n    (load_rst_n),
     .load_enable   (load_enable),
     .restart       (run_start),
     .atom_in_valid (atom_in_valid),
@@ -448,7 +462,7 @@ module rse_top
     logic [127:0]       write_data;
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!load_rst_n) begin
         write_enable <= '0;
       end else begin
         write_enable <= load_write[BANKS/2*h +: BANKS/2];
@@ -511,7 +525,8 @@ module rse_top
 
 `ifndef SYNTHESIS
     // Check the port sharing once the core reset has acted, because a random
-    // power-up state can show the synchronizer released before any reset
+    // power-up state can show the synchronizer released before any reset.
+    // The check goes on during the reset, while the load path drains.
     logic core_reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -521,7 +536,7 @@ module rse_top
     end
 
     always_ff @(posedge clk) begin
-      if (core_rst_n && core_reset_seen) begin
+      if (core_reset_seen) begin
         assert (!(band_write[b] && atom_rd_en[b]))
           else $error("atom bank %0d loaded and read in one cycle", b);
       end
