@@ -1932,7 +1932,10 @@ with a reset sits behind a clock gate. The gates drive only data registers
 so a gate needs no override during reset. The top retimes each tile's reset
 with one flop beside the tile, and the tile registers it once more at its
 boundary, so the tiles enter and leave reset two cycles after the rest of the
-core.
+core. The load path's port registers, record count and bank write enables
+take the core reset three cycles late, from three more flops. A record taken
+on the edge on which the reset drops ``atom_in_ready`` is written to its bank
+three edges later, so it still reaches its slot.
 
 Each reset must be held low for at least 16 cycles of its own clock. That
 covers the two synchronizer stages, any reset pipeline (the interface allows
