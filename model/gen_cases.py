@@ -2,6 +2,7 @@
 """Bench case generator."""
 
 import argparse
+import contextlib
 import math
 import os
 import random
@@ -393,6 +394,65 @@ W_ROUNDING = 36
 TIE_EVERY_CELL = ("tie 18", "w sticky side 0 zeros 8")
 
 
+def product_first_rsqrt(m):
+    rne = rse_arith.rne
+    u = rse_arith.RSQRT_C1 - rne(rse_arith.RSQRT_C2 * m, 16)
+    y = rse_arith.RSQRT_C0 - rne(m * u, 17)
+    for _ in range(rse_arith.RSQRT_STEPS):
+        v = rne(y * y, 17)
+        z = (3 << 17) - rne(m * v, 16)
+        y = rne(y * z, 18)
+    return rse_arith.check(y, 1 << 16, 1 << 17, "y")
+
+
+def product_first_divide(x):
+    rne = rse_arith.rne
+    d = (1 << 16) + rne(rse_arith.ERFC_P * x, 17)
+    h2 = rse_arith.RECIP_D2 - rne(d * rse_arith.RECIP_D3, 16)
+    h1 = rse_arith.RECIP_D1 - rne(d * h2, 17)
+    t = rse_arith.RECIP_D0 - rne(d * h1, 16)
+    for _ in range(rse_arith.RECIP_STEPS):
+        r = (2 << 17) - rne(d * t, 16)
+        t = rne(t * r, 17)
+    return rse_arith.check(t, 0, 1 << 17, "t")
+
+
+def product_first_exp(x):
+    rne = rse_arith.rne
+    g = rne(x * rse_arith.LOG2_E, 17)
+    z = rne(x * g, 14)
+    h = rse_arith.EXP2_COEF[4]
+    for coef in reversed(rse_arith.EXP2_COEF[:4]):
+        h = coef + rne((z & 0xFFFF) * h, 16)
+    return rne(h, z >> 16)
+
+
+def product_first_erfc(t):
+    rne = rse_arith.rne
+    h = rse_arith.ERFC_COEF[4]
+    for coef in reversed(rse_arith.ERFC_COEF[:4]):
+        h = coef + rne(t * h, 17)
+    return rne(t * h, 16)
+
+
+PRODUCT_FIRST = {"rsqrt": product_first_rsqrt, "divide": product_first_divide,
+                 "exp_neg_square": product_first_exp, "erfc_poly": product_first_erfc}
+
+
+@contextlib.contextmanager
+def product_first():
+    """The model with each seed and Horner product rounded before its
+    constant is added, where the model rounds the sum once."""
+    saved = {name: getattr(rse_arith, name) for name in PRODUCT_FIRST}
+    for name, function in PRODUCT_FIRST.items():
+        setattr(rse_arith, name, function)
+    try:
+        yield
+    finally:
+        for name, function in saved.items():
+            setattr(rse_arith, name, function)
+
+
 def traced_force(home, neighbor, cfg, flip=0):
     """Pair force with the operands of every rounding, numbered from 1 in the
     model's order, and with rounding number flip turned the other way."""
@@ -620,18 +680,23 @@ def ties_case(rng):
     if (roundings[G_ROUNDING - 1][1], roundings[W_ROUNDING - 1][1]) != (15, 28):
         raise AssertionError("the model's roundings are numbered differently")
 
+    # Search with each seed and Horner product rounded before its constant.
+    # The bench's ties case is locked to the pairs that this search picks, and
+    # write_case takes their forces from the model.
     names = []
     pairs = []
     configs = []
-    for ewald_k in (TIE_EWALD_K, ewald_k_for(3 << 18, rng)):
-        cfg = tie_config(ewald_k)
-        found, missed = tie_pairs(cfg, rng)
-        print(f"ties, EWALD_K {ewald_k}: {len(found)} pairs, none for: "
-              + ", ".join(name for name, _ in missed))
-        fresh = [name for name, _ in found if name not in names]
-        names += fresh
-        pairs += [pair for name, pair in found if name in fresh]
-        configs.append(model.Config(3, 3, 3, [0] * 27, 0xFFFFFFFF, TIE_ALPHA, ewald_k))
+    with product_first():
+        for ewald_k in (TIE_EWALD_K, ewald_k_for(3 << 18, rng)):
+            cfg = tie_config(ewald_k)
+            found, missed = tie_pairs(cfg, rng)
+            print(f"ties, EWALD_K {ewald_k}: {len(found)} pairs, none for: "
+                  + ", ".join(name for name, _ in missed))
+            fresh = [name for name, _ in found if name not in names]
+            names += fresh
+            pairs += [pair for name, pair in found if name in fresh]
+            configs.append(model.Config(3, 3, 3, [0] * 27, 0xFFFFFFFF, TIE_ALPHA, ewald_k))
+
     # Place a copy of each pair in TIE_EVERY_CELL in every cell, so that every
     # tile computes one, and the other pairs on the spots left
     spots = []

@@ -34,7 +34,7 @@ def erfc_poly_odd_h(t):
     """t P(t) with the sticky bit found as if h had no trailing zeros."""
     h = rse_arith.ERFC_COEF[4]
     for coef in reversed(rse_arith.ERFC_COEF[:4]):
-        h = coef + rse_arith.rne(t * h, 17)
+        h = rse_arith.rne((coef << 17) + t * h, 17)
     product = t * h
     floor = product >> 16
     half = (product >> 15) & 1

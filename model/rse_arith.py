@@ -1,7 +1,8 @@
 """Pair-force arithmetic of the tile, bit for bit.
 
 Every value is an integer with an implicit count of fraction bits, written
-Fn in the comments. rne() is the only rounding, applied once per stage.
+Fn in the comments. rne() is the only rounding, applied once per step, and
+a constant that a step adds joins the product at full width before it.
 """
 
 import math
@@ -88,12 +89,11 @@ def normalize(r2c):
 
 def rsqrt(m):
     """1 / sqrt(m), F17."""
-    u = RSQRT_C1 - rne(RSQRT_C2 * m, 16)
-    y = RSQRT_C0 - rne(m * u, 17)
+    u = rne((RSQRT_C1 << 16) - RSQRT_C2 * m, 16)
+    y = rne((RSQRT_C0 << 17) - m * u, 17)
     for _ in range(RSQRT_STEPS):
         v = rne(y * y, 17)
-        w = rne(m * v, 16)
-        z = (3 << 17) - w
+        z = rne((3 << 33) - m * v, 16)
         y = rne(y * z, 18)
     return check(y, 1 << 16, 1 << 17, "y")
 
@@ -107,14 +107,12 @@ def scaled_distance(m, y, e, alpha):
 
 def divide(x):
     """t = 1 / (1 + p x), F17."""
-    px = rne(ERFC_P * x, 17)
-    d = (1 << 16) + px
-    h2 = RECIP_D2 - rne(d * RECIP_D3, 16)
-    h1 = RECIP_D1 - rne(d * h2, 17)
-    t = RECIP_D0 - rne(d * h1, 16)
+    d = rne((1 << 33) + ERFC_P * x, 17)
+    h2 = rne((RECIP_D2 << 16) - d * RECIP_D3, 16)
+    h1 = rne((RECIP_D1 << 17) - d * h2, 17)
+    t = rne((RECIP_D0 << 16) - d * h1, 16)
     for _ in range(RECIP_STEPS):
-        q = rne(d * t, 16)
-        r = (2 << 17) - q
+        r = rne((2 << 33) - d * t, 16)
         t = rne(t * r, 17)
     return check(t, 0, 1 << 17, "t")
 
@@ -127,7 +125,7 @@ def exp_neg_square(x):
     f = z & 0xFFFF
     h = EXP2_COEF[4]
     for coef in reversed(EXP2_COEF[:4]):
-        h = coef + rne(f * h, 16)
+        h = rne((coef << 16) + f * h, 16)
     return rne(h, n)
 
 
@@ -135,7 +133,7 @@ def erfc_poly(t):
     """t P(t), F18, so that erfc(x) = t P(t) exp(-x^2)."""
     h = ERFC_COEF[4]
     for coef in reversed(ERFC_COEF[:4]):
-        h = coef + rne(t * h, 17)
+        h = rne((coef << 17) + t * h, 17)
     return rne(t * h, 16)
 
 

@@ -220,8 +220,11 @@ module rse_divide (
     d3 <= d2;
   end
 
+  // Each seed step rounds (D << k) - p once. At a tie the even one of D - q
+  // and D - q - 1 is kept, q being the floor of p / 2^k, so the tie test
+  // reads bit k of p XOR the LSB of D.
   always_ff @(posedge stage4_clk) begin
-    h2_4 <= SEED_D2 - h2_product3[31:16] - round_up(64'(h2_product3), 16);
+    h2_4 <= SEED_D2 - h2_product3[31:16] - round_up(64'(h2_product3) ^ (64'(SEED_D2[0]) << 16), 16);
   end
 
   // Share one multiplier between the exponential's x g in stage 4 and d h2 in stage 5
@@ -241,14 +244,14 @@ module rse_divide (
 
   // Seed: h1 = D1 - d h2
   always_ff @(posedge stage6_clk) begin
-    h1_6 <= SEED_D1 - h1_product5[34:17] - round_up(64'(h1_product5), 17);
+    h1_6 <= SEED_D1 - h1_product5[34:17] - round_up(64'(h1_product5) ^ (64'(SEED_D1[0]) << 17), 17);
   end
 
   assign d6 = d5;
 
   // Seed: t0 = D0 - d h1
   always_ff @(posedge stage8_clk) begin
-    t0_8 <= 17'(SEED_D0 - t_product7[35:16] - round_up(64'(t_product7), 16));
+    t0_8 <= 17'(SEED_D0 - t_product7[35:16] - round_up(64'(t_product7) ^ (64'(SEED_D0[0]) << 16), 16));
   end
 
   always_ff @(posedge stage7_clk) begin

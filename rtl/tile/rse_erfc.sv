@@ -144,8 +144,11 @@ module rse_erfc (
   end
 
   // Horner step with C3, negative
+  // Each step rounds (c << 17) + t h once. At a tie the even one of c + q and
+  // c + q + 1 is kept, q being the floor of t h / 2^17, so the tie test reads
+  // bit 17 of t h XOR the LSB of c.
   always_ff @(posedge stage2_clk) begin
-    h3_2 <= 19'(POLY_C3 + 20'(h3_product1[35:17]) + 20'(round_up(64'(h3_product1), 17)));
+    h3_2 <= 19'(POLY_C3 + 20'(h3_product1[35:17]) + 20'(round_up(64'(h3_product1) ^ (64'(POLY_C3[0]) << 17), 17)));
   end
 
   always_ff @(posedge stage2_clk) begin
@@ -166,7 +169,7 @@ module rse_erfc (
 
   // Horner step with C2
   always_ff @(posedge stage4_clk) begin
-    h2_4 <= 18'(POLY_C2 + 20'(h2_product3 >>> 17) + 20'(round_up(64'(h2_product3), 17)));
+    h2_4 <= 18'(POLY_C2 + 20'(h2_product3 >>> 17) + 20'(round_up(64'(h2_product3) ^ (64'(POLY_C2[0]) << 17), 17)));
   end
 
   always_ff @(posedge stage4_clk) begin
@@ -184,7 +187,7 @@ module rse_erfc (
 
   // Horner step with C1
   always_ff @(posedge stage6_clk) begin
-    h1_6 <= 17'(POLY_C1 + 20'(h1_product5[35:17]) + 20'(round_up(64'(h1_product5), 17)));
+    h1_6 <= 17'(POLY_C1 + 20'(h1_product5[35:17]) + 20'(round_up(64'(h1_product5) ^ (64'(POLY_C1[0]) << 17), 17)));
   end
 
   always_ff @(posedge stage6_clk) begin
@@ -198,7 +201,7 @@ module rse_erfc (
 
   // Horner step with C0
   always_ff @(posedge stage8_clk) begin
-    h0_8 <= 18'(POLY_C0 + 20'(h0_product7[34:17]) + 20'(round_up(64'(h0_product7), 17)));
+    h0_8 <= 18'(POLY_C0 + 20'(h0_product7[34:17]) + 20'(round_up(64'(h0_product7) ^ (64'(POLY_C0[0]) << 17), 17)));
     t8 <= t6;
   end
 

@@ -230,8 +230,11 @@ module rse_exp (
     n6 <= n5;
   end
 
+  // Each step rounds (c << 16) + f h once. At a tie the even one of c + q and
+  // c + q + 1 is kept, q being the floor of f h / 2^16, so the tie test reads
+  // bit 16 of f h XOR the LSB of c.
   always_ff @(posedge stage7_clk) begin
-    h3_7 <= 15'(POLY_C3 + 20'(h3_product6[26:16]) + 20'(round_up(64'(h3_product6), 16)));
+    h3_7 <= 15'(POLY_C3 + 20'(h3_product6[26:16]) + 20'(round_up(64'(h3_product6) ^ (64'(POLY_C3[0]) << 16), 16)));
   end
 
   // Share one multiplier between the divide's d h1 in stage 7 and f h3 in
@@ -248,7 +251,7 @@ module rse_exp (
 
   // Horner step with C3, negative
   always_ff @(posedge stage9_clk) begin
-    h2_9 <= 16'(POLY_C2 + 20'(h2_product8 >>> 16) + 20'(round_up(64'(h2_product8), 16)));
+    h2_9 <= 16'(POLY_C2 + 20'(h2_product8 >>> 16) + 20'(round_up(64'(h2_product8) ^ (64'(POLY_C2[0]) << 16), 16)));
   end
 
   always_ff @(posedge stage8_clk) begin
@@ -269,7 +272,7 @@ module rse_exp (
 
   // Horner step with C2
   always_ff @(posedge stage11_clk) begin
-    h1_11 <= 19'(POLY_C1 + 20'(h1_product10[31:16]) + 20'(round_up(64'(h1_product10), 16)));
+    h1_11 <= 19'(POLY_C1 + 20'(h1_product10[31:16]) + 20'(round_up(64'(h1_product10) ^ (64'(POLY_C1[0]) << 16), 16)));
   end
 
   always_ff @(posedge stage10_clk) begin
@@ -291,7 +294,7 @@ module rse_exp (
 
   // Horner step with C1, negative
   always_ff @(posedge stage13_clk) begin
-    h0_13 <= 19'(POLY_C0 + 20'(h0_product12 >>> 16) + 20'(round_up(64'(h0_product12), 16)));
+    h0_13 <= 19'(POLY_C0 + 20'(h0_product12 >>> 16) + 20'(round_up(64'(h0_product12) ^ (64'(POLY_C0[0]) << 16), 16)));
   end
 
   always_ff @(posedge stage12_clk) begin

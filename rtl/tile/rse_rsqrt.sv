@@ -193,8 +193,11 @@ module rse_rsqrt (
   end
 
   // Seed, stage 2: u = C1 - C2 m
+  // Each seed step rounds (C << k) - p once. At a tie the even one of C - q
+  // and C - q - 1 is kept, q being the floor of p / 2^k, so the tie test
+  // reads bit k of p XOR the LSB of C.
   always_ff @(posedge stage2_clk) begin
-    u2 <= SEED_C1 - c2_product1[31:16] - round_up(64'(c2_product1), 16);
+    u2 <= SEED_C1 - c2_product1[31:16] - round_up(64'(c2_product1) ^ (64'(SEED_C1[0]) << 16), 16);
   end
 
   always_ff @(posedge stage2_clk) begin
@@ -215,7 +218,7 @@ module rse_rsqrt (
 
   // Seed, stage 4: y0 = C0 - m u
   always_ff @(posedge stage4_clk) begin
-    y0_4 <= 17'(SEED_C0 - mu_product3[35:17] - round_up(64'(mu_product3), 17));
+    y0_4 <= 17'(SEED_C0 - mu_product3[35:17] - round_up(64'(mu_product3) ^ (64'(SEED_C0[0]) << 17), 17));
   end
 
   always_ff @(posedge stage4_clk) begin
