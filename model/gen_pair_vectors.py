@@ -349,7 +349,7 @@ def erfc_last_h(t):
     """The last Horner value h of the erfc polynomial, so that t P(t) = rne(t h, 16)."""
     h = rse_arith.ERFC_COEF[4]
     for coef in reversed(rse_arith.ERFC_COEF[:4]):
-        h = coef + rse_arith.rne(t * h, 17)
+        h = rse_arith.rne((coef << 17) + t * h, 17)
     return h
 
 
@@ -382,67 +382,232 @@ def tp_reaches_force(home, neighbor, cfg):
     return changed != force
 
 
+def alpha_range(first, last):
+    """ALPHA from the first value up to the second reaches x from first - 1 to
+    last + 1 with some r. The range is that of the smallest exponent that
+    holds the run, as x is close to alpha sqrt(m) 2^(e - 20) with m from 1 to
+    4, less an eighth at each end."""
+    for exponent in range(18, 24):
+        alpha_low = max(1, ((last + 1) << 2) >> (exponent - 17))
+        alpha_high = min(0xFFFF, ((first - 1) << 2) >> (exponent - 18))
+        if alpha_high - alpha_low >= 8:
+            break
+    else:
+        raise SystemExit("no alpha reaches x = {}-{}".format(first, last))
+    margin = (alpha_high - alpha_low) // 8
+    return alpha_low + margin, alpha_high - margin
+
+
+def run_pairs(writer, rng, name, first, last, reaches, per_x=2, tries=4000):
+    """A group of per_x pairs at each x from first - 1 to last + 1, under an
+    ALPHA that reaches them all. A pair at an x with exp(-x^2) > 0 is kept
+    when reaches(home, neighbor, cfg) holds, and others only fill up. Return
+    the count of pairs and of kept pairs."""
+
+    alpha = rng.randrange(*alpha_range(first, last))
+    cfg = {"cutoff_sq": CUTOFF_MAX, "alpha": alpha, "ewald_k": rng.randrange(1 << 16)}
+    writer.group(name, cfg["cutoff_sq"], alpha, cfg["ewald_k"])
+    count = 0
+    reaching = 0
+
+    # exp(-x^2) is zero from x = 3.63 on, so no force there depends on t P(t)
+    # and those pairs only exercise the rounding. Such a large x moves in
+    # steps of about two there, and the x it skips are left out.
+    for x in range(first - 1, last + 2):
+        visible = rse_arith.exp_neg_square(x) != 0
+        start = first_r2(alpha, x)
+        end = first_r2(alpha, x + 1)
+        if end <= start and visible:
+            raise SystemExit("alpha {:#x} does not reach x = {}".format(alpha, x))
+        if end <= start:
+            continue
+        kept = []
+        spare = []
+        for _ in range(tries):
+            radius = math.sqrt(rng.randrange(start, end))
+            direction = [rng.gauss(0, 1) for _ in range(3)]
+            norm = math.sqrt(sum(c * c for c in direction))
+            disp = [round(c * radius / norm) for c in direction]
+            if max(abs(d) for d in disp) >= 1 << 23 or raw_x(sum(d * d for d in disp), alpha) != x:
+                continue
+            home = random_home(rng) + [rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15)]
+            neighbor = [(h - d) & COORD_MASK for h, d in zip(home, disp)]
+            neighbor.append(rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15))
+            if not visible or reaches(home, neighbor, cfg):
+                kept.append((home, neighbor))
+            elif len(spare) < per_x:
+                spare.append((home, neighbor))
+            if len(kept) == per_x:
+                break
+        reaching += len(kept) if visible else 0
+        for home, neighbor in (kept + spare)[:per_x]:
+            writer.pair(home, neighbor)
+            count += 1
+    return count, reaching
+
+
 def erfc_tie_cases(writer, rng):
     """Pairs at every tie of t P(t) and at the x on either side of each."""
-    per_x = 2
-    tries = 4000
     runs = erfc_tie_runs()
     for t, xs in sorted(runs.items()):
         if rse_arith.rne(t * erfc_last_h(t), 16) != rse_arith.erfc_poly(t):
             raise SystemExit("erfc_last_h does not match the model at t = {}".format(t))
         first, last = xs[0], xs[-1]
-
-        # Take the smallest exponent whose alpha range holds the run, as x is
-        # close to alpha sqrt(m) 2^(e - 20) with m from 1 to 4
-        for exponent in range(18, 24):
-            alpha_low = max(1, ((last + 1) << 2) >> (exponent - 17))
-            alpha_high = min(0xFFFF, ((first - 1) << 2) >> (exponent - 18))
-            if alpha_high - alpha_low >= 8:
-                break
-        else:
-            raise SystemExit("no alpha reaches x = {}-{}".format(first, last))
-        margin = (alpha_high - alpha_low) // 8
-        alpha = rng.randrange(alpha_low + margin, alpha_high - margin)
-        cfg = {"cutoff_sq": CUTOFF_MAX, "alpha": alpha, "ewald_k": rng.randrange(1 << 16)}
-        writer.group("erfc tie t {:#x}".format(t), cfg["cutoff_sq"], alpha, cfg["ewald_k"])
-        count = 0
-        reaching = 0
-
-        # exp(-x^2) is zero from x = 3.63 on, so no force there depends on t P(t)
-        # and those pairs only exercise the rounding. Such a large x moves in
-        # steps of about two there, and the x it skips are left out.
-        for x in range(first - 1, last + 2):
-            visible = rse_arith.exp_neg_square(x) != 0
-            start = first_r2(alpha, x)
-            end = first_r2(alpha, x + 1)
-            if end <= start and visible:
-                raise SystemExit("alpha {:#x} does not reach x = {}".format(alpha, x))
-            if end <= start:
-                continue
-            kept = []
-            spare = []
-            for _ in range(tries):
-                radius = math.sqrt(rng.randrange(start, end))
-                direction = [rng.gauss(0, 1) for _ in range(3)]
-                norm = math.sqrt(sum(c * c for c in direction))
-                disp = [round(c * radius / norm) for c in direction]
-                if raw_x(sum(d * d for d in disp), alpha) != x:
-                    continue
-                home = random_home(rng) + [rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15)]
-                neighbor = [(h - d) & COORD_MASK for h, d in zip(home, disp)]
-                neighbor.append(rng.choice([1, -1]) * rng.randrange(1 << 14, 1 << 15))
-                if not visible or tp_reaches_force(home, neighbor, cfg):
-                    kept.append((home, neighbor))
-                elif len(spare) < per_x:
-                    spare.append((home, neighbor))
-                if len(kept) == per_x:
-                    break
-            reaching += len(kept) if visible else 0
-            for home, neighbor in (kept + spare)[:per_x]:
-                writer.pair(home, neighbor)
-                count += 1
+        count, reaching = run_pairs(writer, rng, "erfc tie t {:#x}".format(t), first, last,
+                                    tp_reaches_force)
         print("tie of t P(t) at t {:#x}, x {} to {}: {} pairs, {} of them reach the force".format(
             t, first, last, count, reaching))
+
+
+# A pair whose t h at the Horner step with A1 lies exactly half an LSB above
+# a multiple of 2^17, with its force on the home atom
+A1_TIE_CFG = {"cutoff_sq": CUTOFF_MAX, "alpha": 0xC4C7, "ewald_k": 0x6F05}
+A1_TIE_HOME = [0x400000, 0x400000, 0x400000, 0x4BFE]
+A1_TIE_NEIGHBOR = [0x3B329F, 0x3FF314, 0x458A27, 0x6F66]
+A1_TIE_FORCE = [663, 7, -764]
+
+
+def product_first_erfc(t):
+    """t P(t) with each Horner product rounded before its coefficient is added."""
+    h = rse_arith.ERFC_COEF[4]
+    for coef in reversed(rse_arith.ERFC_COEF[:4]):
+        h = coef + rse_arith.rne(t * h, 17)
+    return rse_arith.rne(t * h, 16)
+
+
+def sum_reaches_force(home, neighbor, cfg):
+    """Whether the force changes when each Horner product of the erfc
+    polynomial is rounded before its coefficient is added."""
+    plain_poly = rse_arith.erfc_poly
+    force, _ = rse_arith.pair_force(home, neighbor, cfg)
+    rse_arith.erfc_poly = product_first_erfc
+    try:
+        changed, _ = rse_arith.pair_force(home, neighbor, cfg)
+    except rse_arith.BoundError:
+        return True
+    finally:
+        rse_arith.erfc_poly = plain_poly
+    return changed != force
+
+
+def unit_ties():
+    """Inputs at which a rounding of the reciprocal square root, the divide,
+    the exponential or the erfc polynomial meets an exact tie, by unit and
+    by the rounding's number in the unit. The input is m for the first unit
+    and x for the others."""
+    sites = {}
+    plain_rne = rse_arith.rne
+    place = [None, None, 0]
+
+    def watched_rne(value, shift):
+        if shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1):
+            sites.setdefault((place[0], place[2]), []).append(place[1])
+        place[2] += 1
+        return plain_rne(value, shift)
+
+    def traced(unit, function, argument, key):
+        place[:] = [unit, key, 1]
+        return function(argument)
+
+    rse_arith.rne = watched_rne
+    try:
+        for m in range(1 << 16, (1 << 18) + 1):
+            traced("rsqrt", rse_arith.rsqrt, m, m)
+        for x in range(rse_arith.X_MAX + 1):
+            t = traced("divide", rse_arith.divide, x, x)
+            traced("exp", rse_arith.exp_neg_square, x, x)
+            traced("erfc", rse_arith.erfc_poly, t, x)
+    finally:
+        rse_arith.rne = plain_rne
+    return sites
+
+
+def displacement_for(m, exponent, rng):
+    """A displacement whose r^2 normalizes to (m, exponent), or None."""
+    shift = 2 * exponent - 16
+    for _ in range(100):
+        target = (m << shift) + rng.randrange(-(1 << (shift - 2)), 1 << (shift - 2))
+        a = rng.randrange(math.isqrt(target) + 1)
+        b = rng.randrange(math.isqrt(target - a * a) + 1)
+        c = math.isqrt(target - a * a - b * b)
+        r2 = a * a + b * b + c * c
+        if max(a, b, c) < 1 << 23 and rse_arith.normalize(max(r2, rse_arith.R2_MIN)) == (m, exponent):
+            return [d * rng.choice((1, -1)) for d in (a, b, c)]
+    return None
+
+
+def pairs_at_x(writer, rng, name, x, count=2, tries=4000):
+    """A group of pairs at exactly this x, under an ALPHA that reaches it."""
+    for _ in range(100):
+        alpha = rng.randrange(*alpha_range(x, x))
+        start = first_r2(alpha, x)
+        end = first_r2(alpha, x + 1)
+        if start < end:
+            break
+    else:
+        raise SystemExit("no alpha reaches x = {}".format(x))
+    writer.group(name, CUTOFF_MAX, alpha, rng.randrange(1 << 16))
+    found = 0
+    for _ in range(tries):
+        radius = math.sqrt(rng.randrange(start, end))
+        direction = [rng.gauss(0, 1) for _ in range(3)]
+        norm = math.sqrt(sum(c * c for c in direction))
+        disp = [round(c * radius / norm) for c in direction]
+        if max(abs(d) for d in disp) < 1 << 23 and raw_x(sum(d * d for d in disp), alpha) == x:
+            writer.displaced(random_home(rng), disp, random_charge(rng), random_charge(rng))
+            found += 1
+            if found == count:
+                return
+    raise SystemExit("no displacement reaches x = {} under alpha {:#x}".format(x, alpha))
+
+
+def constant_sum_cases(writer, rng):
+    """Pairs on which one rounding of A1 + t h gives another force than
+    rounding t h first, and pairs at a tie of every rounding of the units
+    whose steps add a constant to a product."""
+    writer.group("erfc A1 sum tie, one pair", A1_TIE_CFG["cutoff_sq"], A1_TIE_CFG["alpha"],
+                 A1_TIE_CFG["ewald_k"])
+    force, _ = rse_arith.pair_force(A1_TIE_HOME, A1_TIE_NEIGHBOR, A1_TIE_CFG)
+    if force != A1_TIE_FORCE or not sum_reaches_force(A1_TIE_HOME, A1_TIE_NEIGHBOR, A1_TIE_CFG):
+        raise SystemExit("the A1 tie pair gives force {}, not {}".format(force, A1_TIE_FORCE))
+    writer.pair(A1_TIE_HOME, A1_TIE_NEIGHBOR)
+
+    # Every run of x whose t P(t) depends on it
+    runs = {}
+    for x in range(rse_arith.X_MAX + 1):
+        t = rse_arith.divide(x)
+        if rse_arith.erfc_poly(t) != product_first_erfc(t):
+            runs.setdefault(t, []).append(x)
+    for t, xs in sorted(runs.items()):
+        count, reaching = run_pairs(writer, rng, "erfc A1 sum tie t {:#x}".format(t), xs[0],
+                                    xs[-1], sum_reaches_force)
+        print("A1 + t h tie at t {:#x}, x {} to {}: {} pairs, {} of them reach the force".format(
+            t, xs[0], xs[-1], count, reaching))
+
+    # Two pairs at each of two inputs of every tie site. An x with
+    # exp(-x^2) = 0 is left out, as its force takes none of these units.
+    sites = unit_ties()
+    cfg = {"cutoff_sq": CUTOFF_MAX, "alpha": 0x2000, "ewald_k": 0x2400}
+    for (unit, number), inputs in sorted(sites.items()):
+        if unit != "rsqrt":
+            inputs = [x for x in inputs if rse_arith.exp_neg_square(x) != 0]
+        picks = sorted(rng.sample(inputs, min(2, len(inputs))))
+        if unit == "rsqrt":
+            writer.group("rsqrt rounding {} ties".format(number), cfg["cutoff_sq"], cfg["alpha"],
+                         cfg["ewald_k"])
+            for m in picks * 2:
+                for exponent in rng.sample(range(18, 24), 6):
+                    disp = displacement_for(m, exponent, rng)
+                    if disp:
+                        break
+                else:
+                    raise SystemExit("no displacement for m = {}".format(m))
+                writer.displaced(random_home(rng), disp, random_charge(rng), random_charge(rng))
+        else:
+            for x in picks:
+                pairs_at_x(writer, rng, "{} rounding {} tie x {}".format(unit, number, x), x)
+        print("{} rounding {}: ties at {} inputs, pairs at {}".format(unit, number, len(inputs),
+                                                                      picks))
 
 
 def row_cases(writer, rng):
@@ -463,7 +628,7 @@ def main():
 
     steps = [cutoff_edge, clamp_cases, wrap_cases, charge_cases, config_extremes,
              exponent_cases, saturation_cases, tie_cases, random_groups,
-             erfc_tie_cases, row_cases]
+             erfc_tie_cases, row_cases, constant_sum_cases]
     for step in steps:
         step(writer, rng)
         print("{}: {} groups, {} pairs, {} inside the cutoff".format(

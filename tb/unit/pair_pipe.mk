@@ -19,10 +19,14 @@ PAIR_PIPE_SOURCES := \
 	rtl/tile/rse_pair_pipe.sv \
 	tb/unit/rse_pair_pipe_tb.sv
 
-.PHONY: test-pair-pipe test-pair-pipe-fails pair-pipe-vectors
+.PHONY: test-pair-pipe test-pair-pipe-model test-pair-pipe-fails pair-pipe-vectors
+
+# Check the model's rounding of the seed and Horner steps, on which the vectors rest
+test-pair-pipe-model:
+	$(PYTHON) model/check_rounding.py
 
 # Run the testbench on the committed vectors
-test-pair-pipe: $(PAIR_PIPE_BUILD)/rse_pair_pipe_tb
+test-pair-pipe: test-pair-pipe-model $(PAIR_PIPE_BUILD)/rse_pair_pipe_tb
 	$(PAIR_PIPE_BUILD)/rse_pair_pipe_tb +groups=$(PAIR_PIPE_CASES)/groups.hex +pairs=$(PAIR_PIPE_CASES)/pairs.hex
 
 $(PAIR_PIPE_BUILD)/rse_pair_pipe_tb: $(PAIR_PIPE_SOURCES)
