@@ -228,6 +228,13 @@ add one when the dropped bits exceed half an LSB, or equal half and the kept
 LSB is 1. A shift written ``>> k`` below is ``rne(., k)``. Steps marked exact
 are additions or subtractions that lose no bit.
 
+A step that adds a constant to a product, or subtracts a product from it,
+rounds the exact result once. The constant is shifted to the product's
+fraction bits, so ``y0 = C0 - m u`` with ``>> 17`` is
+``rne((C0 << 17) - m u, 17)``. In hardware the step forms the constant plus or
+minus the floor of the shifted product, then rounds as for the product alone,
+except that a tie reads the LSB of that result and not of the floor.
+
 Distance
 ~~~~~~~~
 
@@ -268,20 +275,17 @@ The unit forms ``y = 1 / sqrt(m)`` in ``[0.5, 1]`` from the quadratic seed
 ``y0 = C0 - m (C1 - C2 m)`` and two Newton steps
 ``y <- y (3 - m y^2) / 2``.
 
-====  ==================  ========================  ========  ========
-Step  Operation           Operands                  Rounding  Result
-====  ==================  ========================  ========  ========
-1     ``p = C2 m``        u14 F18 x u19 F16         >> 16     u16 F18
-2     ``u = C1 - p``      u17 F18                   exact     u17 F18
-3     ``m u``             u19 F16 x u17 F18         >> 17     u17 F17
-4     ``y0 = C0 - m u``   u18 F17                   exact     u17 F17
-5     ``v = y^2``         u18 F17 x u18 F17         >> 17     u17 F17
-6     ``w = m v``         u19 F16 x u17 F17         >> 16     u18 F17
-7     ``z = 3 - w``       3 is 393,216 F17          exact     u19 F17
-8     ``y = y z / 2``     u18 F17 x u19 F17         >> 18     u18 F17
-====  ==================  ========================  ========  ========
+====  ==================  ===================================  ========  ========
+Step  Operation           Operands                             Rounding  Result
+====  ==================  ===================================  ========  ========
+1     ``u = C1 - C2 m``   u17 F18, u14 F18 x u19 F16           >> 16     u17 F18
+2     ``y0 = C0 - m u``   u18 F17, u19 F16 x u17 F18           >> 17     u17 F17
+3     ``v = y^2``         u18 F17 x u18 F17                    >> 17     u17 F17
+4     ``z = 3 - m v``     3 is 393,216 F17, u19 F16 x u17 F17  >> 16     u19 F17
+5     ``y = y z / 2``     u18 F17 x u19 F17                    >> 18     u18 F17
+====  ==================  ===================================  ========  ========
 
-Steps 5 to 8 run twice. The result lies from 2^16 to 2^17 (0.5 to 1.0), and
+Steps 3 to 5 run twice. The result lies from 2^16 to 2^17 (0.5 to 1.0), and
 the model checks it.
 
 Scaled distance
@@ -306,23 +310,18 @@ The unit forms ``t = 1 / (1 + p x)`` from the cubic seed
 ``t0 = D0 - d (D1 - d (D2 - d D3))`` and two Newton steps
 ``t <- t (2 - d t)``.
 
-====  ===================  ========================  ========  =====================
-Step  Operation            Operands                  Rounding  Result
-====  ===================  ========================  ========  =====================
-1     ``px = P x``         u17 F18 x u18 F15         >> 17     u18 F16
-2     ``d = 1 + px``       1 is 65,536 F16           exact     u18 F16, 1 to 3.62
-3     ``d D3``             u18 F16 x u14 F18         >> 16     u16 F18
-4     ``h2 = D2 - d D3``   u17 F18                   exact     u17 F18
-5     ``d h2``             u18 F16 x u17 F18         >> 17     u18 F17
-6     ``h1 = D1 - d h2``   u18 F17                   exact     u18 F17
-7     ``d h1``             u18 F16 x u18 F17         >> 16     u18 F17
-8     ``t0 = D0 - d h1``   u19 F17                   exact     u17 F17
-9     ``q = d t``          u18 F16 x u18 F17         >> 16     u18 F17
-10    ``r = 2 - q``        2 is 262,144 F17          exact     u18 F17
-11    ``t = t r``          u18 F17 x u18 F17         >> 17     u18 F17
-====  ===================  ========================  ========  =====================
+====  ===================  ===================================  ========  ==================
+Step  Operation            Operands                             Rounding  Result
+====  ===================  ===================================  ========  ==================
+1     ``d = 1 + P x``      1 is 65,536 F16, u17 F18 x u18 F15   >> 17     u18 F16, 1 to 3.62
+2     ``h2 = D2 - d D3``   u17 F18, u18 F16 x u14 F18           >> 16     u17 F18
+3     ``h1 = D1 - d h2``   u18 F17, u18 F16 x u17 F18           >> 17     u18 F17
+4     ``t0 = D0 - d h1``   u19 F17, u18 F16 x u18 F17           >> 16     u17 F17
+5     ``r = 2 - d t``      2 is 262,144 F17, u18 F16 x u18 F17  >> 16     u18 F17
+6     ``t = t r``          u18 F17 x u18 F17                    >> 17     u18 F17
+====  ===================  ===================================  ========  ==================
 
-Steps 9 to 11 run twice. The result lies from 0.276 to 1.0, and the model
+Steps 5 and 6 run twice. The result lies from 0.276 to 1.0, and the model
 checks it.
 
 Exponential
@@ -341,7 +340,7 @@ Step  Operation                    Operands                  Rounding          R
 3     ``n = z[22:16]``,            u23 F16                   split             u7, u16 F16
       ``f = z[15:0]``
 4     ``h = c4``                   s12 F18                   \-                s12 F18
-5     ``h = ci + f h``,            u16 F16 x s19 F18         >> 16             s19 F18
+5     ``h = ci + f h``,            ci, u16 F16 x s19 F18     >> 16             s19 F18
       i = 3, 2, 1, 0
 6     ``E = h / 2^n``              u19 F18                   >> n, 0 to 92     u19 F18, 0 to 1
 ====  ===========================  ========================  ================  ================
@@ -361,7 +360,7 @@ t A5)))``, the rational form 7.1.26 of the Handbook of Mathematical Functions
 Step  Operation                    Operands                  Rounding  Result
 ====  ===========================  ========================  ========  ================
 1     ``h = A5``                   s19 F17                   \-        s19 F17
-2     ``h = Ai + t h``,            u18 F17 x s19 F17         >> 17     s19 F17
+2     ``h = Ai + t h``,            Ai, u18 F17 x s19 F17     >> 17     s19 F17
       i = 4, 3, 2, 1
 3     ``tp = t h``                 u18 F17 x s19 F17         >> 16     u19 F18, 0 to 1
 ====  ===========================  ========================  ========  ================
