@@ -10,8 +10,8 @@ import rse_arith
 A1_TIE_HOME = (0x400000, 0x400000, 0x400000, 0x4BFE)
 A1_TIE_NEIGHBOR = (0x3B329F, 0x3FF314, 0x458A27, 0x6F66)
 A1_TIE_CFG = {"cutoff_sq": 0xFFFFFFFF, "alpha": 0xC4C7, "ewald_k": 0x6F05}
-A1_TIE_VALUES = {"d": [314721, 3308, -363047], "e": 18, "m": 220168, "y": 71511, "x": 23083, "t": 106496, "E": 159599,
-                 "tp": 137413, "force": [663, 7, -764]}
+A1_TIE_VALUES = {"d": [314721, 3308, -363047], "e": 18, "m": 220168, "y": 71511, "x": 23083,
+                 "t": 106496, "E": 159599, "tp": 137413, "force": [663, 7, -764]}
 
 
 def a1_tie(t):
@@ -51,12 +51,14 @@ def check_every_input():
         one_rounding = getattr(rse_arith, unit)
         product_first = gen_cases.PRODUCT_FIRST[unit]
         differing = [n for n in inputs if one_rounding(n) != product_first(n)]
-        print(f"{value}: {len(differing)} of {len(inputs)} inputs differ from the product-first form")
+        print(f"{value}: {len(differing)} of {len(inputs)} inputs differ from the product-first "
+              "form")
         if value != "tp" and differing:
             print(f"FAIL {value} differs at {differing[:10]}")
             failed = True
         if value == "tp":
-            reached = sorted({rse_arith.divide(x) for x in range(rse_arith.X_MAX + 1)} & set(differing))
+            given = {rse_arith.divide(x) for x in range(rse_arith.X_MAX + 1)}
+            reached = sorted(given & set(differing))
             print(f"tp: {len(reached)} of them are t that the divide gives: {reached}")
             stray = [t for t in differing if not a1_tie(t)]
             if stray:

@@ -7,6 +7,8 @@ import pathlib
 import random
 import sys
 
+import check_rounding
+import gen_cases
 import gen_row_cases
 import rse_arith
 
@@ -403,7 +405,6 @@ def run_pairs(writer, rng, name, first, last, reaches, per_x=2, tries=4000):
     ALPHA that reaches them all. A pair at an x with exp(-x^2) > 0 is kept
     when reaches(home, neighbor, cfg) holds, and others only fill up. Return
     the count of pairs and of kept pairs."""
-
     alpha = rng.randrange(*alpha_range(first, last))
     cfg = {"cutoff_sq": CUTOFF_MAX, "alpha": alpha, "ewald_k": rng.randrange(1 << 16)}
     writer.group(name, cfg["cutoff_sq"], alpha, cfg["ewald_k"])
@@ -459,28 +460,12 @@ def erfc_tie_cases(writer, rng):
             t, first, last, count, reaching))
 
 
-# A pair whose t h at the Horner step with A1 lies exactly half an LSB above
-# a multiple of 2^17, with its force on the home atom
-A1_TIE_CFG = {"cutoff_sq": CUTOFF_MAX, "alpha": 0xC4C7, "ewald_k": 0x6F05}
-A1_TIE_HOME = [0x400000, 0x400000, 0x400000, 0x4BFE]
-A1_TIE_NEIGHBOR = [0x3B329F, 0x3FF314, 0x458A27, 0x6F66]
-A1_TIE_FORCE = [663, 7, -764]
-
-
-def product_first_erfc(t):
-    """t P(t) with each Horner product rounded before its coefficient is added."""
-    h = rse_arith.ERFC_COEF[4]
-    for coef in reversed(rse_arith.ERFC_COEF[:4]):
-        h = coef + rse_arith.rne(t * h, 17)
-    return rse_arith.rne(t * h, 16)
-
-
 def sum_reaches_force(home, neighbor, cfg):
     """Whether the force changes when each Horner product of the erfc
     polynomial is rounded before its coefficient is added."""
     plain_poly = rse_arith.erfc_poly
     force, _ = rse_arith.pair_force(home, neighbor, cfg)
-    rse_arith.erfc_poly = product_first_erfc
+    rse_arith.erfc_poly = gen_cases.product_first_erfc
     try:
         changed, _ = rse_arith.pair_force(home, neighbor, cfg)
     except rse_arith.BoundError:
@@ -531,7 +516,9 @@ def displacement_for(m, exponent, rng):
         b = rng.randrange(math.isqrt(target - a * a) + 1)
         c = math.isqrt(target - a * a - b * b)
         r2 = a * a + b * b + c * c
-        if max(a, b, c) < 1 << 23 and rse_arith.normalize(max(r2, rse_arith.R2_MIN)) == (m, exponent):
+        if max(a, b, c) >= 1 << 23:
+            continue
+        if rse_arith.normalize(max(r2, rse_arith.R2_MIN)) == (m, exponent):
             return [d * rng.choice((1, -1)) for d in (a, b, c)]
     return None
 
@@ -565,18 +552,20 @@ def constant_sum_cases(writer, rng):
     """Pairs on which one rounding of A1 + t h gives another force than
     rounding t h first, and pairs at a tie of every rounding of the units
     whose steps add a constant to a product."""
-    writer.group("erfc A1 sum tie, one pair", A1_TIE_CFG["cutoff_sq"], A1_TIE_CFG["alpha"],
-                 A1_TIE_CFG["ewald_k"])
-    force, _ = rse_arith.pair_force(A1_TIE_HOME, A1_TIE_NEIGHBOR, A1_TIE_CFG)
-    if force != A1_TIE_FORCE or not sum_reaches_force(A1_TIE_HOME, A1_TIE_NEIGHBOR, A1_TIE_CFG):
-        raise SystemExit("the A1 tie pair gives force {}, not {}".format(force, A1_TIE_FORCE))
-    writer.pair(A1_TIE_HOME, A1_TIE_NEIGHBOR)
+    home = check_rounding.A1_TIE_HOME
+    neighbor = check_rounding.A1_TIE_NEIGHBOR
+    cfg = check_rounding.A1_TIE_CFG
+    writer.group("erfc A1 sum tie, one pair", cfg["cutoff_sq"], cfg["alpha"], cfg["ewald_k"])
+    force, _ = rse_arith.pair_force(home, neighbor, cfg)
+    if force != check_rounding.A1_TIE_VALUES["force"] or not sum_reaches_force(home, neighbor, cfg):
+        raise SystemExit("the A1 tie pair gives force {}".format(force))
+    writer.pair(home, neighbor)
 
-    # Every run of x whose t P(t) depends on it
+    # Every run of x whose t P(t) changes with the rounding of A1 + t h
     runs = {}
     for x in range(rse_arith.X_MAX + 1):
         t = rse_arith.divide(x)
-        if rse_arith.erfc_poly(t) != product_first_erfc(t):
+        if rse_arith.erfc_poly(t) != gen_cases.product_first_erfc(t):
             runs.setdefault(t, []).append(x)
     for t, xs in sorted(runs.items()):
         count, reaching = run_pairs(writer, rng, "erfc A1 sum tie t {:#x}".format(t), xs[0],
