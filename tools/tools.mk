@@ -78,6 +78,35 @@ define prove_equivalent
 endef
 comma := ,
 
+# Compare two netlists of one design, each without the dropped ports, with
+# the black boxes of an earlier reference and no hints.
+# $(call prove_netlists_equivalent,TOP,GOLDEN_NETLIST,NETLIST,FOLDER,CLOCKS,CONSTANTS,DROPPED_PORTS,BOXES,MACRO_LIBS)
+define prove_netlists_equivalent
+@rm -rf $(4) && mkdir -p $(4)/inputs
+@$(PYTHON) flow/common/drop_ports.py $(2) $(4)/inputs/golden.v --top $(1) $(foreach port,$(7),--port $(port))
+@$(PYTHON) flow/common/drop_ports.py $(3) $(4)/inputs/candidate.v --top $(1) $(foreach port,$(7),--port $(port))
+@cp $(8) $(4)/inputs/boxes.v
+@printf '%s\n' \
+  "input_paths:" "  - ['inputs/golden.v'$(comma) 'inputs/boxes.v']" "  - ['inputs/candidate.v'$(comma) 'inputs/boxes.v']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS) $(9),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: false" \
+  "clock: [$(subst $(eval) ,$(comma) ,$(strip $(5)))]" \
+  $(if $(word 2,$(5)),"control_rule: off") \
+  "constants: {$(6)}" \
+  "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']" \
+  "budget_wall_s: 1800" \
+  "threads: $(SYNTH_THREADS)" \
+  "report_json: 'report.json'" \
+  "log_file: 'equiv.log'" > $(4)/job.yaml
+@cd "$$(realpath $(4))" && $(EQUIV) --config job.yaml > run.log 2>&1 \
+  || { tail -8 run.log | cut -c1-400; exit 1; }
+@grep -o 'Verdict: [A-Z-]*' $(4)/run.log
+endef
+
 # Check that the tools are installed
 .PHONY: check-tools
 check-tools:
