@@ -10,7 +10,8 @@ SCAN_TOP_DIR ?= $(SCAN_BUILD)/top
 # The runs compare against the traced lengths unless told otherwise.
 SCAN_TILE_LENGTHS ?= $(SCAN_TILE_DIR)/chains.mem
 SCAN_TOP_LENGTHS ?= $(SCAN_TOP_DIR)/chains.mem
-SCAN_ICG_MODEL := tb/models/ICGx1_ASAP7_75t_L.v
+SCAN_ICG_MODEL := tb/models/ICGx1_ASAP7_75t_L.v tb/models/ICGx2_ASAP7_75t_L.v
+SCAN_ICG_CELLS := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
 SCAN_SRAM_MODEL := tb/models/fakeram_256x128.v
 
 .PHONY: scan-tile scan-top xcheck-tile xcheck-top xcheck-tile-netlist xcheck-top-netlist
@@ -27,13 +28,13 @@ endef
 $(SCAN_TILE_DIR)/cells.v: $(SCAN_TILE_NETLIST) tb/scan/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) tb/scan/cell_models.py $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) \
-	  --netlist $(SCAN_TILE_NETLIST) --skip ICGx1_ASAP7_75t_L -o $@
+	  --netlist $(SCAN_TILE_NETLIST) $(foreach cell,$(SCAN_ICG_CELLS),--skip $(cell)) -o $@
 
 $(SCAN_TOP_DIR)/cells.v: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) tb/scan/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) tb/scan/cell_models.py $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) \
 	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) \
-	  --skip ICGx1_ASAP7_75t_L --skip fakeram_256x128 -o $@
+	  $(foreach cell,$(SCAN_ICG_CELLS),--skip $(cell)) --skip fakeram_256x128 -o $@
 
 # Trace the chains of each netlist
 # The top's trace takes each tile chain's length and polarity from the
@@ -41,13 +42,13 @@ $(SCAN_TOP_DIR)/cells.v: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) tb/scan/cell_m
 $(SCAN_TILE_DIR)/chains.mem: $(SCAN_TILE_NETLIST) $(SCAN_TILE_DIR)/cells.v tb/scan/trace_chains.py
 	@echo "scan: tracing the tile's chains"
 	$(PYTHON) tb/scan/trace_chains.py $(SCAN_TILE_NETLIST) --top rse_tile --cells $(SCAN_TILE_DIR)/cells.v \
-	  --module $(SCAN_ICG_MODEL) --table $(SCAN_TILE_DIR)/chains.txt --lengths $@.part
+	  $(foreach model,$(SCAN_ICG_MODEL),--module $(model)) --table $(SCAN_TILE_DIR)/chains.txt --lengths $@.part
 	mv $@.part $@
 
 $(SCAN_TOP_DIR)/chains.mem: $(SCAN_TOP_NETLIST) $(SCAN_TOP_DIR)/cells.v $(SCAN_TILE_DIR)/chains.mem tb/scan/trace_chains.py
 	@echo "scan: tracing the top's chains through the tiles"
 	$(PYTHON) tb/scan/trace_chains.py $(SCAN_TOP_NETLIST) --top rse_top --cells $(SCAN_TOP_DIR)/cells.v \
-	  --module $(SCAN_ICG_MODEL) --module $(SCAN_SRAM_MODEL) --module $(SCAN_TILE_NETLIST) \
+	  $(foreach model,$(SCAN_ICG_MODEL),--module $(model)) --module $(SCAN_SRAM_MODEL) --module $(SCAN_TILE_NETLIST) \
 	  --macro-chains rse_tile=$(SCAN_TILE_DIR)/chains.mem --table $(SCAN_TOP_DIR)/chains.txt --lengths $@.part
 	mv $@.part $@
 
