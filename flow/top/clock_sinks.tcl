@@ -173,16 +173,22 @@ proc clock_tree_pins_over {limit} {
 
 # Sharpen the slow edges of both trees
 # A buffer that drives a pin over the aim is changed to the strongest clock
-# buffer. Where it is already that cell, the slow pin gets a buffer of its
-# own halfway along the wire, because the trunks' long M6 and M7 wires, not
-# their drivers, set those edges.
+# buffer. Where it is already that cell and drives one pin, the pin gets a
+# buffer of its own halfway along the wire, because the trunks' long M6 and
+# M7 wires, not their drivers, set those edges. Where it drives several, its
+# load sets the edge, and a buffer on each pin only adds the buffers' inputs
+# to that load: one run gave a chain of 13 repeaters in front of one leaf
+# and 780 ps of latency. Such a net is split in two along its longer side,
+# each half driven by a strongest buffer amid its pins.
 proc sharpen_clock_edges {step aim strongest} {
   set block [ord::get_db_block]
   set resized 0
   set split 0
+  set halved 0
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set drivers [dict create]
+    set heavy [dict create]
     set far_pins {}
     foreach pin [clock_tree_pins_over $aim] {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -193,13 +199,16 @@ proc sharpen_clock_edges {step aim strongest} {
       if {![regexp {^BUF} [get_property $cell ref_name]]} {
         continue
       }
+      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
       if {[get_property $cell ref_name] ne $strongest} {
         dict set drivers [get_full_name $cell] 1
-      } elseif {[get_property $pin direction] eq "input"} {
+      } elseif {[llength $loads] > 1} {
+        dict set heavy [get_full_name $driver] $loads
+      } elseif {[get_property $pin direction] eq "input" && ![string match "clock_repeater*" [get_full_name $cell]]} {
         lappend far_pins [list $pin $driver]
       }
     }
-    if {![dict size $drivers] && ![llength $far_pins]} {
+    if {![dict size $drivers] && ![dict size $heavy] && ![llength $far_pins]} {
       break
     }
     foreach name [dict keys $drivers] {
@@ -208,6 +217,32 @@ proc sharpen_clock_edges {step aim strongest} {
     }
     if {[dict size $drivers]} {
       continue
+    }
+    dict for {driver loads} $heavy {
+      set points {}
+      foreach load $loads {
+        lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+        lappend points [list $x $y $load]
+      }
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set points [lsort -integer -index $axis $points]
+      set middle [expr {[llength $points] / 2}]
+      foreach half [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $half {
+          set sum_x [expr {$sum_x + [lindex $point 0]}]
+          set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $half]}]] \
+          [ord::dbu_to_microns [expr {$sum_y / [llength $half]}]]]
+        insert_buffer -buffer_cell $strongest -load_pins [lmap point $half {lindex $point 2}] -location $centre \
+          -buffer_name clock_split -net_name clock_split
+      }
+      incr halved
     }
     foreach entry $far_pins {
       lassign $entry pin driver
@@ -232,8 +267,8 @@ proc sharpen_clock_edges {step aim strongest} {
       lappend over $pin
     }
   }
-  puts [format "%s: %d clock buffers resized, %d repeaters, %d pins left over %.0f ps (worst %.1f ps)" \
-    $step $resized $split [llength $over] $aim $worst]
+  puts [format "%s: %d clock buffers resized, %d nets halved, %d repeaters, %d pins left over %.0f ps (worst %.1f ps)" \
+    $step $resized $halved $split [llength $over] $aim $worst]
 }
 
 # Latency of a tile's own tree from its view
