@@ -175,39 +175,49 @@ puts [format "clock repair: %d buffers ahead of the tiles, whose trees take %.1f
 # whose step is 13 to 20 ps, because a BUFx2 on six pins stepped them by
 # 33 ps. Placed by the tool, one such buffer put its two registers 37 ps
 # after the mean once extracted.
-set port_registers [find_port_registers]
-foreach {clock port_aim} {clk 612.0 axi_clk 622.0} {
-  for {set round 1} {$round <= 4} {incr round} {
-    set groups [dict create]
-    foreach pin [port_clock_pins $clock $port_registers] {
-      if {[nominal_arrival $pin] < $port_aim} {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
+# The sharpening that follows can speed a lifted branch again (4 resized
+# buffers left port registers at 600.8 ps by the estimate and 589.7 ps once
+# extracted), so the registers are lifted once more after it.
+proc lift_port_registers {port_registers} {
+  set block [ord::get_db_block]
+  foreach {clock port_aim} {clk 612.0 axi_clk 622.0} {
+    for {set round 1} {$round <= 4} {incr round} {
+      set groups [dict create]
+      foreach pin [port_clock_pins $clock $port_registers] {
+        if {[nominal_arrival $pin] < $port_aim} {
+          set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
+        }
       }
-    }
-    if {![dict size $groups]} {
-      break
-    }
-    set count 0
-    dict for {leaf pins} $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+      if {![dict size $groups]} {
+        break
       }
-      set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
-        [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location $centre \
-        -buffer_name port_clock -net_name port_clock
-      incr count [llength $pins]
+      set count 0
+      dict for {leaf pins} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+          set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+          [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location $centre \
+          -buffer_name port_clock -net_name port_clock
+        incr count [llength $pins]
+      }
+      estimate_parasitics -placement
+      puts "clock repair: round $round lifted $count port registers of $clock on [dict size $groups] leaves"
     }
-    estimate_parasitics -placement
-    puts "clock repair: round $round lifted $count port registers of $clock on [dict size $groups] leaves"
   }
 }
+
+set port_registers [find_port_registers]
+lift_port_registers $port_registers
+sharpen_clock_edges "clock repair" $::clock_edge_aim $::clock_strongest
+lift_port_registers $port_registers
 sharpen_clock_edges "clock repair" $::clock_edge_aim $::clock_strongest
 report_clock_sinks "clock repair" $port_registers
 
