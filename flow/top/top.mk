@@ -183,16 +183,28 @@ $(TOP_REPORTS)/clock_latency.txt: $(TOP_RESULTS)/6_final.odb flow/top/clock_repo
 
 # Equivalence of the routed netlist with the RTL
 # The tiles and SRAMs are compared at their pins, scan_en is held low and the
-# stitched scan outputs are left out.
+# stitched scan outputs are left out. The proof goes in two steps, the
+# synthesized netlist against the RTL and the routed netlist against the
+# synthesized one, because the checker found no register relation between
+# the routed netlist and the RTL in one step once the load path gained its
+# late reset. Each step shows that every power-up of its candidate acts as
+# one of its golden, so the two together show it of the routed netlist and
+# the RTL.
 top-equiv: $(TOP_BUILD)/equiv/run.log
 
-$(TOP_BUILD)/equiv/run.log: $(TOP_RESULTS)/5_route.odb
+$(TOP_BUILD)/equiv/run.log: $(TOP_RESULTS)/5_route.odb $(TOP_NETLIST)
 	@echo "top: equivalence of the routed netlist"
-	mkdir -p $(TOP_BUILD)/netlist
+	rm -rf $(TOP_BUILD)/equiv
+	mkdir -p $(TOP_BUILD)/netlist $(TOP_BUILD)/equiv
 	@NETLIST_DB=$(TOP_RESULTS)/5_route.odb NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
 	  NETLIST_OUT=$(TOP_BUILD)/netlist/rse_top_routed.v \
 	  $(call layout_session,flow/common/write_netlist.tcl,$(TOP_BUILD)/netlist/write.log)
-	$(call prove_equivalent,rse_top,$(TOP_FILELIST),$(TOP_BUILD)/netlist/rse_top_routed.v,$(TOP_BUILD)/equiv,$(TOP_SYNTH)/stages,clk axi_clk,scan_en: 0,scan_out,rse_tile,$(KIT_LIB_DIR)/fakeram_256x128.lib)
+	@echo "top: synthesized netlist against the RTL"
+	$(call prove_equivalent,rse_top,$(TOP_FILELIST),$(TOP_NETLIST),$(TOP_BUILD)/equiv/synth,$(TOP_SYNTH)/stages,clk axi_clk,scan_en: 0,scan_out,rse_tile,$(KIT_LIB_DIR)/fakeram_256x128.lib)
+	@echo "top: routed netlist against the synthesized one"
+	$(call prove_netlists_equivalent,rse_top,$(TOP_NETLIST),$(TOP_BUILD)/netlist/rse_top_routed.v,$(TOP_BUILD)/equiv/routed,clk axi_clk,scan_en: 0,scan_out,$(TOP_BUILD)/equiv/synth/inputs/golden.v.boxes,$(KIT_LIB_DIR)/fakeram_256x128.lib)
+	cat $(TOP_BUILD)/equiv/synth/run.log $(TOP_BUILD)/equiv/routed/run.log > $@.part
+	mv $@.part $@
 
 # Hand-off views of the routed top
 # Each corner's timing model is written in a session of its own, from
