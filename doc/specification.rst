@@ -1533,31 +1533,31 @@ Read B register, the first synthesis counts 3,012 flops, 5,558 cells and
      - atom fields of home atom ``i`` at pair issue, registered before the
        first stage
      - +509
-     - +361.0
+     - +387.6
    * - Read B
      - owner, valid and partial force of ``i``, registered in the cycle
        before the update
      - +495
-     - +404.0
+     - +377.4
    * - Read C
      - partial force of an entry at FLUSH
      - +81
-     - +305.2
+     - +315.4
    * - Write A
      - owner, valid and partial force of ``i`` at the update
      - -16
-     - +23.3
+     - +26.4
    * - Write B
      - atom fields of a new home atom
      - +19
-     - +253.7
+     - +257.6
 
 The synthesis column is the estimate before repair, with ideal clocks and
 wire loads from fan-out. The routed column is the worst setup slack at SS
-of the paths into or out of each port's registers on the routed tile
-(tile-route-2), with the extracted parasitics and the propagated clock, as
-``make tile-regfile`` reports it. On that tile the register file holds 5,506
-cells, 3,012 of them flops, in 1,428.1 um2. Write A, the update's
+of the paths into or out of each port's registers on the routed tile of
+release 1.4 (layout-r14-1), with the extracted parasitics and the propagated
+clock, as ``make tile-regfile`` reports it. On that tile the register file
+holds 5,533 cells, 3,012 of them flops, in 1,425.6 um2. Write A, the update's
 read-add-write, is the tile's critical port.
 
 Each pair carries the slot of its home atom down the pipeline. At the update
