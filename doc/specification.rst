@@ -2026,8 +2026,8 @@ chip's clock spine are balanced to 650 ps, so a port register on a much
 earlier tree launches too soon for their hold checks. A tree at 480 ps fails
 hold at ``force_out`` by about 120 ps. Every register on a port path must
 therefore lie between 600 and 650 ps at SS, and the project's clock latency
-check holds the layout to that window. With release 1.3's tile tree as
-routed (191.7 to 214.6 ps), the top must bring ``clk`` to every tile's clock
+check holds the layout to that window. With release 1.4's tile tree as
+routed (177.2 to 225.1 ps), the top must bring ``clk`` to every tile's clock
 pin at about 410 to 435 ps at SS, so that the tiles' flops and the top's
 port registers balanced to them land in that window.
 
@@ -2041,20 +2041,26 @@ gates add about 6 ps, and the latest flop of the block moved from 628.7 to
 registers on the two sides of every crossing lie within 48.3 ps of each
 other. The port registers, every register on a path from an input or to an
 output, lie at 603.3 to 630.3 ps.
-In release 1.3 (layout-r13-1) the taller tile's own tree reaches its flops
-191.7 to 214.6 ps after its clock pin, about 10 ps later than release
-1.2's, so the top brings ``clk`` to the tiles' pins a little earlier, at
-419.2 to 434.4 ps in the flat timing. Every flop and SRAM of the block lies
-579.3 to 633.0 ps from the pin at SS, with 53.7 ps of skew, the ``axi_clk``
-registers at 597.0 to 624.3 ps, the registers on the two sides of every
-crossing within 22.1 ps of each other, and the port registers at 602.3 to
-625.6 ps. A tile pin window of 430 to 450 ps would have put the latest tile
-flop past 650 ps (DR-57); the tree's repair reads the tile's latency from
-its view and aims the pins at the flops' window instead.
+In release 1.4 (layout-r14-1) the tile's own tree reaches its flops 177.2
+to 225.1 ps after its clock pin, with its worst slew 55.5 ps. The tree
+builder left the register file's 16 force gates driving their branches at
+up to 62.8 ps from ICGx1 cells, so the tile's clock repair makes a gate
+whose output is over 45 ps by its estimate an ICGx2. The top brings
+``clk`` to the tiles' pins at 415.4 to 429.4 ps in its own extracted
+timing. Every flop and SRAM of the block lies 567.0 to 636.9 ps from the
+pin at SS, with 70.0 ps of skew, the ``axi_clk`` registers at 602.4 to
+628.9 ps, the registers on the two sides of every crossing within 40.4 ps
+of each other, and the port registers at 602.9 to 628.9 ps. A tile pin
+window of 430 to 450 ps would have put the latest tile flop past 650 ps
+(DR-57); the tree's repair reads the tile's latency from its view and aims
+the pins at the flops' window instead.
 Arrivals are read midway between the early and the late arrival. The tree's
 repair loads both corners, so it reads the late arrival over 1.05 instead,
 which runs about 10 ps later, and it lifts every port register under 612 ps
-by that reading.
+by that reading. It lifts them again after it has sharpened the clock
+edges, because a buffer made stronger there speeds a lifted branch. Where
+its strongest buffer drives several pins too slowly, it splits the net in
+two, each half driven by a strongest buffer amid its pins.
 
 Floorplan
 ---------
@@ -2303,42 +2309,42 @@ floorplan check holds them to the west edge.
 Tile as routed
 ~~~~~~~~~~~~~~
 
-The release 1.3 tile was taken through clock tree, routing and GDS in
-layout-r13-1. Its clock tree is given under `Clocking`_.
+The release 1.4 tile was taken through clock tree, routing and GDS in
+layout-r14-1. Its clock tree is given under `Clocking`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (layout-r12-1)
      - Release 1.3 (layout-r13-1)
+     - Release 1.4 (layout-r14-1)
    * - Outline
-     - 103.518 x 135.81 um
+     - 100.44 x 140.13 um
      - 100.44 x 140.13 um
    * - Setup slack after routing, SS
-     - +16.8 ps
      - +22.1 ps
+     - +17.6 ps
    * - Hold slack after routing, FF
-     - +5.5 ps
      - +5.0 ps
+     - +4.7 ps
    * - Cells
-     - 59,374
      - 59,551
+     - 61,385
    * - Flops
      - 12,596
      - 12,596
    * - Clock gates
      - 191
-     - 191
+     - 191, of which 16 ICGx2
    * - Cell area
-     - 9,892 um2 in the 13,546 um2 core (73.4%)
      - 9,883 um2 in the 13,560 um2 core (73.3%)
+     - 10,017 um2 in the 13,560 um2 core (74.3%)
    * - SLVT cells
      - 30.0%
      - 30.0%
    * - Clock and hold buffers
-     - 849 and 2,112
      - 843 and 2,205
+     - 819 and 2,499
    * - Global route overflow
      - 0
      - 0
@@ -2349,7 +2355,7 @@ layout-r13-1. Its clock tree is given under `Clocking`_.
      - 8, of 1,574 or 1,575 flops
      - 8, of 1,574 or 1,575 flops
 
-The utilization grows from 70.4% at placement to 73.3% with the clock tree,
+The utilization grows from 70.5% at placement to 74.3% with the clock tree,
 timing repair and the hold buffers. Every data port keeps a buffer of its
 own between the port and its logic through the repairs, which sign-off's
 port check requires.
@@ -2375,8 +2381,8 @@ The top joins the tiles' M6 power pins from M7. The mesh is fed at modelled
 bump sites of each rail 43.2 um apart, with the two rails offset by half a
 step (DR-14). The top's placement check writes the sites from the placed M9
 straps and fails unless the sign-off configuration lists the same ones (160
-VDD and 160 VSS sites on the release 1.3 outline, 176 and 160 on release
-1.2's). Static IR drop is at most
+VDD and 160 VSS sites on the outline of releases 1.3 and 1.4, 176 and 160
+on release 1.2's). Static IR drop is at most
 2% per rail, split as 0.5% inside a tile and 1.5% in the top, because the drops of the
 two levels add. Each SRAM is counted at 3 mW in the drop analysis, on top
 of the power that its own typical view gives among the top's cells (about
@@ -2404,7 +2410,8 @@ band, and functional mode times them with the streams' 284 ps. Without the
 registers, the top's chains failed by up to 314 ps in functional mode
 (top-place-1).
 
-Every clock gate is an ICG behind ``rse_clock_gate``, and its test enable is
+Every clock gate is an ICG behind ``rse_clock_gate`` (an ICGx1, or an ICGx2
+where the tile's clock repair strengthens it), and its test enable is
 ``scan_en``, so the gates are open during shift. In shift mode ``scan_en`` is
 1 and both clock pins run at 10 ns.
 
