@@ -8,28 +8,26 @@ The chip holds eight instances, and each one serves its own subdomain of up
 to 2,048 atoms. The ports and registers are described in the Solvang-RSE
 interface description, and the design and its budgets in the specification.
 
-These notes describe release 1.3. Its RTL is that of release 1.2, and the
-block was floorplanned again: the tile is narrower and taller at 100.44 by
-140.13 um (was 103.518 by 135.81 um), and the logic band under the tile
-array is 65.84 um high (was 86.90 um), so the block shrank to 674.73 by
-449.82 um (303,507 um2, was 693.36 by 462.24 um and 320,498 um2). The
-ports, the registers, the timing budgets and the behaviour at the ports are
-those of release 1.2, and every pin stays on its edge and layer. The pins
-moved with the smaller outline, and the clock arrivals and so the hand-off
-port delays changed. The scan chains were traced again on the new netlists
-and have the lengths of release 1.2. Every view was written again from the
-new layouts, so take all of them from release 1.3 together. Release 1.2
-stays buildable from commit 3f8f79d.
+These notes describe release 1.4. Each seed and Horner step of the tile's
+reciprocal square root, divide, exponential and erfc polynomial rounds the
+exact sum of its constant and product once (specification, section
+Arithmetic), so a force can differ by one LSB from release 1.3 where the
+erfc step with ``A1`` meets a tie. An atom record taken while the core
+reset takes hold is kept in its slot, as the interface description,
+section Collisions, gives it. The ports, the registers, the timing budgets,
+the floorplan, the die and the tile of 100.44 by 140.13 um are those of
+release 1.3, and nothing changes at the pins. The clock arrivals, the
+hand-off port delays and the scan chains come from the new layouts, so the
+files of release 1.3 do not suit the release 1.4 layouts. Take every view
+from release 1.4 together. Release 1.3 stays buildable from commit
+efe465d.
 
 These notes are written for you as the integrator, who works from the
 hand-off views alone. Each figure names the run record under runs/ that
-made it: layout-r13-1 for the layouts and the views, signoff-r13-1 for
-the whole sign-off of each level, and power-r13-1 for the power points.
-The release run of release 1.3, ``make signoff SIGNOFF_FLAGS=--release`` as
-the first command in a clean clone with an empty build folder
-(release-1.3), built both levels again with the same routed layouts, wrote
-the views with ``make handoff``, ran the project's checks and gave SIGNOFF
-PASS for each level under the release bars.
+made it: layout-r14-1 for the layouts and the views, signoff-r14-1 for the
+sign-off of each level, signoff-r13-1 for the block's workload power and
+the top's drop, and power-r13-1 for the power points with cells as wide as
+the cutoff and at the peak.
 
 Hand-off views
 --------------
@@ -90,22 +88,23 @@ describes. The memories have a typical timing view only, which serves every
 corner, so figures on paths into and out of the SRAMs are estimates.
 
 ``make handoff`` checks its views as it builds them. The GDS check reads
-the top's GDS and the tile's own GDS with KLayout and requires 12 tile and
-16 memory placements and the same number of shapes on every layer under the
-top's ``rse_tile`` cell as in the tile's GDS. The final GDS of the top holds
-every standard cell and via that both levels use twice over, because the
-merge adds the tile's copy to the top's cell of the same name. The hand-off
-GDS replaces each doubled cell with the tile's copy. The check passes on the
-hand-off GDS of layout-r13-1, with 16,443,614 shapes on 35 layers under the
-top's ``rse_tile`` cell and in the tile's GDS. It was seen to fail on the
-final GDS as the layout flow writes it on an earlier build, and a release
-run does not repeat that.
+the top's GDS and the tile's own GDS with KLayout. It requires as many tile
+placements as ``TILES`` in the RTL package (12), 16 memory placements, and
+the same number of shapes on every layer under the top's ``rse_tile`` cell
+as in the tile's GDS. The final GDS of the top holds every standard cell
+and via that both levels use twice over, because the merge adds the tile's
+copy to the top's cell of the same name. The hand-off GDS replaces each
+doubled cell with the tile's copy. The check passes on the hand-off GDS of
+layout-r14-1, with 16,562,358 shapes on 35 layers under the top's
+``rse_tile`` cell and in the tile's GDS. It was seen to fail on the final
+GDS as the layout flow writes it on an earlier build, and a release run
+does not repeat that.
 
 Pins
 ----
 
 Signal pins lie on three edges. The supply pins cover the whole outline.
-The positions are those of the abstract of layout-r13-1, and every pin
+The positions are those of the abstract of layout-r14-1, and every pin
 keeps the edge and layer that it had in release 1.0.
 
 .. list-table::
@@ -118,7 +117,7 @@ keeps the edge and layer that it had in release 1.0.
    * - West
      - M4
      - ``atom_in_*`` and ``force_out_*``, 260 pins
-     - y = 86 to 142 um, beside the logic band
+     - y = 86 to 139 um, beside the logic band
    * - South
      - M5
      - AXI4-Lite, ``irq``, ``clk``, ``axi_clk``, ``rst_n`` and
@@ -151,7 +150,7 @@ of your clock source and the phase error between the pins together, so
 their sum must stay within 10 ps on hold and within the setup figure of the
 capturing clock.
 
-.. list-table:: Insertion delay from the clock pin, midway readings (layout-r13-1)
+.. list-table:: Insertion delay from the clock pin, midway readings (layout-r14-1)
    :header-rows: 1
 
    * - Clock
@@ -162,70 +161,70 @@ capturing clock.
      - Port registers
    * - ``clk``
      - SS
-     - 579.3 ps
-     - 633.0 ps
-     - 53.7 ps
-     - 602.3 to 625.6 ps
+     - 567.0 ps
+     - 636.9 ps
+     - 69.9 ps
+     - 602.9 to 623.1 ps
    * - ``clk``
      - TT
-     - 440.9 ps
-     - 486.1 ps
-     - 45.2 ps
-     - 458.6 to 480.9 ps
+     - 439.8 ps
+     - 492.3 ps
+     - 52.5 ps
+     - 463.0 to 477.1 ps
    * - ``clk``
      - FF
-     - 362.4 ps
-     - 406.4 ps
-     - 44.0 ps
-     - 376.3 to 402.2 ps
+     - 364.5 ps
+     - 414.2 ps
+     - 49.7 ps
+     - 382.8 to 402.3 ps
    * - ``axi_clk``
      - SS
-     - 597.0 ps
-     - 624.3 ps
-     - 27.3 ps
-     - 616.9 to 624.3 ps
+     - 602.4 ps
+     - 628.9 ps
+     - 26.5 ps
+     - 615.7 to 628.9 ps
    * - ``axi_clk``
      - TT
-     - 446.0 ps
-     - 465.5 ps
-     - 19.5 ps
-     - 460.5 to 465.5 ps
+     - 443.9 ps
+     - 463.5 ps
+     - 19.6 ps
+     - 458.2 to 463.5 ps
    * - ``axi_clk``
      - FF
-     - 360.3 ps
-     - 375.7 ps
-     - 15.4 ps
-     - 371.6 to 375.7 ps
+     - 352.5 ps
+     - 369.7 ps
+     - 17.2 ps
+     - 364.4 to 369.7 ps
 
 The readings lie midway between the early and the late arrival under the 5%
 OCV derates, from flat timing of the routed top with the routed tile in all
 twelve places. ``clock_latency.txt`` gives each group (top flops, SRAMs,
 each tile, port registers) with its minimum, mean and maximum, and the
 earliest early and latest late arrival. It also gives the largest skew over
-the 5,186 paths between ``clk`` and ``axi_clk``, which is 22.1 ps at SS,
-21.0 ps at TT and 32.2 ps at FF in layout-r13-1.
+the 5,162 paths between ``clk`` and ``axi_clk``, which is 40.4 ps at SS,
+25.1 ps at TT and 42.1 ps at FF in layout-r14-1.
 
 The top's constraints hold every clock-path transition to 60 ps in both
 modes, as the tile's constraints do. The top's clock tree check reads every
 pin of the tree at each corner.
 
-.. list-table:: Worst clock-path transition in the top, both modes (layout-r13-1)
+.. list-table:: Worst clock-path transition in the top, both modes (layout-r14-1)
    :header-rows: 1
 
    * - Corner
      - Worst transition
      - Pin
    * - SS
-     - 49.5 ps
-     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
+     - 48.9 ps
+     - ``u_interconnect.u_return_network.g_bus[1].u_bus.held_bank[5][4]$_DFFE_PP_/CLK``
    * - TT
-     - 40.8 ps
-     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
+     - 37.6 ps
+     - ``clkbuf_leaf_422_clk/A``
    * - FF
-     - 37.5 ps
-     - ``clkbuf_2_3_0_u_core_ctrl__1063_/A``
+     - 34.6 ps
+     - ``clkbuf_leaf_422_clk/A``
 
-The tile's own sign-off in signoff-r13-1 reads 37.1 ps as the worst
+The tile's own sign-off in signoff-r14-1 reads 39.8 ps as the worst
 transition on the tile's clock pins at TT, against the same 60 ps.
 
 The registers on port paths are held between 600 and 650 ps at SS. That
@@ -252,7 +251,7 @@ because the arrival differs between corners. The budgets are 284 ps outside
 the block for the streams and the scan ports, 710 ps for AXI4-Lite and
 ``irq``, and 2.0 ns for every port in shift mode.
 
-.. list-table:: Clock arrival that the port delays assume (layout-r13-1)
+.. list-table:: Clock arrival that the port delays assume (layout-r14-1)
    :header-rows: 1
 
    * - Corner
@@ -262,42 +261,42 @@ the block for the streams and the scan ports, 710 ps for AXI4-Lite and
      - Late
    * - SS
      - ``clk``
-     - ``g_column[2].alpha[5]$_DFF_P_``
-     - 561.5 ps
-     - 641.0 ps
+     - ``u_interconnect.u_return_network.g_bus[0].u_bus.bus_force[71]$_DFF_P_``
+     - 556.2 ps
+     - 634.2 ps
    * - SS
      - ``axi_clk``
      - ``u_axi_regs.count_word[18][15]$_SDFFE_PP0P_``
-     - 564.8 ps
-     - 644.0 ps
+     - 568.8 ps
+     - 648.2 ps
    * - TT
      - ``clk``
-     - ``u_interconnect.u_sequencer.g_walker[0].u_walker.request_slot[9]$_DFFE_PP_``
-     - 433.8 ps
-     - 493.0 ps
+     - ``u_interconnect.u_atom_network.g_tile[9].u_queue.storage[0][94]$_DFFE_PP_``
+     - 429.4 ps
+     - 489.9 ps
    * - TT
      - ``axi_clk``
-     - ``u_axi_regs.count_word[17][4]$_SDFFE_PP0P_``
-     - 422.1 ps
-     - 480.3 ps
+     - ``u_axi_regs.count_word[11][24]$_SDFFE_PP0P_``
+     - 419.9 ps
+     - 477.3 ps
    * - FF
      - ``clk``
-     - ``g_column[3].ewald_k[5]$_DFF_P_``
-     - 363.3 ps
-     - 413.3 ps
+     - ``u_interconnect.u_sequencer.u_scan.pair_first[84]$_DFFE_PP_``
+     - 361.0 ps
+     - 411.2 ps
    * - FF
      - ``axi_clk``
-     - ``u_axi_regs.count_word[1][9]$_SDFFE_PP0P_``
-     - 341.5 ps
-     - 387.2 ps
+     - ``u_axi_regs.count_word[19][16]$_SDFFE_PP0P_``
+     - 334.5 ps
+     - 378.2 ps
 
 An input's setup delay is its budget plus the late arrival, and its hold
 delay the budget plus the early arrival. An output's setup delay is its
 budget less the early arrival, and its hold delay the budget less the late
 arrival. The project's timing also gives an output the common clock path
 that its launching register shares with the reference register, so each
-output number carries that credit of its worst path (up to 78.9 ps at SS,
-51.2 ps at TT and 39.7 ps at FF in layout-r13-1), and the header of each
+output number carries that credit of its worst path (up to 72.4 ps at SS,
+46.1 ps at TT and 43.4 ps at FF in layout-r14-1), and the header of each
 file states it.
 Both modes use the same arrivals.
 
@@ -307,13 +306,13 @@ queries, and no line may substitute a variable or name a file. The file is
 then read in a timing session that refuses ``source`` and fails if the file
 defines a procedure, so no root access or private mount is needed. That
 session compares every port's worst setup and hold slack with the slack
-under the project's constraints, to 0.01 ps. In layout-r13-1 all 1,148
+under the project's constraints, to 0.01 ps. In layout-r14-1 all 1,148
 timed port slacks of the 582 signal ports agree in both modes at SS, TT and
-FF, with a largest gap of 0.0010 ps. On every run, ``make handoff`` also
+FF, with a largest gap of 0.0005 ps. On every run, ``make handoff`` also
 reads a copy of the SS file with one added line that sources a file, and
 fails unless both the plain SDC reading and the timing session refuse it.
 Regenerate the files whenever the layout changes, because the arrivals come
-from it. The files of release 1.2 do not suit the release 1.3 layout.
+from it.
 
 Resets
 ------
@@ -337,8 +336,9 @@ load atoms or start a run.
      - Outcome
    * - ``rst_n``
      - The core stops and the transfers in flight are lost. A run not yet
-       done shows as ABORTED. The atom banks keep their records, the load
-       restarts at slot 0, and the AXI registers keep their values.
+       done shows as ABORTED. The atom banks keep every record taken before
+       the reset takes hold, the load restarts at slot 0, and the AXI
+       registers keep their values.
    * - ``axi_rst_n``
      - Every register and W1C bit returns to its reset value and a pending
        start is dropped. A run already taken goes on and unloads, and
@@ -353,10 +353,8 @@ Scan
 The block has 106 chains on ``scan_in[105:0]`` and ``scan_out[105:0]``.
 Each chain is clocked by one clock only and has a register beside each of
 its two pins, so it is two flops longer than the flops stitched into it.
-The chains have the lengths of release 1.2, because the RTL, and with it
-the tile's 12,596 flops, did not change.
 
-.. list-table:: Scan chains (layout-r13-1)
+.. list-table:: Scan chains (layout-r14-1)
    :header-rows: 1
 
    * - Chains
@@ -365,10 +363,10 @@ the tile's 12,596 flops, did not change.
    * - 0 to 95, chain ``c`` of tile ``t`` on bit ``8 t + c``
      - ``clk``
      - 1,576 or 1,577
-   * - 96 and 97
+   * - 96 to 99
      - ``clk``
      - 1,935
-   * - 98 to 103
+   * - 100 to 103
      - ``clk``
      - 1,934
    * - 104
@@ -394,7 +392,7 @@ The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top, above
 its M8 mesh. Connect each rail at bump sites no more than 45 um apart. The
 block's IR analysis feeds each rail at modelled sites on the M9 straps,
 43.2 um apart (flow/top/bump_sites.py writes them from the placed
-floorplan). In layout-r13-1 the 160 VDD sites stand in 16 columns and 10
+floorplan). In layout-r14-1 the 160 VDD sites stand in 16 columns and 10
 rows from (7.68, 22.67) um, and the last column is 19.05 um from the east
 edge. The 160 VSS sites stand in 16 columns and 10 rows, offset from the
 VDD sites by 19.0 um in x and 21.6 um in y, except that the last column
@@ -406,19 +404,24 @@ stands on the easternmost VSS strap, 13.6 um east of the last VDD column.
    * - Figure
      - Value
      - Run
-   * - Workload power at TT
-     - 278.3 mW for the block and 9.77 mW in the tile's own run
+   * - Workload power of the block at TT
+     - 278.3 mW
      - signoff-r13-1
+   * - Workload power of a tile at TT
+     - 9.46 mW in the tile's own run
+     - signoff-r14-1
    * - Current per rail at TT, 0.70 V
-     - 0.40 A, the workload power over the supply
+     - 0.40 A, the block's workload power over the supply
      - signoff-r13-1
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
-   * - Static drop in the block
-     - VDD 1.19% and VSS 1.14% in the top, VDD 0.26% and VSS 0.18% in a
-       tile
+   * - Static drop in the top
+     - VDD 1.19% and VSS 1.14%
      - signoff-r13-1
+   * - Static drop in a tile
+     - VDD 0.21% and VSS 0.20%
+     - signoff-r14-1
 
 The drops are counted from the bump sites, so any drop in the chip's grid
 above the block adds to them. The top's analysis feeds each tile's current
@@ -440,8 +443,10 @@ because the pair pipeline's registers load only for those pairs. About 4%
 of the pairs of the sign-off workload lie inside, and about 15% would with
 cells as wide as the cutoff, so a workload with a larger share draws more
 than the table gives. ``make power-points`` gives the power and drop of both
-levels on the workload, with cells as wide as the cutoff and at the peak
-(power-r13-1):
+levels on the workload, with cells as wide as the cutoff and at the peak.
+The tile's figure on the workload comes from signoff-r14-1, the block's
+figures on the workload from signoff-r13-1, and the other two points from
+power-r13-1:
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +458,7 @@ levels on the workload, with cells as wide as the cutoff and at the peak
      - Drop, top, VDD and VSS
    * - workload
      - 3.84%
-     - 9.77 mW
+     - 9.46 mW
      - 278.3 mW
      - 1.19% and 1.14%
    * - cells as wide as the cutoff
@@ -491,15 +496,15 @@ The extracted models cannot carry three things. An NLDM pin gives its wire
 as a lumped capacitance, so the driver outside sees more load than the
 routed wire's resistance lets it see. On release 1.0's layout, the hand-off
 driving cell took 23.5 ps into the model's pin at ``s_axi_wdata[0]`` and
-15.8 ps into the wire. In layout-r13-1 this makes the extracted model's hold
-optimistic by up to 8.0 ps at SS on the stream inputs and 6.7 ps on the AXI
+15.8 ps into the wire. In layout-r14-1 this makes the extracted model's hold
+optimistic by up to 9.1 ps at SS on the stream inputs and 8.0 ps on the AXI
 inputs. The reset pins are bounded by a maximum delay that ignores the clock
 latency, which the model's setup arcs include. The tile's pins show the same
-shielding inside the top, up to 15.2 ps on the configuration inputs. Two
+shielding inside the top, up to 11.5 ps on the configuration inputs. Two
 effects that made release 1.0's comparison look worse are not model errors.
 Your STA applies the constraints' early and late derate to the model's
 clock-to-output arcs, and adds each output pin's own capacitance (up to
-22.1 fF in layout-r13-1) to your load, so the tables must be read with
+32.0 fF in layout-r14-1) to your load, so the tables must be read with
 both. Together they account for the 41 to 112 ps of release 1.0's notes.
 
 The bar is the specification's: at every port or pin, arc, corner and mode,
@@ -508,8 +513,8 @@ a hand-off model may be optimistic against the timed layout by at most
 larger. ``make handoff`` fails where one arc misses, and it shows on every
 run that a copy of the SS top model with one arc shortened by 5 ps fails.
 ``port_timing_top.rst`` and ``port_timing_tile.rst`` give the figures of
-each interface and corner. Their worst cases were these
-(layout-r13-1):
+each interface and corner. Their worst cases are these
+(layout-r14-1):
 
 .. list-table::
    :header-rows: 1
@@ -521,43 +526,43 @@ each interface and corner. Their worst cases were these
      - Hand-off, worst pessimism
    * - top
      - SS
-     - 577.1 ps (resets), 8.0 ps (stream hold)
+     - 581.4 ps (resets), 9.1 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - TT
-     - 441.5 ps (resets), 5.8 ps (stream hold)
+     - 442.5 ps (resets), 6.7 ps (stream hold)
      - 0.0 ps
      - 0.0 ps
    * - top
      - FF
-     - 370.7 ps (resets), 5.0 ps (stream hold)
+     - 371.5 ps (resets), 5.6 ps (stream hold)
      - 0.0 ps
-     - 0.1 ps (AXI setup)
+     - 0.1 ps (stream hold, AXI setup)
    * - tile
      - SS
-     - 15.2 ps (configuration hold)
+     - 11.5 ps (configuration hold)
      - 0.0 ps
-     - 13.7 ps (configuration hold and setup)
+     - 12.2 ps (configuration hold)
    * - tile
      - TT
-     - 13.1 ps (configuration hold)
+     - 10.1 ps (configuration hold)
      - 0.0 ps
-     - 14.8 ps (configuration setup)
+     - 12.7 ps (configuration setup)
    * - tile
      - FF
-     - 10.8 ps (configuration hold)
+     - 8.6 ps (configuration hold)
      - 0.0 ps
-     - 12.6 ps (configuration setup)
+     - 11.6 ps (configuration setup)
 
 Interface by interface, the gaps are these. Each cell gives the worst
 optimism and the worst pessimism over the ports or pins of the interface
 and both modes, in ps, and 0.0 means that no arc of that side was found.
 The extracted columns show the models before their arcs were set. The
-tables come from the slack tables of layout-r13-1, read by
+tables come from the slack tables of layout-r14-1, read by
 ``scripts/handoff/port_timing.py``.
 
-.. list-table:: The top (layout-r13-1), worst optimism / pessimism in ps
+.. list-table:: The top (layout-r14-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -570,19 +575,19 @@ tables come from the slack tables of layout-r13-1, read by
      - FF, hand-off
    * - Stream inputs
      - hold
-     - 8.0 / 0.0
+     - 9.1 / 0.0
      - 0.0 / 0.0
-     - 5.8 / 0.0
+     - 6.7 / 0.0
      - 0.0 / 0.0
-     - 5.0 / 0.0
-     - 0.0 / 0.0
+     - 5.6 / 0.1
+     - 0.0 / 0.1
    * - Stream inputs
      - setup
-     - 0.0 / 8.7
+     - 0.0 / 9.8
      - 0.0 / 0.0
-     - 0.0 / 6.9
+     - 0.0 / 7.8
      - 0.0 / 0.0
-     - 0.0 / 5.6
+     - 0.0 / 6.3
      - 0.0 / 0.0
    * - Stream outputs
      - earliest clock to output
@@ -594,65 +599,65 @@ tables come from the slack tables of layout-r13-1, read by
      - 0.0 / 0.0
    * - Stream outputs
      - latest clock to output
-     - 0.0 / 0.9
+     - 0.0 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.1 / 0.6
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI inputs
      - hold
-     - 6.7 / 0.0
+     - 8.0 / 0.0
      - 0.0 / 0.0
-     - 5.6 / 0.0
+     - 6.2 / 0.0
      - 0.0 / 0.0
-     - 4.7 / 0.0
+     - 5.2 / 0.0
      - 0.0 / 0.0
    * - AXI inputs
      - setup
-     - 0.0 / 7.5
+     - 0.0 / 9.3
      - 0.0 / 0.0
-     - 0.0 / 6.2
+     - 0.0 / 6.9
      - 0.0 / 0.0
-     - 0.0 / 5.3
+     - 0.0 / 5.7
      - 0.0 / 0.1
    * - AXI outputs
      - earliest clock to output
-     - 0.0 / 0.9
+     - 0.0 / 1.0
      - 0.0 / 0.0
-     - 0.0 / 0.6
+     - 0.0 / 0.7
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
    * - AXI outputs
      - latest clock to output
-     - 0.6 / 0.4
+     - 0.4 / 0.5
      - 0.0 / 0.0
-     - 0.5 / 0.2
+     - 0.2 / 0.5
      - 0.0 / 0.0
-     - 0.2 / 0.4
+     - 0.0 / 0.2
      - 0.0 / 0.0
    * - Scan inputs
      - hold
-     - 0.3 / 0.0
+     - 0.8 / 0.0
      - 0.0 / 0.0
-     - 0.3 / 0.0
+     - 0.7 / 0.0
      - 0.0 / 0.0
-     - 0.3 / 0.0
+     - 0.7 / 0.0
      - 0.0 / 0.0
    * - Scan inputs
      - setup
-     - 0.0 / 0.4
+     - 0.0 / 0.7
      - 0.0 / 0.0
-     - 0.0 / 0.4
+     - 0.0 / 0.6
      - 0.0 / 0.0
-     - 0.0 / 0.3
+     - 0.0 / 0.8
      - 0.0 / 0.0
    * - Scan outputs
      - earliest clock to output
      - 0.0 / 0.9
      - 0.0 / 0.0
-     - 0.0 / 0.7
+     - 0.0 / 0.6
      - 0.0 / 0.0
      - 0.0 / 0.5
      - 0.0 / 0.0
@@ -660,20 +665,20 @@ tables come from the slack tables of layout-r13-1, read by
      - latest clock to output
      - 0.0 / 0.8
      - 0.0 / 0.0
-     - 0.0 / 0.5
+     - 0.0 / 0.4
      - 0.0 / 0.0
      - 0.0 / 0.4
      - 0.0 / 0.0
    * - Reset inputs
      - setup
-     - 577.1 / 0.0
+     - 581.4 / 0.0
      - 0.0 / 0.0
-     - 441.5 / 0.0
+     - 442.5 / 0.0
      - 0.0 / 0.0
-     - 370.7 / 0.0
+     - 371.5 / 0.0
      - 0.0 / 0.0
 
-.. list-table:: The tile, at its pins in all twelve instances (layout-r13-1), worst optimism / pessimism in ps
+.. list-table:: The tile, at its pins in all twelve instances (layout-r14-1), worst optimism / pessimism in ps
    :header-rows: 1
 
    * - Interface
@@ -686,132 +691,132 @@ tables come from the slack tables of layout-r13-1, read by
      - FF, hand-off
    * - Atom record inputs
      - hold
-     - 0.6 / 3.0
-     - 0.0 / 3.0
-     - 0.5 / 3.0
-     - 0.0 / 2.9
-     - 1.0 / 2.4
-     - 0.0 / 3.1
+     - 0.4 / 3.1
+     - 0.0 / 2.7
+     - 0.8 / 2.9
+     - 0.0 / 3.2
+     - 1.2 / 2.7
+     - 0.0 / 3.7
    * - Atom record inputs
      - setup
-     - 2.6 / 0.2
-     - 0.0 / 2.6
-     - 2.7 / 0.8
+     - 2.6 / 0.1
+     - 0.0 / 2.4
+     - 2.6 / 0.7
      - 0.0 / 3.0
-     - 2.2 / 1.4
-     - 0.0 / 3.2
+     - 2.4 / 1.2
+     - 0.0 / 3.5
    * - Configuration inputs
      - hold
-     - 15.2 / 2.5
-     - 0.0 / 13.7
-     - 13.1 / 2.7
-     - 0.0 / 13.5
-     - 10.8 / 2.4
-     - 0.0 / 11.5
+     - 11.5 / 2.9
+     - 0.0 / 12.2
+     - 10.1 / 2.7
+     - 0.0 / 11.3
+     - 8.6 / 2.8
+     - 0.0 / 10.4
    * - Configuration inputs
      - setup
-     - 2.5 / 16.4
-     - 0.0 / 13.7
-     - 2.5 / 14.8
-     - 0.0 / 14.8
-     - 2.2 / 11.8
-     - 0.0 / 12.6
+     - 2.7 / 12.9
+     - 0.0 / 12.0
+     - 2.5 / 11.9
+     - 0.0 / 12.7
+     - 2.6 / 10.2
+     - 0.0 / 11.6
    * - Force return inputs
      - hold
+     - 0.0 / 2.8
+     - 0.0 / 1.1
      - 0.0 / 2.6
-     - 0.0 / 1.2
-     - 0.0 / 2.7
-     - 0.0 / 1.7
-     - 0.0 / 2.2
-     - 0.0 / 1.7
+     - 0.0 / 1.3
+     - 0.0 / 2.4
+     - 0.0 / 1.3
    * - Force return inputs
-     - setup
-     - 2.3 / 0.0
-     - 0.0 / 1.6
-     - 2.3 / 0.0
-     - 0.0 / 2.0
-     - 1.9 / 0.0
-     - 0.0 / 1.9
-   * - Force return outputs
-     - earliest clock to output
-     - 3.3 / 0.0
-     - 0.0 / 1.8
-     - 3.3 / 0.5
-     - 0.0 / 3.0
-     - 2.8 / 1.3
-     - 0.0 / 3.3
-   * - Force return outputs
-     - latest clock to output
-     - 0.0 / 4.4
-     - 0.0 / 2.3
-     - 0.4 / 4.3
-     - 0.0 / 3.4
-     - 1.3 / 3.2
-     - 0.0 / 3.7
-   * - Handshake outputs
-     - earliest clock to output
-     - 3.1 / 0.0
-     - 0.0 / 1.2
-     - 3.3 / 0.0
-     - 0.0 / 1.7
-     - 2.6 / 0.0
-     - 0.0 / 1.7
-   * - Handshake outputs
-     - latest clock to output
-     - 0.0 / 3.9
-     - 0.0 / 1.5
-     - 0.0 / 4.0
-     - 0.0 / 1.9
-     - 0.0 / 2.9
-     - 0.0 / 1.7
-   * - Scan inputs
-     - hold
-     - 0.0 / 2.5
-     - 0.0 / 1.2
-     - 0.0 / 2.6
-     - 0.0 / 2.1
-     - 0.0 / 2.3
-     - 0.0 / 2.2
-   * - Scan inputs
      - setup
      - 2.2 / 0.0
-     - 0.0 / 0.8
-     - 2.3 / 0.1
-     - 0.0 / 2.1
-     - 2.1 / 0.1
-     - 0.0 / 2.2
-   * - Scan outputs
-     - earliest clock to output
-     - 3.0 / 0.0
+     - 0.0 / 0.6
+     - 2.2 / 0.0
+     - 0.0 / 1.1
+     - 2.0 / 0.0
      - 0.0 / 1.2
-     - 2.7 / 0.0
-     - 0.0 / 1.5
+   * - Force return outputs
+     - earliest clock to output
+     - 3.5 / 0.0
+     - 0.0 / 1.6
+     - 3.5 / 0.0
+     - 0.0 / 1.9
+     - 3.2 / 0.7
+     - 0.0 / 2.7
+   * - Force return outputs
+     - latest clock to output
+     - 0.0 / 5.5
+     - 0.0 / 3.1
+     - 0.0 / 4.3
+     - 0.0 / 2.4
+     - 0.7 / 3.8
+     - 0.0 / 3.1
+   * - Handshake outputs
+     - earliest clock to output
+     - 3.6 / 0.0
+     - 0.0 / 1.4
+     - 3.0 / 0.0
+     - 0.0 / 1.7
      - 2.4 / 0.0
      - 0.0 / 1.5
+   * - Handshake outputs
+     - latest clock to output
+     - 0.0 / 4.3
+     - 0.0 / 1.6
+     - 0.0 / 3.8
+     - 0.0 / 1.5
+     - 0.0 / 2.7
+     - 0.0 / 1.3
+   * - Scan inputs
+     - hold
+     - 0.0 / 2.8
+     - 0.0 / 1.3
+     - 0.0 / 2.6
+     - 0.0 / 1.5
+     - 0.0 / 2.4
+     - 0.0 / 1.5
+   * - Scan inputs
+     - setup
+     - 2.3 / 0.0
+     - 0.0 / 0.8
+     - 2.3 / 0.0
+     - 0.0 / 1.5
+     - 2.1 / 0.0
+     - 0.0 / 1.4
+   * - Scan outputs
+     - earliest clock to output
+     - 3.1 / 0.0
+     - 0.0 / 1.5
+     - 2.7 / 0.0
+     - 0.0 / 1.5
+     - 2.3 / 0.0
+     - 0.0 / 1.4
    * - Scan outputs
      - latest clock to output
-     - 0.0 / 3.7
-     - 0.0 / 1.4
-     - 0.0 / 3.7
-     - 0.0 / 1.9
-     - 0.0 / 2.7
-     - 0.0 / 1.6
+     - 0.0 / 4.2
+     - 0.0 / 1.7
+     - 0.0 / 4.2
+     - 0.0 / 2.2
+     - 0.0 / 3.0
+     - 0.0 / 1.8
    * - Reset inputs
      - hold
-     - 0.0 / 2.0
-     - 0.0 / 0.8
-     - 0.0 / 2.4
-     - 0.0 / 2.0
-     - 0.0 / 2.1
-     - 0.0 / 2.0
+     - 0.0 / 2.5
+     - 0.0 / 1.0
+     - 0.0 / 2.5
+     - 0.0 / 1.4
+     - 0.0 / 2.3
+     - 0.0 / 1.4
    * - Reset inputs
      - setup
-     - 1.7 / 0.0
-     - 0.0 / 1.2
+     - 2.2 / 0.0
+     - 0.0 / 0.7
+     - 2.1 / 0.0
+     - 0.0 / 1.0
      - 2.0 / 0.0
-     - 0.0 / 1.3
-     - 1.9 / 0.0
-     - 0.0 / 1.8
+     - 0.0 / 1.0
 
 The offsets hold for the hand-off constraints' driving cell (BUFx4) and
 5 fF load. A driver that shields differently moves the input arcs by a few
@@ -824,10 +829,17 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
+* signoff-r14-1 ran 16 checks at each level. The lock, design, coverage,
+  mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros,
+  antenna, drc, lvs, rebuilt, levels and faults checks have not run on the
+  release 1.4 layouts.
+* The top counts a tile at the power of the tile's own whole run, so with
+  the tile's run partial, the top's run in signoff-r14-1 counted each tile
+  at no power. Its workload power of 161.2 mW and its drop of 1.19% (VDD)
+  and 1.25% (VSS) leave the tiles out, so the block's power and the top's
+  drop under Power are those of signoff-r13-1.
 * DRC runs on sampled windows, 36 of the tile's 165 and 612 of the top's
-  3,060 in each run. The draw of signoff-r13-1 and a second draw of each
-  level (``--seed 7``) have checked 72 tile and 1,224 top windows of the
-  release 1.3 layouts.
+  3,060 in each run.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
   their timing and power rest on a typical view.
 * The top's LVS traces the tiles to their pins, and leaves their insides to
@@ -843,18 +855,15 @@ What sign-off did not check
 Sign-off state
 --------------
 
-The whole sign-off of the release 1.3 layouts (signoff-r13-1) gives
-SIGNOFF PASS at the tile, with 27 checks passed and the other 7 not
-applicable, and at the top, with 29 checks passed and the other 5 not
-applicable. Each run covers both modes, and the top's run times each tile
-by the hand-off tile model. Both runs of signoff-r13-1 were made without
-the release bars, so they wrote the main figures to the record instead of
-comparing them with it.
+The sign-off of the release 1.4 layouts (signoff-r14-1) gives SIGNOFF
+PARTIAL at the tile and at the top, so neither level is signed off. All 16
+checks that ran passed at each level. Each run covers both modes, and the
+top's run times each tile by the hand-off tile model.
 
-The views of release 1.3 were written in layout-r13-1 from the routed
-layouts that signoff-r13-1 reads. The tile's sign-off report lists the
-routed DEF whose checksum ``VIEWS.rst`` gives (67bb219dabbfc983), and the
+The views of release 1.4 were written in layout-r14-1 from the routed
+layouts that signoff-r14-1 reads. The tile's sign-off report lists the
+routed DEF whose checksum ``VIEWS.rst`` gives (8032205563574878), and the
 top's report lists the same checksum for the top's routed DEF, whose
-checksum in ``VIEWS.rst`` is 6989e094245bcc14. If you rebuild the views,
+checksum in ``VIEWS.rst`` is 15e68c0f56823848. If you rebuild the views,
 compare these checksums again before you take them, because the views are
 only as signed off as the layout that they were written from.
