@@ -1,5 +1,5 @@
-signoff-r14-1: sign-off checks of the release 1.4 layouts, without the record
-============================================================================
+signoff-r14-1: sign-off checks of the release 1.4 layouts, with the record
+=========================================================================
 
 The layouts of layout-r14-1 were run through the sign-off checks that
 give the record's main figures, with ``signoff run signoff/NAME.toml -j 10
@@ -19,13 +19,20 @@ left out. ::
     drop/VSS 0.19571 % (at most 0.5), 1.37 mV at clkbuf_leaf_55_clk (11.772, 35.1)
     port_skew/func/SS/clk 0.029466 ns (at most 0.03545), g_scan_chain[97].scan_port_in_q$_DFF_P_/CLK at 0.6317, mean 0.6023; 0 of 468 port registers over
 
-The record these runs wrote was not committed. The top's power of 161.2
-mW leaves out the twelve tiles (macro power 111.2 mW, the SRAMs alone):
-the top counts a tile at the power of the tile's own whole run, and the
-tile's run here was partial. A record taken from it could not match the
-release run, whose top follows a whole tile run. The record
-in runs/signoff.csv therefore comes from the release run itself
-(release-1.4, ``--release --record``).
+The top's power of 161.2 mW leaves out the twelve tiles (macro power
+111.2 mW, the SRAMs alone): the top counts a tile at the power of the
+tile's own whole run, and the tile's run here was partial. A whole run of
+the tile with ``--record`` followed, from 05:36:41 to 06:15:38 UTC (SIGNOFF
+PASS, 27 checks, the same 14 figures), and then the top's power check
+alone with ``--record`` (06:15:38 to 06:24:28), which counts the tiles:
+274.76 mW. The record in runs/signoff.csv holds the tile's whole run, the
+top's figures of the run above and that power. A first start of the
+release run with ``--release --record`` was refused by sign-off, which
+compares figures with the record in a release and writes them only in a
+run of its own (SIGNOFF ERROR, rc 2, after its CI parts had passed). ::
+
+    SIGNOFF PASS rse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    total 274.8 mW on the run test=workload, mode func, corner TT
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +66,7 @@ in runs/signoff.csv therefore comes from the release run itself
      - 9.77 mW
      - 9.46 mW
      - 278.3 mW
-     - 161.2 mW without the tiles
+     - 274.8 mW (161.2 mW without the tiles)
    * - Leakage and clock power at TT
      - 0.27 and 2.89 mW
      - 0.26 and 2.53 mW
