@@ -405,6 +405,40 @@ stage does not give the figure.
      - 0
      - 9,884 / 13,118
 
-Pictures, from layout-r13-1: the routed tile (tile_routed.png), the placed
+   * - `layout-r14-1 <layout-r14-1.rst>`_
+     - dff0234 to 451f36e
+     - tile and top
+     - release 1.4 RTL, routed, with the project's checks
+     - +17.6 / +26.9
+     - 0
+     - +4.7 / +10.5
+     - 0 / 17 edges at the trial route
+     - 0
+     - 10,017 / 13,135
+
+   * - `signoff-r14-1 <signoff-r14-1.rst>`_
+     - 8c05d14, bff8b19
+     - tile and top
+     - sign-off checks of the release 1.4 layouts that give the record,
+       SIGNOFF PARTIAL; the tile's whole run, SIGNOFF PASS
+     - +23.4 / +31.6
+     - 0
+     - +5.1 / +9.4
+     - \-
+     - 0
+     - 10,018 / 13,135
+
+   * - `power-r14-1 <power-r14-1.rst>`_
+     - 8c05d14
+     - tile and top
+     - release 1.4 at the wide and peak power points
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Pictures, from layout-r14-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
