@@ -1,6 +1,57 @@
 Solvang-RSE release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults that show at the block's ports and one in
+the top's constraints, and lays out both levels again. The ports, the
+floorplan, ``TILES`` and every target are release 1.3's. Figures in this
+section come from release-1.4, the release run of this release, ``make
+signoff SIGNOFF_FLAGS=--release`` as the first command in a clean clone
+with an empty build folder, unless the text names another record under
+runs/.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every seed and Horner step of the reciprocal square root, the divide,
+  the exponential and the erfc polynomial now rounds the exact sum of its
+  constant and its product once, as the specification's section Arithmetic
+  requires. Release 1.3 rounded the product first and then added the
+  constant, so with an odd constant (A1 of the erfc polynomial, c3 and c1
+  of the exponential, C0 of the reciprocal square root, D1 of the divide)
+  a tie of the product took the parity of the product instead of the sum.
+  Only the erfc step with A1 changes a result: t P(t) moves by one LSB at
+  10 values of t, 8 of which the divide gives (29 values of x), and a
+  pair's force by one LSB. The locked case ``ties`` now expects 2,689 and
+  -2,689 in slots 42 and 43 of run 0 (2,690 and -2,690 before).
+* An atom record taken by handshake while the core reset takes hold now
+  reaches its slot. The load path's port registers, record count and bank
+  write enables take the core reset three cycles after ``atom_in_ready``
+  does, so the up to three records taken on the edges before ready falls
+  are written. In release 1.3 they were dropped and their slots kept the
+  records of an earlier load.
+* The top's scan constraints count the chains on the scan ports (8
+  ``TILES`` + 10), with the last two on ``axi_clk``, and the hand-off's
+  GDS check takes the tile count from the RTL package, so both follow
+  ``TILES``. At 12 tiles the constraints are unchanged.
+* The pair pipeline's unit vectors hold the pair at the tie of the step
+  with A1 and pairs at a tie of every seed and Horner step of the four
+  units, and ``test-pair-pipe`` first checks the model against the
+  product-first form over every input; the release 1.3 tile fails 11 of the
+  103,051 pairs. The new bench ``test-load-reset`` pulls ``rst_n`` low after
+  every count of records from 0 to 48 and from 2,042 to 2,048 of a stream
+  without gaps, and from 0 to 24 with gaps, and checks every slot; release
+  1.3 lost records in 79 of its 81 loads.
+* The tile's clock repair makes a clock gate whose output is too slow an
+  ICGx2 (the register file's sixteen force gates in this layout). The top's
+  clock repair splits a clock net whose strongest buffer drives several
+  pins too slowly, where it had chained repeaters, and lifts the port
+  registers again after it sharpens the clock edges.
+* The top's equivalence proof runs in two steps, the synthesized netlist
+  against the RTL and the routed netlist against the synthesized one.
+
 Release 1.3
 -----------
 
