@@ -52,6 +52,80 @@ Changes from release 1.3
 * The top's equivalence proof runs in two steps, the synthesized netlist
   against the RTL and the routed netlist against the synthesized one.
 
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Whole sign-off of each level under the release bars (release-1.4)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup slack at SS / hold slack at FF
+     - +23.4 ps / +5.1 ps (+24.0 / +5.0 in release 1.3)
+     - +31.6 ps / +9.4 ps (+38.2 / +9.1)
+   * - Static drop, VDD / VSS
+     - 0.21% / 0.20% (0.26% / 0.18%)
+     - 1.19% / 1.25% (1.19% / 1.14%)
+   * - Workload power at TT
+     - 9.46 mW (9.77 mW)
+     - 274.8 mW (278.3 mW)
+   * - Die
+     - 100.44 x 140.13 um
+     - 674.73 x 449.82 um, 303,507 um2
+   * - Mutants caught by the engine bench, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 19 of 20
+   * - RTL simulation of the bench
+     - 86.6 s
+     - 89.1 s
+   * - Time
+     - 06:51 to 07:27 UTC
+     - 07:27 to 08:31 UTC
+
+The whole run took 124 min 10 s from a clean clone of commit c5a057e. The
+routed layouts equal those of layout-r14-1 (routed DEFs with the same
+checksum), and every main figure lies within 2% of the record that
+signoff-r14-1 and the tile's whole run wrote. Power at the three points
+(power-r14-1): the tile draws 9.46, 11.91 and 31.86 mW and the block
+274.8, 303.5 and 543.5 mW, and the drop at the peak stays within 0.5% in
+the tile (0.24% and 0.24%) and 1.5% in the top (1.21% and 1.26%), so the
+power grid stays. The README compares the two releases figure by figure.
+
+Still open
+~~~~~~~~~~
+
+* The trial global route of the placed top has 17 gcell edges one track
+  over the router's planning capacity, and 24 after the clock tree
+  (``top_groute_overflow``), scattered at region and SRAM edges and over
+  the gaps between bank slices. The detailed router ends clean.
+* The die misses release 1.3's aim of 293,000 um2, and the unload strip
+  keeps release 1.2's share of the band.
+* The routed top proves equal to the RTL only through the synthesized
+  netlist, in two steps; in one step the checker finds no register
+  relation.
+* The ``clk`` port registers' skew is 29.5 ps of the 35.45 ps allowed
+  (23.8 ps in release 1.3).
+* Sign-off counts tile 94 and 98 and top 6 and 27 as survivors, each
+  proved under the interface's assumptions as in release 1.1, and top 98,
+  which the comparison with release 1.1 catches and the engine bench does
+  not.
+* A gated register moved to the free clock whose inputs are gated too
+  would trip no gating check, and a mutant on a live enable would need a
+  proof of its own; none was drawn.
+* DRC samples windows: one draw of each level has run on the release 1.4
+  layouts, 36 of the tile's 165 windows and 612 of the top's 3,060. The
+  SRAMs have no layout and a typical view only, the top's drop analysis
+  feeds each tile's current in at the middle of its pins, and start-up
+  takes 1.7% of the workload against 1%.
+* The wide and peak points run the stalls test, which is not loaded in
+  every cycle.
+* The model offsets hold for the hand-off constraints' driving cell and
+  load, and the reset pins' setup arcs suit only the latency-free bound.
+
 Release 1.3
 -----------
 

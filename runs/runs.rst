@@ -439,6 +439,17 @@ stage does not give the figure.
      - \-
      - \-
 
+   * - `release-1.4 <release-1.4.rst>`_
+     - c5a057e
+     - tile and top
+     - release run of make signoff under the release bars, SIGNOFF PASS at both levels
+     - +23.4 / +31.6
+     - 0
+     - +5.1 / +9.4
+     - 17 edges at the trial route
+     - 0
+     - 10,018 / 13,135
+
 Pictures, from layout-r14-1: the routed tile (tile_routed.png), the placed
 top (top_placed.png) and the routed top (top_routed.png). ``make pictures``
 writes them from the build.
