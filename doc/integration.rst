@@ -25,8 +25,8 @@ efe465d.
 These notes are written for you as the integrator, who works from the
 hand-off views alone. Each figure names the run record under runs/ that
 made it: layout-r14-1 for the layouts and the views, signoff-r14-1 for the
-sign-off of each level, signoff-r13-1 for the block's workload power and
-the top's drop, and power-r13-1 for the power points with cells as wide as
+sign-off of each level, release-1.4 for the block's workload power and
+the top's drop, and power-r14-1 for the power points with cells as wide as
 the cutoff and at the peak.
 
 Hand-off views
@@ -405,20 +405,20 @@ stands on the easternmost VSS strap, 13.6 um east of the last VDD column.
      - Value
      - Run
    * - Workload power of the block at TT
-     - 278.3 mW
-     - signoff-r13-1
+     - 274.8 mW
+     - release-1.4
    * - Workload power of a tile at TT
      - 9.46 mW in the tile's own run
      - signoff-r14-1
    * - Current per rail at TT, 0.70 V
-     - 0.40 A, the block's workload power over the supply
-     - signoff-r13-1
+     - 0.39 A, the block's workload power over the supply
+     - release-1.4
    * - Static drop share of the block
      - 2% per rail, 0.5% inside a tile and 1.5% in the top
      - specification
    * - Static drop in the top
-     - VDD 1.19% and VSS 1.14%
-     - signoff-r13-1
+     - VDD 1.19% and VSS 1.25%
+     - release-1.4
    * - Static drop in a tile
      - VDD 0.21% and VSS 0.20%
      - signoff-r14-1
@@ -431,10 +431,10 @@ The block's power counts each SRAM twice over. Sign-off times the SRAM by
 its own typical view, which draws about 3.95 mW an instance on the
 workload, 3.80 mW of it the clock pin's energy on every edge whether the
 SRAM is enabled or not, and then adds the 3 mW that its configuration sets
-for each SRAM in the drop analysis. Of the block's 278.3 mW on the
-workload, the twelve tiles draw 117.3 mW, the 16 SRAMs 63.2 mW by their
-view and 48.0 mW more by the added figure, and the top's own logic 49.8 mW
-(signoff-r13-1). The SRAMs so count about 111 mW, not 3 mW each. For
+for each SRAM in the drop analysis. Of the block's 274.8 mW on the
+workload, the twelve tiles draw 113.5 mW, the 16 SRAMs 63.2 mW by their
+view and 48.0 mW more by the added figure, and the top's own logic 50.0 mW
+(power-r14-1). The SRAMs so count about 111 mW, not 3 mW each. For
 the chip's budget take the SRAMs at their view's 63.2 mW: the block's
 figure holds 48.0 mW more than the design draws.
 
@@ -444,9 +444,8 @@ of the pairs of the sign-off workload lie inside, and about 15% would with
 cells as wide as the cutoff, so a workload with a larger share draws more
 than the table gives. ``make power-points`` gives the power and drop of both
 levels on the workload, with cells as wide as the cutoff and at the peak.
-The tile's figure on the workload comes from signoff-r14-1, the block's
-figures on the workload from signoff-r13-1, and the other two points from
-power-r13-1:
+The figures on the workload come from release-1.4, and the other two
+points from power-r14-1:
 
 .. list-table::
    :header-rows: 1
@@ -459,22 +458,22 @@ power-r13-1:
    * - workload
      - 3.84%
      - 9.46 mW
-     - 278.3 mW
-     - 1.19% and 1.14%
+     - 274.8 mW
+     - 1.19% and 1.25%
    * - cells as wide as the cutoff
      - 15.40%
-     - 12.14 mW
-     - 306.1 mW
+     - 11.91 mW
+     - 303.5 mW
      - \-
    * - peak, every pair inside, no zero exponential
      - 100%
-     - 31.51 mW
-     - 539.2 mW
-     - 1.19% and 1.15%
+     - 31.86 mW
+     - 543.5 mW
+     - 1.21% and 1.26%
 
 Plan the chip's grid for the peak. The block counts each tile at its own
-power on the same case, and the tile's own drop at the peak is 0.26% (VDD)
-and 0.18% (VSS).
+power on the same case, and the tile's own drop at the peak is 0.24% (VDD)
+and 0.24% (VSS).
 
 Timing models
 -------------
@@ -829,15 +828,6 @@ memory's typical view, which every corner uses with a derate of 0.90 and
 What sign-off did not check
 ---------------------------
 
-* signoff-r14-1 ran 16 checks at each level. The lock, design, coverage,
-  mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros,
-  antenna, drc, lvs, rebuilt, levels and faults checks have not run on the
-  release 1.4 layouts.
-* The top counts a tile at the power of the tile's own whole run, so with
-  the tile's run partial, the top's run in signoff-r14-1 counted each tile
-  at no power. Its workload power of 161.2 mW and its drop of 1.19% (VDD)
-  and 1.25% (VSS) leave the tiles out, so the block's power and the top's
-  drop under Power are those of signoff-r13-1.
 * DRC runs on sampled windows, 36 of the tile's 165 and 612 of the top's
   3,060 in each run.
 * The SRAMs have no layout. They enter DRC and LVS as their LEF pins, and
@@ -855,13 +845,14 @@ What sign-off did not check
 Sign-off state
 --------------
 
-The sign-off of the release 1.4 layouts (signoff-r14-1) gives SIGNOFF
-PARTIAL at the tile and at the top, so neither level is signed off. All 16
-checks that ran passed at each level. Each run covers both modes, and the
-top's run times each tile by the hand-off tile model.
+The whole sign-off of the release 1.4 layouts in the release run
+(release-1.4) gives SIGNOFF PASS for the tile (28 checks) and for the top
+(30 checks) under the release bars, with every main figure within 2% of
+the record. Each run covers both modes, and the top's run times each tile
+by the hand-off tile model.
 
 The views of release 1.4 were written in layout-r14-1 from the routed
-layouts that signoff-r14-1 reads. The tile's sign-off report lists the
+layouts that release-1.4 signs off. The tile's sign-off report lists the
 routed DEF whose checksum ``VIEWS.rst`` gives (8032205563574878), and the
 top's report lists the same checksum for the top's routed DEF, whose
 checksum in ``VIEWS.rst`` is 15e68c0f56823848. If you rebuild the views,
